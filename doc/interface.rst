@@ -1,0 +1,152 @@
+Loimaa-ICS interface
+====================
+
+The block has three sample streams on ``clk``, a register port on
+``reg_clk``, two asynchronous resets and the scan ports. Arithmetic, timing
+and the meaning of each field are in the specification (*Loimaa-ICS echo
+canceller: specification*); this document gives what is seen at the pins and
+in the registers.
+
+Ports
+-----
+
+=================  ====  =====  ==========  ==========================================
+Port               Dir   Width  Clock       Function
+=================  ====  =====  ==========  ==========================================
+``clk``            in    1                  core clock, 137 MHz
+``rst_n``          in    1                  core reset, active low, asynchronous
+``rx_i``           in    16     ``clk``     received sample, I
+``rx_q``           in    16     ``clk``     received sample, Q
+``rx_valid``       in    1      ``clk``     received sample strobe
+``ref_i``          in    16     ``clk``     reference sample, I
+``ref_q``          in    16     ``clk``     reference sample, Q
+``ref_valid``      in    1      ``clk``     reference sample strobe
+``out_i``          out   16     ``clk``     cancelled sample, I
+``out_q``          out   16     ``clk``     cancelled sample, Q
+``out_valid``      out   1      ``clk``     cancelled sample strobe
+``reg_clk``        in    1                  register port clock, 25 MHz
+``reg_rst_n``      in    1                  register port reset, active low, asynchronous
+``reg_req``        in    1      ``reg_clk`` request
+``reg_write``      in    1      ``reg_clk`` 1 for a write, 0 for a read
+``reg_addr``       in    8      ``reg_clk`` word address
+``reg_wdata``      in    32     ``reg_clk`` write data
+``reg_ack``        out   1      ``reg_clk`` acknowledge
+``reg_rdata``      out   32     ``reg_clk`` read data, valid while ``reg_ack`` is high
+``scan_en``        in    1                  scan shift enable
+``test_mode``      in    1                  test mode: reset bypass, clock gates open
+``scan_in``        in    8                  scan chain inputs
+``scan_out``       out   8                  scan chain outputs
+=================  ====  =====  ==========  ==========================================
+
+Every output is driven from a register. Outputs are low while the core is in
+reset.
+
+Streams
+-------
+
+A sample is taken on the rising edge of ``clk`` where its strobe is high.
+Strobes of one stream are at least four cycles apart. ``out_valid`` is high
+for one cycle per received sample, three cycles after the edge that captured
+it, and ``out_i``/``out_q`` hold their value until the next one. The
+reference must lead or match the received stream by 0 to 64 samples.
+
+Register port
+-------------
+
+A transfer is one four-phase handshake:
+
+1. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
+   ``reg_req``. They must stay stable until ``reg_ack`` is high.
+2. The block executes the access once and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until the
+   edge that lowers it. For a write it reads zero.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised on the
+   following edge.
+
+A transfer takes about twelve ``reg_clk`` cycles. A request raised while the
+core is in reset waits and is executed once the core leaves reset, as long as
+the host holds it. Transfers never overlap, so two requests never meet at the
+port.
+
+Registers
+---------
+
+Addresses are word addresses. An unmapped address reads zero and ignores
+writes; a write to a read-only register is ignored.
+
+=========  ===============  ====  ===========  ==============================================
+Address    Name             Type  Reset        Fields
+=========  ===============  ====  ===========  ==============================================
+0x00       ``ID``           RO    0x4C49nn01   [31:16] 0x4C49, [15:8] ``DENSE_TAPS``, [7:0] version 1
+0x01       ``CTRL``         RW    0x00000000   [0] ``cancel_en``, [1] ``adapt_en``,
+                                               [2] ``track_en``, [3] ``corr_en``,
+                                               [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
+0x02       ``DELAY``        RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
+0x03       ``STEP``         RW    0x00000A0A   [3:0] ``dense`` step exponent, [11:8] ``side`` step exponent
+0x04       ``TRACK``        RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
+0x05       ``CORR``         RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
+                                               [31:16] ``threshold``
+0x06       ``STATUS``       W1C   0x00000000   see below
+0x07       ``RX_COUNT``     RO    0x00000000   [15:0] ``rx_index``
+0x08       ``CORR_PEAK``    RO    0x00000000   [7:0] delay ``d``, [24:8] magnitude ``|cI| + |cQ|``
+0x09       ``CORR_ROUNDS``  RO    0x00000000   [7:0] rounds reported, wrapping
+0x10-0x13  ``SIDE0-3``      RW    0x00000000   [7:0] programmed offset ``o_s`` (signed);
+                                               read also [24:16] effective offset ``e_s`` (signed),
+                                               [31] inside the written window
+0x40-0x53  ``WDENSE``       RO    0x00000000   dense weight ``k``: 0x40 + 2k I, 0x41 + 2k Q,
+                                               24 bits sign-extended; ``k >= DENSE_TAPS`` reads 0
+0x60-0x67  ``WSIDE``        RO    0x00000000   side weight ``s``: 0x60 + 2s I, 0x61 + 2s Q
+=========  ===============  ====  ===========  ==============================================
+
+``DELAY`` clamps ``D`` to 16..440 on a write, and reads return the values that
+apply to sample ``rx_index``, after any tracker step or re-centring. Writes
+to ``CTRL``, ``DELAY``, ``STEP``, ``TRACK`` and ``SIDE`` take effect from
+sample ``rx_index + 16``; a read returns the written value at once, except for
+``DELAY`` and the effective offsets, which follow the samples.
+
+STATUS
+~~~~~~
+
+Sticky bits are set by the event and cleared by writing 1. Live bits follow
+the design.
+
+=====  ================  ======  ========================================================
+Bit    Name              Kind    Set when
+=====  ================  ======  ========================================================
+0      ``out_sat``       sticky  an output sample saturated
+1      ``weight_sat``    sticky  a weight saturated in an update
+2      ``fft_sat``       sticky  a butterfly or the cross-spectrum accumulation saturated
+3      ``underrun``      sticky  a delay-line sample was not ready when needed
+4      ``peak``          sticky  a round reported a peak above ``CORR.threshold``
+5      ``recentred``     sticky  the correlator re-centred the canceller
+6      ``wrapped``       sticky  the tracker wrapped the fraction
+11:8   ``side_out``      live    side tap ``s`` is outside the written window
+16     ``corr_busy``     live    a correlator round is running
+=====  ================  ======  ========================================================
+
+Where requests meet
+-------------------
+
+=====================================  =================================================
+Case                                   Outcome
+=====================================  =================================================
+``DELAY`` write and a tracker step     the write wins; the step for that sample is
+at the same sample                     dropped
+``DELAY`` write and a re-centring      the write wins
+at the same sample
+Re-centring and a tracker step         the re-centring wins; the step is dropped
+at the same sample
+``CTRL.clear`` and an update           the clear wins: the estimates from the clear's
+                                       sample on start from zero weights
+Read of a weight while the streams     the value after some update; which one is free.
+run                                    During a pause, the weight after the update from
+                                       the last captured sample
+``STATUS`` write of 1 and a new event  the event wins: the bit stays set
+in the same cycle
+``rst_n`` during a transfer            ``reg_ack`` never rises for it; a write that the
+                                       core had not executed is lost, one it had
+                                       executed stays
+``reg_rst_n`` during a transfer        the request is dropped unless the core had
+                                       already executed it; ``reg_ack`` is low
+=====================================  =================================================

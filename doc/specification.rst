@@ -1,0 +1,504 @@
+Loimaa-ICS echo canceller: specification
+========================================
+
+Loimaa-ICS removes the repeater's own transmit signal from its received
+stream. The reference (transmitted) stream and the received stream arrive as
+16-bit I/Q words with a valid strobe, at most one every four cycles of the
+137 MHz core clock. For each received sample the block forms an estimate of
+the echo from the reference stream and delivers the received sample less that
+estimate, with saturation, as the cancelled stream.
+
+The block is one flat level, ``loimaa``. It holds the delay line (one
+256x64 SRAM), the Farrow aligner, the canceller with its time-shared complex
+MAC array, the delay tracker, the correlator (four 256x32 and two 256x48
+SRAMs) and the register port. This document is normative for the RTL, the
+reference model in ``model/`` and the testbench. Port and register tables are
+in the interface document (*Loimaa-ICS interface*).
+
+Conventions
+-----------
+
+All samples are two's complement. ``x >>> s`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat_n(x)`` clamps ``x`` to the range of
+an ``n``-bit signed number. ``sgn(x)`` is -1 for ``x < 0`` and +1 otherwise, so
+zero counts as positive. A complex value is written ``a + jb`` with the real
+(I) part first.
+
+Samples and indices
+-------------------
+
+The received samples are numbered ``n = 0, 1, 2 ...`` in order of arrival
+after the core reset, and so are the reference samples. The core keeps
+``rx_index``, the number of received samples captured so far (16 bits,
+wrapping). The reference sample with index ``j`` is written into the delay
+line at pointer ``j mod 512``. A reference index below zero reads as zero, so
+the delay line behaves as if it held zeros at reset.
+
+Received sample ``n`` is aligned with reference index ``n``. The bulk delay
+``D`` and the fraction ``F`` (8 bits, ``F/256`` of a sample) place the
+estimate at a total delay of ``D + F/256`` samples from that index. An echo
+at delay ``d`` is therefore received as a scaled copy of ``ref[n - d]``.
+
+Stream timing
+~~~~~~~~~~~~~
+
+``rx_valid`` and ``ref_valid`` are single-cycle strobes, each at most one in
+four cycles. The reference stream must lead or match the received stream: the
+reference sample ``n`` must arrive no later than the received sample ``n``,
+and at most 64 samples earlier. A strobe that follows the previous one of its
+stream by fewer than four cycles is a protocol error and its result is
+undefined.
+
+Legal delays
+~~~~~~~~~~~~
+
+A read of reference index ``j`` made for received sample ``n`` lies at delay
+``n - j``. Reads are legal for delays from 15 to 442 samples.
+
+* Smallest. The estimate for sample ``n`` is formed in the slot of sample
+  ``n - 2``, and the Farrow input for sample ``n`` is fetched from the slot of
+  ``n - 3`` on, which needs ``ref[n - D + 1]``. With aligned streams, a
+  reference sample is written into the SRAM once its pair is complete, two
+  samples later at the latest, and the stream prefetches two words (up to four
+  samples) ahead. That gives ``n - 3 - 2 - 4 - D + 1 >= n - D - 8``, so
+  ``D - 1 >= 8``. We keep a further seven samples of margin for the read
+  schedule and take 15 as the smallest legal read delay.
+* Largest. The word that holds index ``j`` is overwritten by the pair of
+  ``j + 512``. With the reference leading by up to 64 samples and two more in
+  the pairing buffer, delays up to ``512 - 64 - 2 - 4 = 442`` are safe.
+
+The bulk delay ``D`` is therefore held in ``[16, 440]``, because the Farrow
+reads delays ``D - 1`` to ``D + 2``. Every write or update of ``D`` clamps it
+to this range. A side tap whose delay leaves ``[15, 442]`` is outside the
+written window (see below).
+
+The four-cycle slot
+-------------------
+
+At 137 MHz the period is 7.299 ns and a slot of four cycles lasts 29.2 ns,
+which gives 34.25 Msps of capacity against the 30.72 Msps stream. Every step
+for sample ``n`` is timed from the edge that captures it beside its pins
+(edge 0), never from the next ``rx_valid``, so gaps in the stream change
+nothing but idle cycles.
+
+==========  ==============================================================
+Edge        Event for received sample ``n``
+==========  ==============================================================
+0           ``rx_*`` captured in the input register beside the pins
+1, 2        two transport registers carry the sample west
+3           output register launches ``out[n] = sat16(rx[n] - est[n])``
+3 + g       the pass for ``est[n + 2]`` reads tap group ``g`` (g = 0..3)
+4 + g       the update from error ``n`` writes tap group ``g``
+9           ``est[n + 2]`` enters the estimate queue
+==========  ==============================================================
+
+The latency from the received pins to the cancelled pins is three cycles,
+against the limit of four. Every weight has the update from error ``n`` by
+edge 7, against the twelve-cycle limit of the LMS loop.
+
+The pass for ``est[n + 2]`` reads group ``g`` at edge ``3 + g``, one edge
+before the update from error ``n`` writes it, so it sees the weights after the
+update from error ``n - 1`` exactly. The estimate waits in a two-entry queue
+until sample ``n + 2`` reaches the subtraction, and each subtraction removes
+one entry. Two entries are needed because a gap can separate ``n + 1`` and
+``n + 2``: with ``n`` at edge 0, ``n + 1`` at edge 4 and ``n + 2`` at edge
+12, ``est[n + 3]`` is ready at edge 13 while ``est[n + 2]`` is used at edge
+14.
+
+Delay line
+----------
+
+The 256x64 SRAM holds 512 reference samples, two to a word: sample ``2w`` in
+bits 31:0 and ``2w + 1`` in bits 63:32, each as ``{Q, I}`` with I in the low
+half. Reference samples are paired in a two-entry buffer and the pair is
+written once both have arrived.
+
+Five streams read the memory: the bulk stream, which feeds the Farrow, and the
+four side-tap streams. Each advances by one sample per received sample, so it
+needs one new word every second slot, and each keeps a two-word prefetch
+buffer. Over two slots the five streams and the write take six of the eight
+access cycles of the single port, and the spare cycles absorb a bulk step. An
+arbiter serves the write first and then the stream with the emptiest buffer.
+A stream reads only a word whose two samples have been written, so no sample
+is ever forwarded from the pairing buffer; the smallest legal delay above
+already allows for this.
+
+The Farrow needs four samples around its position, which can span three
+words. The bulk stream therefore feeds a four-sample shift register one sample
+a slot, none in the slot of a step to more delay and two in the slot of a step
+to less delay.
+
+For received sample ``n`` the Farrow position is ``p = n - D`` and it takes
+``x(-1) = ref[p + 1]``, ``x(0) = ref[p]``, ``x(1) = ref[p - 1]`` and
+``x(2) = ref[p - 2]``. Side tap ``s`` reads ``ref[n - D - e_s]``, where
+``e_s`` is its effective offset.
+
+Aligner
+-------
+
+The cubic Farrow interpolator evaluates the Lagrange polynomial through the
+four samples at the position ``F/256`` past ``x(0)``, towards ``x(1)``. In
+integers, per component:
+
+.. code-block:: text
+
+   k1 = -2*x(-1) - 3*x(0) + 6*x(1) - x(2)
+   k2 =  3*x(-1) - 6*x(0) + 3*x(1)
+   k3 = -x(-1)   + 3*x(0) - 3*x(1) + x(2)
+   h  = (k3 * F) >>> 8
+   h  = ((h + k2) * F) >>> 8
+   h  = ((h + k1) * F) >>> 8
+   u  = sat16(x(0) + ((h * 43691) >>> 18))
+
+The constant 43691 / 2^18 stands for one sixth. ``F = 0`` gives ``u = x(0)``
+exactly. The result ``u[n]`` enters the dense window once per slot.
+
+Canceller
+---------
+
+With ``DENSE_TAPS = N`` dense taps and four side taps there are ``T = N + 4``
+taps. Dense tap ``k`` multiplies ``u[n - k]``, so the dense window spans
+delays ``D + F/256`` to ``D + F/256 + N - 1``. Side tap ``s`` multiplies the
+raw sample ``x_s[n] = ref[n - D - e_s]``.
+
+Weights are 24-bit complex registers with unity at ``2^22``. The multipliers
+take the top 18 bits, ``w >>> 6``. The estimate and the output are
+
+.. code-block:: text
+
+   acc    = sum over dense k of (w_k >>> 6) * u[n - k]
+          + sum over side s of (v_s >>> 6) * x_s[n]          (exact, complex)
+   est[n] = sat16(acc >>> 16)                                 (per component)
+   out[n] = sat16(rx[n] - est[n])                             (per component)
+
+where the weights are those after the update from error ``n - 3``. With the
+canceller disabled (``CTRL.cancel_en = 0``) the estimate is zero and the
+output equals the received sample.
+
+Adaptation
+~~~~~~~~~~
+
+The error of sample ``n`` is the output ``out[n]``. With ``sR = sgn(out_I)``
+and ``sQ = sgn(out_Q)``, the sign-error LMS update adds
+``(sR + j sQ) * conj(r)``, shifted right by the step exponent, to each weight,
+where ``r`` is the regressor that formed ``est[n]``:
+
+.. code-block:: text
+
+   dI = (sR * rI + sQ * rQ) >>> mu
+   dQ = (sQ * rI - sR * rQ) >>> mu
+   w  = sat24(w + (dI + j dQ))
+
+Dense taps use ``r = u[n - k]`` and ``mu = STEP.dense``, side taps
+``r = x_s[n]`` and ``mu = STEP.side``. The adaptation thus runs with a fixed
+delay of three samples: ``est[n]`` uses the weights after the update from
+error ``n - 3``. The window keeps ``N + 3`` interpolated samples and each side
+tap keeps three past samples, so that the update from error ``n`` still finds
+the regressor of ``est[n]``. Updates run only with ``CTRL.cancel_en`` and
+``CTRL.adapt_en`` both set.
+
+MAC schedule
+~~~~~~~~~~~~
+
+The MAC array has ``MACS = ceil(T / 4)`` complex multipliers, 3 at eight
+dense taps and 4 at nine or ten. Tap ``k`` (side taps numbered ``N`` to
+``N + 3``) always uses multiplier ``k mod MACS`` in cycle ``k / MACS`` of the
+pass, so each weight register feeds one 4:1 operand multiplexer. Operands are
+registered at the multiplier, the 16 x 18 product takes one cycle into a
+register, and the sum of the products and the accumulator take the next.
+
+Side taps outside the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Side tap ``s`` is outside the written window when ``e_s`` leaves
+``[-128, 127]`` or ``D + e_s`` leaves ``[15, 442]``. Its sample then reads as
+zero, its weight is held at zero and its update is off.
+
+Clearing the weights
+~~~~~~~~~~~~~~~~~~~~
+
+A clear that applies at sample ``m`` (from ``CTRL.clear`` or a re-centring)
+zeroes the dense window entries ``u[n]`` and the side-tap histories for
+``n < m``, and sets the weights so that ``est[m]`` onwards start from zero
+weights: the updates from errors ``m - 3``, ``m - 2`` and ``m - 1`` are
+replaced by the clear, and the first update after it is the one from error
+``m``.
+
+Delay tracker
+-------------
+
+Every 64 samples the tracker takes the dense weights after the update from
+error ``64i + 63`` and forms, with one serial squarer, the energy of each
+dense tap from the top 12 bits of its components:
+
+.. code-block:: text
+
+   E_k   = (wI_k >>> 12)^2 + (wQ_k >>> 12)^2
+   c     = N / 2  (rounded down),   m = min(c, N - 1 - c)
+   early = E_(c-m) + ... + E_(c-1)
+   late  = E_(c+1) + ... + E_(c+m)
+   total = E_0 + ... + E_(N-1)
+   limit = (total * TRACK.threshold) >>> 8
+
+Centre tap ``c`` is left out and the two sides have the same number of taps,
+so the balance settles with the echo on tap ``c``, where one weight cancels it.
+If ``late > early + limit`` the fraction steps by +1 (more delay); else if
+``early > late + limit`` it steps by -1. The decision applies from sample
+``64i + 80``. The tracker runs only with ``CTRL.track_en`` set.
+
+A step from ``F = 255`` upwards gives ``F = 0`` and ``D + 1``, and a step from
+``F = 0`` downwards gives ``F = 255`` and ``D - 1``. This is a wrap. Where the
+wrap would take ``D`` outside ``[16, 440]`` the step is dropped, so the
+fraction holds at the limit too.
+
+Wrap rule
+~~~~~~~~~
+
+At a wrap the total delay ``D + F/256`` moves by one LSB only. The dense
+window is interpolated, so it stays continuous, and the weights keep their
+taps. Shifting the dense weights one tap at a wrap would leave every weight a
+sample away from the regressor it was trained on, and the model shows the
+residual rising above the uncancelled echo (about 1.9 dB) until the weights
+relearn. We read the wrap rule of the statement of work as follows: the bulk
+pointer steps at the wrap, and the weights shift one tap with it only where
+the window itself jumps a whole sample. In this design the only whole-sample
+jumps are a host write of the delay and a re-centring; a re-centring clears the
+weights, and a host write leaves them to the host.
+
+The side taps read raw samples at ``D + e_s``, so at a wrap the effective
+offsets step the other way (``e_s = e_s - 1`` when ``D`` steps up) and their
+absolute delays stay put. A side tap that the step takes outside
+``[-128, 127]`` falls under the zero-weight rule above.
+
+Correlator
+----------
+
+The correlator runs in the background on its own gated clock branch. It works
+in periods of 4096 received samples, aligned to ``rx_index`` multiples of
+4096, and in rounds of ``S + 1`` periods, where ``S = CORR.segments`` (1 to
+16). A round starts at the first period boundary ``q`` for which
+``CTRL.corr_en`` has applied since sample ``q - 64`` at least, because the
+reference may lead by 64 samples and B must capture from ``ref[q]``. Enabled
+before the streams start, the first round therefore starts at sample 4096.
+Clearing ``corr_en`` ends the round at once, without a report.
+
+Capture and transforms
+~~~~~~~~~~~~~~~~~~~~~~
+
+In each of the first ``S`` periods of a round, with ``q`` the period's first
+``rx_index``:
+
+1. Working array B captures reference samples ``ref[q] ... ref[q + 511]``, and
+   working array A captures received samples ``rx[q + 256] ... rx[q + 511]``,
+   zero-padded to 512 (``A[i] = rx[q + 256 + i]`` for ``i < 256``, 0 above).
+2. Both arrays are transformed in place by the 512-point FFT below, B first.
+3. For every bin the cross-spectrum memories accumulate
+   ``P = FA[k] * conj(FB[k])``:
+   ``PI = AI*BI + AQ*BQ``, ``PQ = AQ*BI - AI*BQ``, and
+   ``S[k] = sat24(S[k] + (P >>> 6))``. The first segment of a round writes
+   ``P >>> 6`` in place of the sum.
+
+In period ``S`` the spectrum is normalized into A and transformed back:
+
+4. ``sh`` is the smallest shift with ``(M >> sh) < 32768``, where ``M`` is the
+   largest magnitude of any component of ``S``. Each bin becomes
+   ``A[k] = S[k] >>> sh`` (16 bits).
+5. A is transformed by the inverse FFT, giving the correlation ``c``.
+6. The peak is the bin ``b`` in 256 to 511 with the largest
+   ``|cI| + |cQ|``; the lowest such bin wins a tie. Its delay is ``b - 256``.
+
+With this capture alignment an echo at delay ``d`` peaks at bin ``256 + d``
+with all 256 products coherent, for every ``d`` from 0 to 255. Capturing both
+arrays together would leave only ``256 - d`` coherent products (-13 dB at
+``d = 200``).
+
+FFT
+~~~
+
+The transform is radix-2 decimation in frequency, natural order in and
+bit-reversed order out, with a fixed scaling of one half per stage. Stage
+``t = 0 .. 8`` has span ``h = 256 >> t``. For every ``i1`` with
+``(i1 & h) = 0`` and ``i2 = i1 + h``, with ``a = X[i1]``, ``b = X[i2]`` and
+twiddle index ``e = (i1 mod h) << t``:
+
+.. code-block:: text
+
+   X[i1] = sat16((a + b) >>> 1)                    (per component)
+   dif   = a - b                                   (17 bits)
+   forward:  pI = difI*C(e) + difQ*S(e),  pQ = difQ*C(e) - difI*S(e)
+   inverse:  pI = difI*C(e) - difQ*S(e),  pQ = difQ*C(e) + difI*S(e)
+   X[i2] = sat16(pI >>> 15) + j sat16(pQ >>> 15)
+
+   C(e) = floor(16384 * cos(2 pi e / 512) + 0.5)
+   S(e) = floor(16384 * sin(2 pi e / 512) + 0.5)     (e = 0 .. 255)
+
+After the forward transforms, address ``i`` holds bin ``bitrev9(i)``. The
+cross-spectrum is kept in that order, and the normalization writes bin ``k``
+to ``A[bitrev9(k)]`` so that the inverse transform starts in natural order.
+Its output at address ``i`` is correlation bin ``bitrev9(i)``.
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+Each working array is two 256x32 banks, with ``{Q, I}`` in a word. Element
+``i`` lies in bank ``parity(i)`` (the XOR of its nine address bits) at row
+``i >> 1``. The two operands of a butterfly differ in one address bit, so they
+always lie in different banks. The SRAM's read takes 5.4 ns, which leaves no
+time for arithmetic in the same cycle, so each bank reads on even cycles and
+is written three cycles later on odd cycles, with two butterflies in flight
+and a short drain at each stage boundary. One butterfly unit (one complex
+multiplier, twiddle table in logic) does one butterfly every two cycles. The
+cross-spectrum is two 256x48 banks, ``{Q, I}`` at 24 bits each, with bin
+address ``i`` in bank ``i & 1`` at row ``i >> 1``.
+
+A segment takes about 4,600 cycles for each forward transform and 512 for the
+accumulation, so it ends within about 2,400 samples of its capture at the full
+rate. The inverse transform and peak search take about 5,400 cycles. Both fit
+in a 4096-sample period at any legal rate.
+
+Report and re-centring
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each round, at the first sample ``q`` of the next period, the
+correlator reports: ``CORR_PEAK`` takes the peak's delay ``d`` and magnitude,
+and ``CORR_ROUNDS`` counts up. If the magnitude exceeds ``CORR.threshold``,
+``STATUS.peak`` is set, and with ``CTRL.recentre_en`` the correlator decides
+whether to re-centre:
+
+* The tracked window holds delays ``D`` to ``D + N - 1`` (``D`` as it applies
+  to sample ``q``). A peak inside it is left to the tracker.
+* Otherwise the target is ``D' = clamp(d - N/2, 16, 440)``, and if
+  ``D' != D`` the canceller is re-centred from sample ``q + 16``: ``D = D'``,
+  ``F = 0``, every side tap's effective offset returns to its programmed
+  value, and the weights and window are cleared (see above).
+
+The target puts the peak on the centre tap ``c = N/2`` with a fraction of
+zero, where the tracker's balance is already at rest. Subtracting ``N/2``
+alone would set ``D`` below its legal minimum for a peak within ``N/2`` of
+it, so the target is clamped, and a clamped target that equals ``D`` does
+nothing, which keeps a short echo from clearing the weights at every round.
+
+Control timing and precedence
+-----------------------------
+
+Every register write that changes the datapath (``CTRL``, ``DELAY``,
+``STEP``, ``TRACK``, ``SIDE``) takes effect from sample ``m + 16``, where
+``m`` is ``rx_index`` when the write executes in the core. Streams may run
+during a write; the sample at which it lands then depends on the timing of the
+port, so the bench writes such registers only while the streams pause. A value
+applies to every computation that belongs to its sample: ``u[n]``, the side
+samples of ``n``, ``est[n]``, ``out[n]`` and the update from error ``n``.
+
+A second write to the same register before the first has taken effect
+replaces it. ``CORR`` is read by the correlator at the start of each round.
+
+Where changes meet at one sample, the host write wins over a re-centring, and
+a re-centring wins over a tracker step, which is dropped. A write of
+``DELAY`` sets ``D`` (clamped) and ``F``, returns the side taps' effective
+offsets to their programmed values and leaves the weights and window alone. A
+read of ``DELAY`` returns the values that apply to sample ``rx_index``.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge handshake on
+``reg_clk``, asynchronous to ``clk``. The host sets ``reg_addr``,
+``reg_write`` and ``reg_wdata`` and raises ``reg_req``; the block raises
+``reg_ack`` with ``reg_rdata`` valid for a read; the host lowers ``reg_req``
+and the block lowers ``reg_ack``. The front end registers the request and
+holds address, direction and data stable while a request flag crosses into
+``clk`` through a synchronizer, and the core executes the access once, on the
+flag's rising edge. The core holds the read data stable while its acknowledge
+flag is high; the flag crosses back, and the front end captures the read data
+and raises ``reg_ack``.
+
+Resets
+------
+
+``rst_n`` resets the core (everything on ``clk``) and ``reg_rst_n`` the
+register port's front end. Each is asserted asynchronously and released
+through a reset synchronizer in its own domain.
+
+Resetting one domain must not disturb the other while it runs, and must stop
+any transfer in flight. Each reset therefore also clears the other end of the
+handshake, but through a synchronizer in the receiving domain, so that the
+clear takes effect on that domain's clock edge and not in the middle of its
+cycle:
+
+* ``rst_n`` low is synchronized into ``reg_clk`` (two stages) and then
+  clears, on a ``reg_clk`` edge, the front end's acknowledge synchronizer, its
+  read-data capture and ``reg_ack``. ``reg_ack`` and ``reg_rdata`` change only
+  on ``reg_clk`` edges.
+* ``reg_rst_n`` low is synchronized into ``clk`` (two stages) and then
+  clears, on a ``clk`` edge, the core's request synchronizer.
+* The request and acknowledge flags each pass three stages before they act,
+  one more than the clears, so that a flag which a reset cuts short inside the
+  synchronizer is always overtaken by the clear. A read whose acknowledge the
+  core raised just before ``rst_n`` never reaches ``reg_ack``, and a request
+  that ``reg_rst_n`` cuts short is never executed.
+
+==================  ==========================  ==========================
+Reset applied       Core (``clk``)              Front end (``reg_clk``)
+==================  ==========================  ==========================
+``rst_n`` alone     every register at its       ``reg_ack`` and the read
+                    reset value, memories       data cleared two
+                    keep their contents but     ``reg_clk`` edges later;
+                    read as zero, streams       a pending request waits
+                    ignored, ``out_valid``      and is executed once the
+                    low                         core leaves reset
+``reg_rst_n``       request synchronizer        everything cleared at
+alone               cleared two ``clk`` edges   once; ``reg_ack`` low
+                    later; registers and
+                    streams run on
+==================  ==========================  ==========================
+
+Each reset must be held low for at least four cycles of ``reg_clk`` and
+four cycles of ``clk`` (160 ns in the functional mode). That covers the reset
+synchronizer of its own domain (two edges), the clear's synchronizer in the
+other domain (two edges) and its action (one edge). While ``rst_n`` or its
+clear is active, streams are ignored, ``out_valid`` stays low and ``reg_ack``
+stays low.
+
+Clocks and modes
+----------------
+
+==========  ========  ====================  ====================
+Clock       Port      ``func``              ``shift``
+==========  ========  ====================  ====================
+``clk``     ``clk``   7.299 ns (137 MHz)    20 ns
+``reg_clk`` ``reg_clk``  40 ns (25 MHz)     20 ns
+==========  ========  ====================  ====================
+
+The two clocks are asynchronous. In the ``shift`` mode both run at 50 MHz,
+``scan_en`` and ``test_mode`` are high, the reset synchronizers are bypassed
+and the clock gates are open. Eight scan chains (``scan_in[7:0]``,
+``scan_out[7:0]``) are stitched by location after the first placement. Chain
+7 holds the ``reg_clk`` domain alone, so no chain crosses clocks, and no chain
+ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low.
+
+The correlator's clock branch is gated off while ``CTRL.corr_en`` is low and
+no round is running. Each clock gate has a test enable, driven by
+``test_mode``.
+
+Sizes
+-----
+
+The sizing parameter is ``DENSE_TAPS`` (6 to 10). A dense tap costs about
+400 cells (a 48-bit weight with its update adders, its window and history
+registers and its share of the operand multiplexers), and a complex MAC about
+3,600 (four 16 x 18 multipliers of about 850 cells and their adders).
+
+=============  ===========================  =================
+Unit           Memories                     Cells (estimate)
+=============  ===========================  =================
+Delay line     1 x 256x64                   1,800
+Aligner                                     1,500
+Canceller                                   16,400
+Tracker                                     1,200
+Correlator     4 x 256x32, 2 x 256x48       7,500
+Register port                               2,500
+=============  ===========================  =================
+
+The table sums to about 30,900 cells at eight taps and 34,900 at nine. The
+first synthesis at 6, 8, 9 and 10 taps sets ``DENSE_TAPS`` to the value that
+comes nearest 32,000 cells.
