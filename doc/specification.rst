@@ -502,3 +502,97 @@ Register port                               2,500
 The table sums to about 30,900 cells at eight taps and 34,900 at nine. The
 first synthesis at 6, 8, 9 and 10 taps sets ``DENSE_TAPS`` to the value that
 comes nearest 32,000 cells.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV on cells and
+nets, and with the uncertainty of 0.22 ns for setup and 0.05 ns for hold.
+
+==================================  ===========================================
+Path                                Budget
+==================================  ===========================================
+SRAM read to register               7.299 - 0.22 - 5.40 x 1.05 = 1.41 ns, so
+                                    every ``DOUT`` bit goes straight into a
+                                    register beside its pin
+Multiplier                          one cycle, operands and product registered
+``rx_*`` to the first register      7.299 - 2.55 - 0.22 = 4.53 ns
+``ref_*`` to the first register     7.299 - 3.3 - 0.22 = 3.78 ns
+Last register to ``out_*``          7.299 - 3.3 - 0.22 = 3.78 ns
+Register port, in and out           40 - 20 - 0.22 = 19.78 ns
+Crossings between the clocks        one ``clk`` period, without clock latency
+==================================  ===========================================
+
+Port budgets count from the mean clock arrival at the registers, so the tree
+keeps the port registers near that mean. Placed timing, with scan flops, clock
+gates, OCV and uncertainty in, must come within 5% of the period (-0.365 ns)
+before the first full pass.
+
+Floorplan
+---------
+
+The die is an L: a bounding box twice as wide as it is tall, with a notch of
+40% by 40% removed at the northeast corner, where the receive front end sits.
+For a box of width ``W`` and height ``H = W/2`` the L covers
+``0.84 W H = 1.68 H^2``. Cells and macros fill 52% of it at RTL freeze. The
+first estimate of 0.60 mm2 of cells and 0.433 mm2 of macros gives 1.98 mm2 of
+L, so ``H = 1,085 um``, ``W = 2,170 um`` and a notch of 868 x 434 um. Every
+macro and pin is placed relative to the outline, so the final size changes
+only ``W`` and ``H``.
+
+==============  ==========================  ========================================
+Macro           Size (um)                   Place
+==============  ==========================  ========================================
+Delay line      784.5 x 118.8 (256x64)      north edge of the west leg, pins down
+Working arrays  4 x 416.6 x 118.8 (256x32)  south edge, east of the port pins, pins up
+Cross-spectrum  2 x 596.5 x 118.8 (256x48)  a row above the working arrays, pins down
+==============  ==========================  ========================================
+
+The SRAMs have all their signal pins on Metal2 along one long edge, so they
+stay unrotated (mirrored where needed) with those pins facing the logic. The
+canceller fills the middle of the west leg, next to the ``ref_*`` and
+``out_*`` pins on the west edge. The correlator's two rows face each other
+across a channel of about 150 um that holds the butterfly and the accumulator.
+The received pins lie on the notch's lower inner edge. The received path drops
+to its input register just below the revision B strip and runs west above the
+correlator's upper row to the canceller. The register port, clocks, resets and
+test pins use the south edge west of the correlator.
+
+The revision B strip, the tenth of the height under the notch, holds no macro,
+no clock buffer and no register of the received path, and carries a partial
+placement blockage, so that revision B moves few instances.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, with its pins on TopMetal1. The rails join the TopMetal1 straps
+through via stacks where they cross, and the Metal5 straps cross the SRAMs'
+Metal4 supply pins. Under the notch the TopMetal1 straps and their pins end at
+the strip's lower edge, and the strip's rails are fed from Metal5, so that
+revision B removes no pin metal. Nothing enters the notch, and TopMetal2 is
+left to the chip. Signals route on Metal1 to Metal5. The static IR drop is at
+most 3% on each rail.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the south edge and a buffered trunk takes it to the centre
+of the L before the tree. The SRAM clock pins hang on an earlier branch, 0.3 to
+0.5 ns ahead of the registers, because their read paths bind. Every clock net
+keeps the kit's fanout limit of 8. ``reg_clk`` has its own small tree near the
+south edge.
+
+Revision B
+----------
+
+Revision B drops the notch's lower edge by a tenth of the block's height,
+which raises utilization to about 55%, and no macro may sit in the strip. It
+is an ECO on the routed base with unchanged logic. It removes the strip's rows,
+legalizes only the cells that lay in the strip, moves the received pins to the
+new edge in the same order, removes the strip's rails and Metal5 straps, and
+reroutes the nets it touched. SRAMs and clock buffers outside the strip stay,
+moved registers keep their clock leaf nets, and at most 15% of instances move.
+All other pins keep their positions. The ECO writes the pin and moved-instance
+report, is proved equivalent to the base, and is signed off under the same
+limits.

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work
+started, and a second time later from the plan and the requirements alone.
+Each row gives the failing case that was shown, its severity, the fix now in
+the specification (or the reason for none), and the test or run that covers
+it. Bench runs are named after their ``+test`` plusarg (see the testbench
+page).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - A MAC pass takes six edges. Started by the next ``rx_valid``, the
+       estimate for sample n is late, and after a one-slot gap the update
+       lands past the twelve-cycle LMS limit.
+     - Every step is timed from the capture of sample n: the pass for
+       ``est[n+2]`` reads group g at edge 3 + g, the update from error n
+       writes it at edge 4 + g, and the estimate waits in a queue.
+     - ``spacing`` (4, 5, 8, 20 cycles, bit-exact against the model); the
+       canceller's assertion that every weight takes its error within 12
+       cycles; ``FIGURE latency_cycles`` of 3.
+   * - DR-2
+     - serious
+     - The correlator's peak lag became the bulk delay, the window's first
+       tap, so each later report cleared the weights.
+     - The target is the peak's delay less ``N/2``; a peak inside the
+       tracked window is left to the tracker.
+     - ``corr_static`` (4 segments) and ``corr_static16``: one re-centring,
+       none after later reports, echo energy on the centre tap.
+   * - DR-3
+     - serious
+     - Both captures starting together leave only ``256 - d`` coherent
+       products (-13 dB at 200, -33 dB at 250).
+     - B captures 256 samples before A; the peak is taken over bins 256 to
+       511 and the delay is ``bin - 256``.
+     - ``corr_echoes``: echoes at 5, 128, 192 and 250 in one segment, all
+       found; the model prints the peak heights.
+   * - DR-4
+     - serious
+     - The Farrow's four samples span three words for an even pointer, so a
+       two-word buffer misses one input every other slot.
+     - A four-sample shift register fed one sample a slot, none or two in a
+       step's slot.
+     - ``farrow_steps``: even and odd pointers across steps of +1 and -1.
+   * - DR-5
+     - serious
+     - Shifting the dense weights one tap at a fraction wrap leaves each
+       weight a sample from its regressor (residual about 1.9 dB above the
+       echo).
+     - Weights keep their taps at a wrap; the specification states the
+       reading of the wrap rule and why.
+     - ``wraps``: drifting echo with wraps both ways; the model prints the
+       residual per 64 samples around each wrap.
+   * - DR-6
+     - serious
+     - A core reset just after the core raised acknowledge: ``reg_ack`` rises
+       with cleared data. A port reset while the request is in the core's
+       synchronizer: the core executes a transfer whose port is in reset.
+     - Each reset clears the other end of the handshake through a
+       synchronizer, and the flags pass one stage more than the clears.
+     - ``resets``: ``rst_n`` swept over every ``clk`` cycle of a read and a
+       write at several ``reg_clk`` phases, ``reg_rst_n`` over a write.
+   * - DR-7
+     - serious
+     - A side tap at +127 with a bulk delay of 40 reads samples not yet
+       written; the correlator could return a delay below what the stream
+       can serve.
+     - The legal read window (15 to 442) is derived; the bulk delay is
+       clamped to 16..440; a side tap outside the window is held at zero
+       weight. We chose a larger smallest delay over forwarding from the
+       pairing buffer, which saves the forwarding multiplexers at the cost of
+       about ten samples of reach.
+     - ``window``: delay 16, and delay 40 with a side tap at +127, leads 0
+       and 64; the delay line's assertion that every read lies in the
+       written window.
+   * - DR-8
+     - serious
+     - Revision B shortens the TopMetal1 straps under the notch, so supply
+       pins move.
+     - The straps and their pins end at the strip's lower edge in the base,
+       and the strip's rails are fed from Metal5.
+     - The floorplan check; revision B's pin report compares every pin
+       shape, supplies included.
+   * - DR-9
+     - serious
+     - The unit table and its per-tap and per-MAC costs disagreed, so the
+       choice of ``DENSE_TAPS`` depended on which figure held.
+     - Costs derived from bit counts; the table sums to about 30,900 cells
+       at eight taps.
+     - First synthesis at 6, 8, 9 and 10 taps, counted by module without
+       synthesis buffers (``runs/``).
+   * - DR-10
+     - serious
+     - A butterfly that reads in one cycle and writes back in the next has
+       1.8 ns for a complex multiply after the SRAM's derated read.
+     - Read on even cycles, write three cycles later on odd cycles, two
+       butterflies in flight.
+     - Placed timing of every bank's read to write-back; transforms against
+       the model; the correlator's assertion that no bank reads and writes in
+       one cycle.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-11
+     - serious
+     - An early/late balance over the two halves of eight taps settles the
+       echo at tap 3.5 with a fraction of 128, where the interpolator's gain
+       at the band edge is 0.42 and the taps leave a residual near -20 dB.
+     - The balance leaves out the centre tap ``N/2`` and compares equal
+       numbers of taps on each side; re-centring sets the fraction to zero,
+       so the peak falls on the centre tap.
+     - ``corr_static``: echo energy on the centre tap; the model prints the
+       residual at tap 3.5 against the centre tap.
+   * - DR-12
+     - serious
+     - Side taps read raw samples at ``D + offset``, so at a wrap they jump a
+       whole sample with their weights (residual 1.6 times the side echo).
+     - The effective offsets step against each wrap, so the side taps'
+       absolute delays stay put.
+     - ``wraps``: effective offsets read back across each wrap; the model
+       prints the side-tap residual with and without the compensation.
+   * - DR-13
+     - serious
+     - Each reset cleared flops that the other, running domain samples,
+       asynchronously, so the host could take ``reg_ack`` high with part of
+       the data cleared.
+     - Each cross-domain clear is synchronized to the receiving clock, and
+       the minimum reset length covers it.
+     - ``resets``; the port's crossing structure in the sign-off crossing
+       check.
+   * - DR-14
+     - serious
+     - Re-centring on an echo just above the smallest delay set the bulk
+       delay below it, and the tracker could step below it again.
+     - The bulk delay is clamped at re-centring and in the tracker, which
+       holds the fraction at a limit; a clamped target equal to the current
+       delay does nothing.
+     - ``window``: re-centring on an echo at 17 clamps to 16.
+   * - DR-15
+     - serious
+     - A gap in the received stream let estimate n+3 overwrite estimate n+2
+       in a single holding register.
+     - A two-entry estimate queue; each subtraction removes one entry.
+     - ``spacing``: the stream with spacings alternating 4 and 8.
