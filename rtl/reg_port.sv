@@ -1,0 +1,189 @@
+// Register port between the host's four-phase handshake on reg_clk and the
+// core on clk. The front end holds the access stable and raises a request
+// flag, which the core synchronizes and executes once on its rising edge. The
+// core's acknowledge flag comes back the same way and raises reg_ack. Both
+// flags pass three stages before they act, and each reset reaches the other
+// domain through two, so a flag that a reset cuts short is cleared before it
+// acts.
+
+module reg_port (
+  input  logic        reg_clk,
+  // The reset pin also enters the core as data, for the cross clear
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        reg_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        clk,
+  input  logic        rst_n_pin,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        acc_valid,
+  output logic        acc_write,
+  output logic [7:0]  acc_addr,
+  output logic [31:0] acc_wdata,
+  input  logic [31:0] acc_rdata
+);
+
+  // Front end reset
+  logic port_rst_n;
+
+  sync_reset port_reset (
+    .clk(reg_clk),
+    .rst_n_in(reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(port_rst_n)
+  );
+
+  // Core reset seen from the front end
+  logic core_active;
+  logic front_clear_n;
+
+  sync_bit core_reset_sync (
+    .clk(reg_clk),
+    .rst_n(port_rst_n),
+    .d(rst_n_pin),
+    .q(core_active)
+  );
+
+  assign front_clear_n = port_rst_n & (core_active | test_mode);
+
+  // Port reset seen from the core
+  logic port_active;
+  logic core_clear_n;
+
+  sync_bit port_reset_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .d(reg_rst_n),
+    .q(port_active)
+  );
+
+  assign core_clear_n = core_rst_n & (port_active | test_mode);
+
+  // Front end request and held access
+  logic        request;
+  logic        hold_write;
+  logic [7:0]  hold_addr;
+  logic [31:0] hold_wdata;
+  logic        ack_seen;
+  logic        accept;
+
+  assign accept = reg_req & ~request & ~reg_ack & ~ack_seen;
+
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      request <= 1'b0;
+    end else if (!reg_req) begin
+      request <= 1'b0;
+    end else if (accept) begin
+      request <= 1'b1;
+    end
+  end
+
+  // The held access has no reset: a port reset must not change it while the
+  // core may be sampling it in the same cycle.
+  always_ff @(posedge reg_clk) begin
+    if (accept) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  // Request into the core
+  logic request_synced;
+  logic request_seen;
+  logic request_taken;
+  logic execute;
+
+  sync_bit request_sync (
+    .clk(clk),
+    .rst_n(core_clear_n),
+    .d(request),
+    .q(request_synced)
+  );
+
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_synced;
+    end
+  end
+
+  assign execute = request_seen & ~request_taken;
+
+  // Execute once
+  logic read_pending;
+  logic core_ack;
+  logic [31:0] read_hold;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_taken <= 1'b0;
+      acc_valid <= 1'b0;
+      acc_write <= 1'b0;
+      acc_addr <= '0;
+      acc_wdata <= '0;
+      read_pending <= 1'b0;
+      core_ack <= 1'b0;
+    end else begin
+      request_taken <= request_seen;
+      acc_valid <= execute;
+      if (execute) begin
+        acc_write <= hold_write;
+        acc_addr <= hold_addr;
+        acc_wdata <= hold_wdata;
+      end
+      read_pending <= acc_valid;
+      core_ack <= request_seen & (core_ack | read_pending);
+    end
+  end
+
+  // The read data has no reset: the front end can still capture it in the
+  // reg_clk cycle after a core reset asserts, and it then returns the read
+  // that the core executed.
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_hold <= acc_rdata;
+    end
+  end
+
+  // Acknowledge into the front end
+  logic ack_synced;
+
+  sync_bit ack_sync (
+    .clk(reg_clk),
+    .rst_n(front_clear_n),
+    .d(core_ack),
+    .q(ack_synced)
+  );
+
+  always_ff @(posedge reg_clk or negedge front_clear_n) begin
+    if (!front_clear_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_synced;
+    end
+  end
+
+  // Host acknowledge and read data
+  always_ff @(posedge reg_clk or negedge front_clear_n) begin
+    if (!front_clear_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else if (ack_seen && request && !reg_ack) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= read_hold;
+    end else if (!ack_seen) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end
+  end
+
+endmodule
