@@ -1,0 +1,385 @@
+// Background correlator of the reference and received streams, on its own gated clock.
+// Each segment period captures 512 reference samples into B and, 256 samples later, 256
+// received samples into A, transforms both and accumulates A times conj(B) into the
+// cross-spectrum; the period after the last segment normalizes the spectrum into A,
+// transforms it back and searches bins 256 to 511 for the peak, which is reported at the
+// first sample of the next period.
+
+module correlator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               corr_en_raw,
+  input  logic               corr_en,
+  input  logic [4:0]         segments,
+  input  logic [15:0]        threshold,
+  input  logic               ref_valid,
+  input  logic signed [15:0] ref_i,
+  input  logic signed [15:0] ref_q,
+  // Periods repeat every 4096 samples, so the top index bits are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]        ref_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               rx_valid,
+  input  logic signed [15:0] rx_i,
+  input  logic signed [15:0] rx_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]        rx_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               report,
+  output logic [7:0]         peak_delay,
+  output logic [16:0]        peak_mag,
+  output logic               peak_above,
+  output logic [7:0]         rounds,
+  output logic               ev_fft_sat,
+  output logic               busy
+);
+
+  // Clock branch
+  logic gclk;
+  logic running;
+
+  assign busy = running | report | ev_fft_sat;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(corr_en_raw | busy),
+    .test_enable(test_mode),
+    .gclk(gclk)
+  );
+
+  // Period events
+  logic boundary;
+  logic boundary_lead;
+  logic capture_last;
+  logic armed;
+
+  assign boundary = rx_valid & (rx_index[11:0] == 12'd0);
+  assign boundary_lead = rx_valid & (rx_index[11:0] == 12'd4032);
+  assign capture_last = rx_valid & (rx_index[11:0] == 12'd511);
+
+  // armed: corr_en has applied without a break since a sample q - 64
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!corr_en) begin
+      armed <= 1'b0;
+    end else if (boundary_lead) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // Round sequence
+  typedef enum logic [3:0] {
+    IDLE,
+    CAPTURE,
+    FORWARD_B,
+    FORWARD_A,
+    ACCUMULATE,
+    WAIT,
+    NORMALIZE,
+    INVERSE,
+    SEARCH,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  segment;
+  logic [3:0]  last_segment;
+  logic [15:0] round_threshold;
+  logic        start_transform;
+  logic        transform_a;
+  logic        transform_inverse;
+  logic        start_accumulate;
+  logic        start_normalize;
+  logic        start_search;
+  logic        engine_done;
+  logic [7:0]  engine_delay;
+  logic [16:0] engine_mag;
+
+  assign running = state != IDLE;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      segment <= '0;
+      last_segment <= '0;
+      round_threshold <= '0;
+      start_transform <= 1'b0;
+      transform_a <= 1'b0;
+      transform_inverse <= 1'b0;
+      start_accumulate <= 1'b0;
+      start_normalize <= 1'b0;
+      start_search <= 1'b0;
+      report <= 1'b0;
+      peak_delay <= '0;
+      peak_mag <= '0;
+      peak_above <= 1'b0;
+      rounds <= '0;
+    end else begin
+      start_transform <= 1'b0;
+      start_accumulate <= 1'b0;
+      start_normalize <= 1'b0;
+      start_search <= 1'b0;
+      report <= 1'b0;
+      if (!corr_en) begin
+        state <= IDLE;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (boundary && armed) begin
+              state <= CAPTURE;
+              segment <= '0;
+              last_segment <= 4'(segments - 5'd1);
+              round_threshold <= threshold;
+            end
+          end
+          CAPTURE: begin
+            if (capture_last) begin
+              state <= FORWARD_B;
+              start_transform <= 1'b1;
+              transform_a <= 1'b0;
+              transform_inverse <= 1'b0;
+            end
+          end
+          FORWARD_B: begin
+            if (engine_done) begin
+              state <= FORWARD_A;
+              start_transform <= 1'b1;
+              transform_a <= 1'b1;
+            end
+          end
+          FORWARD_A: begin
+            if (engine_done) begin
+              state <= ACCUMULATE;
+              start_accumulate <= 1'b1;
+            end
+          end
+          ACCUMULATE: begin
+            if (engine_done) begin
+              state <= WAIT;
+            end
+          end
+          WAIT: begin
+            if (boundary) begin
+              if (segment == last_segment) begin
+                state <= NORMALIZE;
+                start_normalize <= 1'b1;
+              end else begin
+                state <= CAPTURE;
+                segment <= segment + 4'd1;
+              end
+            end
+          end
+          NORMALIZE: begin
+            if (engine_done) begin
+              state <= INVERSE;
+              start_transform <= 1'b1;
+              transform_a <= 1'b1;
+              transform_inverse <= 1'b1;
+            end
+          end
+          INVERSE: begin
+            if (engine_done) begin
+              state <= SEARCH;
+              start_search <= 1'b1;
+            end
+          end
+          SEARCH: begin
+            if (engine_done) begin
+              state <= DONE;
+            end
+          end
+          DONE: begin
+            if (boundary) begin
+              report <= 1'b1;
+              peak_delay <= engine_delay;
+              peak_mag <= engine_mag;
+              peak_above <= engine_mag > 17'(round_threshold);
+              rounds <= rounds + 8'd1;
+              // the next round starts at the same boundary
+              if (armed) begin
+                state <= CAPTURE;
+                segment <= '0;
+                last_segment <= 4'(segments - 5'd1);
+                round_threshold <= threshold;
+              end else begin
+                state <= IDLE;
+              end
+            end
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Capture
+  // B takes every reference sample of a period's first 512 while the engine leaves it
+  // alone, so that it holds ref[q] onwards whichever boundary starts the round.
+  logic        b_free;
+  logic        capture_b;
+  logic [8:0]  capture_b_index;
+  logic [31:0] capture_b_data;
+  logic        capture_a;
+  logic [7:0]  capture_a_index;
+  logic [31:0] capture_a_data;
+
+  assign b_free = (state != FORWARD_B) & (state != FORWARD_A) & (state != ACCUMULATE);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_b <= 1'b0;
+      capture_b_index <= '0;
+      capture_b_data <= '0;
+      capture_a <= 1'b0;
+      capture_a_index <= '0;
+      capture_a_data <= '0;
+    end else begin
+      capture_b <= ref_valid & (ref_index[11:9] == 3'd0) & b_free;
+      if (ref_valid) begin
+        capture_b_index <= ref_index[8:0];
+        capture_b_data <= {ref_q, ref_i};
+      end
+      capture_a <= rx_valid & (rx_index[11:8] == 4'd1) & (state == CAPTURE);
+      if (rx_valid) begin
+        capture_a_index <= rx_index[7:0];
+        capture_a_data <= {rx_q, rx_i};
+      end
+    end
+  end
+
+  // Engine
+  logic [1:0]  engine_a_enable;
+  logic [1:0]  engine_b_enable;
+  logic        engine_write;
+  logic [7:0]  engine_addr0;
+  logic [7:0]  engine_addr1;
+  logic [31:0] engine_wdata0;
+  logic [31:0] engine_wdata1;
+  logic [31:0] a_rdata0;
+  logic [31:0] a_rdata1;
+  logic [31:0] b_rdata0;
+  logic [31:0] b_rdata1;
+  logic [1:0]  spectrum_enable;
+  logic [1:0]  spectrum_write;
+  logic [7:0]  spectrum_addr0;
+  logic [7:0]  spectrum_addr1;
+  logic [47:0] spectrum_wdata;
+  logic [47:0] spectrum_rdata0;
+  logic [47:0] spectrum_rdata1;
+
+  fft_engine u_fft_engine (
+    .clk(gclk),
+    .rst_n(rst_n),
+    .abort(~corr_en),
+    .start_transform(start_transform),
+    .transform_a(transform_a),
+    .transform_inverse(transform_inverse),
+    .start_accumulate(start_accumulate),
+    .first_segment(segment == 4'd0),
+    .start_normalize(start_normalize),
+    .start_search(start_search),
+    .done(engine_done),
+    .a_enable(engine_a_enable),
+    .b_enable(engine_b_enable),
+    .work_write(engine_write),
+    .work_addr0(engine_addr0),
+    .work_addr1(engine_addr1),
+    .work_wdata0(engine_wdata0),
+    .work_wdata1(engine_wdata1),
+    .a_rdata0(a_rdata0),
+    .a_rdata1(a_rdata1),
+    .b_rdata0(b_rdata0),
+    .b_rdata1(b_rdata1),
+    .spectrum_enable(spectrum_enable),
+    .spectrum_write(spectrum_write),
+    .spectrum_addr0(spectrum_addr0),
+    .spectrum_addr1(spectrum_addr1),
+    .spectrum_wdata(spectrum_wdata),
+    .spectrum_rdata0(spectrum_rdata0),
+    .spectrum_rdata1(spectrum_rdata1),
+    .peak_delay(engine_delay),
+    .peak_mag(engine_mag),
+    .saturated(ev_fft_sat)
+  );
+
+  // Working array B: element i in bank parity(i), row i >> 1
+  logic       b_bank;
+  logic [1:0] b_capture_enable;
+
+  assign b_bank = ^capture_b_index;
+  assign b_capture_enable = {capture_b & b_bank, capture_b & ~b_bank};
+
+  sram_256x32 u_bank_b0 (
+    .clk(gclk),
+    .enable(b_capture_enable[0] | engine_b_enable[0]),
+    .write(capture_b | engine_write),
+    .addr(capture_b ? capture_b_index[8:1] : engine_addr0),
+    .wdata(capture_b ? capture_b_data : engine_wdata0),
+    .rdata(b_rdata0)
+  );
+
+  sram_256x32 u_bank_b1 (
+    .clk(gclk),
+    .enable(b_capture_enable[1] | engine_b_enable[1]),
+    .write(capture_b | engine_write),
+    .addr(capture_b ? capture_b_index[8:1] : engine_addr1),
+    .wdata(capture_b ? capture_b_data : engine_wdata1),
+    .rdata(b_rdata1)
+  );
+
+  // Working array A: a capture writes rx into element i and the zero pad into i + 256,
+  // which lies in the other bank
+  logic       a_bank;
+  logic [7:0] a_sample_row;
+  logic [7:0] a_pad_row;
+
+  assign a_bank = ^capture_a_index;
+  assign a_sample_row = {1'b0, capture_a_index[7:1]};
+  assign a_pad_row = {1'b1, capture_a_index[7:1]};
+
+  sram_256x32 u_bank_a0 (
+    .clk(gclk),
+    .enable(capture_a | engine_a_enable[0]),
+    .write(capture_a | engine_write),
+    .addr(capture_a ? (a_bank ? a_pad_row : a_sample_row) : engine_addr0),
+    .wdata(capture_a ? (a_bank ? 32'd0 : capture_a_data) : engine_wdata0),
+    .rdata(a_rdata0)
+  );
+
+  sram_256x32 u_bank_a1 (
+    .clk(gclk),
+    .enable(capture_a | engine_a_enable[1]),
+    .write(capture_a | engine_write),
+    .addr(capture_a ? (a_bank ? a_sample_row : a_pad_row) : engine_addr1),
+    .wdata(capture_a ? (a_bank ? capture_a_data : 32'd0) : engine_wdata1),
+    .rdata(a_rdata1)
+  );
+
+  // Cross-spectrum: bin address i in bank i & 1, row i >> 1
+  sram_256x48 u_spectrum0 (
+    .clk(gclk),
+    .enable(spectrum_enable[0]),
+    .write(spectrum_write[0]),
+    .addr(spectrum_addr0),
+    .wdata(spectrum_wdata),
+    .rdata(spectrum_rdata0)
+  );
+
+  sram_256x48 u_spectrum1 (
+    .clk(gclk),
+    .enable(spectrum_enable[1]),
+    .write(spectrum_write[1]),
+    .addr(spectrum_addr1),
+    .wdata(spectrum_wdata),
+    .rdata(spectrum_rdata1)
+  );
+
+  // Captures and the engine never meet in a bank
+  capture_b_engine : assert property (@(posedge gclk) !(capture_b && (engine_b_enable != 2'b00)));
+  capture_a_engine : assert property (@(posedge gclk) !(capture_a && (engine_a_enable != 2'b00)));
+
+endmodule
