@@ -69,8 +69,17 @@ def to_int16(signal):
     return real, imag
 
 
-def reference(rng, count, rms=5000):
-    ref_i, ref_q = to_int16(band_limited_noise(rng, count, rms))
+def levelled(signal, rms, window=256):
+    """Slow level control: the power over any window of this length stays near rms."""
+    power = np.convolve(np.abs(signal) ** 2 / 2, np.ones(window) / window, mode="same")
+    return signal * rms / np.sqrt(power)
+
+
+def reference(rng, count, rms=5000, window=None):
+    signal = band_limited_noise(rng, count, rms)
+    if window:
+        signal = levelled(signal, rms, window)
+    ref_i, ref_q = to_int16(signal)
     return ref_i, ref_q, ref_i + 1j * ref_q
 
 
@@ -245,9 +254,454 @@ def case_spacing(taps):
     return session
 
 
+def piecewise_delay(samples, pieces):
+    """Delay per sample from (start, delay) pieces; a delay may be a (from, to) ramp."""
+    delay = np.zeros(samples)
+    for number, (start, value) in enumerate(pieces):
+        end = pieces[number + 1][0] if number + 1 < len(pieces) else samples
+        if isinstance(value, tuple):
+            delay[start:end] = np.linspace(value[0], value[1], end - start, endpoint=False)
+        else:
+            delay[start:end] = value
+    return delay
+
+
+def case_corr_echoes(taps):
+    """Single-segment rounds, one echo at 5, 128, 192 and 250 samples in turn."""
+    rng = np.random.default_rng(303)
+    lead = 16
+    delays = (5, 128, 192, 250)
+    first = 4096
+    round_length = 2 * lm.PERIOD
+    reports = [first + (r + 1) * round_length for r in range(len(delays))]
+    samples = reports[-1] + 128
+    # a transmitter's level control keeps the captured energy alike from round to round
+    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead), window=256)
+    pieces = [(0, delays[0])] + [(first + r * round_length - 2048, d) for r, d in enumerate(delays)][1:]
+    echo = 0.4 * np.exp(0.3j) * delayed(ref, piecewise_delay(len(ref), pieces))
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("corr_echoes", ref_i, ref_q, rx_i, rx_q, lead, taps)
+    session.extras.update(delays=delays)
+
+    session.write(lm.ADDR_CORR, 100 << 16 | 1)
+    session.write(lm.ADDR_CTRL, lm.CORR_EN)
+    session.read(lm.ADDR_CORR)
+    for report in reports:
+        session.stream_to(report + 64)
+        session.read(lm.ADDR_CORR_PEAK)
+        session.read(lm.ADDR_CORR_ROUNDS)
+        session.read_status(STICKY_AND_LIVE | lm.CORR_BUSY)
+        session.write(lm.ADDR_STATUS, lm.PEAK)
+
+    # clearing corr_en ends the running round without a report
+    session.write(lm.ADDR_CTRL, 0)
+    session.stream_to(samples)
+    session.read_status(STICKY_AND_LIVE | lm.CORR_BUSY)
+    session.read(lm.ADDR_CORR_ROUNDS)
+    return session
+
+
+def static_echo_session(name, taps, segments, rounds, seed, tail):
+    rng = np.random.default_rng(seed)
+    lead = 32
+    round_length = (segments + 1) * lm.PERIOD
+    reports = [4096 + (r + 1) * round_length for r in range(rounds)]
+    samples = reports[-1] + tail
+    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    echo = 0.4 * np.exp(-0.5j) * delayed(ref, 180.3)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session(name, ref_i, ref_q, rx_i, rx_q, lead, taps)
+    session.extras.update(echo=echo[:samples], other=other, reports=reports)
+
+    session.write(lm.ADDR_STEP, 1 | 10 << 8)
+    session.write(lm.ADDR_DELAY, delay_word(60))
+    session.write(lm.ADDR_CORR, 1000 << 16 | segments)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN | lm.CORR_EN | lm.RECENTRE_EN)
+    return session, reports, samples
+
+
+def case_corr_static(taps):
+    """A static echo at 180.3: the first report re-centres, the second doesn't."""
+    session, reports, samples = static_echo_session("corr_static", taps, 4, 2, 404, 1024)
+    session.stream_to(8192 + 320)
+    session.read(lm.ADDR_CORR_ROUNDS)
+    session.read_status(STICKY_AND_LIVE | lm.CORR_BUSY)
+
+    for report in reports:
+        session.stream_to(report + 64)
+        session.read(lm.ADDR_CORR_PEAK)
+        session.read(lm.ADDR_CORR_ROUNDS)
+        session.read(lm.ADDR_DELAY)
+        session.read_status()
+        session.write(lm.ADDR_STATUS, lm.PEAK | lm.RECENTRED)
+        session.read_status()
+
+    session.stream_to(samples)
+    session.read(lm.ADDR_DELAY)
+    session.read_weights()
+    return session
+
+
+def case_corr_static16(taps):
+    """The static echo at 180.3 with 16 segments, one round and its report."""
+    session, reports, samples = static_echo_session("corr_static16", taps, 16, 1, 405, 272)
+    session.stream_to(40000)
+    session.read(lm.ADDR_CORR_ROUNDS)
+    session.read_status(STICKY_AND_LIVE | lm.CORR_BUSY)
+
+    session.stream_to(reports[0] + 64)
+    session.read(lm.ADDR_RX_COUNT)
+    session.read(lm.ADDR_CORR_PEAK)
+    session.read(lm.ADDR_CORR_ROUNDS)
+    session.read(lm.ADDR_DELAY)
+    session.read_status()
+
+    session.stream_to(samples)
+    session.read_weights(sides=False)
+    return session
+
+
+def case_farrow_steps(taps):
+    """Bulk steps of +1 and -1 from even and odd pointers, by the tracker and by host writes."""
+    rng = np.random.default_rng(505)
+    lead = 64
+    run = lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN
+    # (length, bulk, fraction, echo delay, CTRL, side offsets, expected wrap)
+    phases = [
+        (1280, 100, 248, 105.97, run, None, +1),
+        (1280, 101, 250, 106.99, run, None, +1),
+        (1280, 104, 6, 107.0, run, None, -1),
+        (1280, 103, 5, 106.0, run, None, -1),
+        (1280, 150, 254, 154.99, lm.CANCEL_EN | lm.ADAPT_EN, None, 0),
+        (1024, 440, 250, 445.97, run, (2, 3), 0),
+        (1024, 16, 5, 18.98, run, (-1, -2), 0),
+    ]
+    host_steps = [(151, 0), (150, 255), (149, 255), (150, 0)]
+    samples = sum(phase[0] for phase in phases)
+    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    starts = np.cumsum([0] + [phase[0] for phase in phases])[:-1]
+    pieces = [(int(start), phase[3]) for start, phase in zip(starts, phases)]
+    delay = piecewise_delay(len(ref), pieces)
+    echo = 0.4 * np.exp(1.2j) * delayed(ref, delay)
+    side_pieces = [(0, 0.0)] + [(int(start), 0.08 if phase[5] else 0.0) for start, phase in zip(starts, phases)][1:]
+    side_gain = piecewise_delay(len(ref), side_pieces)
+    side_delay = np.full(len(ref), 20.0)
+    for start, phase in zip(starts, phases):
+        if phase[5]:
+            side_delay[start:start + phase[0]] = phase[1] + phase[5][0]
+    echo = echo + side_gain * delayed(ref, side_delay)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("farrow_steps", ref_i, ref_q, rx_i, rx_q, lead, taps)
+    session.write(lm.ADDR_STEP, 1 | 4 << 8)
+
+    for start, (length, bulk, frac, _, ctrl, offsets, wrap) in zip(starts, phases):
+        if offsets:
+            for tap, offset in enumerate(offsets):
+                session.write(lm.ADDR_SIDE + tap, side(offset))
+        session.write(lm.ADDR_DELAY, delay_word(bulk, frac))
+        session.write(lm.ADDR_CTRL, ctrl | lm.CLEAR)
+        if ctrl & lm.TRACK_EN:
+            session.stream(length)
+        else:
+            step = length // (len(host_steps) + 1)
+            for bulk_step, frac_step in host_steps:
+                session.stream(step)
+                session.read(lm.ADDR_DELAY)
+                session.write(lm.ADDR_DELAY, delay_word(bulk_step, frac_step))
+            session.stream_to(start + length)
+        session.read(lm.ADDR_DELAY)
+        session.read_status()
+        session.write(lm.ADDR_STATUS, lm.WRAPPED)
+        for tap in range(2):
+            session.read(lm.ADDR_SIDE + tap)
+        wraps = [event for event in session.model.events
+                 if event[1] == "wrap" and start <= event[0] < start + length]
+        if wrap and not any(event[2] == wrap for event in wraps):
+            raise RuntimeError(f"farrow_steps: no wrap {wrap:+d} in the phase from {start}")
+        if not wrap and wraps:
+            raise RuntimeError(f"farrow_steps: unexpected wrap in the phase from {start}")
+    session.read_weights()
+    return session
+
+
+def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
+    rng = np.random.default_rng(606)
+    lead = 1
+    samples = 14000
+    bulk = 120
+    frac = 230
+    start = bulk + 4 + frac / 256
+    up = start + 50 / 256
+    down = up - 80 / 256
+    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    pieces = [(0, start), (1500, (start, up)), (5500, up), (7000, (up, down)), (13000, down)]
+    main = 0.35 * np.exp(2.0j) * delayed(ref, piecewise_delay(len(ref), pieces))
+    sides = 0.15j * delayed(ref, bulk + 50) + 0.07 * delayed(ref, bulk - 40)
+    echo = (main + sides)[:samples]
+    rx_i, rx_q, other = received(rng, echo)
+    session = Session(name, ref_i, ref_q, rx_i, rx_q, lead, taps, **model_options)
+    session.extras.update(echo=echo, other=other, main=main[:samples], sides=sides[:samples])
+
+    session.write(lm.ADDR_STEP, 2 | 4 << 8)
+    session.write(lm.ADDR_DELAY, delay_word(bulk, frac))
+    session.write(lm.ADDR_SIDE + 0, side(50))
+    session.write(lm.ADDR_SIDE + 1, side(-40))
+    session.write(lm.ADDR_TRACK, threshold)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
+    for pause in pauses:
+        session.stream_to(pause)
+        session.read(lm.ADDR_DELAY)
+        session.read(lm.ADDR_SIDE + 0)
+        session.read(lm.ADDR_SIDE + 1)
+        session.read_status()
+        session.write(lm.ADDR_STATUS, lm.WRAPPED)
+        session.read(lm.ADDR_WDENSE + 2 * (taps // 2))
+        session.read(lm.ADDR_WSIDE)
+        session.read(lm.ADDR_WSIDE + 1)
+    session.stream_to(samples)
+    return session
+
+
+def wrap_samples(session):
+    return [event[0] for event in session.model.events if event[1] == "wrap"]
+
+
+def case_wraps(taps):
+    """A slowly drifting echo that makes the tracker wrap up, then down."""
+    wraps = wrap_samples(wraps_session(taps))
+    directions = [event[2] for event in wraps_session(taps).model.events if event[1] == "wrap"]
+    if 1 not in directions or -1 not in directions:
+        raise RuntimeError("wraps: the drift did not wrap both ways")
+    pauses = sorted({(sample // 64 + 2) * 64 for sample in wraps} | {1024})
+    session = wraps_session(taps, pauses=pauses)
+    session.read_weights()
+    return session
+
+
+def case_window(taps):
+    """Smallest delay and side taps at the edges of the written window, aligned streams."""
+    rng = np.random.default_rng(707)
+    lead = 0
+    corr_start = 4096
+    reports = [16384, 24576]
+    samples = reports[-1] + 128
+    ref_i, ref_q, ref = reference(rng, samples)
+    main = piecewise_delay(samples, [(0, 20.0), (2048, 44.0), (corr_start, 17.0)])
+    echo = 0.4 * np.exp(-2.2j) * delayed(ref, main)
+    near = piecewise_delay(samples, [(0, 15.0), (2048, 15.0), (corr_start, 60.0)])
+    far = piecewise_delay(samples, [(0, 143.0), (2048, 167.0), (corr_start, 227.0)])
+    echo = echo + 0.10 * delayed(ref, near) + 0.06j * delayed(ref, far)
+    rx_i, rx_q, other = received(rng, echo)
+    session = Session("window", ref_i, ref_q, rx_i, rx_q, lead, taps)
+    run = lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN
+
+    # smallest bulk delay: side reads at 15 (inside) and 14 (outside)
+    session.write(lm.ADDR_STEP, 1 | 3 << 8)
+    for tap, offset in enumerate((-1, -2, 127, 126)):
+        session.write(lm.ADDR_SIDE + tap, side(offset))
+    session.write(lm.ADDR_CTRL, run)
+    session.stream(1024)
+    session.read(lm.ADDR_DELAY)
+    session.stream_to(2048)
+    for tap in range(lm.SIDE_TAPS):
+        session.read(lm.ADDR_SIDE + tap)
+    session.read_status()
+    session.read_weights()
+
+    # bulk delay 40: +127 reads at 167, -127 at -87 and -26 at 14
+    for tap, offset in enumerate((-25, -127, 127, -26)):
+        session.write(lm.ADDR_SIDE + tap, side(offset))
+    session.write(lm.ADDR_DELAY, delay_word(40))
+    session.write(lm.ADDR_CTRL, run | lm.CLEAR)
+    session.stream(17)
+    for tap in range(lm.SIDE_TAPS):
+        session.read(lm.ADDR_SIDE + tap)
+    session.stream_to(corr_start)
+    for tap in range(lm.SIDE_TAPS):
+        session.read(lm.ADDR_SIDE + tap)
+    session.read_status()
+    session.read_weights()
+
+    # re-centring on an echo at 17 clamps the bulk delay to 16
+    for tap, offset in enumerate((-40, 127, -128, 100)):
+        session.write(lm.ADDR_SIDE + tap, side(offset))
+    session.write(lm.ADDR_DELAY, delay_word(100))
+    session.write(lm.ADDR_CORR, 100 << 16 | 1)
+    session.write(lm.ADDR_CTRL, run | lm.CORR_EN | lm.RECENTRE_EN | lm.CLEAR)
+    session.write(lm.ADDR_STATUS, lm.STICKY)
+    for report in reports:
+        session.stream_to(report + 64)
+        session.read(lm.ADDR_CORR_PEAK)
+        session.read(lm.ADDR_CORR_ROUNDS)
+        session.read(lm.ADDR_DELAY)
+        for tap in range(lm.SIDE_TAPS):
+            session.read(lm.ADDR_SIDE + tap)
+        session.read_status()
+        session.write(lm.ADDR_STATUS, lm.RECENTRED | lm.PEAK)
+    session.stream_to(samples)
+    session.read_weights()
+    return session
+
+
+def case_registers(taps):
+    """Every register through the port: reset values, fields, clamps, W1C and unmapped addresses."""
+    rng = np.random.default_rng(808)
+    lead = 0
+    samples = 3584
+    ref_i, ref_q, ref = reference(rng, samples, rms=3000)
+    echo = 3.0 * np.exp(0.4j) * delayed(ref, 30.0)
+    rx_i, rx_q, other = received(rng, echo)
+    session = Session("registers", ref_i, ref_q, rx_i, rx_q, lead, taps)
+    mapped = [lm.ADDR_ID, lm.ADDR_CTRL, lm.ADDR_DELAY, lm.ADDR_STEP, lm.ADDR_TRACK, lm.ADDR_CORR,
+              lm.ADDR_STATUS, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS]
+    mapped += [lm.ADDR_SIDE + tap for tap in range(lm.SIDE_TAPS)]
+    mapped += [lm.ADDR_WDENSE + k for k in range(20)] + [lm.ADDR_WSIDE + k for k in range(8)]
+    unmapped = [0x0A, 0x0F, 0x14, 0x20, 0x3F, 0x54, 0x5F, 0x68, 0x80, 0xC3, 0xFF]
+
+    # reset values
+    for address in mapped + unmapped:
+        session.read(address)
+
+    # read-write fields
+    session.write(lm.ADDR_STEP, ALL)
+    session.read(lm.ADDR_STEP)
+    session.write(lm.ADDR_TRACK, ALL)
+    session.read(lm.ADDR_TRACK)
+    session.write(lm.ADDR_CTRL, ALL)
+    session.read(lm.ADDR_CTRL)
+    for value in (0x12340000, 0xFFFF001F, 0x00800011, 0x0100000A):
+        session.write(lm.ADDR_CORR, value)
+        session.read(lm.ADDR_CORR)
+    session.write(lm.ADDR_STEP, 0x0101)
+    session.write(lm.ADDR_STEP, 0x0A00)
+    session.read(lm.ADDR_STEP)
+    session.write(lm.ADDR_TRACK, 0x10)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN)
+    session.read(lm.ADDR_CTRL)
+
+    # DELAY and SIDE follow the samples
+    session.write(lm.ADDR_DELAY, 0x00FF0005)
+    session.write(lm.ADDR_SIDE + 0, 0x0000007F)
+    session.write(lm.ADDR_SIDE + 1, 0xFFFFFF80)
+    session.write(lm.ADDR_SIDE + 2, 0x12345601)
+    session.write(lm.ADDR_SIDE + 3, 0x000000FE)
+    session.read(lm.ADDR_DELAY)
+    for tap in range(lm.SIDE_TAPS):
+        session.read(lm.ADDR_SIDE + tap)
+    session.stream(17)
+    session.read(lm.ADDR_DELAY)
+    for tap in range(lm.SIDE_TAPS):
+        session.read(lm.ADDR_SIDE + tap)
+    for value in (0x000001FF, ALL, 0x00000010, 0x0080000F):
+        session.write(lm.ADDR_DELAY, value)
+        session.stream(20)
+        session.read(lm.ADDR_DELAY)
+        for tap in range(lm.SIDE_TAPS):
+            session.read(lm.ADDR_SIDE + tap)
+        session.read_status(0xF << lm.SIDE_OUT_SHIFT)
+
+    # read-only and unmapped writes are ignored
+    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS,
+                    lm.ADDR_WDENSE, lm.ADDR_WDENSE + 1, lm.ADDR_WSIDE] + unmapped:
+        session.write(address, 0xA5A5A5A5)
+    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS,
+                    lm.ADDR_WDENSE, lm.ADDR_WDENSE + 1, lm.ADDR_WSIDE] + unmapped:
+        session.read(address)
+
+    # an echo beyond the weight range with a large step, and a tracker wrap
+    session.write(lm.ADDR_DELAY, delay_word(24, 255))
+    session.write(lm.ADDR_STEP, 0x0000)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
+    session.stream_to(3072)
+
+    # STATUS clears bit by bit
+    session.read_status(ALL)
+    session.write(lm.ADDR_STATUS, lm.WEIGHT_SAT)
+    session.read_status(ALL)
+    session.write(lm.ADDR_STATUS, 0)
+    session.read_status(ALL)
+    session.write(lm.ADDR_STATUS, ALL)
+    session.read_status(ALL)
+    session.read_weights()
+
+    # the clear bit reads zero and empties the weights
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.CLEAR)
+    session.read(lm.ADDR_CTRL)
+    session.stream(64)
+    session.read_weights()
+    session.write(lm.ADDR_CTRL, 0)
+    session.stream_to(samples)
+    session.read(lm.ADDR_RX_COUNT)
+    session.read_status(ALL)
+    for address in mapped:
+        session.read(address)
+    return session
+
+
+def case_saturation(taps):
+    """Weight, output and transform saturation and their STATUS bits."""
+    rng = np.random.default_rng(909)
+    lead = 64
+    weight_end = 3072
+    flip = 4608
+    output_end = 5120
+    report = 16384
+    samples = report + 128
+    total = stimulus_length(samples, lead)
+    quiet = band_limited_noise(rng, total, 3000)
+    loud = band_limited_noise(rng, total, 7000)
+    n = np.arange(total)
+    tone = 46000 * np.exp(2j * np.pi * 0.1 * n)
+    signal = np.where(n < weight_end, quiet, np.where(n < output_end, loud, tone))
+    ref_i, ref_q = to_int16(signal)
+    ref = ref_i + 1j * ref_q
+    gain = np.where(n < weight_end, 3.0, np.where(n < flip, 0.9, np.where(n < output_end, -0.9, 0.5)))
+    echo = (gain * delayed(ref, 30.0))[:samples]
+    rx_i, rx_q, other = received(rng, echo)
+    session = Session("saturation", ref_i, ref_q, rx_i, rx_q, lead, taps)
+
+    # an echo three times unity saturates the weights
+    session.write(lm.ADDR_DELAY, delay_word(26))
+    session.write(lm.ADDR_STEP, 0x0400)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN)
+    session.stream_to(weight_end)
+    session.read_status(ALL)
+    session.read_weights(sides=False)
+    session.write(lm.ADDR_STATUS, ALL)
+
+    # a sign flip of a converged echo doubles the output
+    session.write(lm.ADDR_STEP, 0x0402)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.CLEAR)
+    session.stream_to(flip - 64)
+    session.read_status(ALL)
+    session.stream_to(output_end)
+    session.read_status(ALL)
+    session.write(lm.ADDR_STATUS, ALL)
+
+    # a full-scale tone into the correlator
+    session.write(lm.ADDR_CORR, 100 << 16 | 1)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.CORR_EN)
+    session.stream_to(report + 64)
+    session.read_status(ALL)
+    session.read(lm.ADDR_CORR_PEAK)
+    session.read(lm.ADDR_CORR_ROUNDS)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN)
+    session.stream_to(samples)
+    session.read_status(ALL)
+    return session
+
+
 CASES = {
     "workload": case_workload,
     "spacing": case_spacing,
+    "corr_echoes": case_corr_echoes,
+    "corr_static": case_corr_static,
+    "corr_static16": case_corr_static16,
+    "farrow_steps": case_farrow_steps,
+    "wraps": case_wraps,
+    "window": case_window,
+    "registers": case_registers,
+    "saturation": case_saturation,
 }
 
 
