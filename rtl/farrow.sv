@@ -40,154 +40,115 @@ module farrow (
   assign x2[0] = x2_i;
   assign x2[1] = x2_q;
 
-  // Coefficients
+  // Coefficients, from the differences of neighbouring samples
+  logic signed [16:0] diff_0 [2];
+  logic signed [16:0] diff_m1 [2];
+  logic signed [16:0] diff_2 [2];
+  logic signed [17:0] span [2];
+  logic signed [18:0] bend [2];
   logic signed [19:0] k1 [2];
   logic signed [19:0] k2 [2];
   logic signed [18:0] k3 [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      k1[c] = -2 * 20'(xm1[c]) - 3 * 20'(x0[c]) + 6 * 20'(x1[c]) - 20'(x2[c]);
-      k2[c] = 3 * 20'(xm1[c]) - 6 * 20'(x0[c]) + 3 * 20'(x1[c]);
-      k3[c] = -19'(xm1[c]) + 3 * 19'(x0[c]) - 3 * 19'(x1[c]) + 19'(x2[c]);
+      diff_0[c] = 17'(x0[c]) - 17'(x1[c]);
+      diff_m1[c] = 17'(xm1[c]) - 17'(x0[c]);
+      diff_2[c] = 17'(x2[c]) - 17'(xm1[c]);
+      span[c] = 18'(diff_m1[c]) + 18'(diff_0[c]);
+      bend[c] = 19'(diff_m1[c]) - 19'(diff_0[c]);
+      k3[c] = 19'(diff_2[c]) + 3 * 19'(diff_0[c]);
+      k2[c] = 3 * 20'(bend[c]);
+      k1[c] = -20'(k3[c]) - 3 * 20'(span[c]);
     end
   end
 
-  // Stage 1 operands
-  logic               valid_1;
-  logic [7:0]         frac_1;
-  logic signed [19:0] k1_1 [2];
-  logic signed [19:0] k2_1 [2];
-  logic signed [18:0] k3_1 [2];
-  logic signed [15:0] x0_1 [2];
+  // Sequence, one Horner step a cycle
+  logic step_1;
+  logic step_2;
+  logic step_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1 <= 1'b0;
-      frac_1 <= '0;
-      for (int c = 0; c < 2; c++) begin
-        k1_1[c] <= '0;
-        k2_1[c] <= '0;
-        k3_1[c] <= '0;
-        x0_1[c] <= '0;
-      end
+      step_1 <= 1'b0;
+      step_2 <= 1'b0;
+      step_3 <= 1'b0;
     end else begin
-      valid_1 <= start;
-      if (start) begin
-        frac_1 <= frac;
-        for (int c = 0; c < 2; c++) begin
-          k1_1[c] <= k1[c];
-          k2_1[c] <= k2[c];
-          k3_1[c] <= k3[c];
-          x0_1[c] <= x0[c];
-        end
-      end
+      step_1 <= start;
+      step_2 <= step_1;
+      step_3 <= step_2;
     end
   end
 
-  // First Horner step
-  logic signed [27:0] product_1 [2];
-  logic signed [20:0] sum_1 [2];
-  logic [23:0]        gain;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      product_1[c] = k3_1[c] * $signed({1'b0, frac_1});
-      sum_1[c] = 21'(product_1[c] >>> 8) + 21'(k2_1[c]);
-    end
-  end
-
-  assign gain = frac_1 * SIXTH;
-
-  // Stage 2 operands
-  logic               valid_2;
-  logic [7:0]         frac_2;
-  logic [23:0]        gain_2;
-  logic signed [20:0] a2_2 [2];
-  logic signed [19:0] k1_2 [2];
-  logic signed [15:0] x0_2 [2];
+  // Multiplicand per step: k3, then the running sum, then the fraction's
+  // gain for the last step
+  logic [7:0]         frac_held;
+  logic [23:0]        multiplier;
+  logic signed [20:0] operand [2];
+  logic signed [19:0] k1_held [2];
+  logic signed [19:0] k2_held [2];
+  logic signed [15:0] x0_held [2];
+  logic signed [46:0] sum [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2 <= 1'b0;
-      frac_2 <= '0;
-      gain_2 <= '0;
+      frac_held <= '0;
+      multiplier <= '0;
       for (int c = 0; c < 2; c++) begin
-        a2_2[c] <= '0;
-        k1_2[c] <= '0;
-        x0_2[c] <= '0;
+        operand[c] <= '0;
+        k1_held[c] <= '0;
+        k2_held[c] <= '0;
+        x0_held[c] <= '0;
       end
-    end else begin
-      valid_2 <= valid_1;
-      if (valid_1) begin
-        frac_2 <= frac_1;
-        gain_2 <= gain;
-        for (int c = 0; c < 2; c++) begin
-          a2_2[c] <= sum_1[c];
-          k1_2[c] <= k1_1[c];
-          x0_2[c] <= x0_1[c];
-        end
-      end
-    end
-  end
-
-  // Second Horner step
-  logic signed [29:0] product_2 [2];
-  logic signed [20:0] sum_2 [2];
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      product_2[c] = a2_2[c] * $signed({1'b0, frac_2});
-      sum_2[c] = 21'(product_2[c] >>> 8) + 21'(k1_2[c]);
-    end
-  end
-
-  // Stage 3 operands
-  logic               valid_3;
-  logic [7:0]         frac_3;
-  logic [23:0]        gain_3;
-  logic signed [20:0] a3_3 [2];
-  logic signed [15:0] x0_3 [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_3 <= 1'b0;
-      frac_3 <= '0;
-      gain_3 <= '0;
+    end else if (start) begin
+      frac_held <= frac;
+      multiplier <= 24'(frac);
       for (int c = 0; c < 2; c++) begin
-        a3_3[c] <= '0;
-        x0_3[c] <= '0;
+        operand[c] <= 21'(k3[c]);
+        k1_held[c] <= k1[c];
+        k2_held[c] <= k2[c];
+        x0_held[c] <= x0[c];
       end
-    end else begin
-      valid_3 <= valid_2;
-      if (valid_2) begin
-        frac_3 <= frac_2;
-        gain_3 <= gain_2;
-        for (int c = 0; c < 2; c++) begin
-          a3_3[c] <= sum_2[c];
-          x0_3[c] <= x0_2[c];
-        end
+    end else if (step_1 || step_2) begin
+      if (step_2) begin
+        multiplier <= frac_held * SIXTH;
+      end
+      for (int c = 0; c < 2; c++) begin
+        operand[c] <= sum[c][28:8];
       end
     end
   end
 
-  // Last Horner step and one sixth. With y = a3 * frac and r its low byte,
-  // (y >>> 8) * 43691 equals (a3 * gain - r * 43691) / 256 exactly, so we
-  // subtract r * 43691 from the product with the gain and shift by 26.
-  logic [15:0]        remainder_full [2];
+  // Multiply-add per component. The first two steps add k2 and k1 below the
+  // shift by 8. In the last one, with y = a3 * frac and r its low byte,
+  // (y >>> 8) * 43691 equals (a3 * frac * 43691 - r * 43691) / 256 exactly,
+  // so we subtract r * 43691 and add x(0) above the shift by 26.
+  logic [15:0]        remainder [2];
   logic [23:0]        correction [2];
-  logic signed [46:0] scaled [2];
+  logic signed [46:0] addend [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      remainder[c] = operand[c][7:0] * frac_held;
+      correction[c] = remainder[c][7:0] * SIXTH;
+      if (step_1) begin
+        addend[c] = 47'($signed({k2_held[c], 8'd0}));
+      end else if (step_2) begin
+        addend[c] = 47'($signed({k1_held[c], 8'd0}));
+      end else begin
+        addend[c] = 47'($signed({x0_held[c], 26'd0})) - 47'(correction[c]);
+      end
+      sum[c] = operand[c] * $signed({1'b0, multiplier}) + addend[c];
+    end
+  end
+
+  // Saturation and output
   logic signed [20:0] result [2];
   logic signed [15:0] result_sat [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      remainder_full[c] = a3_3[c][7:0] * frac_3;
-      correction[c] = remainder_full[c][7:0] * SIXTH;
-      scaled[c] = a3_3[c] * $signed({1'b0, gain_3})
-                - 47'($signed({1'b0, correction[c]}))
-                + 47'($signed({x0_3[c], 26'd0}));
-      result[c] = scaled[c][46:26];
+      result[c] = sum[c][46:26];
       if (result[c] > 21'sd32767) begin
         result_sat[c] = 16'sd32767;
       end else if (result[c] < -21'sd32768) begin
@@ -198,15 +159,14 @@ module farrow (
     end
   end
 
-  // Output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       u_i <= '0;
       u_q <= '0;
     end else begin
-      done <= valid_3;
-      if (valid_3) begin
+      done <= step_3;
+      if (step_3) begin
         u_i <= result_sat[0];
         u_q <= result_sat[1];
       end
