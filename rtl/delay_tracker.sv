@@ -27,29 +27,6 @@ module delay_tracker #(
   localparam int INDEX_BITS = $clog2(COMPONENTS + 1);
   localparam int TOTAL_BITS = 23 + $clog2(COMPONENTS);
 
-  // Snapshot, I and Q of tap 0 first
-  logic signed [11:0] snapshot [COMPONENTS];
-  logic [7:0] threshold_held;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < COMPONENTS; j++) begin
-        snapshot[j] <= '0;
-      end
-      threshold_held <= '0;
-    end else if (start) begin
-      for (int k = 0; k < DENSE_TAPS; k++) begin
-        snapshot[2*k] <= w_i[24*k+12 +: 12];
-        snapshot[2*k+1] <= w_q[24*k+12 +: 12];
-      end
-      threshold_held <= threshold;
-    end else if (squaring) begin
-      for (int j = 0; j < COMPONENTS - 1; j++) begin
-        snapshot[j] <= snapshot[j+1];
-      end
-    end
-  end
-
   // Sequence
   logic [INDEX_BITS-1:0] index;
   logic squaring;
@@ -80,6 +57,29 @@ module delay_tracker #(
       summed_tap <= index[INDEX_BITS-1:1];
       scaling <= summing & ~squaring & ~start;
       deciding <= scaling & ~start;
+    end
+  end
+
+  // Snapshot, I and Q of tap 0 first
+  logic signed [11:0] snapshot [COMPONENTS];
+  logic [7:0] threshold_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < COMPONENTS; j++) begin
+        snapshot[j] <= '0;
+      end
+      threshold_held <= '0;
+    end else if (start) begin
+      for (int k = 0; k < DENSE_TAPS; k++) begin
+        snapshot[2*k] <= w_i[24*k+12 +: 12];
+        snapshot[2*k+1] <= w_q[24*k+12 +: 12];
+      end
+      threshold_held <= threshold;
+    end else if (squaring) begin
+      for (int j = 0; j < COMPONENTS - 1; j++) begin
+        snapshot[j] <= snapshot[j+1];
+      end
     end
   end
 

@@ -1,9 +1,9 @@
 // Cubic Farrow interpolator in Horner form, bit-exact to the integer formula
 // of the specification, for the I and Q components. The coefficients are formed
-// from the inputs in the start cycle and the two first Horner steps take a
-// cycle each. The last step and the multiply by 43691 / 2^18 share one product
-// with a precomputed gain, so that every multiply has registered operands and
-// the result is ready four cycles after start.
+// from the inputs in the start cycle, and each component has one multiply-add
+// that takes the three Horner steps in the next three cycles. The last step
+// multiplies by the fraction times 43691, so it also applies the scaling by
+// one sixth, and the result is registered four cycles after start.
 
 module farrow (
   input  logic               clk,
@@ -80,8 +80,8 @@ module farrow (
     end
   end
 
-  // Multiplicand per step: k3, then the running sum, then the fraction's
-  // gain for the last step
+  // Step operands: k3 times the fraction, then each running sum h + k times
+  // the fraction, the last one times the fraction and 43691
   logic [7:0]         frac_held;
   logic [23:0]        multiplier;
   logic signed [20:0] operand [2];
@@ -119,18 +119,18 @@ module farrow (
     end
   end
 
-  // Multiply-add per component. The first two steps add k2 and k1 below the
-  // shift by 8. In the last one, with y = a3 * frac and r its low byte,
-  // (y >>> 8) * 43691 equals (a3 * frac * 43691 - r * 43691) / 256 exactly,
-  // so we subtract r * 43691 and add x(0) above the shift by 26.
-  logic [15:0]        remainder [2];
+  // Multiply-add per component. The first two steps add k2 and k1 above the
+  // shift by 8. In the last, with s = h + k1, y = s * frac and r the low byte
+  // of y, (y >>> 8) * 43691 equals (s * frac * 43691 - r * 43691) / 256
+  // exactly, so we subtract r * 43691 and add x(0) above the shift by 26.
+  logic [7:0]         remainder [2];
   logic [23:0]        correction [2];
   logic signed [46:0] addend [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       remainder[c] = operand[c][7:0] * frac_held;
-      correction[c] = remainder[c][7:0] * SIXTH;
+      correction[c] = remainder[c] * SIXTH;
       if (step_1) begin
         addend[c] = 47'($signed({k2_held[c], 8'd0}));
       end else if (step_2) begin
