@@ -1,0 +1,77 @@
+# Loimaa-ICS build: synthesis, floorplan, placement and their checks.
+# Each stage reruns only when the content of its inputs changes.
+
+include tools/tools.mk
+
+DESIGN = loimaa
+DENSE_TAPS ?= 8
+RESULTS ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+FUNC_SDC = constraints/loimaa_func.sdc
+SHIFT_SDC = constraints/loimaa_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/loimaa_common.sdc
+FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
+
+export RESULTS_DIR = $(RESULTS)
+export FLOW_THREADS
+export SDC_FILE = $(FUNC_SDC)
+
+# Content stamps
+# A stamp holds the hash of its stage's inputs and settings, and is rewritten
+# only when that hash changes, so make reruns a stage by content, not dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place ci-flow check-floorplan picture early eqcheck cell-count clean FORCE
+all: place
+
+$(RESULTS)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(DENSE_TAPS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.stamp
+	SYNTH_DIR=$(RESULTS) SYNTH_THREADS=$(SYNTH_THREADS) DENSE_TAPS=$(DENSE_TAPS) \
+	RTL_FILES="$(RTL_FILES)" SRAM_MACROS="$(SRAM_MACROS)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	$(SYNTH) > $(RESULTS)/1_synth.log 2>&1 || { tail -20 $(RESULTS)/1_synth.log; exit 1; }
+	@grep "FLOW-040" $(RESULTS)/1_synth.log
+
+$(RESULTS)/2_floorplan.stamp: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/pdn.tcl $(FLOW_LIBRARY) $(SDC_FILES),$(ROUTER_VERSION))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.stamp
+	NETLIST=$(RESULTS)/1_synth.v $(ROUTER) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 \
+	|| { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
+
+$(RESULTS)/3_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_LIBRARY) $(SDC_FILES),$(ROUTER_VERSION))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_place.stamp
+	$(ROUTER) flow/place.tcl > $(RESULTS)/3_place.log 2>&1 || { tail -20 $(RESULTS)/3_place.log; exit 1; }
+	@grep -A1 "^Design area" $(RESULTS)/3_place.log
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Checks
+check-floorplan: $(RESULTS)/3_place.odb
+	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
+
+ci-flow: $(RESULTS)/3_place.odb
+	$(ROUTER) scripts/check_flow.tcl > $(RESULTS)/check_flow.log 2>&1 || { cat $(RESULTS)/check_flow.log; exit 1; }
+	@tail -5 $(RESULTS)/check_flow.log
+
+picture: $(RESULTS)/3_place.odb
+	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=runs/loimaa_place.png IMAGE_RESOLUTION=2.5 \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:

@@ -1,0 +1,34 @@
+# Loimaa-ICS functional mode
+
+set core_period 7.299
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+
+# Scan shift and the test bypasses are off in this mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/loimaa_common.sdc
+
+# Received stream
+set_input_delay {*}$core_outside -max 2.55 [get_ports {rx_i[*] rx_q[*] rx_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {rx_i[*] rx_q[*] rx_valid}]
+
+# Reference stream
+set_input_delay {*}$core_outside -max 3.3 [get_ports {ref_i[*] ref_q[*] ref_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {ref_i[*] ref_q[*] ref_valid}]
+
+# Cancelled stream
+set_output_delay {*}$core_outside -max 3.3 [get_ports {out_i[*] out_q[*] out_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {out_i[*] out_q[*] out_valid}]
+
+# Register port
+set_input_delay {*}$port_outside -max 20.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$port_outside -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan data only moves with scan_en high, which this mode holds low, so the
+# scan pins carry nothing that the functional budgets could time.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

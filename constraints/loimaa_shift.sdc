@@ -1,0 +1,35 @@
+# Loimaa-ICS scan shift mode
+
+set core_period 20.0
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+
+# Shift with the reset synchronizers bypassed and the clock gates open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/loimaa_common.sdc
+
+# Streams keep their functional budgets
+set_input_delay {*}$core_outside -max 2.55 [get_ports {rx_i[*] rx_q[*] rx_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {rx_i[*] rx_q[*] rx_valid}]
+set_input_delay {*}$core_outside -max 3.3 [get_ports {ref_i[*] ref_q[*] ref_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {ref_i[*] ref_q[*] ref_valid}]
+set_output_delay {*}$core_outside -max 3.3 [get_ports {out_i[*] out_q[*] out_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {out_i[*] out_q[*] out_valid}]
+
+# Register port at half the shift period
+set_input_delay {*}$port_outside -max 10.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$port_outside -max 10.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan chains, chain 7 on reg_clk
+set_input_delay {*}$core_outside -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$port_outside -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_outside -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[7]}]
