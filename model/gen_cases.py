@@ -144,7 +144,8 @@ class Session:
     def stream(self, samples, spacing=4, compare=True, alternate=False, workload=False):
         if self.count + samples > self.received:
             raise ValueError(f"{self.name}: stream past the stimulus")
-        assert 4 <= spacing <= 251 or (not alternate and spacing <= 255)
+        if not 4 <= spacing <= (251 if alternate else 255):
+            raise ValueError(f"{self.name}: spacing {spacing} out of range")
         flags = spacing | (self.lead << 8)
         flags |= COMPARE if compare else 0
         flags |= ALTERNATE if alternate else 0
@@ -174,22 +175,14 @@ class Session:
         ref_q[:available] = self.ref_q[:available]
         rx_i[:self.received] = self.rx_i
         rx_q[:self.received] = self.rx_q
-        with open(os.path.join(directory, self.name + ".stim"), "w") as stim:
-            stim.write(HEADER + "\n")
-            for a, b, c, d in zip(ref_i, ref_q, rx_i, rx_q):
-                stim.write(f"{a & 0xFFFF:04x}{b & 0xFFFF:04x}{c & 0xFFFF:04x}{d & 0xFFFF:04x}\n")
-        with open(os.path.join(directory, self.name + ".exp"), "w") as exp:
-            exp.write(HEADER + "\n")
-            for a, b in zip(self.model.out_i, self.model.out_q):
-                exp.write(f"{a & 0xFFFF:04x}{b & 0xFFFF:04x}\n")
-        with open(os.path.join(directory, self.name + ".cmd"), "w") as cmd:
-            cmd.write(HEADER + "\n")
-            for op, arg0, arg1, arg2 in self.commands + [(OP_END, 0, 0, 0)]:
-                cmd.write(f"{op:02x}{arg0:02x}{arg1:08x}{arg2:08x}\n")
-
-
-def stimulus_length(received, lead):
-    return received + lead
+        stimulus = [f"{a & 0xFFFF:04x}{b & 0xFFFF:04x}{c & 0xFFFF:04x}{d & 0xFFFF:04x}"
+                    for a, b, c, d in zip(ref_i, ref_q, rx_i, rx_q)]
+        expected = [f"{a & 0xFFFF:04x}{b & 0xFFFF:04x}" for a, b in zip(self.model.out_i, self.model.out_q)]
+        commands = [f"{op:02x}{arg0:02x}{arg1:08x}{arg2:08x}"
+                    for op, arg0, arg1, arg2 in self.commands + [(OP_END, 0, 0, 0)]]
+        for suffix, lines in ((".stim", stimulus), (".exp", expected), (".cmd", commands)):
+            with open(os.path.join(directory, self.name + suffix), "w") as handle:
+                handle.write("\n".join([HEADER] + lines) + "\n")
 
 
 # Cases
@@ -230,7 +223,7 @@ def case_spacing(taps):
     samples = sum(count for count, _, _ in plan)
     bulk = 60
     lead = 8
-    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    ref_i, ref_q, ref = reference(rng, samples + lead)
     echo = (0.30 * np.exp(-1.1j) * delayed(ref, bulk + 3.8)
             + 0.12 * delayed(ref, bulk + 5.8)
             + 0.08j * delayed(ref, bulk + 21))
@@ -276,7 +269,7 @@ def case_corr_echoes(taps):
     reports = [first + (r + 1) * round_length for r in range(len(delays))]
     samples = reports[-1] + 128
     # a transmitter's level control keeps the captured energy alike from round to round
-    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead), window=256)
+    ref_i, ref_q, ref = reference(rng, samples + lead, window=256)
     pieces = [(0, delays[0])] + [(first + r * round_length - 2048, d) for r, d in enumerate(delays)][1:]
     echo = 0.4 * np.exp(0.3j) * delayed(ref, piecewise_delay(len(ref), pieces))
     rx_i, rx_q, other = received(rng, echo[:samples])
@@ -307,7 +300,7 @@ def static_echo_session(name, taps, segments, rounds, seed, tail):
     round_length = (segments + 1) * lm.PERIOD
     reports = [4096 + (r + 1) * round_length for r in range(rounds)]
     samples = reports[-1] + tail
-    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    ref_i, ref_q, ref = reference(rng, samples + lead)
     echo = 0.4 * np.exp(-0.5j) * delayed(ref, 180.3)
     rx_i, rx_q, other = received(rng, echo[:samples])
     session = Session(name, ref_i, ref_q, rx_i, rx_q, lead, taps)
@@ -378,17 +371,18 @@ def case_farrow_steps(taps):
     ]
     host_steps = [(151, 0), (150, 255), (149, 255), (150, 0)]
     samples = sum(phase[0] for phase in phases)
-    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    ref_i, ref_q, ref = reference(rng, samples + lead)
     starts = np.cumsum([0] + [phase[0] for phase in phases])[:-1]
     pieces = [(int(start), phase[3]) for start, phase in zip(starts, phases)]
     delay = piecewise_delay(len(ref), pieces)
     echo = 0.4 * np.exp(1.2j) * delayed(ref, delay)
-    side_pieces = [(0, 0.0)] + [(int(start), 0.08 if phase[5] else 0.0) for start, phase in zip(starts, phases)][1:]
-    side_gain = piecewise_delay(len(ref), side_pieces)
-    side_delay = np.full(len(ref), 20.0)
-    for start, phase in zip(starts, phases):
-        if phase[5]:
-            side_delay[start:start + phase[0]] = phase[1] + phase[5][0]
+    # a side echo on the first side tap where the phase programs one
+    side_gain = np.zeros(len(ref))
+    side_delay = np.zeros(len(ref))
+    for start, (length, bulk, _, _, _, offsets, _) in zip(starts, phases):
+        if offsets:
+            side_gain[start:start + length] = 0.08
+            side_delay[start:start + length] = bulk + offsets[0]
     echo = echo + side_gain * delayed(ref, side_delay)
     rx_i, rx_q, other = received(rng, echo[:samples])
     session = Session("farrow_steps", ref_i, ref_q, rx_i, rx_q, lead, taps)
@@ -433,7 +427,7 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
     start = bulk + 4 + frac / 256
     up = start + 50 / 256
     down = up - 80 / 256
-    ref_i, ref_q, ref = reference(rng, stimulus_length(samples, lead))
+    ref_i, ref_q, ref = reference(rng, samples + lead)
     pieces = [(0, start), (1500, (start, up)), (5500, up), (7000, (up, down)), (13000, down)]
     main = 0.35 * np.exp(2.0j) * delayed(ref, piecewise_delay(len(ref), pieces))
     sides = 0.15j * delayed(ref, bulk + 50) + 0.07 * delayed(ref, bulk - 40)
@@ -647,7 +641,7 @@ def case_saturation(taps):
     output_end = 5120
     report = 16384
     samples = report + 128
-    total = stimulus_length(samples, lead)
+    total = samples + lead
     quiet = band_limited_noise(rng, total, 3000)
     loud = band_limited_noise(rng, total, 7000)
     n = np.arange(total)

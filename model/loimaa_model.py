@@ -1,10 +1,4 @@
-"""Bit-exact reference model of the Loimaa-ICS echo canceller, in received samples.
-
-The model steps one received sample at a time and keeps every value the
-specification defines per sample (bulk delay, fraction, side-tap offsets,
-enables, steps), so it matches the RTL at any spacing of the streams. The host
-talks to it as the bench does during a pause: write, read, then stream on.
-"""
+"""Bit-exact reference model of Loimaa-ICS, stepped one received sample at a time."""
 
 import math
 
@@ -275,7 +269,7 @@ class Stimulus:
 class SampleParameters:
     """Everything that applies to one received sample."""
 
-    def __init__(self, dense_taps):
+    def __init__(self):
         self.ctrl = 0
         self.delay = DELAY_MIN
         self.frac = 0
@@ -284,10 +278,9 @@ class SampleParameters:
         self.threshold = RESET_TRACK
         self.programmed = [0] * SIDE_TAPS
         self.effective = [0] * SIDE_TAPS
-        self.dense_taps = dense_taps
 
     def copy(self):
-        other = SampleParameters(self.dense_taps)
+        other = SampleParameters()
         other.__dict__.update(self.__dict__)
         other.programmed = list(self.programmed)
         other.effective = list(self.effective)
@@ -305,7 +298,7 @@ class SampleParameters:
 
 
 class Loimaa:
-    """The block seen from its pins, one received sample at a time."""
+    """The block as the host sees it: writes and reads during a pause, then samples."""
 
     def __init__(self, stimulus, dense_taps=DEFAULT_DENSE_TAPS,
                  shift_weights_at_wrap=False, compensate_side_offsets=True):
@@ -331,7 +324,7 @@ class Loimaa:
 
         # per-sample state
         self.count = 0
-        self.params = SampleParameters(dense_taps)
+        self.params = SampleParameters()
         self.previous_params = self.params.copy()
         self.changed_at = set()
         self.window = {}
@@ -351,7 +344,6 @@ class Loimaa:
         self.out_q = []
         self.trace_delay = []
         self.trace_frac = []
-        self.trace_effective = []
         self.reports = []
         self.events = []
 
@@ -577,11 +569,11 @@ class Loimaa:
         n = self.count
         params = self.params
         taps = self.dense_taps
-        stim = self.stimulus
+        stimulus = self.stimulus
 
         # aligner
         position = n - params.delay
-        x = [stim.ref(position + 1), stim.ref(position), stim.ref(position - 1), stim.ref(position - 2)]
+        x = [stimulus.ref(position + 1), stimulus.ref(position), stimulus.ref(position - 1), stimulus.ref(position - 2)]
         u_i = farrow(x[0][0], x[1][0], x[2][0], x[3][0], params.frac)
         u_q = farrow(x[0][1], x[1][1], x[2][1], x[3][1], params.frac)
         self.window[n] = (u_i, u_q)
@@ -592,12 +584,12 @@ class Loimaa:
         inside = [params.inside(tap) for tap in range(SIDE_TAPS)]
         for tap in range(SIDE_TAPS):
             if inside[tap]:
-                regressor.append(stim.ref(n - params.delay - params.effective[tap]))
+                regressor.append(stimulus.ref(n - params.delay - params.effective[tap]))
             else:
                 regressor.append((0, 0))
 
         # estimate and output
-        rx_i, rx_q = stim.rx(n)
+        rx_i, rx_q = stimulus.rx(n)
         cancel = bool(params.ctrl & CANCEL_EN)
         if cancel:
             weights_i, weights_q = self.history.get(n - 3, self.zero_weights)
@@ -636,7 +628,6 @@ class Loimaa:
 
         self.trace_delay.append(params.delay)
         self.trace_frac.append(params.frac)
-        self.trace_effective.append(tuple(params.effective))
         self.history.pop(n - 8, None)
         self.count = n + 1
         self._begin_sample(n + 1)
@@ -709,11 +700,11 @@ class Loimaa:
 
     def _segment(self, current, q):
         """Capture, transforms and accumulation of the segment that began at q."""
-        stim = self.stimulus
-        b_i = [stim.ref(q + i)[0] for i in range(FFT_SIZE)]
-        b_q = [stim.ref(q + i)[1] for i in range(FFT_SIZE)]
-        a_i = [stim.rx(q + CAPTURE_OFFSET + i)[0] for i in range(256)] + [0] * 256
-        a_q = [stim.rx(q + CAPTURE_OFFSET + i)[1] for i in range(256)] + [0] * 256
+        stimulus = self.stimulus
+        b_i = [stimulus.ref(q + i)[0] for i in range(FFT_SIZE)]
+        b_q = [stimulus.ref(q + i)[1] for i in range(FFT_SIZE)]
+        a_i = [stimulus.rx(q + CAPTURE_OFFSET + i)[0] for i in range(256)] + [0] * 256
+        a_q = [stimulus.rx(q + CAPTURE_OFFSET + i)[1] for i in range(256)] + [0] * 256
         fb_i, fb_q, sat_b = fft512(b_i, b_q)
         fa_i, fa_q, sat_a = fft512(a_i, a_q)
         if current["spectrum"] is None:
