@@ -262,27 +262,42 @@ module fft_engine (
     end
   end
 
-  // Twiddle, one cycle after the issue
-  logic signed [15:0] rom_cosine;
-  logic signed [15:0] rom_sine;
+  // Twiddle
+  // One quarter-wave table serves both components: the cosine is looked up in the issue
+  // cycle and the sine in the next, since butterflies are two cycles apart.
+  logic       cosine_half;
+  logic [7:0] cosine_index;
+  logic [7:0] sine_index;
+  logic [7:0] rom_index;
+  logic [14:0] rom_value;
+  logic [14:0] cosine_magnitude;
+  logic        cosine_negative;
   logic signed [15:0] twiddle_cosine;
   logic signed [15:0] twiddle_sine;
 
+  assign cosine_half = index[0] > 8'd128;
+  assign cosine_index = cosine_half ? 8'd0 - index[0] : index[0];
+  assign sine_index = (index[1] > 8'd128) ? index[1] - 8'd128 : 8'd128 - index[1];
+  assign rom_index = valid[0] ? cosine_index : sine_index;
+
   twiddle_rom u_twiddle_rom (
-    .index(index[1]),
-    .cosine(rom_cosine),
-    .sine(rom_sine)
+    .index(rom_index),
+    .value(rom_value)
   );
 
   // With the first operand in bank 1 the difference is taken the other way round, so
   // both twiddle components change sign; the inverse changes the sign of the sine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cosine_magnitude <= '0;
+      cosine_negative <= 1'b0;
       twiddle_cosine <= '0;
       twiddle_sine <= '0;
     end else begin
-      twiddle_cosine <= select[1] ? -rom_cosine : rom_cosine;
-      twiddle_sine <= (select[1] ^ inverse) ? -rom_sine : rom_sine;
+      cosine_magnitude <= rom_value;
+      cosine_negative <= cosine_half ^ select[0];
+      twiddle_cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+      twiddle_sine <= (select[1] ^ inverse) ? -$signed({1'b0, rom_value}) : $signed({1'b0, rom_value});
     end
   end
 
