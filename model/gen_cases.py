@@ -359,21 +359,22 @@ def case_farrow_steps(taps):
     rng = np.random.default_rng(505)
     lead = 64
     run = lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN
-    # (length, bulk, fraction, echo delay, CTRL, side offsets, expected wrap)
+    # (length, bulk, fraction, echo past the centre tap, CTRL, side offsets, expected wrap)
     phases = [
-        (1280, 100, 248, 105.97, run, None, +1),
-        (1280, 101, 250, 106.99, run, None, +1),
-        (1280, 104, 6, 107.0, run, None, -1),
-        (1280, 103, 5, 106.0, run, None, -1),
-        (1280, 150, 254, 154.99, lm.CANCEL_EN | lm.ADAPT_EN, None, 0),
-        (1024, 440, 250, 445.97, run, (2, 3), 0),
-        (1024, 16, 5, 18.98, run, (-1, -2), 0),
+        (1280, 100, 248, 1.97, run, None, +1),
+        (1280, 101, 250, 1.99, run, None, +1),
+        (1280, 104, 6, -1.0, run, None, -1),
+        (1280, 103, 5, -1.0, run, None, -1),
+        (1280, 150, 254, 0.99, lm.CANCEL_EN | lm.ADAPT_EN, None, 0),
+        (1024, 440, 250, 1.97, run, (2, 3), 0),
+        (1024, 16, 5, -1.02, run, (-1, -2), 0),
     ]
     host_steps = [(151, 0), (150, 255), (149, 255), (150, 0)]
     samples = sum(phase[0] for phase in phases)
     ref_i, ref_q, ref = reference(rng, samples + lead)
     starts = np.cumsum([0] + [phase[0] for phase in phases])[:-1]
-    pieces = [(int(start), phase[3]) for start, phase in zip(starts, phases)]
+    centre = taps // 2
+    pieces = [(int(start), phase[1] + centre + phase[3]) for start, phase in zip(starts, phases)]
     delay = piecewise_delay(len(ref), pieces)
     echo = 0.4 * np.exp(1.2j) * delayed(ref, delay)
     # a side echo on the first side tap where the phase programs one
@@ -424,7 +425,7 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
     samples = 14000
     bulk = 120
     frac = 230
-    start = bulk + 4 + frac / 256
+    start = bulk + taps // 2 + frac / 256
     up = start + 50 / 256
     down = up - 80 / 256
     ref_i, ref_q, ref = reference(rng, samples + lead)
