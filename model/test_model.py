@@ -188,7 +188,7 @@ def read_words(path):
         return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("name", ["workload", "registers"])
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
 def test_committed_case_matches_the_model(name, tmp_path):
     gen_cases.build(name).save(tmp_path)
     for suffix in (".cmd", ".stim", ".exp"):
