@@ -165,7 +165,6 @@ module fft_engine (
   logic [7:0] issue_row0;
   logic [7:0] issue_row1;
   logic       issue_select;
-  logic [7:0] issue_index;
 
   assign issue = issuing & (normalize | search | (~step[0] & ~step[9]));
   assign pair = step[8:1];
@@ -189,12 +188,10 @@ module fft_engine (
       issue_select = ^first_index;
       issue_row0 = issue_select ? second_row : first_index[8:1];
       issue_row1 = issue_select ? first_index[8:1] : second_row;
-      issue_index = twiddle_index;
     end else begin
       issue_select = ^row;
       issue_row0 = row;
       issue_row1 = row;
-      issue_index = step[7:0];
     end
   end
 
@@ -203,7 +200,7 @@ module fft_engine (
   logic [7:0]       row0 [DEPTH];
   logic [7:0]       row1 [4];
   logic             select [4];
-  logic [7:0]       index [4];
+  logic [7:0]       angle [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,21 +211,22 @@ module fft_engine (
       for (int k = 0; k < 4; k++) begin
         row1[k] <= '0;
         select[k] <= 1'b0;
-        index[k] <= '0;
       end
+      angle[0] <= '0;
+      angle[1] <= '0;
     end else begin
       valid <= abort ? '0 : {valid[DEPTH-2:0], issue};
       row0[0] <= issue_row0;
       row1[0] <= issue_row1;
       select[0] <= issue_select;
-      index[0] <= issue_index;
+      angle[0] <= twiddle_index;
       for (int k = 1; k < DEPTH; k++) begin
         row0[k] <= row0[k-1];
       end
+      angle[1] <= angle[0];
       for (int k = 1; k < 4; k++) begin
         row1[k] <= row1[k-1];
         select[k] <= select[k-1];
-        index[k] <= index[k-1];
       end
     end
   end
@@ -275,9 +273,9 @@ module fft_engine (
   logic signed [15:0] twiddle_cosine;
   logic signed [15:0] twiddle_sine;
 
-  assign cosine_half = index[0] > 8'd128;
-  assign cosine_index = cosine_half ? 8'd0 - index[0] : index[0];
-  assign sine_index = (index[1] > 8'd128) ? index[1] - 8'd128 : 8'd128 - index[1];
+  assign cosine_half = angle[0] > 8'd128;
+  assign cosine_index = cosine_half ? 8'd0 - angle[0] : angle[0];
+  assign sine_index = (angle[1] > 8'd128) ? angle[1] - 8'd128 : 8'd128 - angle[1];
   assign rom_index = valid[0] ? cosine_index : sine_index;
 
   twiddle_rom u_twiddle_rom (
@@ -469,7 +467,7 @@ module fft_engine (
         peak_delay <= '0;
       end else if (search && valid[3] && magnitude > peak_mag) begin
         peak_mag <= magnitude;
-        peak_delay <= index[3];
+        peak_delay <= reverse8(row0[3]);
       end
     end
   end
