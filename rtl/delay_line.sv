@@ -1,0 +1,434 @@
+// Reference delay line: 512 samples in one 256x64 SRAM, written in pairs and
+// read by five streams. Each stream keeps a small ring of the samples it will
+// deliver, allocated per received sample with their reference indices; word
+// reads fill them, two samples at a time where the next sample is the other
+// half of the word. The bulk stream feeds the four-sample shift register of the
+// aligner, each side stream its tap history. The arbiter serves the write first,
+// then the stream whose first unread sample is nearest delivery.
+
+module delay_line (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [15:0] ref_i,
+  input  logic signed [15:0] ref_q,
+  input  logic               ref_valid,
+  output logic               ref_cap_valid,
+  output logic signed [15:0] ref_cap_i,
+  output logic signed [15:0] ref_cap_q,
+  output logic [15:0]        ref_cap_index,
+  input  logic               slot_start,
+  input  logic               alloc,
+  input  logic [15:0]        lead_index,
+  input  logic [15:0]        bulk_first,
+  input  logic [2:0]         bulk_count,
+  input  logic [2:0]         bulk_zeros,
+  input  logic [4*16-1:0]    side_index,
+  input  logic [3:0]         side_zero,
+  input  logic [2:0]         deliver_count,
+  output logic               farrow_start,
+  output logic signed [15:0] xm1_i,
+  output logic signed [15:0] xm1_q,
+  output logic signed [15:0] x0_i,
+  output logic signed [15:0] x0_q,
+  output logic signed [15:0] x1_i,
+  output logic signed [15:0] x1_q,
+  output logic signed [15:0] x2_i,
+  output logic signed [15:0] x2_q,
+  output logic [4*16-1:0]    side_i,
+  output logic [4*16-1:0]    side_q,
+  output logic               ev_underrun
+);
+
+  localparam int BULK_DEPTH = 8;
+  localparam int SIDE_DEPTH = 4;
+  localparam int STREAMS = 5;
+
+  localparam logic [1:0] PENDING = 2'd0;
+  localparam logic [1:0] REQUESTED = 2'd1;
+  localparam logic [1:0] FILLED = 2'd2;
+
+  // Slot phases
+  logic phase1;
+  logic phase2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
+    end else begin
+      phase1 <= slot_start;
+      phase2 <= phase1;
+    end
+  end
+
+  // Reference input register beside the pins
+  logic ref_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_cap_valid <= 1'b0;
+      ref_cap_i <= '0;
+      ref_cap_q <= '0;
+      ref_cap_index <= '0;
+      ref_seen <= 1'b0;
+    end else begin
+      ref_cap_valid <= ref_valid;
+      if (ref_valid) begin
+        ref_cap_i <= ref_i;
+        ref_cap_q <= ref_q;
+        ref_cap_index <= ref_seen ? ref_cap_index + 16'd1 : 16'd0;
+        ref_seen <= 1'b1;
+      end
+    end
+  end
+
+  // Pairing buffer: the even sample waits, the odd one completes the word
+  logic [31:0] even_sample;
+  logic        write;
+  logic [7:0]  write_word;
+  logic [15:0] written;
+
+  assign write = ref_cap_valid & ref_cap_index[0];
+  assign write_word = ref_cap_index[8:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_sample <= '0;
+      written <= '0;
+    end else begin
+      if (ref_cap_valid && !ref_cap_index[0]) begin
+        even_sample <= {ref_cap_q, ref_cap_i};
+      end
+      if (write) begin
+        written <= ref_cap_index + 16'd1;
+      end
+    end
+  end
+
+  // Rings
+  logic [1:0]  bulk_state [BULK_DEPTH];
+  logic [8:0]  bulk_index [BULK_DEPTH];
+  logic [31:0] bulk_data [BULK_DEPTH];
+  logic [2:0]  bulk_head;
+  logic [3:0]  bulk_fill;
+
+  logic [1:0]  side_state [4][SIDE_DEPTH];
+  logic [8:0]  side_slot_index [4][SIDE_DEPTH];
+  logic [31:0] side_data [4][SIDE_DEPTH];
+  logic [1:0]  side_head [4];
+  logic [2:0]  side_fill [4];
+
+  // First unread sample of each stream, with its partner in the same word
+  logic                  want [STREAMS];
+  logic [2:0]            want_position [STREAMS];
+  logic [7:0]            want_word [STREAMS];
+  logic [BULK_DEPTH-1:0] want_mask [STREAMS];
+
+  always_comb begin
+    logic       found;
+    logic [2:0] slot;
+    logic [2:0] next;
+
+    want[0] = 1'b0;
+    want_position[0] = '0;
+    want_word[0] = '0;
+    want_mask[0] = '0;
+    found = 1'b0;
+    for (int p = 0; p < BULK_DEPTH; p++) begin
+      slot = bulk_head + 3'(p);
+      next = slot + 3'd1;
+      if (!found && 4'(p) < bulk_fill && bulk_state[slot] == PENDING) begin
+        found = 1'b1;
+        want_position[0] = 3'(p);
+        want_word[0] = bulk_index[slot][8:1];
+        want_mask[0][slot] = 1'b1;
+        if (4'(p + 1) < bulk_fill) begin
+          want[0] = 1'b1;
+          if (!bulk_index[slot][0] && bulk_state[next] == PENDING
+              && bulk_index[next] == {bulk_index[slot][8:1], 1'b1}) begin
+            want_mask[0][next] = 1'b1;
+          end
+        end else begin
+          // the partner may come with the next sample; wait unless it is due soon
+          want[0] = bulk_index[slot][0] || p <= 1;
+        end
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] side_slot;
+      logic [1:0] side_next;
+      want[s+1] = 1'b0;
+      want_position[s+1] = '0;
+      want_word[s+1] = '0;
+      want_mask[s+1] = '0;
+      found = 1'b0;
+      for (int p = 0; p < SIDE_DEPTH; p++) begin
+        side_slot = side_head[s] + 2'(p);
+        side_next = side_slot + 2'd1;
+        if (!found && 3'(p) < side_fill[s] && side_state[s][side_slot] == PENDING) begin
+          found = 1'b1;
+          want_position[s+1] = 3'(p);
+          want_word[s+1] = side_slot_index[s][side_slot][8:1];
+          want_mask[s+1][3'(side_slot)] = 1'b1;
+          if (3'(p + 1) < side_fill[s]) begin
+            want[s+1] = 1'b1;
+            if (!side_slot_index[s][side_slot][0] && side_state[s][side_next] == PENDING
+                && side_slot_index[s][side_next] == {side_slot_index[s][side_slot][8:1], 1'b1}) begin
+              want_mask[s+1][3'(side_next)] = 1'b1;
+            end
+          end else begin
+            want[s+1] = side_slot_index[s][side_slot][0] || p <= 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Arbiter
+  logic                  read;
+  logic [2:0]            read_stream;
+  logic [7:0]            read_word;
+  logic [BULK_DEPTH-1:0] read_mask;
+
+  always_comb begin
+    logic [2:0] best;
+    read = 1'b0;
+    best = '0;
+    read_stream = '0;
+    for (int c = 0; c < STREAMS; c++) begin
+      if (want[c] && (!read || want_position[c] < best)) begin
+        read = 1'b1;
+        best = want_position[c];
+        read_stream = 3'(c);
+      end
+    end
+    read_word = '0;
+    read_mask = '0;
+    for (int c = 0; c < STREAMS; c++) begin
+      if (read_stream == 3'(c)) begin
+        read_word = want_word[c];
+        read_mask = want_mask[c];
+      end
+    end
+    if (write) begin
+      read = 1'b0;
+    end
+  end
+
+  // Memory
+  logic [63:0] rdata;
+
+  sram_256x64 u_sram (
+    .clk(clk),
+    .enable(write | read),
+    .write(write),
+    .addr(write ? write_word : read_word),
+    .wdata({ref_cap_q, ref_cap_i, even_sample}),
+    .rdata(rdata)
+  );
+
+  // The read takes most of the cycle, so the data goes straight into a register
+  logic [63:0]           landed;
+  logic                  tag_valid [2];
+  logic [2:0]            tag_stream [2];
+  logic [BULK_DEPTH-1:0] tag_mask [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed <= '0;
+      for (int t = 0; t < 2; t++) begin
+        tag_valid[t] <= 1'b0;
+        tag_stream[t] <= '0;
+        tag_mask[t] <= '0;
+      end
+    end else begin
+      landed <= rdata;
+      tag_valid[0] <= read;
+      tag_stream[0] <= read_stream;
+      tag_mask[0] <= read_mask;
+      tag_valid[1] <= tag_valid[0];
+      tag_stream[1] <= tag_stream[0];
+      tag_mask[1] <= tag_mask[0];
+    end
+  end
+
+  // Bulk stream and the aligner's shift register; the register takes the
+  // samples of the next position from the cycle the aligner starts on
+  logic [31:0] shift [4];
+  logic [3:0]  pushes_left;
+  logic [3:0]  pushes_due;
+  logic        bulk_pop;
+  logic [2:0]  bulk_tail;
+  logic        bulk_room;
+  logic        bulk_underrun;
+
+  assign pushes_due = pushes_left + (phase1 ? 4'(deliver_count) : 4'd0);
+  assign bulk_pop = pushes_due != 4'd0 && bulk_fill != 4'd0 && bulk_state[bulk_head] == FILLED;
+  assign bulk_tail = bulk_head + bulk_fill[2:0];
+  assign bulk_room = bulk_fill - 4'(bulk_pop) + 4'(bulk_count) <= 4'(BULK_DEPTH);
+  assign bulk_underrun = (phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      // the ring starts with u[4] and u[5], whose samples lie below index zero
+      for (int e = 0; e < BULK_DEPTH; e++) begin
+        bulk_state[e] <= FILLED;
+        bulk_index[e] <= '0;
+        bulk_data[e] <= '0;
+      end
+      bulk_head <= '0;
+      bulk_fill <= 4'd2;
+      for (int k = 0; k < 4; k++) begin
+        shift[k] <= '0;
+      end
+      pushes_left <= '0;
+    end else begin
+      if (read && read_stream == 3'd0) begin
+        for (int e = 0; e < BULK_DEPTH; e++) begin
+          if (read_mask[e]) begin
+            bulk_state[e] <= REQUESTED;
+          end
+        end
+      end
+      if (tag_valid[1] && tag_stream[1] == 3'd0) begin
+        for (int e = 0; e < BULK_DEPTH; e++) begin
+          if (tag_mask[1][e] && bulk_state[e] == REQUESTED) begin
+            bulk_state[e] <= FILLED;
+            bulk_data[e] <= bulk_index[e][0] ? landed[63:32] : landed[31:0];
+          end
+        end
+      end
+      if (alloc && bulk_room) begin
+        for (int k = 0; k < 4; k++) begin
+          if (3'(k) < bulk_count) begin
+            bulk_index[bulk_tail + 3'(k)] <= bulk_first[8:0] + 9'(k);
+            if (3'(k) < bulk_zeros) begin
+              bulk_state[bulk_tail + 3'(k)] <= FILLED;
+              bulk_data[bulk_tail + 3'(k)] <= '0;
+            end else begin
+              bulk_state[bulk_tail + 3'(k)] <= PENDING;
+            end
+          end
+        end
+      end
+      if (bulk_pop) begin
+        bulk_head <= bulk_head + 3'd1;
+        shift[0] <= bulk_data[bulk_head];
+        for (int k = 1; k < 4; k++) begin
+          shift[k] <= shift[k-1];
+        end
+      end
+      bulk_fill <= bulk_fill - 4'(bulk_pop) + ((alloc && bulk_room) ? 4'(bulk_count) : 4'd0);
+      pushes_left <= pushes_due - 4'(bulk_pop);
+    end
+  end
+
+  assign farrow_start = phase1;
+  assign xm1_i = shift[0][15:0];
+  assign xm1_q = shift[0][31:16];
+  assign x0_i = shift[1][15:0];
+  assign x0_q = shift[1][31:16];
+  assign x1_i = shift[2][15:0];
+  assign x1_q = shift[2][31:16];
+  assign x2_i = shift[3][15:0];
+  assign x2_q = shift[3][31:16];
+
+  // Side streams, one sample a slot into the tap history at edge 3
+  logic [3:0] side_underrun;
+  logic [1:0] side_tail [4];
+  logic [3:0] side_pop;
+  logic [3:0] side_push;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      side_tail[s] = side_head[s] + side_fill[s][1:0];
+      side_pop[s] = phase2 && side_fill[s] != 3'd0;
+      side_push[s] = alloc && side_fill[s] - 3'(side_pop[s]) < 3'(SIDE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      // the rings start with x_s[3] to x_s[5], below index zero
+      for (int s = 0; s < 4; s++) begin
+        for (int e = 0; e < SIDE_DEPTH; e++) begin
+          side_state[s][e] <= FILLED;
+          side_slot_index[s][e] <= '0;
+          side_data[s][e] <= '0;
+        end
+        side_head[s] <= '0;
+        side_fill[s] <= 3'd3;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (read && read_stream == 3'(s + 1)) begin
+          for (int e = 0; e < SIDE_DEPTH; e++) begin
+            if (read_mask[e]) begin
+              side_state[s][e] <= REQUESTED;
+            end
+          end
+        end
+        if (tag_valid[1] && tag_stream[1] == 3'(s + 1)) begin
+          for (int e = 0; e < SIDE_DEPTH; e++) begin
+            if (tag_mask[1][e] && side_state[s][e] == REQUESTED) begin
+              side_state[s][e] <= FILLED;
+              side_data[s][e] <= side_slot_index[s][e][0] ? landed[63:32] : landed[31:0];
+            end
+          end
+        end
+        if (side_push[s]) begin
+          side_slot_index[s][side_tail[s]] <= side_index[16*s +: 9];
+          if (side_zero[s]) begin
+            side_state[s][side_tail[s]] <= FILLED;
+            side_data[s][side_tail[s]] <= '0;
+          end else begin
+            side_state[s][side_tail[s]] <= PENDING;
+          end
+        end
+        if (side_pop[s]) begin
+          side_head[s] <= side_head[s] + 2'd1;
+        end
+        side_fill[s] <= side_fill[s] - 3'(side_pop[s]) + 3'(side_push[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      side_i[16*s +: 16] = side_data[s][side_head[s]][15:0];
+      side_q[16*s +: 16] = side_data[s][side_head[s]][31:16];
+      side_underrun[s] = (phase2 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
+                      || (alloc && side_fill[s] == 3'(SIDE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_underrun <= 1'b0;
+    end else begin
+      ev_underrun <= bulk_underrun | (|side_underrun);
+    end
+  end
+
+  // Every read lies within the written window: 15 to 442 samples before the
+  // received sample it serves, in a word whose two samples are written
+  function automatic logic in_window(input logic [15:0] index);
+    logic [15:0] delay;
+    logic [15:0] ahead;
+    delay = lead_index - index;
+    ahead = written - {index[15:1], 1'b1};
+    return delay >= 16'd15 && delay <= 16'd442 && !ahead[15] && ahead != 16'd0;
+  endfunction
+
+  for (genvar s = 0; s < 4; s++) begin : g_side_window
+    side_read_window : assert property (@(posedge clk)
+      !alloc || side_zero[s] || in_window(side_index[16*s +: 16]));
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_bulk_window
+    bulk_read_window : assert property (@(posedge clk)
+      !alloc || 3'(k) >= bulk_count || 3'(k) < bulk_zeros || in_window(bulk_first + 16'(k)));
+  end
+
+endmodule

@@ -1,0 +1,498 @@
+// Per-sample control of the sample path. We resolve everything that applies to
+// a received sample once, at a lead sample six ahead of the last capture:
+// register writes (from rx_index + 16), tracker steps, re-centrings and clears,
+// with the host over a re-centring over a tracker step. The resolved values then
+// move down a pipeline of one stage per sample to the units that use them: the
+// delay line allocates the lead sample's reads, the aligner and the canceller
+// take their sample's values, and the registers read those of rx_index.
+
+module sample_control #(
+  parameter int DENSE_TAPS = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               slot_start,
+  input  logic               ctrl_wr,
+  input  logic [4:0]         ctrl_enables,
+  input  logic               clear_cmd,
+  input  logic               delay_wr,
+  input  logic [8:0]         delay_bulk,
+  input  logic [7:0]         delay_frac,
+  input  logic               step_wr,
+  input  logic [3:0]         step_dense,
+  input  logic [3:0]         step_side,
+  input  logic               track_wr,
+  input  logic [7:0]         track_threshold,
+  input  logic [3:0]         side_wr,
+  input  logic [31:0]        side_offsets,
+  output logic               tracker_start,
+  output logic [7:0]         tracker_threshold,
+  input  logic               tracker_done,
+  input  logic               step_up,
+  input  logic               step_down,
+  input  logic               report,
+  input  logic [7:0]         peak_delay,
+  input  logic               peak_above,
+  output logic               corr_en,
+  output logic               alloc,
+  output logic [15:0]        lead_index,
+  output logic [15:0]        bulk_first,
+  output logic [2:0]         bulk_count,
+  output logic [2:0]         bulk_zeros,
+  output logic [4*16-1:0]    side_index,
+  output logic [3:0]         side_zero,
+  output logic [2:0]         deliver_count,
+  output logic [7:0]         frac,
+  output logic               pass_cancel,
+  output logic               update_adapt,
+  output logic               update_zero,
+  output logic [3:0]         update_side_in,
+  output logic [3:0]         update_step_dense,
+  output logic [3:0]         update_step_side,
+  output logic               window_clear,
+  output logic [15:0]        rx_index,
+  output logic [8:0]         cur_bulk,
+  output logic [7:0]         cur_frac,
+  output logic [35:0]        side_effective,
+  output logic [3:0]         side_in_window,
+  output logic               ev_recentred,
+  output logic               ev_wrapped
+);
+
+  localparam int LATENCY = 16;
+  localparam int LEAD = 5;
+  localparam logic [8:0] BULK_MIN = 9'd16;
+  localparam logic [8:0] BULK_MAX = 9'd440;
+
+  // Tracker decisions apply from 64i + 80 and re-centrings from q + 16 with q a
+  // multiple of 4096; both are 16 modulo 32, and both are resolved at the lead
+  // before it gets there, so a match of the low five bits is enough.
+  localparam logic [4:0] EVENT_TAG = 5'd16;
+
+  typedef struct packed {
+    logic [8:0]  bulk;
+    logic [7:0]  frac;
+    logic [35:0] effective;
+    logic [3:0]  in_window;
+    logic [2:0]  pushes;
+    logic [4:0]  enables;
+    logic        clear;
+    logic [3:0]  step_dense;
+    logic [3:0]  step_side;
+  } sample_t;
+
+  localparam sample_t RESET_SAMPLE = '{
+    bulk: BULK_MIN,
+    frac: 8'd0,
+    effective: 36'd0,
+    in_window: 4'hF,
+    pushes: 3'd1,
+    enables: 5'd0,
+    clear: 1'b0,
+    step_dense: 4'd10,
+    step_side: 4'd10
+  };
+
+  // Slot phases
+  logic [6:1] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[5:1], slot_start};
+    end
+  end
+
+  // Host writes waiting for their sample
+  logic [4:0] write_tag;
+
+  assign write_tag = 5'(rx_index + 16'(LATENCY));
+
+  logic       ctrl_wait;
+  logic [4:0] ctrl_tag;
+  logic [4:0] ctrl_value;
+  logic       ctrl_clear;
+  logic       delay_wait;
+  logic [4:0] delay_tag;
+  logic [8:0] delay_value;
+  logic [7:0] delay_frac_value;
+  logic       step_wait;
+  logic [4:0] step_tag;
+  logic [3:0] step_dense_value;
+  logic [3:0] step_side_value;
+  logic       track_wait;
+  logic [4:0] track_tag;
+  logic [7:0] track_value;
+  logic [3:0] side_wait;
+  logic [4:0] side_tag [4];
+  logic [7:0] side_value [4];
+
+  // Tracker step and re-centring waiting for their sample
+  logic       turn_wait;
+  logic       turn_up;
+  logic       recentre_wait;
+  logic [8:0] recentre_bulk;
+
+  // Lead sample
+  sample_t     lead;
+  logic [31:0] programmed;
+  logic [7:0]  threshold;
+  logic        lead_late;
+
+  // Resolution of the next lead sample
+  logic [15:0] next_index;
+  logic [4:0]  next_tag;
+  logic        hit_ctrl;
+  logic        hit_delay;
+  logic        hit_step;
+  logic        hit_track;
+  logic [3:0]  hit_side;
+  logic        hit_recentre;
+  logic        hit_turn;
+  sample_t     next;
+  logic [31:0] next_programmed;
+  logic [7:0]  next_threshold;
+  logic        next_recentred;
+  logic        next_wrapped;
+
+  assign next_index = lead_index + 16'd1;
+  assign next_tag = next_index[4:0];
+  assign hit_ctrl = ctrl_wait && ctrl_tag == next_tag;
+  assign hit_delay = delay_wait && delay_tag == next_tag;
+  assign hit_step = step_wait && step_tag == next_tag;
+  assign hit_track = track_wait && track_tag == next_tag;
+  assign hit_recentre = recentre_wait && next_tag == EVENT_TAG;
+  assign hit_turn = turn_wait && next_tag == EVENT_TAG;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      hit_side[s] = side_wait[s] && side_tag[s] == next_tag;
+    end
+  end
+
+  function automatic logic window_inside(input logic [8:0] bulk, input logic [8:0] offset);
+    logic signed [10:0] total;
+    total = $signed({2'b00, bulk}) + $signed({{2{offset[8]}}, offset});
+    return $signed(offset) >= -9'sd128 && $signed(offset) <= 9'sd127
+        && total >= 11'sd15 && total <= 11'sd442;
+  endfunction
+
+  always_comb begin
+    logic signed [9:0] bulk_change;
+
+    next = lead;
+    next_programmed = programmed;
+    next_threshold = threshold;
+    next_recentred = 1'b0;
+    next_wrapped = 1'b0;
+
+    // Registers
+    next.clear = hit_ctrl && ctrl_clear;
+    if (hit_ctrl) begin
+      next.enables = ctrl_value;
+    end
+    if (hit_step) begin
+      next.step_dense = step_dense_value;
+      next.step_side = step_side_value;
+    end
+    if (hit_track) begin
+      next_threshold = track_value;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (hit_side[s]) begin
+        next_programmed[8*s +: 8] = side_value[s];
+        next.effective[9*s +: 9] = {side_value[s][7], side_value[s]};
+      end
+    end
+
+    // Delay: host write, else re-centring, else tracker step
+    if (hit_delay) begin
+      next.bulk = delay_value;
+      next.frac = delay_frac_value;
+      for (int s = 0; s < 4; s++) begin
+        next.effective[9*s +: 9] = {next_programmed[8*s+7], next_programmed[8*s +: 8]};
+      end
+    end else if (hit_recentre) begin
+      next.bulk = recentre_bulk;
+      next.frac = 8'd0;
+      next.clear = 1'b1;
+      next_recentred = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        next.effective[9*s +: 9] = {next_programmed[8*s+7], next_programmed[8*s +: 8]};
+      end
+    end else if (hit_turn) begin
+      if (turn_up) begin
+        if (lead.frac != 8'd255) begin
+          next.frac = lead.frac + 8'd1;
+        end else if (lead.bulk != BULK_MAX) begin
+          next.frac = 8'd0;
+          next.bulk = lead.bulk + 9'd1;
+          next_wrapped = 1'b1;
+        end
+      end else begin
+        if (lead.frac != 8'd0) begin
+          next.frac = lead.frac - 8'd1;
+        end else if (lead.bulk != BULK_MIN) begin
+          next.frac = 8'd255;
+          next.bulk = lead.bulk - 9'd1;
+          next_wrapped = 1'b1;
+        end
+      end
+      // at a wrap the side taps keep their absolute delays
+      if (next_wrapped) begin
+        for (int s = 0; s < 4; s++) begin
+          if (!hit_side[s]) begin
+            next.effective[9*s +: 9] = turn_up ? next.effective[9*s +: 9] - 9'd1
+                                               : next.effective[9*s +: 9] + 9'd1;
+          end
+        end
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      next.in_window[s] = window_inside(next.bulk, next.effective[9*s +: 9]);
+    end
+
+    // The aligner's position moves by 1 - (change of the bulk delay); the shift
+    // register takes the new samples, or four where it jumps
+    bulk_change = $signed({1'b0, next.bulk}) - $signed({1'b0, lead.bulk});
+    case (bulk_change)
+      10'sd1:  next.pushes = 3'd0;
+      10'sd0:  next.pushes = 3'd1;
+      -10'sd1: next.pushes = 3'd2;
+      default: next.pushes = 3'd4;
+    endcase
+  end
+
+  // Sample pipeline: stage k holds sample rx_index + k - 1 from cycle 1 of a slot
+  sample_t stage [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= RESET_SAMPLE;
+      lead_index <= 16'(LEAD);
+      lead_late <= 1'b0;
+      programmed <= '0;
+      threshold <= 8'h20;
+      for (int k = 0; k < 6; k++) begin
+        stage[k] <= RESET_SAMPLE;
+      end
+      rx_index <= '0;
+      ev_recentred <= 1'b0;
+      ev_wrapped <= 1'b0;
+    end else begin
+      ev_recentred <= 1'b0;
+      ev_wrapped <= 1'b0;
+      if (slot_start) begin
+        lead <= next;
+        lead_index <= next_index;
+        lead_late <= lead_late | (next_index[15:10] != 6'd0);
+        programmed <= next_programmed;
+        threshold <= next_threshold;
+        stage[5] <= lead;
+        for (int k = 0; k < 5; k++) begin
+          stage[k] <= stage[k+1];
+        end
+        rx_index <= rx_index + 16'd1;
+        ev_recentred <= next_recentred;
+        ev_wrapped <= next_wrapped;
+      end
+    end
+  end
+
+  // Pending writes; a new write replaces one not yet resolved
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_wait <= 1'b0;
+      ctrl_tag <= '0;
+      ctrl_value <= '0;
+      ctrl_clear <= 1'b0;
+      delay_wait <= 1'b0;
+      delay_tag <= '0;
+      delay_value <= BULK_MIN;
+      delay_frac_value <= '0;
+      step_wait <= 1'b0;
+      step_tag <= '0;
+      step_dense_value <= '0;
+      step_side_value <= '0;
+      track_wait <= 1'b0;
+      track_tag <= '0;
+      track_value <= '0;
+      side_wait <= '0;
+      for (int s = 0; s < 4; s++) begin
+        side_tag[s] <= '0;
+        side_value[s] <= '0;
+      end
+    end else begin
+      if (slot_start) begin
+        if (hit_ctrl) begin
+          ctrl_wait <= 1'b0;
+        end
+        if (hit_delay) begin
+          delay_wait <= 1'b0;
+        end
+        if (hit_step) begin
+          step_wait <= 1'b0;
+        end
+        if (hit_track) begin
+          track_wait <= 1'b0;
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (hit_side[s]) begin
+            side_wait[s] <= 1'b0;
+          end
+        end
+      end
+      if (ctrl_wr) begin
+        ctrl_wait <= 1'b1;
+        ctrl_tag <= write_tag;
+        ctrl_value <= ctrl_enables;
+        ctrl_clear <= clear_cmd;
+      end
+      if (delay_wr) begin
+        delay_wait <= 1'b1;
+        delay_tag <= write_tag;
+        delay_value <= delay_bulk;
+        delay_frac_value <= delay_frac;
+      end
+      if (step_wr) begin
+        step_wait <= 1'b1;
+        step_tag <= write_tag;
+        step_dense_value <= step_dense;
+        step_side_value <= step_side;
+      end
+      if (track_wr) begin
+        track_wait <= 1'b1;
+        track_tag <= write_tag;
+        track_value <= track_threshold;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (side_wr[s]) begin
+          side_wait[s] <= 1'b1;
+          side_tag[s] <= write_tag;
+          side_value[s] <= side_offsets[8*s +: 8];
+        end
+      end
+    end
+  end
+
+  // Tracker: snapshot after the update from error 64i + 63, at edge 7 of that
+  // sample, with track_en and the threshold that apply to it
+  logic       snapshot_enable;
+  logic [7:0] snapshot_threshold;
+  logic       snapshot_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_enable <= 1'b0;
+      snapshot_threshold <= '0;
+      snapshot_due <= 1'b0;
+      turn_wait <= 1'b0;
+      turn_up <= 1'b0;
+    end else begin
+      if (slot_start && next_index[5:0] == 6'd63) begin
+        snapshot_enable <= next.enables[2];
+        snapshot_threshold <= next_threshold;
+      end
+      if (phase[2]) begin
+        snapshot_due <= snapshot_enable && rx_index[5:0] == 6'd0;
+      end
+      if (slot_start && next_tag == EVENT_TAG) begin
+        turn_wait <= 1'b0;
+      end
+      if (tracker_done && (step_up || step_down)) begin
+        turn_wait <= 1'b1;
+        turn_up <= step_up;
+      end
+    end
+  end
+
+  assign tracker_start = phase[6] & snapshot_due;
+  assign tracker_threshold = snapshot_threshold;
+
+  // Re-centring from the correlator's report at sample q, against the bulk
+  // delay and recentre_en that apply to q
+  localparam logic signed [9:0] HALF_TAPS = 10'(DENSE_TAPS / 2);
+  localparam logic [8:0] LAST_TAP = 9'(DENSE_TAPS - 1);
+
+  logic              round_recentre;
+  logic [8:0]        round_bulk;
+  logic signed [9:0] target_raw;
+  logic [8:0]        target;
+  logic              peak_tracked;
+
+  assign target_raw = $signed({2'b00, peak_delay}) - HALF_TAPS;
+  assign target = (target_raw < $signed({1'b0, BULK_MIN})) ? BULK_MIN
+                : (target_raw > $signed({1'b0, BULK_MAX})) ? BULK_MAX
+                : target_raw[8:0];
+  assign peak_tracked = {1'b0, peak_delay} >= round_bulk && {1'b0, peak_delay} <= round_bulk + LAST_TAP;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_recentre <= 1'b0;
+      round_bulk <= BULK_MIN;
+      recentre_wait <= 1'b0;
+      recentre_bulk <= BULK_MIN;
+    end else begin
+      if (slot_start && next_index[11:0] == 12'd0) begin
+        round_recentre <= next.enables[4];
+        round_bulk <= next.bulk;
+      end
+      if (slot_start && next_tag == EVENT_TAG) begin
+        recentre_wait <= 1'b0;
+      end
+      // a host write of DELAY for the same sample wins
+      if (report && peak_above && round_recentre && !peak_tracked && target != round_bulk
+          && !(delay_wait && delay_tag == EVENT_TAG)) begin
+        recentre_wait <= 1'b1;
+        recentre_bulk <= target;
+      end
+    end
+  end
+
+  // Reads of the delay line for the lead sample (cycle 1 of a slot)
+  logic [15:0] position;
+
+  assign alloc = phase[1];
+  assign position = lead_index - 16'(lead.bulk);
+  assign bulk_count = lead.pushes;
+  assign bulk_first = (lead.pushes == 3'd4) ? position - 16'd2 : position + 16'd2 - 16'(lead.pushes);
+
+  always_comb begin
+    logic signed [15:0] below;
+    below = -$signed(bulk_first);
+    if (lead_late || below <= 16'sd0) begin
+      bulk_zeros = 3'd0;
+    end else if (below >= 16'(lead.pushes)) begin
+      bulk_zeros = lead.pushes;
+    end else begin
+      bulk_zeros = below[2:0];
+    end
+    for (int s = 0; s < 4; s++) begin
+      logic [15:0] offset;
+      offset = {{7{lead.effective[9*s+8]}}, lead.effective[9*s +: 9]};
+      side_index[16*s +: 16] = position - offset;
+      side_zero[s] = !lead.in_window[s] || (!lead_late && side_index[16*s+15]);
+    end
+  end
+
+  // Values of the sample being fetched (cycle 1) and computed (cycle 2)
+  assign deliver_count = stage[4].pushes;
+  assign frac = stage[3].frac;
+  assign pass_cancel = stage[2].enables[0];
+  assign update_adapt = stage[0].enables[0] & stage[0].enables[1];
+  assign update_zero = stage[1].clear | stage[2].clear | stage[3].clear;
+  assign update_side_in = stage[0].in_window;
+  assign update_step_dense = stage[0].step_dense;
+  assign update_step_side = stage[0].step_side;
+  assign window_clear = stage[0].clear;
+
+  // The sample about to be captured
+  assign corr_en = stage[1].enables[3];
+  assign cur_bulk = stage[1].bulk;
+  assign cur_frac = stage[1].frac;
+  assign side_effective = stage[1].effective;
+  assign side_in_window = stage[1].in_window;
+
+endmodule
