@@ -1,0 +1,1075 @@
+// Top-level bench of loimaa: plays a case of tests/cases, or runs a reset test
+module loimaa_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CMD_DEPTH = 4096;
+  localparam int STIM_DEPTH = 131072;
+  localparam int EXP_DEPTH = 131072;
+  localparam logic [79:0] CMD_EMPTY = {8'hff, 72'd0};
+  localparam logic [63:0] STIM_EMPTY = 64'hbad0_c0de_bad0_c0de;
+  localparam logic [31:0] EXP_EMPTY = 32'hbad0_c0de;
+  localparam real REG_PERIOD_NS = 40.0;
+  localparam int ACK_TIMEOUT = 200;
+  localparam int ERROR_LIMIT = 200;
+
+  // Register addresses
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h01;
+  localparam logic [7:0] DELAY = 8'h02;
+  localparam logic [7:0] STEP = 8'h03;
+  localparam logic [7:0] TRACK = 8'h04;
+  localparam logic [7:0] CORR = 8'h05;
+  localparam logic [7:0] STATUS = 8'h06;
+  localparam logic [7:0] RX_COUNT = 8'h07;
+  localparam logic [7:0] CORR_PEAK = 8'h08;
+  localparam logic [7:0] CORR_ROUNDS = 8'h09;
+  localparam logic [7:0] SIDE0 = 8'h10;
+  localparam logic [7:0] WDENSE = 8'h40;
+  localparam logic [7:0] WSIDE = 8'h60;
+
+  // Pins
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [15:0] rx_i = 16'd0;
+  logic [15:0] rx_q = 16'd0;
+  logic        rx_valid = 1'b0;
+  logic [15:0] ref_i = 16'd0;
+  logic [15:0] ref_q = 16'd0;
+  logic        ref_valid = 1'b0;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+  logic        out_valid;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = 8'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+
+  loimaa dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_i(rx_i),
+    .rx_q(rx_q),
+    .rx_valid(rx_valid),
+    .ref_i(ref_i),
+    .ref_q(ref_q),
+    .ref_valid(ref_valid),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_valid(out_valid),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Monitors
+  logic        armed = 1'b0;
+  logic [31:0] expect_out = 32'd0;
+  logic        expect_check = 1'b0;
+  logic        expect_workload = 1'b0;
+  int          expect_index = 0;
+  int          stream_errors;
+  int          stream_pending;
+  int          stream_accepted;
+  int          stream_outputs;
+  int          max_latency;
+  int          max_interval;
+  int          port_errors;
+
+  stream_monitor streams (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed),
+    .rx_valid(rx_valid),
+    .out_valid(out_valid),
+    .out_i(out_i),
+    .out_q(out_q),
+    .expect_out(expect_out),
+    .expect_check(expect_check),
+    .expect_workload(expect_workload),
+    .expect_index(expect_index),
+    .errors(stream_errors),
+    .pending(stream_pending),
+    .accepted(stream_accepted),
+    .outputs(stream_outputs),
+    .max_latency(max_latency),
+    .max_interval(max_interval)
+  );
+
+  reg_monitor port (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .rst_n(rst_n),
+    .armed(armed),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .errors(port_errors)
+  );
+
+  // Plusargs
+  function automatic real clk_period_from_plusargs();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = 7.299;
+    return value;
+  endfunction
+
+  function automatic int seed_from_plusargs();
+    int value;
+    if (!$value$plusargs("seed=%d", value))
+      value = 1;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int random_range(inout logic [31:0] state, input int low, input int high);
+    logic [31:0] value;
+    value = next_random(state);
+    return low + int'(value % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] seed_state(input int seed, input int stream);
+    logic [31:0] state;
+    state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ (stream * 32'h85eb_ca6b);
+    if (state == 32'd0)
+      state = 32'd1;
+    for (int i = 0; i < 8; i++)
+      void'(next_random(state));
+    return state;
+  endfunction
+
+  // Clocks
+  real    clk_period_ns = 7.299;
+  real    last_clk_rise_ns = 0.0;
+  longint clk_cycles = 0;
+  longint reg_edges = 0;
+  int     release_edges = 0;
+
+  initial begin : clk_source
+    int period_ps;
+    real high_ns;
+    real low_ns;
+    period_ps = $rtoi(clk_period_from_plusargs() * 1000.0 + 0.5);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk_cycles = clk_cycles + 1;
+      last_clk_rise_ns = $realtime;
+      clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // reg_clk starts at a phase of its own, moved by the seed
+  initial begin : reg_clk_source
+    real offset_ns;
+    offset_ns = 1.37 + (seed_from_plusargs() % 13) * 2.9;
+    #(offset_ns);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_edges = reg_edges + 1;
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0) reg_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges < 1000)
+      release_edges = release_edges + 1;
+  end
+
+  // Errors and verdict
+  int bench_errors = 0;
+
+  function automatic int total_errors();
+    return bench_errors + stream_errors + port_errors;
+  endfunction
+
+  function automatic void complain(string message);
+    bench_errors = bench_errors + 1;
+    if (bench_errors <= 20)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run(input bit print_interval);
+    repeat (16) @(posedge clk);
+    if (stream_pending != 0)
+      complain($sformatf("%0d received samples still without a cancelled sample", stream_pending));
+    $display("run %s: %0d cycles, %0d cancelled samples, %0d errors", test_name, clk_cycles, stream_outputs,
+             total_errors());
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (stream_outputs > 0)
+      $display("FIGURE latency_cycles %0d", max_latency);
+    if (print_interval)
+      $display("FIGURE output_interval_cycles %0d", max_interval);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total_errors());
+    $finish;
+  endtask
+
+  task automatic stop_on_errors();
+    if (total_errors() > ERROR_LIMIT) begin
+      $display("stopping after %0d errors", total_errors());
+      finish_run(1'b0);
+    end
+  endtask
+
+  // Register port driver, four-phase on reg_clk
+  task automatic register_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int waited;
+    read_data = 32'd0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        complain("reg_ack stays high before a transfer");
+        return;
+      end
+    end
+    @(negedge reg_clk);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= ACK_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      complain($sformatf("no reg_ack for %s of 0x%h", write ? "write" : "read", address));
+      reg_req <= 1'b0;
+      return;
+    end
+    read_data = reg_rdata;
+    if (write && read_data != 32'd0)
+      complain($sformatf("reg_rdata %h during the acknowledge of a write to 0x%h", read_data, address));
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited <= ACK_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      complain($sformatf("reg_ack stays high after the transfer to 0x%h", address));
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    register_transfer(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input string context_text);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) != (expected & mask))
+      complain($sformatf("%s: register 0x%h reads %h, expected %h (mask %h)", context_text, address, value,
+                         expected, mask));
+  endtask
+
+  // Resets at the start of a run
+  task automatic reset_both(input real hold_ns);
+    #(1.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    armed = 1'b1;
+    #(hold_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (6) @(posedge reg_clk);
+  endtask
+
+  // Case files
+  logic [79:0] cmd_mem [CMD_DEPTH];
+  logic [63:0] stim_mem [STIM_DEPTH];
+  logic [31:0] exp_mem [EXP_DEPTH];
+  string       test_name = "";
+
+  task automatic load_case(input string name);
+    for (int i = 0; i < CMD_DEPTH; i++)
+      cmd_mem[i] = CMD_EMPTY;
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim_mem[i] = STIM_EMPTY;
+    for (int i = 0; i < EXP_DEPTH; i++)
+      exp_mem[i] = EXP_EMPTY;
+    $readmemh({"tests/cases/", name, ".cmd"}, cmd_mem);
+    $readmemh({"tests/cases/", name, ".stim"}, stim_mem);
+    $readmemh({"tests/cases/", name, ".exp"}, exp_mem);
+    if (cmd_mem[0] == CMD_EMPTY)
+      complain($sformatf("tests/cases/%s.cmd holds no command", name));
+    if (stim_mem[0] == STIM_EMPTY)
+      complain($sformatf("tests/cases/%s.stim holds no sample", name));
+    if (exp_mem[0] == EXP_EMPTY)
+      complain($sformatf("tests/cases/%s.exp holds no sample", name));
+  endtask
+
+  // Rough length of a case, for the watchdog
+  function automatic real case_length_ns();
+    real cycles;
+    real transfers;
+    logic [7:0] op;
+    logic [31:0] count;
+    logic [31:0] arg;
+    cycles = 0.0;
+    transfers = 0.0;
+    for (int i = 0; i < CMD_DEPTH; i++) begin
+      op = cmd_mem[i][79:72];
+      count = cmd_mem[i][63:32];
+      arg = cmd_mem[i][31:0];
+      if (op == 8'h00 || op > 8'h04)
+        break;
+      if (op == 8'h01 || op == 8'h02)
+        transfers += 1.0;
+      if (op == 8'h03)
+        cycles += (real'(count) + 64.0) * (real'(arg[7:0]) + (arg[17] ? 4.0 : 0.0) + 1.0);
+      if (op == 8'h04)
+        cycles += real'(count);
+    end
+    return cycles * clk_period_ns + transfers * 30.0 * REG_PERIOD_NS;
+  endfunction
+
+  // Stream player
+  int   rx_next = 0;
+  int   ref_next = 0;
+  int   lead = 0;
+  logic lead_known = 1'b0;
+  logic case_broken = 1'b0;
+  logic [31:0] idle_state = 32'd1;
+
+  task automatic scramble_idle_data();
+    logic [31:0] value;
+    value = next_random(idle_state);
+    rx_i <= value[15:0];
+    rx_q <= value[31:16];
+    value = next_random(idle_state);
+    ref_i <= value[15:0];
+    ref_q <= value[31:16];
+  endtask
+
+  // One strobe slot, entered just after a rising edge of clk
+  task automatic send_slot(input logic with_rx, input logic with_ref, input int gap, input logic check,
+                           input logic workload);
+    logic [63:0] word;
+    if (with_ref) begin
+      word = stim_mem[ref_next];
+      if (word == STIM_EMPTY) begin
+        complain($sformatf("tests/cases/%s.stim holds no reference sample %0d", test_name, ref_next));
+        case_broken = 1'b1;
+        return;
+      end
+      ref_i <= word[63:48];
+      ref_q <= word[47:32];
+      ref_valid <= 1'b1;
+      ref_next++;
+    end
+    if (with_rx) begin
+      word = stim_mem[rx_next];
+      if (word == STIM_EMPTY) begin
+        complain($sformatf("tests/cases/%s.stim holds no received sample %0d", test_name, rx_next));
+        case_broken = 1'b1;
+        return;
+      end
+      if (check && exp_mem[rx_next] == EXP_EMPTY) begin
+        complain($sformatf("tests/cases/%s.exp holds no sample %0d", test_name, rx_next));
+        case_broken = 1'b1;
+        return;
+      end
+      rx_i <= word[31:16];
+      rx_q <= word[15:0];
+      rx_valid <= 1'b1;
+      expect_out <= exp_mem[rx_next];
+      expect_check <= check;
+      expect_workload <= workload;
+      expect_index <= rx_next;
+      rx_next++;
+    end
+    @(negedge clk);
+    rx_valid <= 1'b0;
+    ref_valid <= 1'b0;
+    scramble_idle_data();
+    repeat (gap - 1) @(negedge clk);
+  endtask
+
+  task automatic play_stream(input int count, input logic [31:0] arg);
+    int spacing;
+    int gap;
+    int slot;
+    logic check;
+    logic alternate;
+    logic workload;
+    spacing = int'(arg[7:0]);
+    check = arg[16];
+    alternate = arg[17];
+    workload = arg[18];
+    if (spacing < 4) begin
+      complain($sformatf("STREAM with spacing %0d", spacing));
+      case_broken = 1'b1;
+      return;
+    end
+    slot = 0;
+    @(negedge clk);
+    if (!lead_known) begin
+      lead = int'(arg[15:8]);
+      lead_known = 1'b1;
+      if (lead > 64) begin
+        complain($sformatf("STREAM with a reference lead of %0d", lead));
+        case_broken = 1'b1;
+        return;
+      end
+      for (int i = 0; i < lead && !case_broken; i++) begin
+        gap = (alternate && slot % 2 == 1) ? spacing + 4 : spacing;
+        send_slot(1'b0, 1'b1, gap, 1'b0, 1'b0);
+        slot++;
+      end
+    end
+    for (int i = 0; i < count && !case_broken; i++) begin
+      gap = (alternate && slot % 2 == 1) ? spacing + 4 : spacing;
+      send_slot(1'b1, 1'b1, gap, check, workload);
+      slot++;
+      if (i % 256 == 255)
+        stop_on_errors();
+    end
+  endtask
+
+  task automatic play_case(input string name);
+    logic [7:0]  op;
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [31:0] arg;
+    logic [31:0] data;
+    logic        workload_seen;
+    real         limit_ns;
+
+    load_case(name);
+    if (total_errors() != 0)
+      finish_run(1'b0);
+    limit_ns = 2.0 * case_length_ns() + 50000.0;
+    fork
+      begin
+        #(limit_ns);
+        complain($sformatf("watchdog: the case did not end within %0.0f ns", limit_ns));
+        finish_run(1'b0);
+      end
+    join_none
+
+    reset_both(200.0);
+    workload_seen = 1'b0;
+    for (int line = 0; line < CMD_DEPTH && !case_broken; line++) begin
+      op = cmd_mem[line][79:72];
+      address = cmd_mem[line][71:64];
+      value = cmd_mem[line][63:32];
+      arg = cmd_mem[line][31:0];
+      case (op)
+        8'h00: break;
+        8'h01: register_write(address, value);
+        8'h02: begin
+          register_read(address, data);
+          if ((data & arg) != (value & arg))
+            complain($sformatf("command %0d: register 0x%h reads %h, expected %h (mask %h) after %0d samples",
+                               line, address, data, value, arg, rx_next));
+        end
+        8'h03: begin
+          play_stream(int'(value), arg);
+          if (arg[18])
+            workload_seen = 1'b1;
+        end
+        8'h04: repeat (int'(value)) @(posedge clk);
+        default: begin
+          complain($sformatf("command %0d: unknown operation %h", line, op));
+          case_broken = 1'b1;
+        end
+      endcase
+      stop_on_errors();
+    end
+    finish_run(workload_seen);
+  endtask
+
+  // Register state that the reset tests expect
+  int          dense_taps = 8;
+  logic [4:0]  shadow_enables;
+  logic [8:0]  shadow_bulk;
+  logic [7:0]  shadow_frac;
+  logic [3:0]  shadow_step_dense;
+  logic [3:0]  shadow_step_side;
+  logic [7:0]  shadow_threshold;
+  logic [4:0]  shadow_segments;
+  logic [15:0] shadow_corr_threshold;
+  logic [7:0]  shadow_side [4];
+
+  task automatic shadow_reset();
+    shadow_enables = 5'd0;
+    shadow_bulk = 9'd16;
+    shadow_frac = 8'd0;
+    shadow_step_dense = 4'd10;
+    shadow_step_side = 4'd10;
+    shadow_threshold = 8'h20;
+    shadow_segments = 5'd4;
+    shadow_corr_threshold = 16'h0200;
+    for (int s = 0; s < 4; s++)
+      shadow_side[s] = 8'd0;
+  endtask
+
+  function automatic logic side_inside(input int s);
+    int delay;
+    delay = int'(shadow_bulk) + int'($signed(shadow_side[s]));
+    return delay >= 15 && delay <= 442;
+  endfunction
+
+  function automatic logic [31:0] expected_register(input logic [7:0] address);
+    logic [31:0] value;
+    logic [8:0]  effective;
+    value = 32'd0;
+    if (address == ID)
+      value = {16'h4c49, 8'(dense_taps), 8'h01};
+    else if (address == CTRL)
+      value = {27'd0, shadow_enables};
+    else if (address == DELAY)
+      value = {8'd0, shadow_frac, 7'd0, shadow_bulk};
+    else if (address == STEP)
+      value = {20'd0, shadow_step_side, 4'd0, shadow_step_dense};
+    else if (address == TRACK)
+      value = {24'd0, shadow_threshold};
+    else if (address == CORR)
+      value = {shadow_corr_threshold, 11'd0, shadow_segments};
+    else if (address == STATUS) begin
+      for (int s = 0; s < 4; s++)
+        value[8 + s] = !side_inside(s);
+    end else if (address >= SIDE0 && address <= SIDE0 + 8'd3) begin
+      effective = {shadow_side[address - SIDE0][7], shadow_side[address - SIDE0]};
+      value = {side_inside(int'(address - SIDE0)), 6'd0, effective, 8'd0, shadow_side[address - SIDE0]};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [7:0] address);
+    case (address)
+      CTRL: return 32'h0000_011f;
+      DELAY: return 32'h00ff_01ff;
+      STEP: return 32'h0000_0f0f;
+      TRACK: return 32'h0000_00ff;
+      CORR: return 32'hffff_001f;
+      STATUS: return 32'h0001_0f7f;
+      RX_COUNT: return 32'h0000_ffff;
+      CORR_PEAK: return 32'h01ff_ffff;
+      CORR_ROUNDS: return 32'h0000_00ff;
+      SIDE0, SIDE0 + 8'd1, SIDE0 + 8'd2, SIDE0 + 8'd3: return 32'h81ff_00ff;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  // Writes through the port and follows the write in the expected state
+  task automatic program_register(input logic [7:0] address, input logic [31:0] value);
+    register_write(address, value);
+    if (address == CTRL)
+      shadow_enables = value[4:0];
+    else if (address == DELAY) begin
+      shadow_bulk = value[8:0] < 9'd16 ? 9'd16 : value[8:0] > 9'd440 ? 9'd440 : value[8:0];
+      shadow_frac = value[23:16];
+    end else if (address == STEP) begin
+      shadow_step_dense = value[3:0];
+      shadow_step_side = value[11:8];
+    end else if (address == TRACK)
+      shadow_threshold = value[7:0];
+    else if (address == CORR) begin
+      shadow_segments = value[4:0] == 5'd0 ? 5'd1 : value[4:0] > 5'd16 ? 5'd16 : value[4:0];
+      shadow_corr_threshold = value[31:16];
+    end else if (address >= SIDE0 && address <= SIDE0 + 8'd3)
+      shadow_side[address - SIDE0] = value[7:0];
+  endtask
+
+  task automatic check_expected(input logic [7:0] address, input string context_text);
+    check_register(address, expected_register(address), register_mask(address), context_text);
+  endtask
+
+  // Every register; RX_COUNT only while the streams pause
+  task automatic check_all_registers(input string context_text, input logic with_count);
+    logic [7:0] unmapped [6];
+    unmapped = '{8'h0a, 8'h0f, 8'h14, 8'h3f, 8'h54, 8'h68};
+    check_expected(ID, context_text);
+    for (logic [7:0] address = CTRL; address <= CORR_ROUNDS; address++)
+      if (address != RX_COUNT)
+        check_expected(address, context_text);
+    if (with_count)
+      check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, context_text);
+    for (int s = 0; s < 4; s++)
+      check_expected(SIDE0 + 8'(s), context_text);
+    for (int k = 0; k < 20; k++)
+      check_register(WDENSE + 8'(k), 32'd0, 32'hffff_ffff, context_text);
+    for (int k = 0; k < 8; k++)
+      check_register(WSIDE + 8'(k), 32'd0, 32'hffff_ffff, context_text);
+    for (int i = 0; i < 6; i++)
+      check_register(unmapped[i], 32'd0, 32'hffff_ffff, context_text);
+  endtask
+
+  task automatic check_id();
+    logic [31:0] value;
+    register_read(ID, value);
+    if (value[31:16] != 16'h4c49 || value[7:0] != 8'h01 || value[15:8] < 8'd6 || value[15:8] > 8'd10)
+      complain($sformatf("ID reads %h", value));
+    else
+      dense_taps = int'(value[15:8]);
+  endtask
+
+  // Background stream of the reset tests: canceller off, so out equals rx
+  logic        stream_on = 1'b0;
+  logic        stream_idle = 1'b1;
+  logic        strobe_hold = 1'b0;
+  int          stream_sent = 0;
+
+  initial begin : background_stream
+    logic [31:0] state;
+    logic [31:0] value;
+    int gap;
+    state = seed_state(seed_from_plusargs(), 2);
+    forever begin
+      stream_idle = 1'b1;
+      wait (stream_on);
+      stream_idle = 1'b0;
+      while (stream_on) begin
+        @(negedge clk);
+        if (strobe_hold || (rst_n && release_edges < 6))
+          continue;
+        gap = random_range(state, 4, 7);
+        value = next_random(state);
+        rx_i <= value[31:16];
+        rx_q <= value[15:0];
+        rx_valid <= 1'b1;
+        expect_out <= value;
+        expect_check <= 1'b1;
+        expect_workload <= 1'b0;
+        expect_index <= stream_sent;
+        value = next_random(state);
+        ref_i <= value[31:16];
+        ref_q <= value[15:0];
+        ref_valid <= 1'b1;
+        stream_sent++;
+        @(negedge clk);
+        rx_valid <= 1'b0;
+        ref_valid <= 1'b0;
+        scramble_idle_data();
+        repeat (gap - 2) @(negedge clk);
+      end
+    end
+  end
+
+  task automatic stream_start();
+    stream_on = 1'b1;
+  endtask
+
+  task automatic stream_stop();
+    stream_on = 1'b0;
+    wait (stream_idle);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic wait_samples(input int count);
+    int start;
+    start = stream_accepted;
+    while (stream_accepted - start < count)
+      @(posedge clk);
+  endtask
+
+  // Transfer cut by a reset: watched rises of reg_ack
+  logic        cut_active = 1'b0;
+  real         cut_reset_ns = 0.0;
+  longint      cut_reset_edge = 0;
+  logic        ack_before_cut = 1'b0;
+  logic [31:0] ack_before_data = 32'd0;
+  int          ack_after_cut = 0;
+  longint      ack_after_edges = 0;
+  logic [31:0] ack_after_data = 32'd0;
+
+  always @(posedge reg_ack) begin
+    if (cut_active) begin
+      if (cut_reset_ns == 0.0 || $realtime <= cut_reset_ns) begin
+        ack_before_cut = 1'b1;
+        ack_before_data = reg_rdata;
+      end else begin
+        ack_after_cut++;
+        ack_after_edges = reg_edges - cut_reset_edge;
+        ack_after_data = reg_rdata;
+      end
+    end
+  end
+
+  // Raises a request for the reg_clk edge of the given phase against clk (any, if phase_count is 0),
+  // asserts the resets after delay_clk rising edges of clk and a third of a cycle, holds them for hold_ns
+  // and drops reg_req at the first falling edge of reg_clk after they assert. Only an acknowledge already
+  // on its way through the front end's synchronizer may still reach reg_ack after rst_n, within the two
+  // edges of the clear; after reg_rst_n none may.
+  task automatic cut_transfer(input logic core_reset, input logic port_reset, input logic write,
+                              input logic [7:0] address, input logic [31:0] data, input int delay_clk,
+                              input real hold_ns, input int phase_index, input int phase_count,
+                              output logic acked, output logic cut_early, output logic [31:0] acked_data);
+    real raise_ns;
+    real clk_phase;
+    logic dropped;
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited <= ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    do begin
+      @(negedge reg_clk);
+      clk_phase = ($realtime + REG_PERIOD_NS / 2.0 - last_clk_rise_ns) / clk_period_ns;
+      clk_phase = clk_phase - $floor(clk_phase);
+    end while (phase_count > 0 && $rtoi(clk_phase * phase_count) != phase_index);
+    cut_active = 1'b1;
+    cut_reset_ns = 0.0;
+    ack_before_cut = 1'b0;
+    ack_after_cut = 0;
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    raise_ns = $realtime;
+    dropped = 1'b0;
+    fork
+      begin
+        repeat (delay_clk + 1) @(posedge clk);
+        #(clk_period_ns / 3.0);
+        cut_reset_ns = $realtime;
+        cut_reset_edge = reg_edges;
+        if (core_reset)
+          rst_n = 1'b0;
+        if (port_reset)
+          reg_rst_n = 1'b0;
+        #(hold_ns - 2.0 * clk_period_ns);
+        strobe_hold = 1'b1;
+        #(2.0 * clk_period_ns);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        strobe_hold = 1'b0;
+      end
+      begin
+        while (!dropped) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1 || cut_reset_ns != 0.0) begin
+            reg_req <= 1'b0;
+            dropped = 1'b1;
+          end
+        end
+      end
+    join
+    cut_active = 1'b0;
+    // The front end registers reg_req at the rising edge after raise_ns; one clk period more is still too
+    // early for the core to have executed it
+    cut_early = cut_reset_ns < raise_ns + REG_PERIOD_NS / 2.0 + clk_period_ns;
+    acked = ack_before_cut || ack_after_cut > 0;
+    acked_data = ack_after_cut > 0 ? ack_after_data : ack_before_data;
+    if (ack_after_cut > 0 && (port_reset || ack_after_edges > 2))
+      complain($sformatf("reg_ack rose %0d reg_clk edges after %s asserted (%s 0x%h, reset %0d clk cycles in)",
+                         ack_after_edges, port_reset ? "reg_rst_n" : "rst_n", write ? "write" : "read",
+                         address, delay_clk));
+  endtask
+
+  // Random legal traffic on the register port, canceller and correlator left off
+  task automatic random_register_traffic(inout logic [31:0] state, input int count);
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [31:0] data;
+    for (int i = 0; i < count; i++) begin
+      value = next_random(state);
+      case (random_range(state, 0, 8))
+        0: program_register(CTRL, value & 32'h0000_0116);
+        1: program_register(DELAY, value & 32'h00ff_01ff);
+        2: program_register(STEP, value & 32'h0000_0f0f);
+        3: program_register(TRACK, value & 32'h0000_00ff);
+        4: program_register(CORR, value & 32'hffff_001f);
+        5: program_register(SIDE0 + 8'(random_range(state, 0, 3)), value & 32'h0000_00ff);
+        6: register_write(STATUS, 32'h0000_007f);
+        default: begin
+          address = value[0] ? CTRL : value[1] ? STEP : value[2] ? TRACK : CORR;
+          register_read(address, data);
+          if ((data & register_mask(address)) != (expected_register(address) & register_mask(address)))
+            complain($sformatf("random traffic: register 0x%h reads %h, expected %h", address, data,
+                               expected_register(address)));
+        end
+      endcase
+    end
+  endtask
+
+  // Random pins before any reset
+  task automatic random_pins(inout logic [31:0] state, input int cycles);
+    logic [31:0] pin_state;
+    logic [31:0] port_state;
+    pin_state = next_random(state);
+    port_state = next_random(state);
+    fork
+      begin
+        logic [31:0] value;
+        repeat (cycles) begin
+          @(negedge clk);
+          value = next_random(pin_state);
+          rx_valid <= value[0] & value[1];
+          ref_valid <= value[2] & value[3];
+          rx_i <= value[31:16];
+          ref_q <= value[23:8];
+          value = next_random(pin_state);
+          rx_q <= value[15:0];
+          ref_i <= value[31:16];
+        end
+        rx_valid <= 1'b0;
+        ref_valid <= 1'b0;
+      end
+      begin
+        logic [31:0] value;
+        repeat ($rtoi(cycles * clk_period_ns / REG_PERIOD_NS) + 1) begin
+          @(negedge reg_clk);
+          value = next_random(port_state);
+          reg_req <= value[0];
+          reg_write <= value[1];
+          reg_addr <= value[15:8];
+          reg_wdata <= next_random(port_state);
+        end
+      end
+    join
+  endtask
+
+  task automatic program_nonreset();
+    program_register(CTRL, 32'h0000_0006);
+    program_register(DELAY, 32'h0040_0064);
+    program_register(STEP, 32'h0000_0305);
+    program_register(TRACK, 32'h0000_0050);
+    program_register(CORR, 32'h0040_0003);
+    program_register(SIDE0, 32'h0000_0005);
+    program_register(SIDE0 + 8'd1, 32'h0000_00fd);
+    program_register(SIDE0 + 8'd2, 32'h0000_007f);
+    program_register(SIDE0 + 8'd3, 32'h0000_0080);
+  endtask
+
+  task automatic check_after_stream(input string context_text);
+    wait_samples(24);
+    check_all_registers(context_text, 1'b0);
+    stream_stop();
+    check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, context_text);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] state;
+    logic [31:0] data;
+    logic        acked;
+    logic        early;
+    real         minimum_ns;
+    int          pick;
+    state = seed_state(seed_from_plusargs(), 3);
+    minimum_ns = 4.0 * (clk_period_ns > REG_PERIOD_NS ? clk_period_ns : REG_PERIOD_NS);
+    fork
+      begin
+        #(3.0e6);
+        complain("watchdog: the reset test did not end within 3 ms");
+        finish_run(1'b0);
+      end
+    join_none
+
+    // Both resets at the minimum length from a random start
+    random_pins(state, random_range(state, 40, 400));
+    #(random_range(state, 0, 7000) / 1000.0);
+    reg_req = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    armed = 1'b1;
+    #(minimum_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    check_id();
+    shadow_reset();
+    check_all_registers("both resets from a random start", 1'b1);
+    stream_start();
+    wait_samples(64);
+    stream_stop();
+    check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, "both resets from a random start");
+
+    // rst_n alone in mid-traffic, a write in flight
+    program_nonreset();
+    stream_start();
+    check_after_stream("registers programmed");
+    stream_start();
+    wait_samples(24);
+    cut_transfer(1'b1, 1'b0, 1'b1, STEP, 32'h0000_0707, random_range(state, 0, 70),
+                 minimum_ns + random_range(state, 0, 240), 0, 0, acked, early, data);
+    shadow_reset();
+    check_expected(DELAY, "first access after rst_n in mid-traffic");
+    check_after_stream("rst_n in mid-traffic");
+
+    // reg_rst_n alone in mid-traffic, a read in flight
+    program_nonreset();
+    stream_start();
+    wait_samples(24);
+    cut_transfer(1'b0, 1'b1, 1'b0, CTRL, 32'd0, random_range(state, 0, 70),
+                 minimum_ns + random_range(state, 0, 240), 0, 0, acked, early, data);
+    if (acked && data != expected_register(CTRL))
+      complain($sformatf("read of CTRL cut by reg_rst_n returned %h", data));
+    check_expected(CTRL, "first access after reg_rst_n in mid-traffic");
+    check_after_stream("reg_rst_n in mid-traffic");
+
+    // rst_n alone at the minimum length after random traffic
+    stream_start();
+    random_register_traffic(state, random_range(state, 4, 12));
+    pick = random_range(state, 0, 3);
+    cut_transfer(1'b1, 1'b0, 1'b1, pick == 0 ? STEP : pick == 1 ? TRACK : pick == 2 ? CORR : DELAY,
+                 next_random(state) & 32'h00ff_0fff, random_range(state, 0, 70), minimum_ns, 0, 0, acked,
+                 early, data);
+    shadow_reset();
+    check_expected(CTRL, "first access after rst_n at the minimum length");
+    check_after_stream("rst_n at the minimum length");
+
+    // reg_rst_n alone at the minimum length after random traffic
+    stream_start();
+    random_register_traffic(state, random_range(state, 4, 12));
+    wait_samples(24);
+    pick = random_range(state, 0, 3);
+    cut_transfer(1'b0, 1'b1, 1'b0, pick == 0 ? STEP : pick == 1 ? TRACK : pick == 2 ? CORR : CTRL, 32'd0,
+                 random_range(state, 0, 70), minimum_ns, 0, 0, acked, early, data);
+    if (acked && data != expected_register(pick == 0 ? STEP : pick == 1 ? TRACK : pick == 2 ? CORR : CTRL))
+      complain($sformatf("read cut by reg_rst_n returned %h", data));
+    check_expected(CTRL, "first access after reg_rst_n at the minimum length");
+    check_after_stream("reg_rst_n at the minimum length");
+
+    // Both together at the minimum length after random traffic
+    stream_start();
+    random_register_traffic(state, random_range(state, 4, 12));
+    cut_transfer(1'b1, 1'b1, 1'b1, SIDE0 + 8'(random_range(state, 0, 3)), next_random(state) & 32'h0000_00ff,
+                 random_range(state, 0, 70), minimum_ns, 0, 0, acked, early, data);
+    shadow_reset();
+    check_expected(DELAY, "first access after both resets at the minimum length");
+    check_after_stream("both resets at the minimum length");
+    finish_run(1'b0);
+  endtask
+
+  // rst_n over every clk cycle of a read and a write, reg_rst_n over a write
+  task automatic run_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] track;
+    logic [31:0] next_track;
+    logic        acked;
+    logic        early;
+    longint      start;
+    int          length;
+    int          other;
+    real         minimum_ns;
+    logic [7:0]  others [6];
+    others = '{CTRL, DELAY, STEP, CORR, SIDE0, STATUS};
+    minimum_ns = 4.0 * (clk_period_ns > REG_PERIOD_NS ? clk_period_ns : REG_PERIOD_NS);
+    fork
+      begin
+        #(6.0e6);
+        complain("watchdog: the reset sweep did not end within 6 ms");
+        finish_run(1'b0);
+      end
+    join_none
+
+    reset_both(200.0);
+    check_id();
+    shadow_reset();
+    start = clk_cycles;
+    register_write(TRACK, 32'h0000_0020);
+    length = int'(clk_cycles - start);
+    other = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      // rst_n over a read
+      for (int delay = 0; delay <= length + 2; delay++) begin
+        register_write(STEP, 32'h0000_0305);
+        cut_transfer(1'b1, 1'b0, 1'b0, STEP, 32'd0, delay, minimum_ns, phase, 3, acked, early, data);
+        if (acked && data != 32'h0000_0305)
+          complain($sformatf("read of STEP cut by rst_n %0d cycles in returned %h", delay, data));
+        check_register(STEP, 32'h0000_0a0a, 32'hffff_ffff,
+                       $sformatf("read cut by rst_n %0d cycles in, phase %0d", delay, phase));
+      end
+      check_all_registers($sformatf("after the sweep of rst_n over a read, phase %0d", phase), 1'b0);
+
+      // rst_n over a write
+      for (int delay = 0; delay <= length + 2; delay++) begin
+        cut_transfer(1'b1, 1'b0, 1'b1, TRACK, 32'h0000_005a, delay, minimum_ns, phase, 3, acked, early, data);
+        check_register(TRACK, 32'h0000_0020, 32'hffff_ffff,
+                       $sformatf("write cut by rst_n %0d cycles in, phase %0d", delay, phase));
+        check_expected(others[other], $sformatf("write cut by rst_n %0d cycles in, phase %0d", delay, phase));
+        other = (other + 1) % 6;
+      end
+      check_all_registers($sformatf("after the sweep of rst_n over a write, phase %0d", phase), 1'b0);
+
+      // reg_rst_n over a write
+      program_register(CTRL, 32'h0000_0016);
+      program_register(STEP, 32'h0000_0305);
+      program_register(CORR, 32'h0040_0003);
+      track = 32'(shadow_threshold);
+      for (int delay = 0; delay <= length + 2; delay++) begin
+        next_track = (track + 32'h35) & 32'hff;
+        cut_transfer(1'b0, 1'b1, 1'b1, TRACK, next_track, delay, minimum_ns, phase, 3, acked, early, data);
+        register_read(TRACK, data);
+        if (early && data != track)
+          complain($sformatf("write cut by reg_rst_n %0d cycles in, before the core could see it, was executed",
+                             delay));
+        else if (acked && data != next_track)
+          complain($sformatf("acknowledged write cut by reg_rst_n %0d cycles in was lost", delay));
+        else if (data != track && data != next_track)
+          complain($sformatf("write cut by reg_rst_n %0d cycles in left TRACK at %h", delay, data));
+        track = data;
+        shadow_threshold = data[7:0];
+        check_expected(others[other], $sformatf("write cut by reg_rst_n %0d cycles in, phase %0d", delay, phase));
+        other = (other + 1) % 6;
+      end
+      check_all_registers($sformatf("after the sweep of reg_rst_n over a write, phase %0d", phase), 1'b0);
+      register_write(CTRL, 32'h0);
+      rst_n = 1'b0;
+      #(minimum_ns);
+      rst_n = 1'b1;
+      shadow_reset();
+      register_write(TRACK, 32'h0000_0020);
+    end
+    finish_run(1'b0);
+  endtask
+
+  // Main
+  initial begin : main
+    clk_period_ns = clk_period_from_plusargs();
+    idle_state = seed_state(seed_from_plusargs(), 1);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      complain("no +test=NAME");
+      finish_run(1'b0);
+    end
+    case (test_name)
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      default: play_case(test_name);
+    endcase
+  end
+endmodule
