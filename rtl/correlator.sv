@@ -36,14 +36,25 @@ module correlator (
 );
 
   // Clock branch
+  // The enable register runs on the ungated clock, so the branch stops one cycle after
+  // busy falls and the report and event pulses still end.
   logic gclk;
   logic running;
+  logic gate_enable;
 
   assign busy = running | report | ev_fft_sat;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= corr_en_raw | busy;
+    end
+  end
+
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(corr_en_raw | busy),
+    .enable(gate_enable),
     .test_enable(test_mode),
     .gclk(gclk)
   );
