@@ -39,10 +39,7 @@ module correlator (
   // The enable register runs on the ungated clock, so the branch stops one cycle after
   // busy falls and the report and event pulses still end.
   logic gclk;
-  logic running;
   logic gate_enable;
-
-  assign busy = running | report | ev_fft_sat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,7 +105,7 @@ module correlator (
   logic [7:0]  engine_delay;
   logic [16:0] engine_mag;
 
-  assign running = state != IDLE;
+  assign busy = state != IDLE;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
