@@ -36,8 +36,8 @@ module correlator (
 );
 
   // Clock branch
-  // The enable register runs on the ungated clock, so the branch stops one cycle after
-  // busy falls and the report and event pulses still end.
+  // The enable register runs on the ungated clock. The branch therefore runs one cycle
+  // past the end of busy, which ends the report and event pulses.
   logic gclk;
   logic gate_enable;
 
