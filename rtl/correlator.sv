@@ -45,7 +45,7 @@ module correlator (
     if (!rst_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= corr_en_raw | busy;
+      gate_enable <= corr_en_raw | corr_en | busy;
     end
   end
 
