@@ -333,8 +333,9 @@ twiddle index ``e = (i1 mod h) << t``:
    S(e) = floor(16384 * sin(2 pi e / 512) + 0.5)     (e = 0 .. 255)
 
 After the forward transforms, address ``i`` holds bin ``bitrev9(i)``. The
-cross-spectrum is kept in that order, and the normalization writes bin ``k``
-to ``A[bitrev9(k)]`` so that the inverse transform starts in natural order.
+cross-spectrum is kept in that order, and the normalization writes the
+spectrum's address ``i`` to ``A[bitrev9(i)]``, so that ``A[k]`` holds bin
+``k`` and the inverse transform starts in natural order.
 Its output at address ``i`` is correlation bin ``bitrev9(i)``.
 
 Memory organization
