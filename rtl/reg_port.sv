@@ -1,10 +1,9 @@
 // Register port between the host's four-phase handshake on reg_clk and the
-// core on clk. The front end holds the access stable and raises a request
-// flag, which the core synchronizes and executes once on its rising edge. The
-// core's acknowledge flag comes back the same way and raises reg_ack. Both
-// flags pass three stages before they act, and each reset reaches the other
-// domain through two, so a flag that a reset cuts short is cleared before it
-// acts.
+// core on clk. The front end holds the access and raises a request flag, which
+// the core synchronizes and executes once on its rising edge, and the core's
+// acknowledge flag returns the same way to raise reg_ack. Each flag passes
+// three stages before it acts and each reset reaches the other domain through
+// two, so a flag still in its first stage when that reset asserts never acts.
 
 module reg_port (
   input  logic        reg_clk,
@@ -172,9 +171,11 @@ module reg_port (
     end
   end
 
-  // Host acknowledge and read data
-  always_ff @(posedge reg_clk or negedge front_clear_n) begin
-    if (!front_clear_n) begin
+  // Host acknowledge and read data. The cross clear reaches them through the
+  // acknowledge synchronizer, one edge later, so that the outputs never see a
+  // set and a clear on the same edge, which would leave a runt pulse.
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else if (ack_seen && request && !reg_ack) begin
