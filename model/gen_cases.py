@@ -457,17 +457,12 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
     return session
 
 
-def wrap_samples(session):
-    return [event[0] for event in session.model.events if event[1] == "wrap"]
-
-
 def case_wraps(taps):
     """A slowly drifting echo that makes the tracker wrap up, then down."""
-    wraps = wrap_samples(wraps_session(taps))
-    directions = [event[2] for event in wraps_session(taps).model.events if event[1] == "wrap"]
-    if 1 not in directions or -1 not in directions:
+    wraps = [event for event in wraps_session(taps).model.events if event[1] == "wrap"]
+    if {event[2] for event in wraps} != {1, -1}:
         raise RuntimeError("wraps: the drift did not wrap both ways")
-    pauses = sorted({(sample // 64 + 2) * 64 for sample in wraps} | {1024})
+    pauses = sorted({(event[0] // 64 + 2) * 64 for event in wraps} | {1024})
     session = wraps_session(taps, pauses=pauses)
     session.read_weights()
     return session
@@ -594,6 +589,9 @@ def case_registers(taps):
         for tap in range(lm.SIDE_TAPS):
             session.read(lm.ADDR_SIDE + tap)
         session.read_status(0xF << lm.SIDE_OUT_SHIFT)
+
+    # a pause in both streams changes nothing
+    session.idle(200)
 
     # read-only and unmapped writes are ignored
     for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS,
