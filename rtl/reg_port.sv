@@ -2,8 +2,9 @@
 // core on clk. The front end holds the access and raises a request flag, which
 // the core synchronizes and executes once on its rising edge, and the core's
 // acknowledge flag returns the same way to raise reg_ack. Each flag passes
-// three stages before it acts and each reset reaches the other domain through
-// two, so a flag still in its first stage when that reset asserts never acts.
+// three stages before it acts, and each reset reaches the other domain through
+// two and blocks the third stage and the action on a clock edge, so a flag
+// still in its first stage when that reset asserts never acts.
 
 module reg_port (
   input  logic        reg_clk,
@@ -40,7 +41,6 @@ module reg_port (
 
   // Core reset seen from the front end
   logic core_active;
-  logic front_clear_n;
 
   sync_bit core_reset_sync (
     .clk(reg_clk),
@@ -49,11 +49,8 @@ module reg_port (
     .q(core_active)
   );
 
-  assign front_clear_n = port_rst_n & (core_active | test_mode);
-
   // Port reset seen from the core
   logic port_active;
-  logic core_clear_n;
 
   sync_bit port_reset_sync (
     .clk(clk),
@@ -61,8 +58,6 @@ module reg_port (
     .d(reg_rst_n),
     .q(port_active)
   );
-
-  assign core_clear_n = core_rst_n & (port_active | test_mode);
 
   // Front end request and held access
   logic        request;
@@ -94,7 +89,7 @@ module reg_port (
     end
   end
 
-  // Request into the core
+  // Request into the core, cleared on a clk edge while the port is in reset
   logic request_synced;
   logic request_seen;
   logic request_taken;
@@ -102,20 +97,20 @@ module reg_port (
 
   sync_bit request_sync (
     .clk(clk),
-    .rst_n(core_clear_n),
+    .rst_n(core_rst_n),
     .d(request),
     .q(request_synced)
   );
 
-  always_ff @(posedge clk or negedge core_clear_n) begin
-    if (!core_clear_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       request_seen <= 1'b0;
     end else begin
-      request_seen <= request_synced;
+      request_seen <= request_synced & port_active;
     end
   end
 
-  assign execute = request_seen & ~request_taken;
+  assign execute = request_seen & ~request_taken & port_active;
 
   // Execute once
   logic read_pending;
@@ -153,37 +148,36 @@ module reg_port (
     end
   end
 
-  // Acknowledge into the front end
+  // Acknowledge into the front end, cleared on a reg_clk edge while the core
+  // is in reset
   logic ack_synced;
 
   sync_bit ack_sync (
     .clk(reg_clk),
-    .rst_n(front_clear_n),
+    .rst_n(port_rst_n),
     .d(core_ack),
     .q(ack_synced)
   );
 
-  always_ff @(posedge reg_clk or negedge front_clear_n) begin
-    if (!front_clear_n) begin
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       ack_seen <= 1'b0;
     end else begin
-      ack_seen <= ack_synced;
+      ack_seen <= ack_synced & core_active;
     end
   end
 
-  // Host acknowledge and read data. The cross clear reaches them through the
-  // acknowledge synchronizer, one edge later, so that the outputs never see a
-  // set and a clear on the same edge, which would leave a runt pulse.
+  // Host acknowledge and read data
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else if (ack_seen && request && !reg_ack) begin
-      reg_ack <= 1'b1;
-      reg_rdata <= read_hold;
-    end else if (!ack_seen) begin
+    end else if (!ack_seen || !core_active) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
+    end else if (request && !reg_ack) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= read_hold;
     end
   end
 
