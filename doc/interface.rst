@@ -91,7 +91,7 @@ Address    Name             Type  Reset        Fields
 0x07       ``RX_COUNT``     RO    0x00000000   [15:0] ``rx_index``
 0x08       ``CORR_PEAK``    RO    0x00000000   [7:0] delay ``d``, [24:8] magnitude ``|cI| + |cQ|``
 0x09       ``CORR_ROUNDS``  RO    0x00000000   [7:0] rounds reported, wrapping
-0x10-0x13  ``SIDE0-3``      RW    0x00000000   [7:0] programmed offset ``o_s`` (signed);
+0x10-0x13  ``SIDE0-3``      RW    0x80000000   [7:0] programmed offset ``o_s`` (signed);
                                                read also [24:16] effective offset ``e_s`` (signed),
                                                [31] inside the written window
 0x40-0x53  ``WDENSE``       RO    0x00000000   dense weight ``k``: 0x40 + 2k I, 0x41 + 2k Q,

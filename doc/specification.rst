@@ -212,7 +212,8 @@ Side taps outside the window
 
 Side tap ``s`` is outside the written window when ``e_s`` leaves
 ``[-128, 127]`` or ``D + e_s`` leaves ``[15, 442]``. Its sample then reads as
-zero, its weight is held at zero and its update is off.
+zero, its weight is held at zero in every sample, whatever the enables, and
+its update is off.
 
 Clearing the weights
 ~~~~~~~~~~~~~~~~~~~~
@@ -244,12 +245,16 @@ Centre tap ``c`` is left out and the two sides have the same number of taps,
 so the balance settles with the echo on tap ``c``, where one weight cancels it.
 If ``late > early + limit`` the fraction steps by +1 (more delay); else if
 ``early > late + limit`` it steps by -1. The decision applies from sample
-``64i + 80``. The tracker runs only with ``CTRL.track_en`` set.
+``64i + 80``, to the ``D`` and ``F`` that hold there. The tracker takes block
+``i`` only if ``CTRL.track_en`` applies to sample ``64i + 63``, and uses that
+sample's ``TRACK.threshold``. A snapshot taken while a clear is in progress
+sees zero weights.
 
 A step from ``F = 255`` upwards gives ``F = 0`` and ``D + 1``, and a step from
 ``F = 0`` downwards gives ``F = 255`` and ``D - 1``. This is a wrap. Where the
 wrap would take ``D`` outside ``[16, 440]`` the step is dropped, so the
-fraction holds at the limit too.
+fraction holds at the limit too. A dropped step sets no status bit and leaves
+the side taps alone.
 
 Wrap rule
 ~~~~~~~~~
@@ -268,7 +273,8 @@ weights, and a host write leaves them to the host.
 The side taps read raw samples at ``D + e_s``, so at a wrap the effective
 offsets step the other way (``e_s = e_s - 1`` when ``D`` steps up) and their
 absolute delays stay put. A side tap that the step takes outside
-``[-128, 127]`` falls under the zero-weight rule above.
+``[-128, 127]`` falls under the zero-weight rule above. A ``SIDE`` write that
+applies at the same sample as a wrap wins for its tap.
 
 Correlator
 ----------
@@ -397,7 +403,12 @@ Where changes meet at one sample, the host write wins over a re-centring, and
 a re-centring wins over a tracker step, which is dropped. A write of
 ``DELAY`` sets ``D`` (clamped) and ``F``, returns the side taps' effective
 offsets to their programmed values and leaves the weights and window alone. A
-read of ``DELAY`` returns the values that apply to sample ``rx_index``.
+re-centring that meets a ``DELAY`` write is dropped whole, clear and status
+bit included.
+
+A read during a pause after ``m`` received samples returns the values that
+apply to sample ``m`` (``DELAY``, the effective offsets, ``STATUS``) and the
+weights after the update from error ``m - 1``.
 
 Register port
 -------------
