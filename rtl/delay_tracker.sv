@@ -1,8 +1,9 @@
 // Early/late energy balance of the dense weights. At start we take a snapshot
 // of the top 12 bits of every weight component and shift it through one
 // squarer, one component a cycle, summing the energies of the taps before and
-// after the centre tap and of all taps. The step decision follows from the
-// two sums and the share of the total set by the threshold.
+// after the centre tap and of all taps. The share of the total set by the
+// threshold is then formed two threshold bits a cycle, and the step decision
+// compares the two sums with it.
 
 module delay_tracker #(
   parameter int DENSE_TAPS = 8
@@ -33,6 +34,7 @@ module delay_tracker #(
   logic summing;
   logic [INDEX_BITS-2:0] summed_tap;
   logic scaling;
+  logic [1:0] digit;
   logic deciding;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,6 +44,7 @@ module delay_tracker #(
       summing <= 1'b0;
       summed_tap <= '0;
       scaling <= 1'b0;
+      digit <= '0;
       deciding <= 1'b0;
     end else begin
       if (start) begin
@@ -55,27 +58,34 @@ module delay_tracker #(
       end
       summing <= squaring & ~start;
       summed_tap <= index[INDEX_BITS-1:1];
-      scaling <= summing & ~squaring & ~start;
-      deciding <= scaling & ~start;
+      if (start) begin
+        scaling <= 1'b0;
+      end else if (summing && !squaring) begin
+        scaling <= 1'b1;
+        digit <= '0;
+      end else if (scaling) begin
+        digit <= digit + 1'b1;
+        if (digit == 2'd3) begin
+          scaling <= 1'b0;
+        end
+      end
+      deciding <= scaling & (digit == 2'd3) & ~start;
     end
   end
 
   // Snapshot, I and Q of tap 0 first
   logic signed [11:0] snapshot [COMPONENTS];
-  logic [7:0] threshold_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < COMPONENTS; j++) begin
         snapshot[j] <= '0;
       end
-      threshold_held <= '0;
     end else if (start) begin
       for (int k = 0; k < DENSE_TAPS; k++) begin
         snapshot[2*k] <= w_i[24*k+12 +: 12];
         snapshot[2*k+1] <= w_q[24*k+12 +: 12];
       end
-      threshold_held <= threshold;
     end else if (squaring) begin
       for (int j = 0; j < COMPONENTS - 1; j++) begin
         snapshot[j] <= snapshot[j+1];
@@ -129,19 +139,25 @@ module delay_tracker #(
     end
   end
 
-  // Limit
+  // Share of the total, most significant threshold bits first
+  logic [7:0] threshold_held;
   logic [TOTAL_BITS+7:0] share;
   logic [TOTAL_BITS-1:0] limit;
 
-  assign share = total * threshold_held;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      limit <= '0;
+      threshold_held <= '0;
+      share <= '0;
+    end else if (start) begin
+      threshold_held <= threshold;
+      share <= '0;
     end else if (scaling) begin
-      limit <= TOTAL_BITS'(share >> 8);
+      threshold_held <= threshold_held << 2;
+      share <= (share << 2) + total * threshold_held[7:6];
     end
   end
+
+  assign limit = TOTAL_BITS'(share >> 8);
 
   // Decision, with a limit of zero or more at most one step holds
   logic [TOTAL_BITS:0] early_margin;
