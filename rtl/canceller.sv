@@ -40,7 +40,6 @@ module canceller #(
 );
 
   localparam int TAPS = DENSE_TAPS + 4;
-  localparam int MACS = (TAPS + 3) / 4;
   localparam int WINDOW = DENSE_TAPS + 2;
 
   // Input register beside the pins (edge 0)
@@ -184,23 +183,23 @@ module canceller #(
     end
   end
 
-  // Side histories: from edge 3 of sample n, entry j holds x_s[n + 3 - j]
-  logic signed [15:0] history_i [4][4];
-  logic signed [15:0] history_q [4][4];
+  // Side histories: up to edge 7 of sample n, entry j holds x_s[n + 2 - j]
+  logic signed [15:0] history_i [4][3];
+  logic signed [15:0] history_q [4][3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
-        for (int j = 0; j < 4; j++) begin
+        for (int j = 0; j < 3; j++) begin
           history_i[s][j] <= '0;
           history_q[s][j] <= '0;
         end
       end
-    end else if (phase[2]) begin
+    end else if (phase[6]) begin
       for (int s = 0; s < 4; s++) begin
         history_i[s][0] <= side_i[16*s +: 16];
         history_q[s][0] <= side_q[16*s +: 16];
-        for (int j = 1; j < 4; j++) begin
+        for (int j = 1; j < 3; j++) begin
           history_i[s][j] <= history_i[s][j-1];
           history_q[s][j] <= history_q[s][j-1];
         end
@@ -232,7 +231,8 @@ module canceller #(
   end
 
   // Regressors. Dense taps sit in groups 0 to 2 for every legal size, so
-  // their update reads the window before the shift at edge 6.
+  // their update reads the window before the shift at edge 6; the side
+  // histories shift at edge 7, after the last update has read them.
   logic [TAPS*16-1:0] pass_r_i;
   logic [TAPS*16-1:0] pass_r_q;
   logic [TAPS*16-1:0] update_r_i;
@@ -246,16 +246,10 @@ module canceller #(
       update_r_q[16*k +: 16] = window_q[k+2];
     end
     for (int s = 0; s < 4; s++) begin
-      // the pass of group g reads at edge 3 + g, after the history shift for g > 0
-      if ((DENSE_TAPS + s) / MACS == 0) begin
-        pass_r_i[16*(DENSE_TAPS+s) +: 16] = history_i[s][0];
-        pass_r_q[16*(DENSE_TAPS+s) +: 16] = history_q[s][0];
-      end else begin
-        pass_r_i[16*(DENSE_TAPS+s) +: 16] = history_i[s][1];
-        pass_r_q[16*(DENSE_TAPS+s) +: 16] = history_q[s][1];
-      end
-      update_r_i[16*(DENSE_TAPS+s) +: 16] = history_i[s][3];
-      update_r_q[16*(DENSE_TAPS+s) +: 16] = history_q[s][3];
+      pass_r_i[16*(DENSE_TAPS+s) +: 16] = history_i[s][0];
+      pass_r_q[16*(DENSE_TAPS+s) +: 16] = history_q[s][0];
+      update_r_i[16*(DENSE_TAPS+s) +: 16] = history_i[s][2];
+      update_r_q[16*(DENSE_TAPS+s) +: 16] = history_q[s][2];
     end
   end
 

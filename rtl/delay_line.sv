@@ -40,26 +40,33 @@ module delay_line (
 );
 
   localparam int BULK_DEPTH = 8;
-  localparam int SIDE_DEPTH = 4;
+  localparam int SIDE_DEPTH = 5;
   localparam int STREAMS = 5;
 
   localparam logic [1:0] PENDING = 2'd0;
   localparam logic [1:0] REQUESTED = 2'd1;
   localparam logic [1:0] FILLED = 2'd2;
 
+  // Side rings hold five samples: from the lead sample to the one delivered
+  function automatic logic [2:0] side_ring(input logic [3:0] slot);
+    return (slot >= 4'(SIDE_DEPTH)) ? 3'(slot - 4'(SIDE_DEPTH)) : slot[2:0];
+  endfunction
+
   // Slot phases
-  logic phase1;
-  logic phase2;
+  logic [6:1] phase;
+  logic       phase1;
+  logic       phase6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase1 <= 1'b0;
-      phase2 <= 1'b0;
+      phase <= '0;
     end else begin
-      phase1 <= slot_start;
-      phase2 <= phase1;
+      phase <= {phase[5:1], slot_start};
     end
   end
+
+  assign phase1 = phase[1];
+  assign phase6 = phase[6];
 
   // Reference input register beside the pins
   logic ref_seen;
@@ -115,7 +122,7 @@ module delay_line (
   logic [1:0]  side_state [4][SIDE_DEPTH];
   logic [8:0]  side_slot_index [4][SIDE_DEPTH];
   logic [31:0] side_data [4][SIDE_DEPTH];
-  logic [1:0]  side_head [4];
+  logic [2:0]  side_head [4];
   logic [2:0]  side_fill [4];
 
   // First unread sample of each stream, with its partner in the same word
@@ -149,33 +156,34 @@ module delay_line (
             want_mask[0][next] = 1'b1;
           end
         end else begin
-          // the partner may come with the next sample; wait unless it is due soon
-          want[0] = bulk_index[slot][0] || p <= 1;
+          // the partner may come with the next sample; wait unless the shift
+          // register needs this one now
+          want[0] = bulk_index[slot][0] || 4'(p) < pushes_due;
         end
       end
     end
 
     for (int s = 0; s < 4; s++) begin
-      logic [1:0] side_slot;
-      logic [1:0] side_next;
+      logic [2:0] side_slot;
+      logic [2:0] side_next;
       want[s+1] = 1'b0;
       want_position[s+1] = '0;
       want_word[s+1] = '0;
       want_mask[s+1] = '0;
       found = 1'b0;
       for (int p = 0; p < SIDE_DEPTH; p++) begin
-        side_slot = side_head[s] + 2'(p);
-        side_next = side_slot + 2'd1;
+        side_slot = side_ring(4'(side_head[s]) + 4'(p));
+        side_next = side_ring(4'(side_slot) + 4'd1);
         if (!found && 3'(p) < side_fill[s] && side_state[s][side_slot] == PENDING) begin
           found = 1'b1;
           want_position[s+1] = 3'(p);
           want_word[s+1] = side_slot_index[s][side_slot][8:1];
-          want_mask[s+1][3'(side_slot)] = 1'b1;
+          want_mask[s+1][side_slot] = 1'b1;
           if (3'(p + 1) < side_fill[s]) begin
             want[s+1] = 1'b1;
             if (!side_slot_index[s][side_slot][0] && side_state[s][side_next] == PENDING
                 && side_slot_index[s][side_next] == {side_slot_index[s][side_slot][8:1], 1'b1}) begin
-              want_mask[s+1][3'(side_next)] = 1'b1;
+              want_mask[s+1][side_next] = 1'b1;
             end
           end else begin
             want[s+1] = side_slot_index[s][side_slot][0] || p <= 1;
@@ -334,16 +342,16 @@ module delay_line (
   assign x2_i = shift[3][15:0];
   assign x2_q = shift[3][31:16];
 
-  // Side streams, one sample a slot into the tap history at edge 3
+  // Side streams, one sample a slot into the tap history at edge 7
   logic [3:0] side_underrun;
-  logic [1:0] side_tail [4];
+  logic [2:0] side_tail [4];
   logic [3:0] side_pop;
   logic [3:0] side_push;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      side_tail[s] = side_head[s] + side_fill[s][1:0];
-      side_pop[s] = phase2 && side_fill[s] != 3'd0;
+      side_tail[s] = side_ring(4'(side_head[s]) + 4'(side_fill[s]));
+      side_pop[s] = phase6 && side_fill[s] != 3'd0;
       side_push[s] = alloc && side_fill[s] - 3'(side_pop[s]) < 3'(SIDE_DEPTH);
     end
   end
@@ -387,7 +395,7 @@ module delay_line (
           end
         end
         if (side_pop[s]) begin
-          side_head[s] <= side_head[s] + 2'd1;
+          side_head[s] <= side_ring(4'(side_head[s]) + 4'd1);
         end
         side_fill[s] <= side_fill[s] - 3'(side_pop[s]) + 3'(side_push[s]);
       end
@@ -398,7 +406,7 @@ module delay_line (
     for (int s = 0; s < 4; s++) begin
       side_i[16*s +: 16] = side_data[s][side_head[s]][15:0];
       side_q[16*s +: 16] = side_data[s][side_head[s]][31:16];
-      side_underrun[s] = (phase2 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
+      side_underrun[s] = (phase6 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
                       || (alloc && side_fill[s] == 3'(SIDE_DEPTH));
     end
   end
