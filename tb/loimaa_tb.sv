@@ -729,11 +729,11 @@ module loimaa_tb;
     end
   end
 
-  // Raises a request for the reg_clk edge of the given phase against clk (any, if phase_count is 0),
-  // asserts the resets after delay_clk rising edges of clk and a third of a cycle, holds them for hold_ns
-  // and drops reg_req at the first falling edge of reg_clk after they assert. Only an acknowledge already
-  // on its way through the front end's synchronizer may still reach reg_ack after rst_n, within the two
-  // edges of the clear; after reg_rst_n none may.
+  // Raises a request for the reg_clk edge of the given phase against clk (any, if phase_count is 0) and
+  // asserts the resets after delay_clk rising edges of clk and a third of a cycle, for hold_ns. The host
+  // gives the transfer up three reg_clk edges after they assert, the two of the clear's synchronizer and
+  // the one of its action: an acknowledge that had already crossed before rst_n may still land in them
+  // and then completes the transfer as usual. No acknowledge may come later, nor any after reg_rst_n.
   task automatic cut_transfer(input logic core_reset, input logic port_reset, input logic write,
                               input logic [7:0] address, input logic [31:0] data, input int delay_clk,
                               input real hold_ns, input int phase_index, input int phase_count,
@@ -782,7 +782,7 @@ module loimaa_tb;
       begin
         while (!dropped) begin
           @(negedge reg_clk);
-          if (reg_ack === 1'b1 || cut_reset_ns != 0.0) begin
+          if (reg_ack === 1'b1 || (cut_reset_ns != 0.0 && reg_edges - cut_reset_edge >= 3)) begin
             reg_req <= 1'b0;
             dropped = 1'b1;
           end
@@ -801,7 +801,7 @@ module loimaa_tb;
                          address, delay_clk));
   endtask
 
-  // Random legal traffic on the register port, canceller and correlator left off
+  // Random legal traffic on the register port while the streams pause, canceller and correlator left off
   task automatic random_register_traffic(inout logic [31:0] state, input int count);
     logic [7:0]  address;
     logic [31:0] value;
@@ -827,7 +827,7 @@ module loimaa_tb;
     end
   endtask
 
-  // Random pins before any reset
+  // Random pins before any reset, the streams within their protocol
   task automatic random_pins(inout logic [31:0] state, input int cycles);
     logic [31:0] pin_state;
     logic [31:0] port_state;
@@ -836,13 +836,16 @@ module loimaa_tb;
     fork
       begin
         logic [31:0] value;
+        int gap;
+        gap = 0;
         repeat (cycles) begin
           @(negedge clk);
           value = next_random(pin_state);
-          rx_valid <= value[0] & value[1];
-          ref_valid <= value[2] & value[3];
+          rx_valid <= gap == 0;
+          ref_valid <= gap == 0;
           rx_i <= value[31:16];
           ref_q <= value[23:8];
+          gap = gap == 0 ? random_range(pin_state, 3, 9) : gap - 1;
           value = next_random(pin_state);
           rx_q <= value[15:0];
           ref_i <= value[31:16];
@@ -942,8 +945,9 @@ module loimaa_tb;
     check_after_stream("reg_rst_n in mid-traffic");
 
     // rst_n alone at the minimum length after random traffic
-    stream_start();
     random_register_traffic(state, random_range(state, 4, 12));
+    stream_start();
+    wait_samples(random_range(state, 0, 40));
     pick = random_range(state, 0, 3);
     cut_transfer(1'b1, 1'b0, 1'b1, pick == 0 ? STEP : pick == 1 ? TRACK : pick == 2 ? CORR : DELAY,
                  next_random(state) & 32'h00ff_0fff, random_range(state, 0, 70), minimum_ns, 0, 0, acked,
@@ -953,8 +957,8 @@ module loimaa_tb;
     check_after_stream("rst_n at the minimum length");
 
     // reg_rst_n alone at the minimum length after random traffic
-    stream_start();
     random_register_traffic(state, random_range(state, 4, 12));
+    stream_start();
     wait_samples(24);
     pick = random_range(state, 0, 3);
     cut_transfer(1'b0, 1'b1, 1'b0, pick == 0 ? STEP : pick == 1 ? TRACK : pick == 2 ? CORR : CTRL, 32'd0,
@@ -965,8 +969,9 @@ module loimaa_tb;
     check_after_stream("reg_rst_n at the minimum length");
 
     // Both together at the minimum length after random traffic
-    stream_start();
     random_register_traffic(state, random_range(state, 4, 12));
+    stream_start();
+    wait_samples(random_range(state, 0, 40));
     cut_transfer(1'b1, 1'b1, 1'b1, SIDE0 + 8'(random_range(state, 0, 3)), next_random(state) & 32'h0000_00ff,
                  random_range(state, 0, 70), minimum_ns, 0, 0, acked, early, data);
     shadow_reset();
@@ -986,6 +991,8 @@ module loimaa_tb;
     int          length;
     int          other;
     real         minimum_ns;
+    int          errors_at_start;
+    string       where;
     logic [7:0]  others [6];
     others = '{CTRL, DELAY, STEP, CORR, SIDE0, STATUS};
     minimum_ns = 4.0 * (clk_period_ns > REG_PERIOD_NS ? clk_period_ns : REG_PERIOD_NS);
@@ -1007,22 +1014,29 @@ module loimaa_tb;
     for (int phase = 0; phase < 3; phase++) begin
       // rst_n over a read
       for (int delay = 0; delay <= length + 2; delay++) begin
+        where = $sformatf("read cut by rst_n %0d cycles in, phase %0d", delay, phase);
+        errors_at_start = total_errors();
         register_write(STEP, 32'h0000_0305);
         cut_transfer(1'b1, 1'b0, 1'b0, STEP, 32'd0, delay, minimum_ns, phase, 3, acked, early, data);
         if (acked && data != 32'h0000_0305)
-          complain($sformatf("read of STEP cut by rst_n %0d cycles in returned %h", delay, data));
-        check_register(STEP, 32'h0000_0a0a, 32'hffff_ffff,
-                       $sformatf("read cut by rst_n %0d cycles in, phase %0d", delay, phase));
+          complain($sformatf("%s: reg_ack rose with reg_rdata %h", where, data));
+        shadow_reset();
+        check_expected(STEP, where);
+        if (total_errors() != errors_at_start)
+          $display("  in the %s", where);
       end
       check_all_registers($sformatf("after the sweep of rst_n over a read, phase %0d", phase), 1'b0);
 
       // rst_n over a write
       for (int delay = 0; delay <= length + 2; delay++) begin
+        where = $sformatf("write cut by rst_n %0d cycles in, phase %0d", delay, phase);
+        errors_at_start = total_errors();
         cut_transfer(1'b1, 1'b0, 1'b1, TRACK, 32'h0000_005a, delay, minimum_ns, phase, 3, acked, early, data);
-        check_register(TRACK, 32'h0000_0020, 32'hffff_ffff,
-                       $sformatf("write cut by rst_n %0d cycles in, phase %0d", delay, phase));
-        check_expected(others[other], $sformatf("write cut by rst_n %0d cycles in, phase %0d", delay, phase));
+        check_expected(TRACK, where);
+        check_expected(others[other], where);
         other = (other + 1) % 6;
+        if (total_errors() != errors_at_start)
+          $display("  in the %s", where);
       end
       check_all_registers($sformatf("after the sweep of rst_n over a write, phase %0d", phase), 1'b0);
 
@@ -1032,28 +1046,25 @@ module loimaa_tb;
       program_register(CORR, 32'h0040_0003);
       track = 32'(shadow_threshold);
       for (int delay = 0; delay <= length + 2; delay++) begin
+        where = $sformatf("write cut by reg_rst_n %0d cycles in, phase %0d", delay, phase);
+        errors_at_start = total_errors();
         next_track = (track + 32'h35) & 32'hff;
         cut_transfer(1'b0, 1'b1, 1'b1, TRACK, next_track, delay, minimum_ns, phase, 3, acked, early, data);
         register_read(TRACK, data);
         if (early && data != track)
-          complain($sformatf("write cut by reg_rst_n %0d cycles in, before the core could see it, was executed",
-                             delay));
+          complain($sformatf("%s: executed though cut before the core could see it", where));
         else if (acked && data != next_track)
-          complain($sformatf("acknowledged write cut by reg_rst_n %0d cycles in was lost", delay));
+          complain($sformatf("%s: acknowledged, but lost", where));
         else if (data != track && data != next_track)
-          complain($sformatf("write cut by reg_rst_n %0d cycles in left TRACK at %h", delay, data));
+          complain($sformatf("%s: TRACK reads %h", where, data));
         track = data;
         shadow_threshold = data[7:0];
-        check_expected(others[other], $sformatf("write cut by reg_rst_n %0d cycles in, phase %0d", delay, phase));
+        check_expected(others[other], where);
         other = (other + 1) % 6;
+        if (total_errors() != errors_at_start)
+          $display("  in the %s", where);
       end
       check_all_registers($sformatf("after the sweep of reg_rst_n over a write, phase %0d", phase), 1'b0);
-      register_write(CTRL, 32'h0);
-      rst_n = 1'b0;
-      #(minimum_ns);
-      rst_n = 1'b1;
-      shadow_reset();
-      register_write(TRACK, 32'h0000_0020);
     end
     finish_run(1'b0);
   endtask
