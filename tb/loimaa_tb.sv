@@ -206,7 +206,8 @@ module loimaa_tb;
   end
 
   // Errors and verdict
-  int bench_errors = 0;
+  string test_name = "";
+  int    bench_errors = 0;
 
   function automatic int total_errors();
     return bench_errors + stream_errors + port_errors;
@@ -320,7 +321,6 @@ module loimaa_tb;
   logic [79:0] cmd_mem [CMD_DEPTH];
   logic [63:0] stim_mem [STIM_DEPTH];
   logic [31:0] exp_mem [EXP_DEPTH];
-  string       test_name = "";
 
   task automatic load_case(input string name);
     for (int i = 0; i < CMD_DEPTH; i++)
@@ -647,10 +647,11 @@ module loimaa_tb;
       dense_taps = int'(value[15:8]);
   endtask
 
-  // Background stream of the reset tests: canceller off, so out equals rx
+  // Background stream of the reset tests: with the canceller off, out equals rx
   logic        stream_on = 1'b0;
   logic        stream_idle = 1'b1;
   logic        strobe_hold = 1'b0;
+  logic        stream_check = 1'b1;
   int          stream_sent = 0;
 
   initial begin : background_stream
@@ -672,7 +673,7 @@ module loimaa_tb;
         rx_q <= value[15:0];
         rx_valid <= 1'b1;
         expect_out <= value;
-        expect_check <= 1'b1;
+        expect_check <= stream_check;
         expect_workload <= 1'b0;
         expect_index <= stream_sent;
         value = next_random(state);
@@ -827,44 +828,12 @@ module loimaa_tb;
     end
   endtask
 
-  // Random pins before any reset, the streams within their protocol
-  task automatic random_pins(inout logic [31:0] state, input int cycles);
-    logic [31:0] pin_state;
-    logic [31:0] port_state;
-    pin_state = next_random(state);
-    port_state = next_random(state);
-    fork
-      begin
-        logic [31:0] value;
-        int gap;
-        gap = 0;
-        repeat (cycles) begin
-          @(negedge clk);
-          value = next_random(pin_state);
-          rx_valid <= gap == 0;
-          ref_valid <= gap == 0;
-          rx_i <= value[31:16];
-          ref_q <= value[23:8];
-          gap = gap == 0 ? random_range(pin_state, 3, 9) : gap - 1;
-          value = next_random(pin_state);
-          rx_q <= value[15:0];
-          ref_i <= value[31:16];
-        end
-        rx_valid <= 1'b0;
-        ref_valid <= 1'b0;
-      end
-      begin
-        logic [31:0] value;
-        repeat ($rtoi(cycles * clk_period_ns / REG_PERIOD_NS) + 1) begin
-          @(negedge reg_clk);
-          value = next_random(port_state);
-          reg_req <= value[0];
-          reg_write <= value[1];
-          reg_addr <= value[15:8];
-          reg_wdata <= next_random(port_state);
-        end
-      end
-    join
+  // Random legal transfers with any value, the canceller and correlator among them
+  task automatic random_transfers(inout logic [31:0] state, input int count);
+    logic [7:0] writable [10];
+    writable = '{CTRL, DELAY, STEP, TRACK, CORR, STATUS, SIDE0, SIDE0 + 8'd1, SIDE0 + 8'd2, SIDE0 + 8'd3};
+    for (int i = 0; i < count; i++)
+      register_write(writable[random_range(state, 0, 9)], next_random(state));
   endtask
 
   task automatic program_nonreset();
@@ -903,10 +872,8 @@ module loimaa_tb;
       end
     join_none
 
-    // Both resets at the minimum length from a random start
-    random_pins(state, random_range(state, 40, 400));
-    #(random_range(state, 0, 7000) / 1000.0);
-    reg_req = 1'b0;
+    // Both resets at the minimum length from the start state, asserted before the first edge of clk
+    #(0.2 + random_range(state, 0, 1000) * clk_period_ns / 2500.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     armed = 1'b1;
@@ -915,11 +882,30 @@ module loimaa_tb;
     reg_rst_n = 1'b1;
     check_id();
     shadow_reset();
-    check_all_registers("both resets from a random start", 1'b1);
+    check_all_registers("both resets from the start state", 1'b1);
+
+    // Both together at the minimum length after random traffic
+    stream_check = 1'b0;
+    stream_start();
+    random_transfers(state, random_range(state, 4, 12));
+    wait_samples(random_range(state, 20, 200));
+    #(random_range(state, 0, 7000) / 1000.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(minimum_ns - 2.0 * clk_period_ns);
+    strobe_hold = 1'b1;
+    #(2.0 * clk_period_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    strobe_hold = 1'b0;
+    stream_stop();
+    stream_check = 1'b1;
+    check_id();
+    check_all_registers("both resets after random traffic", 1'b1);
     stream_start();
     wait_samples(64);
     stream_stop();
-    check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, "both resets from a random start");
+    check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, "both resets after random traffic");
 
     // rst_n alone in mid-traffic, a write in flight
     program_nonreset();
@@ -968,7 +954,7 @@ module loimaa_tb;
     check_expected(CTRL, "first access after reg_rst_n at the minimum length");
     check_after_stream("reg_rst_n at the minimum length");
 
-    // Both together at the minimum length after random traffic
+    // Both together at the minimum length, a write in flight
     random_register_traffic(state, random_range(state, 4, 12));
     stream_start();
     wait_samples(random_range(state, 0, 40));
