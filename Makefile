@@ -61,8 +61,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
 
 ci-flow: $(RESULTS)/3_place.odb
-	$(ROUTER) scripts/check_flow.tcl > $(RESULTS)/check_flow.log 2>&1 || { cat $(RESULTS)/check_flow.log; exit 1; }
-	@tail -5 $(RESULTS)/check_flow.log
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    SDC_FILE=$$sdc $(ROUTER) scripts/check_flow.tcl > $(RESULTS)/check_flow.log 2>&1 \
+	    || { grep "FAIL\|Error" $(RESULTS)/check_flow.log; exit 1; }; \
+	    tail -1 $(RESULTS)/check_flow.log; \
+	done
 
 picture: $(RESULTS)/3_place.odb
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=runs/loimaa_place.png IMAGE_RESOLUTION=2.5 \

@@ -18,6 +18,18 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set port_outside [at_mean_arrival reg_clk]
 
+# Scan chains, chain 7 on reg_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 2.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 2.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$port_outside -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_outside -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[7]}]
+
 # The register port holds address, data and direction while its request flag
 # passes a synchronizer, and the core holds read data while its acknowledge
 # flag passes back. Each word only has to settle within one core period of its

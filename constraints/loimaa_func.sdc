@@ -27,8 +27,3 @@ set_input_delay {*}$port_outside -max 20.0 [get_ports {reg_req reg_write reg_add
 set_input_delay {*}$port_outside -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$port_outside -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
-
-# Scan data only moves with scan_en high, which this mode holds low, so the
-# scan pins carry nothing that the functional budgets could time.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

@@ -23,13 +23,3 @@ set_input_delay {*}$port_outside -max 10.0 [get_ports {reg_req reg_write reg_add
 set_input_delay {*}$port_outside -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$port_outside -max 10.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
-
-# Scan chains, chain 7 on reg_clk
-set_input_delay {*}$core_outside -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$port_outside -max 5.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$port_outside -max 5.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[7]}]
