@@ -4,7 +4,8 @@
 // reads fill them, two samples at a time where the next sample is the other
 // half of the word. The bulk stream feeds the four-sample shift register of the
 // aligner, each side stream its tap history. The arbiter serves the write first,
-// then the stream whose first unread sample is nearest delivery.
+// then the bulk stream, then the side stream whose first unread sample is
+// nearest delivery.
 
 module delay_line (
   input  logic               clk,
@@ -40,14 +41,14 @@ module delay_line (
 );
 
   localparam int BULK_DEPTH = 8;
-  localparam int SIDE_DEPTH = 5;
+  localparam int SIDE_DEPTH = 6;
   localparam int STREAMS = 5;
 
   localparam logic [1:0] PENDING = 2'd0;
   localparam logic [1:0] REQUESTED = 2'd1;
   localparam logic [1:0] FILLED = 2'd2;
 
-  // Side rings hold five samples: from the lead sample to the one delivered
+  // Side rings hold six samples: from the lead sample to the one delivered
   function automatic logic [2:0] side_ring(input logic [3:0] slot);
     return (slot >= 4'(SIDE_DEPTH)) ? 3'(slot - 4'(SIDE_DEPTH)) : slot[2:0];
   endfunction
@@ -205,7 +206,7 @@ module delay_line (
     best = '0;
     read_stream = '0;
     for (int c = 0; c < STREAMS; c++) begin
-      if (want[c] && (!read || want_position[c] < best)) begin
+      if (want[c] && (!read || (read_stream != 3'd0 && want_position[c] < best))) begin
         read = 1'b1;
         best = want_position[c];
         read_stream = 3'(c);
@@ -279,14 +280,14 @@ module delay_line (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      // the ring starts with u[4] and u[5], whose samples lie below index zero
+      // the ring starts with u[4] to u[6], whose samples lie below index zero
       for (int e = 0; e < BULK_DEPTH; e++) begin
         bulk_state[e] <= FILLED;
         bulk_index[e] <= '0;
         bulk_data[e] <= '0;
       end
       bulk_head <= '0;
-      bulk_fill <= 4'd2;
+      bulk_fill <= 4'd3;
       for (int k = 0; k < 4; k++) begin
         shift[k] <= '0;
       end
@@ -358,7 +359,7 @@ module delay_line (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      // the rings start with x_s[3] to x_s[5], below index zero
+      // the rings start with x_s[3] to x_s[6], below index zero
       for (int s = 0; s < 4; s++) begin
         for (int e = 0; e < SIDE_DEPTH; e++) begin
           side_state[s][e] <= FILLED;
@@ -366,7 +367,7 @@ module delay_line (
           side_data[s][e] <= '0;
         end
         side_head[s] <= '0;
-        side_fill[s] <= 3'd3;
+        side_fill[s] <= 3'd4;
       end
     end else begin
       for (int s = 0; s < 4; s++) begin

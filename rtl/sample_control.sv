@@ -1,5 +1,5 @@
 // Per-sample control of the sample path. We resolve everything that applies to
-// a received sample once, at a lead sample six ahead of the last capture:
+// a received sample once, at a lead sample seven ahead of the last capture:
 // register writes (from rx_index + 16), tracker steps, re-centrings and clears,
 // with the host over a re-centring over a tracker step. The resolved values then
 // move down a pipeline of one stage per sample to the units that use them: the
@@ -60,7 +60,7 @@ module sample_control #(
 );
 
   localparam int LATENCY = 16;
-  localparam int LEAD = 5;
+  localparam int LEAD = 6;
   localparam logic [8:0] BULK_MIN = 9'd16;
   localparam logic [8:0] BULK_MAX = 9'd440;
 
@@ -266,7 +266,7 @@ module sample_control #(
   end
 
   // Sample pipeline: stage k holds sample rx_index + k - 1 from cycle 1 of a slot
-  sample_t stage [6];
+  sample_t stage [7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,7 +275,7 @@ module sample_control #(
       lead_late <= 1'b0;
       programmed <= '0;
       threshold <= 8'h20;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 7; k++) begin
         stage[k] <= RESET_SAMPLE;
       end
       rx_index <= '0;
@@ -290,8 +290,8 @@ module sample_control #(
         lead_late <= lead_late | (next_index[15:10] != 6'd0);
         programmed <= next_programmed;
         threshold <= next_threshold;
-        stage[5] <= lead;
-        for (int k = 0; k < 5; k++) begin
+        stage[6] <= lead;
+        for (int k = 0; k < 6; k++) begin
           stage[k] <= stage[k+1];
         end
         rx_index <= rx_index + 16'd1;
