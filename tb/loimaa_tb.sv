@@ -555,6 +555,7 @@ module loimaa_tb;
   function automatic logic [31:0] expected_register(input logic [7:0] address);
     logic [31:0] value;
     logic [8:0]  effective;
+    int          tap;
     value = 32'd0;
     if (address == ID)
       value = {16'h4c49, 8'(dense_taps), 8'h01};
@@ -572,8 +573,9 @@ module loimaa_tb;
       for (int s = 0; s < 4; s++)
         value[8 + s] = !side_inside(s);
     end else if (address >= SIDE0 && address <= SIDE0 + 8'd3) begin
-      effective = {shadow_side[address - SIDE0][7], shadow_side[address - SIDE0]};
-      value = {side_inside(int'(address - SIDE0)), 6'd0, effective, 8'd0, shadow_side[address - SIDE0]};
+      tap = int'(address[1:0]);
+      effective = {shadow_side[tap][7], shadow_side[tap]};
+      value = {side_inside(tap), 6'd0, effective, 8'd0, shadow_side[tap]};
     end
     return value;
   endfunction
@@ -611,7 +613,7 @@ module loimaa_tb;
       shadow_segments = value[4:0] == 5'd0 ? 5'd1 : value[4:0] > 5'd16 ? 5'd16 : value[4:0];
       shadow_corr_threshold = value[31:16];
     end else if (address >= SIDE0 && address <= SIDE0 + 8'd3)
-      shadow_side[address - SIDE0] = value[7:0];
+      shadow_side[address[1:0]] = value[7:0];
   endtask
 
   task automatic check_expected(input logic [7:0] address, input string context_text);
@@ -1057,7 +1059,11 @@ module loimaa_tb;
 
   // Main
   initial begin : main
+    int mode;
     clk_period_ns = clk_period_from_plusargs();
+    // Test mode with scan_en low: reset synchronizers bypassed, clock gates open, function unchanged
+    if ($value$plusargs("test_mode=%d", mode))
+      test_mode = mode[0];
     idle_state = seed_state(seed_from_plusargs(), 1);
     if (!$value$plusargs("test=%s", test_name)) begin
       complain("no +test=NAME");

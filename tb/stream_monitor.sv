@@ -23,7 +23,7 @@ module stream_monitor (
 
   localparam int DEPTH = 16;
   localparam int LATENCY = 3;
-  localparam int DEADLINE = 12;
+  localparam longint DEADLINE = 12;
 
   // Inputs change at falling edges and are taken at rising ones; outputs change at rising edges and are
   // read at falling ones, so no value is read in the step that changes it
