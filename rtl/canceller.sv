@@ -14,8 +14,8 @@ module canceller #(
   input  logic signed [15:0]           rx_q,
   input  logic                         rx_valid,
   output logic                         slot_start,
-  output logic signed [15:0]           cap_i,
-  output logic signed [15:0]           cap_q,
+  output logic signed [15:0]           captured_i,
+  output logic signed [15:0]           captured_q,
   output logic signed [15:0]           out_i,
   output logic signed [15:0]           out_q,
   output logic                         out_valid,
@@ -48,20 +48,20 @@ module canceller #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      cap_i <= '0;
-      cap_q <= '0;
+      captured_i <= '0;
+      captured_q <= '0;
     end else begin
       in_valid <= rx_valid;
       if (rx_valid) begin
-        cap_i <= rx_i;
-        cap_q <= rx_q;
+        captured_i <= rx_i;
+        captured_q <= rx_q;
       end
     end
   end
 
   assign slot_start = in_valid;
 
-  // Slot phases: phase[k] is high k cycles after the capture edge
+  // Slot phases, k cycles after the capture
   logic [6:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,8 +87,8 @@ module canceller #(
       carry2_i <= '0;
       carry2_q <= '0;
     end else begin
-      carry1_i <= cap_i;
-      carry1_q <= cap_q;
+      carry1_i <= captured_i;
+      carry1_q <= captured_q;
       carry2_i <= carry1_i;
       carry2_q <= carry1_q;
     end
@@ -183,7 +183,7 @@ module canceller #(
     end
   end
 
-  // Side histories: up to edge 7 of sample n, entry j holds x_s[n + 2 - j]
+  // Side histories, entry j holds x_s[n + 2 - j] up to edge 7
   logic signed [15:0] history_i [4][3];
   logic signed [15:0] history_q [4][3];
 
@@ -207,7 +207,7 @@ module canceller #(
     end
   end
 
-  // Controls of the update from error n, held over edges 4 to 7
+  // Update controls, held over edges 4 to 7
   logic       hold_adapt;
   logic       hold_zero;
   logic [3:0] hold_side_in;
@@ -322,7 +322,7 @@ module canceller #(
     .est_q(est_q)
   );
 
-  // Schedule checks: the aligner delivers at edge 6 and the queue never runs dry
+  // Schedule checks
   aligner_on_time : assert property (@(posedge clk) farrow_done == phase[5]);
   queue_not_empty : assert property (@(posedge clk) !pop || queue_count != 2'd0);
 

@@ -13,10 +13,10 @@ module delay_line (
   input  logic signed [15:0] ref_i,
   input  logic signed [15:0] ref_q,
   input  logic               ref_valid,
-  output logic               ref_cap_valid,
-  output logic signed [15:0] ref_cap_i,
-  output logic signed [15:0] ref_cap_q,
-  output logic [15:0]        ref_cap_index,
+  output logic               ref_captured_valid,
+  output logic signed [15:0] ref_captured_i,
+  output logic signed [15:0] ref_captured_q,
+  output logic [15:0]        ref_captured_index,
   input  logic               slot_start,
   input  logic               alloc,
   input  logic [15:0]        lead_index,
@@ -74,41 +74,41 @@ module delay_line (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_cap_valid <= 1'b0;
-      ref_cap_i <= '0;
-      ref_cap_q <= '0;
-      ref_cap_index <= '0;
+      ref_captured_valid <= 1'b0;
+      ref_captured_i <= '0;
+      ref_captured_q <= '0;
+      ref_captured_index <= '0;
       ref_seen <= 1'b0;
     end else begin
-      ref_cap_valid <= ref_valid;
+      ref_captured_valid <= ref_valid;
       if (ref_valid) begin
-        ref_cap_i <= ref_i;
-        ref_cap_q <= ref_q;
-        ref_cap_index <= ref_seen ? ref_cap_index + 16'd1 : 16'd0;
+        ref_captured_i <= ref_i;
+        ref_captured_q <= ref_q;
+        ref_captured_index <= ref_seen ? ref_captured_index + 16'd1 : 16'd0;
         ref_seen <= 1'b1;
       end
     end
   end
 
-  // Pairing buffer: the even sample waits, the odd one completes the word
+  // Pairing buffer
   logic [31:0] even_sample;
   logic        write;
   logic [7:0]  write_word;
   logic [15:0] written;
 
-  assign write = ref_cap_valid & ref_cap_index[0];
-  assign write_word = ref_cap_index[8:1];
+  assign write = ref_captured_valid & ref_captured_index[0];
+  assign write_word = ref_captured_index[8:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_sample <= '0;
       written <= '0;
     end else begin
-      if (ref_cap_valid && !ref_cap_index[0]) begin
-        even_sample <= {ref_cap_q, ref_cap_i};
+      if (ref_captured_valid && !ref_captured_index[0]) begin
+        even_sample <= {ref_captured_q, ref_captured_i};
       end
       if (write) begin
-        written <= ref_cap_index + 16'd1;
+        written <= ref_captured_index + 16'd1;
       end
     end
   end
@@ -126,7 +126,7 @@ module delay_line (
   logic [2:0]  side_head [4];
   logic [2:0]  side_fill [4];
 
-  // First unread sample of each stream, with its partner in the same word
+  // Next read of each stream
   logic                  want [STREAMS];
   logic [2:0]            want_position [STREAMS];
   logic [7:0]            want_word [STREAMS];
@@ -233,7 +233,7 @@ module delay_line (
     .enable(write | read),
     .write(write),
     .addr(write ? write_word : read_word),
-    .wdata({ref_cap_q, ref_cap_i, even_sample}),
+    .wdata({ref_captured_q, ref_captured_i, even_sample}),
     .rdata(rdata)
   );
 
@@ -262,8 +262,9 @@ module delay_line (
     end
   end
 
-  // Bulk stream and the aligner's shift register; the register takes the
-  // samples of the next position from the cycle the aligner starts on
+  // Bulk stream and the aligner's shift register. The register takes the
+  // samples of the next position from the cycle the aligner starts on, since
+  // the aligner registers its inputs at the end of that cycle.
   logic [31:0] shift [4];
   logic [3:0]  pushes_left;
   logic [3:0]  pushes_due;
@@ -343,7 +344,7 @@ module delay_line (
   assign x2_i = shift[3][15:0];
   assign x2_q = shift[3][31:16];
 
-  // Side streams, one sample a slot into the tap history at edge 7
+  // Side streams, delivered at edge 7
   logic [3:0] side_underrun;
   logic [2:0] side_tail [4];
   logic [3:0] side_pop;

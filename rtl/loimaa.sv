@@ -161,8 +161,8 @@ module loimaa #(
 
   // Received path
   logic               slot_start;
-  logic signed [15:0] cap_i;
-  logic signed [15:0] cap_q;
+  logic signed [15:0] captured_i;
+  logic signed [15:0] captured_q;
   logic               farrow_done;
   logic signed [15:0] u_i;
   logic signed [15:0] u_q;
@@ -185,8 +185,8 @@ module loimaa #(
     .rx_q(rx_q),
     .rx_valid(rx_valid),
     .slot_start(slot_start),
-    .cap_i(cap_i),
-    .cap_q(cap_q),
+    .captured_i(captured_i),
+    .captured_q(captured_q),
     .out_i(out_i),
     .out_q(out_q),
     .out_valid(out_valid),
@@ -211,10 +211,10 @@ module loimaa #(
   );
 
   // Reference path
-  logic               ref_cap_valid;
-  logic signed [15:0] ref_cap_i;
-  logic signed [15:0] ref_cap_q;
-  logic [15:0]        ref_cap_index;
+  logic               ref_captured_valid;
+  logic signed [15:0] ref_captured_i;
+  logic signed [15:0] ref_captured_q;
+  logic [15:0]        ref_captured_index;
   logic               alloc;
   logic [15:0]        lead_index;
   logic [15:0]        bulk_first;
@@ -240,10 +240,10 @@ module loimaa #(
     .ref_i(ref_i),
     .ref_q(ref_q),
     .ref_valid(ref_valid),
-    .ref_cap_valid(ref_cap_valid),
-    .ref_cap_i(ref_cap_i),
-    .ref_cap_q(ref_cap_q),
-    .ref_cap_index(ref_cap_index),
+    .ref_captured_valid(ref_captured_valid),
+    .ref_captured_i(ref_captured_i),
+    .ref_captured_q(ref_captured_q),
+    .ref_captured_index(ref_captured_index),
     .slot_start(slot_start),
     .alloc(alloc),
     .lead_index(lead_index),
@@ -317,13 +317,13 @@ module loimaa #(
     .corr_en(corr_en),
     .segments(corr_segments),
     .threshold(corr_threshold),
-    .ref_valid(ref_cap_valid),
-    .ref_i(ref_cap_i),
-    .ref_q(ref_cap_q),
-    .ref_index(ref_cap_index),
+    .ref_valid(ref_captured_valid),
+    .ref_i(ref_captured_i),
+    .ref_q(ref_captured_q),
+    .ref_index(ref_captured_index),
     .rx_valid(slot_start),
-    .rx_i(cap_i),
-    .rx_q(cap_q),
+    .rx_i(captured_i),
+    .rx_q(captured_q),
     .rx_index(rx_index),
     .report(report),
     .peak_delay(peak_delay),

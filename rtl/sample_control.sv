@@ -129,8 +129,8 @@ module sample_control #(
   logic [7:0] side_value [4];
 
   // Tracker step and re-centring waiting for their sample
-  logic       turn_wait;
-  logic       turn_up;
+  logic       tracker_wait;
+  logic       tracker_up;
   logic       recentre_wait;
   logic [8:0] recentre_bulk;
 
@@ -149,7 +149,7 @@ module sample_control #(
   logic        hit_track;
   logic [3:0]  hit_side;
   logic        hit_recentre;
-  logic        hit_turn;
+  logic        hit_tracker;
   sample_t     next;
   logic [31:0] next_programmed;
   logic [7:0]  next_threshold;
@@ -163,7 +163,7 @@ module sample_control #(
   assign hit_step = step_wait && step_tag == next_tag;
   assign hit_track = track_wait && track_tag == next_tag;
   assign hit_recentre = recentre_wait && next_tag == EVENT_TAG;
-  assign hit_turn = turn_wait && next_tag == EVENT_TAG;
+  assign hit_tracker = tracker_wait && next_tag == EVENT_TAG;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -221,8 +221,8 @@ module sample_control #(
       for (int s = 0; s < 4; s++) begin
         next.effective[9*s +: 9] = {next_programmed[8*s+7], next_programmed[8*s +: 8]};
       end
-    end else if (hit_turn) begin
-      if (turn_up) begin
+    end else if (hit_tracker) begin
+      if (tracker_up) begin
         if (lead.frac != 8'd255) begin
           next.frac = lead.frac + 8'd1;
         end else if (lead.bulk != BULK_MAX) begin
@@ -243,7 +243,7 @@ module sample_control #(
       if (next_wrapped) begin
         for (int s = 0; s < 4; s++) begin
           if (!hit_side[s]) begin
-            next.effective[9*s +: 9] = turn_up ? next.effective[9*s +: 9] - 9'd1
+            next.effective[9*s +: 9] = tracker_up ? next.effective[9*s +: 9] - 9'd1
                                                : next.effective[9*s +: 9] + 9'd1;
           end
         end
@@ -388,8 +388,8 @@ module sample_control #(
       snapshot_enable <= 1'b0;
       snapshot_threshold <= '0;
       snapshot_due <= 1'b0;
-      turn_wait <= 1'b0;
-      turn_up <= 1'b0;
+      tracker_wait <= 1'b0;
+      tracker_up <= 1'b0;
     end else begin
       if (slot_start && next_index[5:0] == 6'd63) begin
         snapshot_enable <= next.enables[2];
@@ -399,11 +399,11 @@ module sample_control #(
         snapshot_due <= snapshot_enable && rx_index[5:0] == 6'd0;
       end
       if (slot_start && next_tag == EVENT_TAG) begin
-        turn_wait <= 1'b0;
+        tracker_wait <= 1'b0;
       end
       if (tracker_done && (step_up || step_down)) begin
-        turn_wait <= 1'b1;
-        turn_up <= step_up;
+        tracker_wait <= 1'b1;
+        tracker_up <= step_up;
       end
     end
   end
