@@ -119,6 +119,8 @@ module delay_line (
   logic [31:0] bulk_data [BULK_DEPTH];
   logic [2:0]  bulk_head;
   logic [3:0]  bulk_fill;
+  logic [3:0]  pushes_left;
+  logic [3:0]  pushes_due;
 
   logic [1:0]  side_state [4][SIDE_DEPTH];
   logic [8:0]  side_slot_index [4][SIDE_DEPTH];
@@ -266,8 +268,6 @@ module delay_line (
   // samples of the next position from the cycle the aligner starts on, since
   // the aligner registers its inputs at the end of that cycle.
   logic [31:0] shift [4];
-  logic [3:0]  pushes_left;
-  logic [3:0]  pushes_due;
   logic        bulk_pop;
   logic [2:0]  bulk_tail;
   logic        bulk_room;
