@@ -97,6 +97,7 @@ module loimaa_tb;
     .clk(clk),
     .rst_n(rst_n),
     .armed(armed),
+    .bypass(test_mode),
     .rx_valid(rx_valid),
     .out_valid(out_valid),
     .out_i(out_i),
@@ -167,7 +168,6 @@ module loimaa_tb;
   real    last_clk_rise_ns = 0.0;
   longint clk_cycles = 0;
   longint reg_edges = 0;
-  int     release_edges = 0;
 
   initial begin : clk_source
     int period_ps;
@@ -196,13 +196,6 @@ module loimaa_tb;
       reg_clk = 1'b1;
       #(REG_PERIOD_NS / 2.0) reg_clk = 1'b0;
     end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      release_edges = 0;
-    else if (release_edges < 1000)
-      release_edges = release_edges + 1;
   end
 
   // Errors and verdict
@@ -383,7 +376,7 @@ module loimaa_tb;
     ref_q <= value[31:16];
   endtask
 
-  // One strobe slot, entered just after a rising edge of clk
+  // One strobe slot, entered at a falling edge of clk
   task automatic send_slot(input logic with_rx, input logic with_ref, input int gap, input logic check,
                            input logic workload);
     logic [63:0] word;
@@ -475,6 +468,7 @@ module loimaa_tb;
     logic [31:0] arg;
     logic [31:0] data;
     logic        workload_seen;
+    logic        ended;
     real         limit_ns;
 
     load_case(name);
@@ -491,13 +485,14 @@ module loimaa_tb;
 
     reset_both(200.0);
     workload_seen = 1'b0;
-    for (int line = 0; line < CMD_DEPTH && !case_broken; line++) begin
+    ended = 1'b0;
+    for (int line = 0; line < CMD_DEPTH && !case_broken && !ended; line++) begin
       op = cmd_mem[line][79:72];
       address = cmd_mem[line][71:64];
       value = cmd_mem[line][63:32];
       arg = cmd_mem[line][31:0];
       case (op)
-        8'h00: break;
+        8'h00: ended = 1'b1;
         8'h01: register_write(address, value);
         8'h02: begin
           register_read(address, data);
@@ -518,6 +513,8 @@ module loimaa_tb;
       endcase
       stop_on_errors();
     end
+    if (!ended && !case_broken)
+      complain($sformatf("tests/cases/%s.cmd has no END within %0d commands", name, CMD_DEPTH));
     finish_run(workload_seen);
   endtask
 
@@ -649,16 +646,37 @@ module loimaa_tb;
       dense_taps = int'(value[15:8]);
   endtask
 
-  // Background stream of the reset tests: with the canceller off, out equals rx
+  // Background stream of the reset tests: with the canceller off, out equals rx. It runs through the
+  // resets; the stream monitor knows which strobes the core takes.
   logic        stream_on = 1'b0;
   logic        stream_idle = 1'b1;
-  logic        strobe_hold = 1'b0;
   logic        stream_check = 1'b1;
   int          stream_sent = 0;
 
+  // One strobe of both streams, driven at a falling edge of clk and taken at the next rising one
+  task automatic send_random_strobe(inout logic [31:0] state);
+    logic [31:0] value;
+    value = next_random(state);
+    rx_i <= value[31:16];
+    rx_q <= value[15:0];
+    rx_valid <= 1'b1;
+    expect_out <= value;
+    expect_check <= stream_check;
+    expect_workload <= 1'b0;
+    expect_index <= stream_sent;
+    value = next_random(state);
+    ref_i <= value[31:16];
+    ref_q <= value[15:0];
+    ref_valid <= 1'b1;
+    stream_sent++;
+    @(negedge clk);
+    rx_valid <= 1'b0;
+    ref_valid <= 1'b0;
+    scramble_idle_data();
+  endtask
+
   initial begin : background_stream
     logic [31:0] state;
-    logic [31:0] value;
     int gap;
     state = seed_state(seed_from_plusargs(), 2);
     forever begin
@@ -667,26 +685,8 @@ module loimaa_tb;
       stream_idle = 1'b0;
       while (stream_on) begin
         @(negedge clk);
-        if (strobe_hold || (rst_n && release_edges < 6))
-          continue;
         gap = random_range(state, 4, 7);
-        value = next_random(state);
-        rx_i <= value[31:16];
-        rx_q <= value[15:0];
-        rx_valid <= 1'b1;
-        expect_out <= value;
-        expect_check <= stream_check;
-        expect_workload <= 1'b0;
-        expect_index <= stream_sent;
-        value = next_random(state);
-        ref_i <= value[31:16];
-        ref_q <= value[15:0];
-        ref_valid <= 1'b1;
-        stream_sent++;
-        @(negedge clk);
-        rx_valid <= 1'b0;
-        ref_valid <= 1'b0;
-        scramble_idle_data();
+        send_random_strobe(state);
         repeat (gap - 2) @(negedge clk);
       end
     end
@@ -775,12 +775,9 @@ module loimaa_tb;
           rst_n = 1'b0;
         if (port_reset)
           reg_rst_n = 1'b0;
-        #(hold_ns - 2.0 * clk_period_ns);
-        strobe_hold = 1'b1;
-        #(2.0 * clk_period_ns);
+        #(hold_ns);
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
-        strobe_hold = 1'b0;
       end
       begin
         while (!dropped) begin
@@ -857,6 +854,24 @@ module loimaa_tb;
     check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, context_text);
   endtask
 
+  // Strobes taken at the second and the sixth clk edge after rst_n rises, the streams otherwise idle: the
+  // two edges of the release synchronizer drop the first, the core takes the second
+  task automatic probe_release(inout logic [31:0] state, input real hold_ns);
+    @(posedge clk);
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b0;
+    #(hold_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    send_random_strobe(state);
+    repeat (3) @(negedge clk);
+    send_random_strobe(state);
+    repeat (8) @(posedge clk);
+    shadow_reset();
+    check_register(RX_COUNT, test_mode ? 32'd2 : 32'd1, 32'h0000_ffff, "strobes at the second and sixth edge after rst_n");
+  endtask
+
   task automatic run_resets();
     logic [31:0] state;
     logic [31:0] data;
@@ -894,12 +909,9 @@ module loimaa_tb;
     #(random_range(state, 0, 7000) / 1000.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #(minimum_ns - 2.0 * clk_period_ns);
-    strobe_hold = 1'b1;
-    #(2.0 * clk_period_ns);
+    #(minimum_ns);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    strobe_hold = 1'b0;
     stream_stop();
     stream_check = 1'b1;
     check_id();
@@ -908,6 +920,7 @@ module loimaa_tb;
     wait_samples(64);
     stream_stop();
     check_register(RX_COUNT, 32'(stream_accepted), 32'h0000_ffff, "both resets after random traffic");
+    probe_release(state, minimum_ns);
 
     // rst_n alone in mid-traffic, a write in flight
     program_nonreset();
