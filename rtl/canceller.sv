@@ -14,6 +14,9 @@ module canceller #(
   input  logic signed [15:0]           rx_q,
   input  logic                         rx_valid,
   output logic                         slot_start,
+  output logic                         slot_phase1,
+  output logic                         slot_phase2,
+  output logic                         slot_phase6,
   output logic signed [15:0]           captured_i,
   output logic signed [15:0]           captured_q,
   output logic signed [15:0]           out_i,
@@ -59,8 +62,6 @@ module canceller #(
     end
   end
 
-  assign slot_start = in_valid;
-
   // Slot phases, k cycles after the capture
   logic [6:0] phase;
 
@@ -73,6 +74,10 @@ module canceller #(
   end
 
   assign phase[0] = in_valid;
+  assign slot_start = phase[0];
+  assign slot_phase1 = phase[1];
+  assign slot_phase2 = phase[2];
+  assign slot_phase6 = phase[6];
 
   // Transport registers (edges 1 and 2)
   logic signed [15:0] carry1_i;
@@ -253,54 +258,15 @@ module canceller #(
     end
   end
 
-  // Weights
+  // MAC pass for est[n + 2]
+  localparam int MACS = (TAPS + 3) / 4;
+
   logic [TAPS*24-1:0] weight_i;
   logic [TAPS*24-1:0] weight_q;
-  logic               update_valid;
-  logic [1:0]         update_group;
-
-  assign update_valid = |phase[6:3];
-  assign update_group = phase[4] ? 2'd1 : phase[5] ? 2'd2 : phase[6] ? 2'd3 : 2'd0;
-
-  tap_weights #(
-    .DENSE_TAPS(DENSE_TAPS)
-  ) u_tap_weights (
-    .clk(clk),
-    .rst_n(rst_n),
-    .capture(phase[0]),
-    .update_valid(update_valid),
-    .update_group(update_group),
-    .adapt(hold_adapt),
-    .zero(hold_zero),
-    .side_in(hold_side_in),
-    .step_dense(hold_step_dense),
-    .step_side(hold_step_side),
-    .error_neg_i(out_i[15]),
-    .error_neg_q(out_q[15]),
-    .r_i(update_r_i),
-    .r_q(update_r_q),
-    .w_i(weight_i),
-    .w_q(weight_q),
-    .ev_sat(ev_weight_sat)
-  );
-
-  assign dense_w_i = weight_i[DENSE_TAPS*24-1:0];
-  assign dense_w_q = weight_q[DENSE_TAPS*24-1:0];
-  assign side_w_i = weight_i[TAPS*24-1:DENSE_TAPS*24];
-  assign side_w_q = weight_q[TAPS*24-1:DENSE_TAPS*24];
-
-  // MAC pass for est[n + 2]
-  logic [TAPS*18-1:0] pass_w_i;
-  logic [TAPS*18-1:0] pass_w_q;
+  logic [MACS*24-1:0] read_w_i;
+  logic [MACS*24-1:0] read_w_q;
   logic               group_valid;
   logic [1:0]         group;
-
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      pass_w_i[18*k +: 18] = weight_i[24*k+6 +: 18];
-      pass_w_q[18*k +: 18] = weight_q[24*k+6 +: 18];
-    end
-  end
 
   assign group_valid = |phase[5:2];
   assign group = phase[3] ? 2'd1 : phase[4] ? 2'd2 : phase[5] ? 2'd3 : 2'd0;
@@ -313,17 +279,61 @@ module canceller #(
     .group_valid(group_valid),
     .group(group),
     .enable(pass_cancel),
-    .w_i(pass_w_i),
-    .w_q(pass_w_q),
+    .w_i(weight_i),
+    .w_q(weight_q),
     .r_i(pass_r_i),
     .r_q(pass_r_q),
+    .read_w_i(read_w_i),
+    .read_w_q(read_w_q),
     .est_valid(est_valid),
     .est_i(est_i),
     .est_q(est_q)
   );
 
+  // Update from error n, from the weights the pass has just read
+  logic       update_valid;
+  logic [1:0] update_group;
+
+  assign update_valid = |phase[6:3];
+  assign update_group = phase[4] ? 2'd1 : phase[5] ? 2'd2 : phase[6] ? 2'd3 : 2'd0;
+
+  tap_weights #(
+    .DENSE_TAPS(DENSE_TAPS)
+  ) u_tap_weights (
+    .clk(clk),
+    .rst_n(rst_n),
+    .update_valid(update_valid),
+    .update_group(update_group),
+    .adapt(hold_adapt),
+    .zero(hold_zero),
+    .side_in(hold_side_in),
+    .step_dense(hold_step_dense),
+    .step_side(hold_step_side),
+    .error_neg_i(out_i[15]),
+    .error_neg_q(out_q[15]),
+    .read_w_i(read_w_i),
+    .read_w_q(read_w_q),
+    .r_i(update_r_i),
+    .r_q(update_r_q),
+    .w_i(weight_i),
+    .w_q(weight_q),
+    .ev_sat(ev_weight_sat)
+  );
+
+  assign dense_w_i = weight_i[DENSE_TAPS*24-1:0];
+  assign dense_w_q = weight_q[DENSE_TAPS*24-1:0];
+  assign side_w_i = weight_i[TAPS*24-1:DENSE_TAPS*24];
+  assign side_w_q = weight_q[TAPS*24-1:DENSE_TAPS*24];
+
   // Schedule checks
   aligner_on_time : assert property (@(posedge clk) farrow_done == phase[5]);
   queue_not_empty : assert property (@(posedge clk) !pop || queue_count != 2'd0);
+
+  // Group g takes the update from the error of the sample captured 3 + g
+  // cycles before, so at edge 4 + g, well inside the twelve cycles of the loop
+  for (genvar g = 0; g < 4; g++) begin : g_update_time
+    update_in_time : assert property (@(posedge clk)
+      !(update_valid && update_group == 2'(g)) || phase[3+g]);
+  end
 
 endmodule

@@ -17,7 +17,8 @@ module delay_line (
   output logic signed [15:0] ref_captured_i,
   output logic signed [15:0] ref_captured_q,
   output logic [15:0]        ref_captured_index,
-  input  logic               slot_start,
+  input  logic               slot_phase1,
+  input  logic               slot_phase6,
   input  logic               alloc,
   input  logic [15:0]        lead_index,
   input  logic [15:0]        bulk_first,
@@ -53,22 +54,6 @@ module delay_line (
     return (slot >= 4'(SIDE_DEPTH)) ? 3'(slot - 4'(SIDE_DEPTH)) : slot[2:0];
   endfunction
 
-  // Slot phases
-  logic [6:1] phase;
-  logic       phase1;
-  logic       phase6;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= {phase[5:1], slot_start};
-    end
-  end
-
-  assign phase1 = phase[1];
-  assign phase6 = phase[6];
-
   // Reference input register beside the pins
   logic ref_seen;
 
@@ -102,16 +87,16 @@ module delay_line (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_sample <= '0;
-      written <= '0;
-    end else begin
-      if (ref_captured_valid && !ref_captured_index[0]) begin
-        even_sample <= {ref_captured_q, ref_captured_i};
-      end
-      if (write) begin
-        written <= ref_captured_index + 16'd1;
-      end
+    end else if (ref_captured_valid && !ref_captured_index[0]) begin
+      even_sample <= {ref_captured_q, ref_captured_i};
     end
   end
+
+  // Samples in fully written words: an odd sample is written at the end of
+  // the cycle after its capture
+  assign written = !ref_seen ? 16'd0
+                 : (ref_captured_index[0] && !ref_captured_valid) ? ref_captured_index + 16'd1
+                 : {ref_captured_index[15:1], 1'b0};
 
   // Rings
   logic [1:0]  bulk_state [BULK_DEPTH];
@@ -273,11 +258,11 @@ module delay_line (
   logic        bulk_room;
   logic        bulk_underrun;
 
-  assign pushes_due = pushes_left + (phase1 ? 4'(deliver_count) : 4'd0);
+  assign pushes_due = pushes_left + (slot_phase1 ? 4'(deliver_count) : 4'd0);
   assign bulk_pop = pushes_due != 4'd0 && bulk_fill != 4'd0 && bulk_state[bulk_head] == FILLED;
   assign bulk_tail = bulk_head + bulk_fill[2:0];
   assign bulk_room = bulk_fill - 4'(bulk_pop) + 4'(bulk_count) <= 4'(BULK_DEPTH);
-  assign bulk_underrun = (phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
+  assign bulk_underrun = (slot_phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,7 +319,7 @@ module delay_line (
     end
   end
 
-  assign farrow_start = phase1;
+  assign farrow_start = slot_phase1;
   assign xm1_i = shift[0][15:0];
   assign xm1_q = shift[0][31:16];
   assign x0_i = shift[1][15:0];
@@ -353,7 +338,7 @@ module delay_line (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       side_tail[s] = side_ring(4'(side_head[s]) + 4'(side_fill[s]));
-      side_pop[s] = phase6 && side_fill[s] != 3'd0;
+      side_pop[s] = slot_phase6 && side_fill[s] != 3'd0;
       side_push[s] = alloc && side_fill[s] - 3'(side_pop[s]) < 3'(SIDE_DEPTH);
     end
   end
@@ -408,7 +393,7 @@ module delay_line (
     for (int s = 0; s < 4; s++) begin
       side_i[16*s +: 16] = side_data[s][side_head[s]][15:0];
       side_q[16*s +: 16] = side_data[s][side_head[s]][31:16];
-      side_underrun[s] = (phase6 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
+      side_underrun[s] = (slot_phase6 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
                       || (alloc && side_fill[s] == 3'(SIDE_DEPTH));
     end
   end

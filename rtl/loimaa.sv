@@ -161,6 +161,9 @@ module loimaa #(
 
   // Received path
   logic               slot_start;
+  logic               slot_phase1;
+  logic               slot_phase2;
+  logic               slot_phase6;
   logic signed [15:0] captured_i;
   logic signed [15:0] captured_q;
   logic               farrow_done;
@@ -185,6 +188,9 @@ module loimaa #(
     .rx_q(rx_q),
     .rx_valid(rx_valid),
     .slot_start(slot_start),
+    .slot_phase1(slot_phase1),
+    .slot_phase2(slot_phase2),
+    .slot_phase6(slot_phase6),
     .captured_i(captured_i),
     .captured_q(captured_q),
     .out_i(out_i),
@@ -244,7 +250,8 @@ module loimaa #(
     .ref_captured_i(ref_captured_i),
     .ref_captured_q(ref_captured_q),
     .ref_captured_index(ref_captured_index),
-    .slot_start(slot_start),
+    .slot_phase1(slot_phase1),
+    .slot_phase6(slot_phase6),
     .alloc(alloc),
     .lead_index(lead_index),
     .bulk_first(bulk_first),
@@ -341,6 +348,9 @@ module loimaa #(
     .clk(clk),
     .rst_n(core_rst_n),
     .slot_start(slot_start),
+    .slot_phase1(slot_phase1),
+    .slot_phase2(slot_phase2),
+    .slot_phase6(slot_phase6),
     .ctrl_wr(ctrl_wr),
     .ctrl_enables(ctrl_enables),
     .clear_cmd(clear_cmd),

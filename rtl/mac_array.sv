@@ -2,32 +2,36 @@
 // four groups on four consecutive cycles; tap k always goes to multiplier
 // k mod MACS in group k / MACS, so every weight and regressor feeds a single
 // 4:1 operand multiplexer. Operands and products are registered, and the sum of
-// the products enters the accumulator one cycle after the product.
+// the products enters the accumulator one cycle after the product. The weight
+// operands are kept whole, so that the update of the same group can start from
+// them in the next cycle.
 
 module mac_array #(
-  parameter int DENSE_TAPS = 8
+  parameter int DENSE_TAPS = 8,
+  localparam int MACS = (DENSE_TAPS + 7) / 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     group_valid,
   input  logic [1:0]               group,
   input  logic                     enable,      // with group 0: estimate is zero when low
-  input  logic [(DENSE_TAPS+4)*18-1:0] w_i,
-  input  logic [(DENSE_TAPS+4)*18-1:0] w_q,
+  input  logic [(DENSE_TAPS+4)*24-1:0] w_i,
+  input  logic [(DENSE_TAPS+4)*24-1:0] w_q,
   input  logic [(DENSE_TAPS+4)*16-1:0] r_i,
   input  logic [(DENSE_TAPS+4)*16-1:0] r_q,
+  output logic [MACS*24-1:0]       read_w_i,
+  output logic [MACS*24-1:0]       read_w_q,
   output logic                     est_valid,
   output logic signed [15:0]       est_i,
   output logic signed [15:0]       est_q
 );
 
   localparam int TAPS = DENSE_TAPS + 4;
-  localparam int MACS = (TAPS + 3) / 4;
   localparam int ACC_BITS = 40;
 
   // Operand multiplexers and registers
-  logic signed [17:0] op_w_i [MACS];
-  logic signed [17:0] op_w_q [MACS];
+  logic signed [23:0] op_w_i [MACS];
+  logic signed [23:0] op_w_q [MACS];
   logic signed [15:0] op_r_i [MACS];
   logic signed [15:0] op_r_q [MACS];
   logic               op_valid;
@@ -62,14 +66,21 @@ module mac_array #(
           op_r_q[m] <= '0;
           for (int g = 0; g < 4; g++) begin
             if (group == 2'(g) && g * MACS + m < TAPS) begin
-              op_w_i[m] <= w_i[18*(g*MACS+m) +: 18];
-              op_w_q[m] <= w_q[18*(g*MACS+m) +: 18];
+              op_w_i[m] <= w_i[24*(g*MACS+m) +: 24];
+              op_w_q[m] <= w_q[24*(g*MACS+m) +: 24];
               op_r_i[m] <= r_i[16*(g*MACS+m) +: 16];
               op_r_q[m] <= r_q[16*(g*MACS+m) +: 16];
             end
           end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACS; m++) begin
+      read_w_i[24*m +: 24] = op_w_i[m];
+      read_w_q[24*m +: 24] = op_w_q[m];
     end
   end
 
@@ -102,10 +113,10 @@ module mac_array #(
       prod_enable <= op_enable;
       if (op_valid) begin
         for (int m = 0; m < MACS; m++) begin
-          prod_ii[m] <= op_w_i[m] * op_r_i[m];
-          prod_qq[m] <= op_w_q[m] * op_r_q[m];
-          prod_iq[m] <= op_w_i[m] * op_r_q[m];
-          prod_qi[m] <= op_w_q[m] * op_r_i[m];
+          prod_ii[m] <= $signed(op_w_i[m][23:6]) * op_r_i[m];
+          prod_qq[m] <= $signed(op_w_q[m][23:6]) * op_r_q[m];
+          prod_iq[m] <= $signed(op_w_i[m][23:6]) * op_r_q[m];
+          prod_qi[m] <= $signed(op_w_q[m][23:6]) * op_r_i[m];
         end
       end
     end

@@ -12,6 +12,9 @@ module sample_control #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               slot_start,
+  input  logic               slot_phase1,
+  input  logic               slot_phase2,
+  input  logic               slot_phase6,
   input  logic               ctrl_wr,
   input  logic [4:0]         ctrl_enables,
   input  logic               clear_cmd,
@@ -92,17 +95,6 @@ module sample_control #(
     step_dense: 4'd10,
     step_side: 4'd10
   };
-
-  // Slot phases
-  logic [6:1] phase;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= {phase[5:1], slot_start};
-    end
-  end
 
   // Host writes waiting for their sample
   logic [4:0] write_tag;
@@ -265,8 +257,53 @@ module sample_control #(
     endcase
   end
 
-  // Sample pipeline: stage k holds sample rx_index + k - 1 from cycle 1 of a slot
-  sample_t stage [7];
+  // Sample pipeline: stage k holds sample rx_index + k - 1 from cycle 1 of a
+  // slot. Each field goes only as far as its last user: the bulk pushes to the
+  // delay line's delivery (stage 4), the values read back to stage 1, and the
+  // update controls to the canceller's update (stage 0).
+  typedef struct packed {
+    logic [8:0]  bulk;
+    logic [7:0]  frac;
+    logic [35:0] effective;
+    logic        corr_en;
+  } shown_t;
+
+  typedef struct packed {
+    logic [3:0] in_window;
+    logic       cancel;
+    logic       adapt;
+    logic       clear;
+    logic [3:0] step_dense;
+    logic [3:0] step_side;
+  } update_t;
+
+  localparam shown_t RESET_SHOWN = '{
+    bulk: BULK_MIN,
+    frac: 8'd0,
+    effective: 36'd0,
+    corr_en: 1'b0
+  };
+
+  localparam update_t RESET_UPDATE = '{
+    in_window: 4'hF,
+    cancel: 1'b0,
+    adapt: 1'b0,
+    clear: 1'b0,
+    step_dense: 4'd10,
+    step_side: 4'd10
+  };
+
+  shown_t  lead_shown;
+  update_t lead_update;
+
+  assign lead_shown = '{bulk: lead.bulk, frac: lead.frac, effective: lead.effective,
+                        corr_en: lead.enables[3]};
+  assign lead_update = '{in_window: lead.in_window, cancel: lead.enables[0], adapt: lead.enables[1],
+                         clear: lead.clear, step_dense: lead.step_dense, step_side: lead.step_side};
+
+  logic [2:0] stage_pushes [4:6];
+  shown_t     stage_shown [1:6];
+  update_t    stage_update [0:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,8 +312,14 @@ module sample_control #(
       lead_late <= 1'b0;
       programmed <= '0;
       threshold <= 8'h20;
-      for (int k = 0; k < 7; k++) begin
-        stage[k] <= RESET_SAMPLE;
+      for (int k = 4; k <= 6; k++) begin
+        stage_pushes[k] <= RESET_SAMPLE.pushes;
+      end
+      for (int k = 1; k <= 6; k++) begin
+        stage_shown[k] <= RESET_SHOWN;
+      end
+      for (int k = 0; k <= 6; k++) begin
+        stage_update[k] <= RESET_UPDATE;
       end
       rx_index <= '0;
       ev_recentred <= 1'b0;
@@ -290,9 +333,17 @@ module sample_control #(
         lead_late <= lead_late | (next_index[15:10] != 6'd0);
         programmed <= next_programmed;
         threshold <= next_threshold;
-        stage[6] <= lead;
+        stage_pushes[6] <= lead.pushes;
+        stage_shown[6] <= lead_shown;
+        stage_update[6] <= lead_update;
+        for (int k = 4; k < 6; k++) begin
+          stage_pushes[k] <= stage_pushes[k+1];
+        end
+        for (int k = 1; k < 6; k++) begin
+          stage_shown[k] <= stage_shown[k+1];
+        end
         for (int k = 0; k < 6; k++) begin
-          stage[k] <= stage[k+1];
+          stage_update[k] <= stage_update[k+1];
         end
         rx_index <= rx_index + 16'd1;
         ev_recentred <= next_recentred;
@@ -395,7 +446,7 @@ module sample_control #(
         snapshot_enable <= next.enables[2];
         snapshot_threshold <= next_threshold;
       end
-      if (phase[2]) begin
+      if (slot_phase2) begin
         snapshot_due <= snapshot_enable && rx_index[5:0] == 6'd0;
       end
       if (slot_start && next_tag == EVENT_TAG) begin
@@ -408,7 +459,7 @@ module sample_control #(
     end
   end
 
-  assign tracker_start = phase[6] & snapshot_due;
+  assign tracker_start = slot_phase6 & snapshot_due;
   assign tracker_threshold = snapshot_threshold;
 
   // Re-centring from the correlator's report at sample q, against the bulk
@@ -454,7 +505,7 @@ module sample_control #(
   // Reads of the delay line for the lead sample (cycle 1 of a slot)
   logic [15:0] position;
 
-  assign alloc = phase[1];
+  assign alloc = slot_phase1;
   assign position = lead_index - 16'(lead.bulk);
   assign bulk_count = lead.pushes;
   assign bulk_first = (lead.pushes == 3'd4) ? position - 16'd2 : position + 16'd2 - 16'(lead.pushes);
@@ -478,21 +529,21 @@ module sample_control #(
   end
 
   // Values of the sample being fetched (cycle 1) and computed (cycle 2)
-  assign deliver_count = stage[4].pushes;
-  assign frac = stage[3].frac;
-  assign pass_cancel = stage[2].enables[0];
-  assign update_adapt = stage[0].enables[0] & stage[0].enables[1];
-  assign update_zero = stage[1].clear | stage[2].clear | stage[3].clear;
-  assign update_side_in = stage[0].in_window;
-  assign update_step_dense = stage[0].step_dense;
-  assign update_step_side = stage[0].step_side;
-  assign window_clear = stage[0].clear;
+  assign deliver_count = stage_pushes[4];
+  assign frac = stage_shown[3].frac;
+  assign pass_cancel = stage_update[2].cancel;
+  assign update_adapt = stage_update[0].cancel & stage_update[0].adapt;
+  assign update_zero = stage_update[1].clear | stage_update[2].clear | stage_update[3].clear;
+  assign update_side_in = stage_update[0].in_window;
+  assign update_step_dense = stage_update[0].step_dense;
+  assign update_step_side = stage_update[0].step_side;
+  assign window_clear = stage_update[0].clear;
 
   // The sample about to be captured
-  assign corr_en = stage[1].enables[3];
-  assign cur_bulk = stage[1].bulk;
-  assign cur_frac = stage[1].frac;
-  assign side_effective = stage[1].effective;
-  assign side_in_window = stage[1].in_window;
+  assign corr_en = stage_shown[1].corr_en;
+  assign cur_bulk = stage_shown[1].bulk;
+  assign cur_frac = stage_shown[1].frac;
+  assign side_effective = stage_shown[1].effective;
+  assign side_in_window = stage_update[1].in_window;
 
 endmodule
