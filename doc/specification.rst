@@ -352,16 +352,21 @@ Each working array is two 256x32 banks, with ``{Q, I}`` in a word. Element
 ``i >> 1``. The two operands of a butterfly differ in one address bit, so they
 always lie in different banks. The SRAM's read takes 5.4 ns, which leaves no
 time for arithmetic in the same cycle, so each bank reads on even cycles and
-is written three cycles later on odd cycles, with two butterflies in flight
-and a short drain at each stage boundary. One butterfly unit (one complex
-multiplier, twiddle table in logic) does one butterfly every two cycles. The
-cross-spectrum is two 256x48 banks, ``{Q, I}`` at 24 bits each, with bin
-address ``i`` in bank ``i & 1`` at row ``i >> 1``.
+is written five cycles later on odd cycles, with three butterflies in flight
+and a drain of four cycles at each stage boundary. One butterfly unit does one
+butterfly every two cycles: two real multipliers form the real part of the
+product in one cycle and the imaginary part in the next, and one quarter-wave
+twiddle table in logic serves both factors. The cross-spectrum is two 256x48
+banks, ``{Q, I}`` at 24 bits each, with bin address ``i`` in bank ``i & 1`` at
+row ``i >> 1``. The accumulation reads a row of A, B and the cross-spectrum
+every four cycles, forms one bin every two cycles on the same multipliers and
+writes each bin back on an odd cycle; the normalization keeps the same
+schedule, one shifter serving all four components of a row.
 
-A segment takes about 4,600 cycles for each forward transform and 512 for the
-accumulation, so it ends within about 2,400 samples of its capture at the full
-rate. The inverse transform and peak search take about 5,400 cycles. Both fit
-in a 4096-sample period at any legal rate.
+A segment takes about 4,600 cycles for each forward transform and 1,000 for
+the accumulation, so it ends within about 2,600 samples of its capture at the
+full rate. The normalization, inverse transform and peak search take about
+6,200 cycles. Both fit in a 4096-sample period at any legal rate.
 
 Report and re-centring
 ~~~~~~~~~~~~~~~~~~~~~~

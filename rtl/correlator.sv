@@ -92,15 +92,9 @@ module correlator (
   } state_t;
 
   state_t      state;
-  logic [3:0]  segment;
-  logic [3:0]  last_segment;
+  logic [3:0]  remaining;
+  logic        first_segment;
   logic [15:0] round_threshold;
-  logic        start_transform;
-  logic        transform_a;
-  logic        transform_inverse;
-  logic        start_accumulate;
-  logic        start_normalize;
-  logic        start_search;
   logic        engine_done;
   logic [7:0]  engine_delay;
   logic [16:0] engine_mag;
@@ -110,25 +104,15 @@ module correlator (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      segment <= '0;
-      last_segment <= '0;
+      remaining <= '0;
+      first_segment <= 1'b0;
       round_threshold <= '0;
-      start_transform <= 1'b0;
-      transform_a <= 1'b0;
-      transform_inverse <= 1'b0;
-      start_accumulate <= 1'b0;
-      start_normalize <= 1'b0;
-      start_search <= 1'b0;
       report <= 1'b0;
       peak_delay <= '0;
       peak_mag <= '0;
       peak_above <= 1'b0;
       rounds <= '0;
     end else begin
-      start_transform <= 1'b0;
-      start_accumulate <= 1'b0;
-      start_normalize <= 1'b0;
-      start_search <= 1'b0;
       report <= 1'b0;
       if (!corr_en) begin
         state <= IDLE;
@@ -137,30 +121,24 @@ module correlator (
           IDLE: begin
             if (boundary && armed) begin
               state <= CAPTURE;
-              segment <= '0;
-              last_segment <= 4'(segments - 5'd1);
+              remaining <= 4'(segments - 5'd1);
+              first_segment <= 1'b1;
               round_threshold <= threshold;
             end
           end
           CAPTURE: begin
             if (capture_last) begin
               state <= FORWARD_B;
-              start_transform <= 1'b1;
-              transform_a <= 1'b0;
-              transform_inverse <= 1'b0;
             end
           end
           FORWARD_B: begin
             if (engine_done) begin
               state <= FORWARD_A;
-              start_transform <= 1'b1;
-              transform_a <= 1'b1;
             end
           end
           FORWARD_A: begin
             if (engine_done) begin
               state <= ACCUMULATE;
-              start_accumulate <= 1'b1;
             end
           end
           ACCUMULATE: begin
@@ -170,27 +148,23 @@ module correlator (
           end
           WAIT: begin
             if (boundary) begin
-              if (segment == last_segment) begin
+              if (remaining == 4'd0) begin
                 state <= NORMALIZE;
-                start_normalize <= 1'b1;
               end else begin
                 state <= CAPTURE;
-                segment <= segment + 4'd1;
+                remaining <= remaining - 4'd1;
+                first_segment <= 1'b0;
               end
             end
           end
           NORMALIZE: begin
             if (engine_done) begin
               state <= INVERSE;
-              start_transform <= 1'b1;
-              transform_a <= 1'b1;
-              transform_inverse <= 1'b1;
             end
           end
           INVERSE: begin
             if (engine_done) begin
               state <= SEARCH;
-              start_search <= 1'b1;
             end
           end
           SEARCH: begin
@@ -208,8 +182,8 @@ module correlator (
               // the next round starts at the same boundary
               if (armed) begin
                 state <= CAPTURE;
-                segment <= '0;
-                last_segment <= 4'(segments - 5'd1);
+                remaining <= 4'(segments - 5'd1);
+                first_segment <= 1'b1;
                 round_threshold <= threshold;
               end else begin
                 state <= IDLE;
@@ -226,38 +200,14 @@ module correlator (
 
   // Capture
   // B takes every reference sample of a period's first 512 while the engine leaves it
-  // alone, so that it holds ref[q] onwards whichever boundary starts the round.
-  logic        b_free;
-  logic        capture_b;
-  logic [8:0]  capture_b_index;
-  logic [31:0] capture_b_data;
-  logic        capture_a;
-  logic [7:0]  capture_a_index;
-  logic [31:0] capture_a_data;
+  // alone, so that it holds ref[q] onwards whichever boundary starts the round. Samples are
+  // written in the cycle they arrive, straight from the registers of the sample path.
+  logic capture_b;
+  logic capture_a;
 
-  assign b_free = (state != FORWARD_B) & (state != FORWARD_A) & (state != ACCUMULATE);
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_b <= 1'b0;
-      capture_b_index <= '0;
-      capture_b_data <= '0;
-      capture_a <= 1'b0;
-      capture_a_index <= '0;
-      capture_a_data <= '0;
-    end else begin
-      capture_b <= ref_valid & (ref_index[11:9] == 3'd0) & b_free;
-      if (ref_valid) begin
-        capture_b_index <= ref_index[8:0];
-        capture_b_data <= {ref_q, ref_i};
-      end
-      capture_a <= rx_valid & (rx_index[11:8] == 4'd1) & (state == CAPTURE);
-      if (rx_valid) begin
-        capture_a_index <= rx_index[7:0];
-        capture_a_data <= {rx_q, rx_i};
-      end
-    end
-  end
+  assign capture_b = ref_valid & (ref_index[11:9] == 3'd0)
+                   & (state != FORWARD_B) & (state != FORWARD_A) & (state != ACCUMULATE);
+  assign capture_a = rx_valid & (rx_index[11:8] == 4'd1) & (state == CAPTURE);
 
   // Engine
   logic [1:0]  engine_a_enable;
@@ -272,9 +222,8 @@ module correlator (
   logic [31:0] b_rdata0;
   logic [31:0] b_rdata1;
   logic [1:0]  spectrum_enable;
-  logic [1:0]  spectrum_write;
-  logic [7:0]  spectrum_addr0;
-  logic [7:0]  spectrum_addr1;
+  logic        spectrum_write;
+  logic [7:0]  spectrum_addr;
   logic [47:0] spectrum_wdata;
   logic [47:0] spectrum_rdata0;
   logic [47:0] spectrum_rdata1;
@@ -282,14 +231,13 @@ module correlator (
   fft_engine u_fft_engine (
     .clk(gclk),
     .rst_n(rst_n),
-    .abort(~corr_en),
-    .start_transform(start_transform),
-    .transform_a(transform_a),
-    .transform_inverse(transform_inverse),
-    .start_accumulate(start_accumulate),
-    .first_segment(segment == 4'd0),
-    .start_normalize(start_normalize),
-    .start_search(start_search),
+    .transform((state == FORWARD_B) | (state == FORWARD_A) | (state == INVERSE)),
+    .array_a((state == FORWARD_A) | (state == INVERSE)),
+    .inverse(state == INVERSE),
+    .accumulate(state == ACCUMULATE),
+    .first_segment(first_segment),
+    .normalize(state == NORMALIZE),
+    .search(state == SEARCH),
     .done(engine_done),
     .a_enable(engine_a_enable),
     .b_enable(engine_b_enable),
@@ -304,8 +252,7 @@ module correlator (
     .b_rdata1(b_rdata1),
     .spectrum_enable(spectrum_enable),
     .spectrum_write(spectrum_write),
-    .spectrum_addr0(spectrum_addr0),
-    .spectrum_addr1(spectrum_addr1),
+    .spectrum_addr(spectrum_addr),
     .spectrum_wdata(spectrum_wdata),
     .spectrum_rdata0(spectrum_rdata0),
     .spectrum_rdata1(spectrum_rdata1),
@@ -315,27 +262,25 @@ module correlator (
   );
 
   // Working array B: element i in bank parity(i), row i >> 1
-  logic       b_bank;
-  logic [1:0] b_capture_enable;
+  logic b_bank;
 
-  assign b_bank = ^capture_b_index;
-  assign b_capture_enable = {capture_b & b_bank, capture_b & ~b_bank};
+  assign b_bank = ^ref_index[8:0];
 
   sram_256x32 u_bank_b0 (
     .clk(gclk),
-    .enable(b_capture_enable[0] | engine_b_enable[0]),
+    .enable((capture_b & ~b_bank) | engine_b_enable[0]),
     .write(capture_b | engine_write),
-    .addr(capture_b ? capture_b_index[8:1] : engine_addr0),
-    .wdata(capture_b ? capture_b_data : engine_wdata0),
+    .addr(capture_b ? ref_index[8:1] : engine_addr0),
+    .wdata(capture_b ? {ref_q, ref_i} : engine_wdata0),
     .rdata(b_rdata0)
   );
 
   sram_256x32 u_bank_b1 (
     .clk(gclk),
-    .enable(b_capture_enable[1] | engine_b_enable[1]),
+    .enable((capture_b & b_bank) | engine_b_enable[1]),
     .write(capture_b | engine_write),
-    .addr(capture_b ? capture_b_index[8:1] : engine_addr1),
-    .wdata(capture_b ? capture_b_data : engine_wdata1),
+    .addr(capture_b ? ref_index[8:1] : engine_addr1),
+    .wdata(capture_b ? {ref_q, ref_i} : engine_wdata1),
     .rdata(b_rdata1)
   );
 
@@ -345,16 +290,16 @@ module correlator (
   logic [7:0] a_sample_row;
   logic [7:0] a_pad_row;
 
-  assign a_bank = ^capture_a_index;
-  assign a_sample_row = {1'b0, capture_a_index[7:1]};
-  assign a_pad_row = {1'b1, capture_a_index[7:1]};
+  assign a_bank = ^rx_index[7:0];
+  assign a_sample_row = {1'b0, rx_index[7:1]};
+  assign a_pad_row = {1'b1, rx_index[7:1]};
 
   sram_256x32 u_bank_a0 (
     .clk(gclk),
     .enable(capture_a | engine_a_enable[0]),
     .write(capture_a | engine_write),
     .addr(capture_a ? (a_bank ? a_pad_row : a_sample_row) : engine_addr0),
-    .wdata(capture_a ? (a_bank ? 32'd0 : capture_a_data) : engine_wdata0),
+    .wdata(capture_a ? (a_bank ? 32'd0 : {rx_q, rx_i}) : engine_wdata0),
     .rdata(a_rdata0)
   );
 
@@ -363,7 +308,7 @@ module correlator (
     .enable(capture_a | engine_a_enable[1]),
     .write(capture_a | engine_write),
     .addr(capture_a ? (a_bank ? a_sample_row : a_pad_row) : engine_addr1),
-    .wdata(capture_a ? (a_bank ? capture_a_data : 32'd0) : engine_wdata1),
+    .wdata(capture_a ? (a_bank ? {rx_q, rx_i} : 32'd0) : engine_wdata1),
     .rdata(a_rdata1)
   );
 
@@ -371,8 +316,8 @@ module correlator (
   sram_256x48 u_spectrum0 (
     .clk(gclk),
     .enable(spectrum_enable[0]),
-    .write(spectrum_write[0]),
-    .addr(spectrum_addr0),
+    .write(spectrum_write),
+    .addr(spectrum_addr),
     .wdata(spectrum_wdata),
     .rdata(spectrum_rdata0)
   );
@@ -380,8 +325,8 @@ module correlator (
   sram_256x48 u_spectrum1 (
     .clk(gclk),
     .enable(spectrum_enable[1]),
-    .write(spectrum_write[1]),
-    .addr(spectrum_addr1),
+    .write(spectrum_write),
+    .addr(spectrum_addr),
     .wdata(spectrum_wdata),
     .rdata(spectrum_rdata1)
   );

@@ -1,20 +1,20 @@
-// Arithmetic unit and sequencer of the correlator's memory passes. A transform runs the
-// nine radix-2 stages in place: each butterfly reads both banks of its array in an even
-// cycle and writes both three cycles later, so no bank reads and writes in one cycle. The
-// same four multipliers form the cross-spectrum products, two bins per row, and the engine
-// also normalizes the spectrum into A and searches the correlation for its peak.
+// Arithmetic unit and sequencer of the correlator's memory passes: the nine radix-2 stages of a
+// transform in place, the cross-spectrum accumulation, the normalization of the spectrum into A
+// and the peak search. Two multipliers form a complex product in two cycles, so a butterfly or
+// a bin takes two cycles. Each pass is a fixed schedule on one step counter, in groups of four
+// steps: banks are read on even steps, and results written on odd steps of the next group.
 
 module fft_engine (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        abort,
-  input  logic        start_transform,
-  input  logic        transform_a,
-  input  logic        transform_inverse,
-  input  logic        start_accumulate,
+  // pass, held by the round sequence until done
+  input  logic        transform,
+  input  logic        array_a,
+  input  logic        inverse,
+  input  logic        accumulate,
   input  logic        first_segment,
-  input  logic        start_normalize,
-  input  logic        start_search,
+  input  logic        normalize,
+  input  logic        search,
   output logic        done,
   // working arrays: the banks of A and B share address, data and direction
   output logic [1:0]  a_enable,
@@ -28,11 +28,10 @@ module fft_engine (
   input  logic [31:0] a_rdata1,
   input  logic [31:0] b_rdata0,
   input  logic [31:0] b_rdata1,
-  // cross-spectrum
+  // cross-spectrum: both banks share address, data and direction
   output logic [1:0]  spectrum_enable,
-  output logic [1:0]  spectrum_write,
-  output logic [7:0]  spectrum_addr0,
-  output logic [7:0]  spectrum_addr1,
+  output logic        spectrum_write,
+  output logic [7:0]  spectrum_addr,
   output logic [47:0] spectrum_wdata,
   input  logic [47:0] spectrum_rdata0,
   input  logic [47:0] spectrum_rdata1,
@@ -42,11 +41,15 @@ module fft_engine (
   output logic        saturated
 );
 
-  localparam int DEPTH = 6;
-
   function automatic logic [7:0] reverse8(input logic [7:0] value);
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
       reverse8[bit_index] = value[7 - bit_index];
+    end
+  endfunction
+
+  function automatic logic [6:0] reverse7(input logic [6:0] value);
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      reverse7[bit_index] = value[6 - bit_index];
     end
   endfunction
 
@@ -60,179 +63,84 @@ module fft_engine (
     end
   endfunction
 
-  function automatic logic signed [23:0] saturate24(input logic signed [28:0] value);
-    if (value > 29'sd8388607) begin
+  function automatic logic signed [23:0] saturate24(input logic signed [27:0] value);
+    if (value > 28'sd8388607) begin
       saturate24 = 24'sh7fffff;
-    end else if (value < -29'sd8388608) begin
+    end else if (value < -28'sd8388608) begin
       saturate24 = -24'sh800000;
     end else begin
       saturate24 = value[23:0];
     end
   endfunction
 
-  function automatic logic [23:0] magnitude24(input logic signed [23:0] value);
-    magnitude24 = value[23] ? 24'(-value) : 24'(value);
-  endfunction
+  // Step counter
+  // A transform stage and the search take 516 steps, the accumulation and the normalization
+  // 1028 (a row of two bins every four steps). Step 4g + k belongs to group g.
+  logic        running;
+  logic        long_pass;
+  logic [10:0] step;
+  logic [3:0]  stage;
+  logic [8:0]  group;
+  logic [7:0]  write_group;
+  logic        last_step;
+  logic        reading;
+  logic        settled;
 
-  function automatic logic [15:0] magnitude16(input logic signed [15:0] value);
-    magnitude16 = value[15] ? 16'(-value) : 16'(value);
-  endfunction
-
-  // Operation
-  logic       running;
-  logic       issuing;
-  logic       transform;
-  logic       accumulate;
-  logic       normalize;
-  logic       search;
-  logic       array_a;
-  logic       inverse;
-  logic       first;
-  logic [3:0] stage;
-  logic [8:0] span;
-  logic [9:0] step;
-  logic [9:0] last_step;
-  logic       start;
-  logic       pipeline_busy;
-
-  assign start = start_transform | start_accumulate | start_normalize | start_search;
-
-  always_comb begin
-    if (transform) begin
-      last_step = 10'd513;
-    end else if (accumulate) begin
-      last_step = 10'd511;
-    end else begin
-      last_step = 10'd255;
-    end
-  end
+  assign running = transform | accumulate | normalize | search;
+  assign long_pass = accumulate | normalize;
+  assign group = step[10:2];
+  assign write_group = group[7:0] - 8'd1;
+  assign last_step = (step[1:0] == 2'd3) & (long_pass ? step[10] : step[9]);
+  assign done = last_step & (~transform | (stage == 4'd8));
+  assign reading = long_pass ? ~step[10] : ~step[9];
+  assign settled = group != 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      issuing <= 1'b0;
-      transform <= 1'b0;
-      accumulate <= 1'b0;
-      normalize <= 1'b0;
-      search <= 1'b0;
-      array_a <= 1'b0;
-      inverse <= 1'b0;
-      first <= 1'b0;
-      stage <= '0;
-      span <= '0;
       step <= '0;
-    end else if (abort) begin
-      running <= 1'b0;
-      issuing <= 1'b0;
-    end else if (start) begin
-      running <= 1'b1;
-      issuing <= 1'b1;
-      transform <= start_transform;
-      accumulate <= start_accumulate;
-      normalize <= start_normalize;
-      search <= start_search;
-      array_a <= transform_a;
-      inverse <= transform_inverse;
-      first <= first_segment;
       stage <= '0;
-      span <= 9'd256;
+    end else if (!running || done) begin
       step <= '0;
-    end else if (issuing) begin
-      if (step != last_step) begin
-        step <= step + 10'd1;
-      end else if (transform && stage != 4'd8) begin
-        step <= '0;
-        stage <= stage + 4'd1;
-        span <= span >> 1;
-      end else begin
-        issuing <= 1'b0;
-      end
-    end else if (done) begin
-      running <= 1'b0;
+      stage <= '0;
+    end else if (last_step) begin
+      step <= '0;
+      stage <= stage + 4'd1;
+    end else begin
+      step <= step + 11'd1;
     end
   end
 
-  // Issue
-  // A transform issues one butterfly every second step; steps 512 and 513 drain the
-  // stage, so that the next stage reads only written values.
-  logic       issue;
+  // Addresses
+  // Even steps address the read of their own group, odd steps the write of the group before.
   logic [7:0] pair;
-  logic [7:0] low_mask;
-  logic [8:0] first_index;
-  logic [7:0] second_row;
-  logic [7:0] twiddle_index;
   logic [7:0] row;
-  logic [7:0] issue_row0;
-  logic [7:0] issue_row1;
-  logic       issue_select;
+  logic [7:0] low_mask;
+  logic [7:0] span_row;
+  logic [7:0] first_row;
+  logic       pair_parity;
+  logic [7:0] pass_addr;
 
-  assign issue = issuing & (normalize | search | (~step[0] & ~step[9]));
-  assign pair = step[8:1];
-  assign low_mask = 8'(span - 9'd1);
-  assign first_index = {pair & ~low_mask, 1'b0} | {1'b0, pair & low_mask};
-  assign second_row = first_index[8:1] | span[8:1];
-  assign twiddle_index = 8'((pair & low_mask) << stage);
+  assign row = step[0] ? write_group : group[7:0];
+  assign pair = {row[6:0], step[1]};
+  assign low_mask = 8'hff >> stage;
+  assign span_row = 8'h80 >> stage;
+  assign first_row = (pair & ~low_mask) | ((pair & low_mask) >> 1);
+  assign pair_parity = ^pair;
 
+  // Normalization writes spectrum address 2r + b to element {b, bitrev8(r)} of A
   always_comb begin
-    if (search) begin
-      row = reverse8(step[7:0]);
+    if (accumulate) begin
+      pass_addr = row;
     end else if (normalize) begin
-      row = step[7:0];
+      pass_addr = {step[1], reverse7(row[6:0])};
     end else begin
-      row = step[8:1];
+      pass_addr = reverse8(pair);
     end
   end
 
-  always_comb begin
-    if (transform) begin
-      issue_select = ^first_index;
-      issue_row0 = issue_select ? second_row : first_index[8:1];
-      issue_row1 = issue_select ? first_index[8:1] : second_row;
-    end else begin
-      issue_select = ^row;
-      issue_row0 = row;
-      issue_row1 = row;
-    end
-  end
-
-  // Pipeline, entry k valid in the k-th cycle after the issue cycle
-  logic [DEPTH-1:0] valid;
-  logic [7:0]       row0 [DEPTH];
-  logic [7:0]       row1 [4];
-  logic             select [4];
-  logic [7:0]       angle [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-      for (int k = 0; k < DEPTH; k++) begin
-        row0[k] <= '0;
-      end
-      for (int k = 0; k < 4; k++) begin
-        row1[k] <= '0;
-        select[k] <= 1'b0;
-      end
-      angle[0] <= '0;
-      angle[1] <= '0;
-    end else begin
-      valid <= abort ? '0 : {valid[DEPTH-2:0], issue};
-      row0[0] <= issue_row0;
-      row1[0] <= issue_row1;
-      select[0] <= issue_select;
-      angle[0] <= twiddle_index;
-      for (int k = 1; k < DEPTH; k++) begin
-        row0[k] <= row0[k-1];
-      end
-      angle[1] <= angle[0];
-      for (int k = 1; k < 4; k++) begin
-        row1[k] <= row1[k-1];
-        select[k] <= select[k-1];
-      end
-    end
-  end
-
-  assign pipeline_busy = |valid;
-  assign done = running & ~issuing & ~pipeline_busy;
+  assign work_addr0 = transform ? (first_row | (pair_parity ? span_row : 8'd0)) : pass_addr;
+  assign work_addr1 = transform ? (first_row | (pair_parity ? 8'd0 : span_row)) : pass_addr;
+  assign spectrum_addr = row;
 
   // Read data registers, nothing in front of them
   logic [31:0] a_data0;
@@ -260,165 +168,246 @@ module fft_engine (
     end
   end
 
-  // Twiddle
-  // One quarter-wave table serves both components: the cosine is looked up in the issue
-  // cycle and the sine in the next, since butterflies are two cycles apart.
-  logic       cosine_half;
-  logic [7:0] cosine_index;
-  logic [7:0] sine_index;
-  logic [7:0] rom_index;
-  logic [14:0] rom_value;
-  logic [14:0] cosine_magnitude;
-  logic        cosine_negative;
-  logic signed [15:0] twiddle_cosine;
-  logic signed [15:0] twiddle_sine;
+  // Operand bank
+  // The parity of the last even step's pair or row gives the bank of each operand: in the
+  // accumulation the first bin of row r lies in bank parity(r), the second in the other, and
+  // the searched bin 256 + d in bank ~parity(d).
+  logic read_parity;
+  logic operand_bank;
 
-  assign cosine_half = angle[0] > 8'd128;
-  assign cosine_index = cosine_half ? 8'd0 - angle[0] : angle[0];
-  assign sine_index = (angle[1] > 8'd128) ? angle[1] - 8'd128 : 8'd128 - angle[1];
-  assign rom_index = valid[0] ? cosine_index : sine_index;
-
-  twiddle_rom u_twiddle_rom (
-    .index(rom_index),
-    .value(rom_value)
-  );
-
-  // With the first operand in bank 1 the difference is taken the other way round, so
-  // both twiddle components change sign; the inverse changes the sign of the sine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_magnitude <= '0;
-      cosine_negative <= 1'b0;
-      twiddle_cosine <= '0;
-      twiddle_sine <= '0;
-    end else begin
-      cosine_magnitude <= rom_value;
-      cosine_negative <= cosine_half ^ select[0];
-      twiddle_cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
-      twiddle_sine <= (select[1] ^ inverse) ? -$signed({1'b0, rom_value}) : $signed({1'b0, rom_value});
+      read_parity <= 1'b0;
+    end else if (!step[0]) begin
+      read_parity <= accumulate ? ^row : pair_parity;
     end
   end
 
-  // Multiplier operands, two cycles after the issue (accumulation: and three)
-  logic        bin_bank;
-  logic [31:0] a_bin;
-  logic [31:0] b_bin;
-  logic [31:0] operand_u;
-  logic [31:0] operand_v;
-  logic signed [16:0] operand_i;
-  logic signed [16:0] operand_q;
-  logic signed [15:0] factor_c;
-  logic signed [15:0] factor_s;
+  assign operand_bank = accumulate ? read_parity ^ ~step[1] : ~read_parity;
 
-  assign bin_bank = valid[3] ? ~select[3] : select[2];
-  assign a_bin = bin_bank ? a_data1 : a_data0;
-  assign b_bin = bin_bank ? b_data1 : b_data0;
+  // Twiddle
+  // One quarter-wave table serves both factors: the cosine is looked up in the odd step after
+  // the read and the sine in the even step that loads the multiplier operands.
+  logic [7:0]  angle;
+  logic        cosine_half;
+  logic [7:0]  cosine_index;
+  logic [7:0]  sine_index;
+  logic [14:0] rom_value;
+  logic [14:0] cosine_magnitude;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= '0;
+    end else if (!step[0]) begin
+      angle <= 8'(pair << stage);
+    end
+  end
+
+  assign cosine_half = angle > 8'd128;
+  assign cosine_index = cosine_half ? 8'd0 - angle : angle;
+  assign sine_index = cosine_half ? angle - 8'd128 : 8'd128 - angle;
+
+  twiddle_rom u_twiddle_rom (
+    .index(step[0] ? cosine_index : sine_index),
+    .value(rom_value)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_magnitude <= '0;
+    end else begin
+      cosine_magnitude <= rom_value;
+    end
+  end
+
+  // Multiplier operands
+  // Even steps load x from the adder (bank 0 less bank 1 in a transform, an A bin otherwise)
+  // and y (twiddle magnitudes, a B bin, or ones for the search); odd steps swap the halves of x
+  // for the second product and load the half sum. Signs of the factors go to the final adder.
+  logic [31:0]        operand_u;
+  logic [31:0]        operand_v;
+  logic [31:0]        b_bin;
+  logic               subtract;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+  logic signed [15:0] factor_i;
+  logic signed [15:0] factor_q;
+  logic               sign_i;
+  logic               sign_q;
+  logic signed [16:0] x_i;
+  logic signed [16:0] x_q;
+  logic signed [15:0] y_i;
+  logic signed [15:0] y_q;
+  logic               negative_i;
+  logic               negative_q;
+  logic [31:0]        half_sum;
 
   always_comb begin
     if (transform) begin
       operand_u = array_a ? a_data0 : b_data0;
       operand_v = array_a ? a_data1 : b_data1;
-      factor_c = twiddle_cosine;
-      factor_s = twiddle_sine;
     end else begin
-      operand_u = a_bin;
+      operand_u = operand_bank ? a_data1 : a_data0;
       operand_v = '0;
-      factor_c = $signed(b_bin[15:0]);
-      factor_s = $signed(b_bin[31:16]);
     end
   end
 
-  assign operand_i = 17'($signed(operand_u[15:0])) - 17'($signed(operand_v[15:0]));
-  assign operand_q = 17'($signed(operand_u[31:16])) - 17'($signed(operand_v[31:16]));
+  assign subtract = ~step[0];
+  assign sum_i = 17'($signed(operand_u[15:0])) + (17'($signed(operand_v[15:0])) ^ {17{subtract}}) + 17'(subtract);
+  assign sum_q = 17'($signed(operand_u[31:16])) + (17'($signed(operand_v[31:16])) ^ {17{subtract}}) + 17'(subtract);
+  assign b_bin = operand_bank ? b_data1 : b_data0;
 
-  // Products and half sum
-  logic signed [32:0] product0;
-  logic signed [32:0] product1;
-  logic signed [32:0] product2;
-  logic signed [32:0] product3;
-  logic [31:0]        half_sum;
-  logic signed [16:0] sum_i;
-  logic signed [16:0] sum_q;
-
-  assign sum_i = 17'($signed(operand_u[15:0])) + 17'($signed(operand_v[15:0]));
-  assign sum_q = 17'($signed(operand_u[31:16])) + 17'($signed(operand_v[31:16]));
+  // With the first operand in bank 1 the difference is taken the other way round, so both
+  // twiddle factors change sign; the inverse changes the sign of the sine.
+  always_comb begin
+    if (transform) begin
+      factor_i = $signed({1'b0, cosine_magnitude});
+      factor_q = $signed({1'b0, rom_value});
+      sign_i = cosine_half ^ read_parity;
+      sign_q = inverse ^ read_parity;
+    end else if (search) begin
+      factor_i = 16'sd1;
+      factor_q = 16'sd1;
+      sign_i = sum_i[16];
+      sign_q = sum_q[16];
+    end else begin
+      factor_i = $signed(b_bin[15:0]);
+      factor_q = $signed(b_bin[31:16]);
+      sign_i = 1'b0;
+      sign_q = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product0 <= '0;
-      product1 <= '0;
-      product2 <= '0;
-      product3 <= '0;
+      x_i <= '0;
+      x_q <= '0;
+      y_i <= '0;
+      y_q <= '0;
+      negative_i <= 1'b0;
+      negative_q <= 1'b0;
       half_sum <= '0;
+    end else if (!step[0]) begin
+      x_i <= sum_i;
+      x_q <= sum_q;
+      y_i <= factor_i;
+      y_q <= factor_q;
+      negative_i <= sign_i;
+      negative_q <= sign_q;
     end else begin
-      product0 <= operand_i * factor_c;
-      product1 <= operand_q * factor_s;
-      product2 <= operand_q * factor_c;
-      product3 <= operand_i * factor_s;
-      half_sum <= {16'(sum_q >>> 1), 16'(sum_i >>> 1)};
+      x_i <= x_q;
+      x_q <= x_i;
+      half_sum <= {sum_q[16:1], sum_i[16:1]};
     end
   end
 
-  // Butterfly result, written straight from the product registers
-  logic signed [33:0] complex_i;
-  logic signed [33:0] complex_q;
-  logic signed [15:0] rotated_i;
-  logic signed [15:0] rotated_q;
-  logic [31:0]        rotated;
+  // Products
+  // The first product gives x_i y_i + x_q y_q, the second (x swapped) x_q y_i - x_i y_q.
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic               negate_i;
+  logic               negate_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= '0;
+      product_q <= '0;
+      negate_i <= 1'b0;
+      negate_q <= 1'b0;
+    end else begin
+      product_i <= x_i * y_i;
+      product_q <= x_q * y_q;
+      negate_i <= negative_i;
+      negate_q <= negative_q ^ ~step[0];
+    end
+  end
+
+  // Sum of products, with the spectrum component added at bit 6 in the accumulation
+  logic [47:0]        spectrum_word;
+  logic [23:0]        component;
+  logic [23:0]        spectrum_in;
+  logic signed [33:0] total;
+
+  assign spectrum_word = step[1] ? spectrum_data1 : spectrum_data0;
+  assign component = step[0] ? spectrum_word[47:24] : spectrum_word[23:0];
+  assign spectrum_in = (accumulate & ~first_segment) ? component : '0;
+  assign total = 34'($signed(product_i ^ {33{negate_i}}))
+               + 34'($signed(product_q ^ {33{negate_q}}))
+               + 34'($signed({spectrum_in, 5'd0, negate_q}))
+               + 34'(negate_i);
+
+  // Results
+  // A result word is written from the result of its odd step and the one held from the step
+  // before: {Q, I} of a butterfly's difference, an accumulated bin or a normalized bin.
+  logic signed [15:0] rotated;
+  logic signed [23:0] accumulated;
   logic               rotated_saturated;
-
-  assign complex_i = 34'(product0) + 34'(product1);
-  assign complex_q = 34'(product2) - 34'(product3);
-  assign rotated_i = saturate16(complex_i[33:15]);
-  assign rotated_q = saturate16(complex_q[33:15]);
-  assign rotated = {rotated_q, rotated_i};
-  assign rotated_saturated = (19'(rotated_i) != complex_i[33:15]) | (19'(rotated_q) != complex_q[33:15]);
-
-  // Accumulation
-  logic [47:0]        spectrum_in;
-  logic signed [28:0] total_i;
-  logic signed [28:0] total_q;
-  logic signed [23:0] sum24_i;
-  logic signed [23:0] sum24_q;
-  logic               sum24_saturated;
-  logic [47:0]        accumulated;
-  logic [23:0]        largest;
+  logic               accumulated_saturated;
   logic [3:0]         shift;
+  logic [15:0]        normalized;
+  logic [23:0]        result;
+  logic [23:0]        held;
+  logic [31:0]        result_word;
 
-  assign spectrum_in = first ? '0 : (valid[4] ? spectrum_data1 : spectrum_data0);
-  assign total_i = 29'($signed(spectrum_in[23:0])) + 29'(complex_i >>> 6);
-  assign total_q = 29'($signed(spectrum_in[47:24])) + 29'(complex_q >>> 6);
-  assign sum24_i = saturate24(total_i);
-  assign sum24_q = saturate24(total_q);
-  assign sum24_saturated = (29'(sum24_i) != total_i) | (29'(sum24_q) != total_q);
+  assign rotated = saturate16(total[33:15]);
+  assign accumulated = saturate24(total[33:6]);
+  assign rotated_saturated = total[33:30] != {4{total[30]}};
+  assign accumulated_saturated = total[33:29] != {5{total[29]}};
+  assign normalized = 16'($signed(component) >>> shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulated <= '0;
+  always_comb begin
+    result[23:16] = accumulated[23:16];
+    if (accumulate) begin
+      result[15:0] = accumulated[15:0];
+    end else if (transform) begin
+      result[15:0] = rotated;
     end else begin
-      accumulated <= {sum24_q, sum24_i};
+      result[15:0] = normalized;
     end
   end
 
-  // M is kept as the OR of all magnitudes: its highest set bit is that of the largest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= result;
+    end
+  end
+
+  assign result_word = {result[15:0], held[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= settled & ((transform & rotated_saturated) | (accumulate & accumulated_saturated));
+    end
+  end
+
+  // Block shift
+  // M is kept as the OR of all magnitudes from bit 15 up: its highest set bit is that of the
+  // largest. sh is the position of that bit, less 14.
+  logic [8:0]  magnitude;
+  logic [8:0]  largest;
+  logic [3:0]  shift_next;
+
+  assign magnitude = 9'((accumulated[23] ? 24'(-accumulated) : 24'(accumulated)) >> 15);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       largest <= '0;
-    end else if (start_accumulate) begin
+    end else if (transform) begin
       largest <= '0;
-    end else if (accumulate && (valid[4] || valid[5])) begin
-      largest <= largest | magnitude24(accumulated[23:0]) | magnitude24(accumulated[47:24]);
+    end else if (accumulate && settled) begin
+      largest <= largest | magnitude;
     end
   end
-
-  // sh is the position of the highest set bit above bit 14, less 14
-  logic [3:0] shift_next;
 
   always_comb begin
     shift_next = '0;
-    for (int bit_index = 15; bit_index < 24; bit_index++) begin
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
       if (largest[bit_index]) begin
-        shift_next = 4'(bit_index - 14);
+        shift_next = 4'(bit_index + 1);
       end
     end
   end
@@ -431,112 +420,61 @@ module fft_engine (
     end
   end
 
-  // Normalization, written straight from the spectrum read registers
-  logic signed [23:0] shifted [4];
-  logic [31:0]        normalized_low;
-  logic [31:0]        normalized_high;
-  logic [6:0]         normalized_row;
-
-  assign shifted[0] = $signed(spectrum_data0[23:0]) >>> shift;
-  assign shifted[1] = $signed(spectrum_data0[47:24]) >>> shift;
-  assign shifted[2] = $signed(spectrum_data1[23:0]) >>> shift;
-  assign shifted[3] = $signed(spectrum_data1[47:24]) >>> shift;
-  assign normalized_low = {shifted[1][15:0], shifted[0][15:0]};
-  assign normalized_high = {shifted[3][15:0], shifted[2][15:0]};
-  assign normalized_row = {<<{row0[2][6:0]}};
-
   // Peak search, in order of rising delay so that the first of equal peaks stays
-  logic [31:0] correlation;
-  logic [16:0] magnitude;
-  logic [15:0] magnitude_i;
-  logic [15:0] magnitude_q;
-
-  assign correlation = select[2] ? a_data0 : a_data1;
-  assign magnitude_i = magnitude16($signed(correlation[15:0]));
-  assign magnitude_q = magnitude16($signed(correlation[31:16]));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude <= '0;
       peak_mag <= '0;
       peak_delay <= '0;
-    end else begin
-      magnitude <= 17'(magnitude_i) + 17'(magnitude_q);
-      if (start_search) begin
-        peak_mag <= '0;
-        peak_delay <= '0;
-      end else if (search && valid[3] && magnitude > peak_mag) begin
-        peak_mag <= magnitude;
-        peak_delay <= reverse8(row0[3]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      saturated <= 1'b0;
-    end else begin
-      saturated <= (transform & valid[3] & rotated_saturated)
-                 | (accumulate & (valid[3] | valid[4]) & sum24_saturated);
+    end else if (inverse) begin
+      peak_mag <= '0;
+      peak_delay <= '0;
+    end else if (search && !step[0] && settled && total[16:0] > peak_mag) begin
+      peak_mag <= total[16:0];
+      peak_delay <= {write_group[6:0], step[1]};
     end
   end
 
   // Memory requests
-  logic transform_write;
-  logic normalize_write;
+  logic even_read;
+  logic odd_write;
+  logic row_read;
   logic a_read;
   logic b_read;
   logic a_write;
   logic b_write;
-  logic spectrum_read0;
-  logic spectrum_read1;
+  logic normalize_write;
+  logic normalize_bank;
+  logic spectrum_read;
   logic spectrum_write0;
   logic spectrum_write1;
 
-  assign transform_write = transform & valid[3];
-  assign normalize_write = normalize & valid[2];
-  assign a_read = valid[0] & (accumulate | search | (transform & array_a));
-  assign b_read = valid[0] & (accumulate | (transform & ~array_a));
-  assign a_write = (transform_write & array_a) | normalize_write;
-  assign b_write = transform_write & ~array_a;
-  assign spectrum_read0 = (accumulate & ~first & valid[1]) | (normalize & valid[0]);
-  assign spectrum_read1 = (accumulate & ~first & valid[2]) | (normalize & valid[0]);
-  assign spectrum_write0 = accumulate & valid[4];
-  assign spectrum_write1 = accumulate & valid[5];
+  assign even_read = ~step[0] & reading;
+  assign odd_write = step[0] & settled;
+  assign row_read = even_read & ~step[1];
+  assign a_read = ((transform & array_a) | search) & even_read | (accumulate & row_read);
+  assign b_read = (transform & ~array_a & even_read) | (accumulate & row_read);
+  assign a_write = transform & array_a & odd_write;
+  assign b_write = transform & ~array_a & odd_write;
+  assign normalize_write = normalize & odd_write;
+  assign normalize_bank = ^row ^ step[1];
+  assign spectrum_read = ((accumulate & ~first_segment) | normalize) & reading & (step[1:0] == 2'd2);
+  assign spectrum_write0 = accumulate & odd_write & ~step[1];
+  assign spectrum_write1 = accumulate & odd_write & step[1];
 
-  assign a_enable = {2{a_read | a_write}};
+  assign a_enable = {a_read | a_write | (normalize_write & normalize_bank),
+                     a_read | a_write | (normalize_write & ~normalize_bank)};
   assign b_enable = {2{b_read | b_write}};
-  assign work_write = transform_write | normalize_write;
-
-  always_comb begin
-    if (transform_write) begin
-      work_addr0 = row0[3];
-      work_addr1 = row1[3];
-      work_wdata0 = select[3] ? rotated : half_sum;
-      work_wdata1 = select[3] ? half_sum : rotated;
-    end else if (normalize_write) begin
-      work_addr0 = {select[2], normalized_row};
-      work_addr1 = {~select[2], normalized_row};
-      work_wdata0 = select[2] ? normalized_high : normalized_low;
-      work_wdata1 = select[2] ? normalized_low : normalized_high;
-    end else begin
-      work_addr0 = row0[0];
-      work_addr1 = row1[0];
-      work_wdata0 = '0;
-      work_wdata1 = '0;
-    end
-  end
-
-  assign spectrum_enable = {spectrum_read1 | spectrum_write1, spectrum_read0 | spectrum_write0};
-  assign spectrum_write = {spectrum_write1, spectrum_write0};
-  assign spectrum_addr0 = spectrum_write0 ? row0[4] : (accumulate ? row0[1] : row0[0]);
-  assign spectrum_addr1 = spectrum_write1 ? row0[5] : (accumulate ? row0[2] : row0[0]);
-  assign spectrum_wdata = accumulated;
+  assign work_write = odd_write & (transform | normalize);
+  assign work_wdata0 = (transform & ~pair_parity) ? half_sum : result_word;
+  assign work_wdata1 = (transform & pair_parity) ? half_sum : result_word;
+  assign spectrum_enable = {spectrum_read | spectrum_write1, spectrum_read | spectrum_write0};
+  assign spectrum_write = accumulate & odd_write;
+  assign spectrum_wdata = {result, held};
 
   // No bank reads and writes in one cycle
-  a_read_write : assert property (@(posedge clk) !(a_read && a_write));
+  a_read_write : assert property (@(posedge clk) !(a_read && (a_write || normalize_write)));
   b_read_write : assert property (@(posedge clk) !(b_read && b_write));
-  spectrum0_read_write : assert property (@(posedge clk) !(spectrum_read0 && spectrum_write0));
-  spectrum1_read_write : assert property (@(posedge clk) !(spectrum_read1 && spectrum_write1));
+  spectrum0_read_write : assert property (@(posedge clk) !(spectrum_read && spectrum_write0));
+  spectrum1_read_write : assert property (@(posedge clk) !(spectrum_read && spectrum_write1));
 
 endmodule
