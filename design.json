@@ -49,6 +49,8 @@
   "bench": {
     "top": "loimaa_tb",
     "files": [
+      "tb/stream_monitor.sv",
+      "tb/reg_monitor.sv",
       "tb/loimaa_tb.sv"
     ],
     "inc": [],
@@ -57,8 +59,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=spacing",
+      "+test=corr_echoes +test_mode=1",
+      "+test=corr_static",
+      "+test=corr_static16",
+      "+test=farrow_steps",
+      "+test=wraps",
+      "+test=window",
+      "+test=registers",
+      "+test=saturation",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/loimaa_model.py",
