@@ -386,20 +386,26 @@ module fft_engine (
 
   // Block shift
   // M is kept as the OR of all magnitudes from bit 15 up: its highest set bit is that of the
-  // largest. sh is the position of that bit, less 14.
-  logic [8:0]  magnitude;
-  logic [8:0]  largest;
-  logic [3:0]  shift_next;
+  // largest. sh is the position of that bit, less 14. We take each bin from the held result,
+  // a cycle after the sum, which keeps the magnitude off the adder's path.
+  logic       held_accumulated;
+  logic [8:0] magnitude;
+  logic [8:0] largest;
+  logic [3:0] shift_next;
 
-  assign magnitude = 9'((accumulated[23] ? 24'(-accumulated) : 24'(accumulated)) >> 15);
+  assign magnitude = 9'((held[23] ? 24'(-held) : held) >> 15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_accumulated <= 1'b0;
       largest <= '0;
-    end else if (transform) begin
-      largest <= '0;
-    end else if (accumulate && settled) begin
-      largest <= largest | magnitude;
+    end else begin
+      held_accumulated <= accumulate & settled;
+      if (transform) begin
+        largest <= '0;
+      end else if (held_accumulated) begin
+        largest <= largest | magnitude;
+      end
     end
   end
 
