@@ -1,8 +1,8 @@
 // Time-shared complex MAC array of the canceller. One pass reads the taps in
-// four groups on four consecutive cycles; tap k always goes to multiplier
-// k mod MACS in group k / MACS, so every weight and regressor feeds a single
-// 4:1 operand multiplexer. Operands and products are registered, and the sum of
-// the products enters the accumulator one cycle after the product. The weight
+// four groups on four consecutive cycles; tap k always goes to complex
+// multiplier k mod MACS in group k / MACS, so every weight and regressor feeds
+// a single 4:1 operand multiplexer. Operands and products are registered, and
+// the sum of the products enters the accumulator one cycle later. The weight
 // operands are kept whole, so that the update of the same group can start from
 // them in the next cycle.
 
@@ -29,23 +29,52 @@ module mac_array #(
   localparam int TAPS = DENSE_TAPS + 4;
   localparam int ACC_BITS = 40;
 
-  // Operand multiplexers and registers
+  // Operand multiplexers and registers. Each complex product takes three real
+  // multiplies: with w = a + jb and r = c + jd, k1 = c(a + b), k2 = a(d - c)
+  // and k3 = b(c + d) give w r = (k1 - k3) + j(k1 + k2), exactly. The sums
+  // are formed before the operand registers.
   logic signed [23:0] op_w_i [MACS];
   logic signed [23:0] op_w_q [MACS];
+  logic signed [18:0] op_w_sum [MACS];
   logic signed [15:0] op_r_i [MACS];
-  logic signed [15:0] op_r_q [MACS];
+  logic signed [16:0] op_r_diff [MACS];
+  logic signed [16:0] op_r_sum [MACS];
   logic               op_valid;
   logic               op_first;
   logic               op_last;
   logic               op_enable;
+
+  logic signed [23:0] pick_w_i [MACS];
+  logic signed [23:0] pick_w_q [MACS];
+  logic signed [15:0] pick_r_i [MACS];
+  logic signed [15:0] pick_r_q [MACS];
+
+  always_comb begin
+    for (int m = 0; m < MACS; m++) begin
+      pick_w_i[m] = '0;
+      pick_w_q[m] = '0;
+      pick_r_i[m] = '0;
+      pick_r_q[m] = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (group == 2'(g) && g * MACS + m < TAPS) begin
+          pick_w_i[m] = w_i[24*(g*MACS+m) +: 24];
+          pick_w_q[m] = w_q[24*(g*MACS+m) +: 24];
+          pick_r_i[m] = r_i[16*(g*MACS+m) +: 16];
+          pick_r_q[m] = r_q[16*(g*MACS+m) +: 16];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < MACS; m++) begin
         op_w_i[m] <= '0;
         op_w_q[m] <= '0;
+        op_w_sum[m] <= '0;
         op_r_i[m] <= '0;
-        op_r_q[m] <= '0;
+        op_r_diff[m] <= '0;
+        op_r_sum[m] <= '0;
       end
       op_valid <= 1'b0;
       op_first <= 1'b0;
@@ -60,18 +89,12 @@ module mac_array #(
       end
       if (group_valid) begin
         for (int m = 0; m < MACS; m++) begin
-          op_w_i[m] <= '0;
-          op_w_q[m] <= '0;
-          op_r_i[m] <= '0;
-          op_r_q[m] <= '0;
-          for (int g = 0; g < 4; g++) begin
-            if (group == 2'(g) && g * MACS + m < TAPS) begin
-              op_w_i[m] <= w_i[24*(g*MACS+m) +: 24];
-              op_w_q[m] <= w_q[24*(g*MACS+m) +: 24];
-              op_r_i[m] <= r_i[16*(g*MACS+m) +: 16];
-              op_r_q[m] <= r_q[16*(g*MACS+m) +: 16];
-            end
-          end
+          op_w_i[m] <= pick_w_i[m];
+          op_w_q[m] <= pick_w_q[m];
+          op_w_sum[m] <= 19'($signed(pick_w_i[m][23:6])) + 19'($signed(pick_w_q[m][23:6]));
+          op_r_i[m] <= pick_r_i[m];
+          op_r_diff[m] <= 17'(pick_r_q[m]) - 17'(pick_r_i[m]);
+          op_r_sum[m] <= 17'(pick_r_i[m]) + 17'(pick_r_q[m]);
         end
       end
     end
@@ -85,10 +108,9 @@ module mac_array #(
   end
 
   // Products
-  logic signed [33:0] prod_ii [MACS];
-  logic signed [33:0] prod_qq [MACS];
-  logic signed [33:0] prod_iq [MACS];
-  logic signed [33:0] prod_qi [MACS];
+  logic signed [34:0] prod_1 [MACS];
+  logic signed [34:0] prod_2 [MACS];
+  logic signed [34:0] prod_3 [MACS];
   logic               prod_valid;
   logic               prod_first;
   logic               prod_last;
@@ -97,10 +119,9 @@ module mac_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < MACS; m++) begin
-        prod_ii[m] <= '0;
-        prod_qq[m] <= '0;
-        prod_iq[m] <= '0;
-        prod_qi[m] <= '0;
+        prod_1[m] <= '0;
+        prod_2[m] <= '0;
+        prod_3[m] <= '0;
       end
       prod_valid <= 1'b0;
       prod_first <= 1'b0;
@@ -113,10 +134,9 @@ module mac_array #(
       prod_enable <= op_enable;
       if (op_valid) begin
         for (int m = 0; m < MACS; m++) begin
-          prod_ii[m] <= $signed(op_w_i[m][23:6]) * op_r_i[m];
-          prod_qq[m] <= $signed(op_w_q[m][23:6]) * op_r_q[m];
-          prod_iq[m] <= $signed(op_w_i[m][23:6]) * op_r_q[m];
-          prod_qi[m] <= $signed(op_w_q[m][23:6]) * op_r_i[m];
+          prod_1[m] <= op_r_i[m] * op_w_sum[m];
+          prod_2[m] <= $signed(op_w_i[m][23:6]) * op_r_diff[m];
+          prod_3[m] <= $signed(op_w_q[m][23:6]) * op_r_sum[m];
         end
       end
     end
@@ -134,8 +154,8 @@ module mac_array #(
     sum_i = '0;
     sum_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      sum_i = sum_i + ACC_BITS'(prod_ii[m]) - ACC_BITS'(prod_qq[m]);
-      sum_q = sum_q + ACC_BITS'(prod_iq[m]) + ACC_BITS'(prod_qi[m]);
+      sum_i = sum_i + ACC_BITS'(prod_1[m]) - ACC_BITS'(prod_3[m]);
+      sum_q = sum_q + ACC_BITS'(prod_1[m]) + ACC_BITS'(prod_2[m]);
     end
   end
 
