@@ -265,19 +265,13 @@ module canceller #(
   logic [TAPS*24-1:0] weight_q;
   logic [MACS*24-1:0] read_w_i;
   logic [MACS*24-1:0] read_w_q;
-  logic               group_valid;
-  logic [1:0]         group;
-
-  assign group_valid = |phase[5:2];
-  assign group = phase[3] ? 2'd1 : phase[4] ? 2'd2 : phase[5] ? 2'd3 : 2'd0;
 
   mac_array #(
     .DENSE_TAPS(DENSE_TAPS)
   ) u_mac_array (
     .clk(clk),
     .rst_n(rst_n),
-    .group_valid(group_valid),
-    .group(group),
+    .group_select(phase[5:2]),
     .enable(pass_cancel),
     .w_i(weight_i),
     .w_q(weight_q),
@@ -291,19 +285,13 @@ module canceller #(
   );
 
   // Update from error n, from the weights the pass has just read
-  logic       update_valid;
-  logic [1:0] update_group;
-
-  assign update_valid = |phase[6:3];
-  assign update_group = phase[4] ? 2'd1 : phase[5] ? 2'd2 : phase[6] ? 2'd3 : 2'd0;
-
   tap_weights #(
     .DENSE_TAPS(DENSE_TAPS)
   ) u_tap_weights (
     .clk(clk),
     .rst_n(rst_n),
-    .update_valid(update_valid),
-    .update_group(update_group),
+    .capture(phase[0]),
+    .update_select(phase[6:3]),
     .adapt(hold_adapt),
     .zero(hold_zero),
     .side_in(hold_side_in),
@@ -328,12 +316,5 @@ module canceller #(
   // Schedule checks
   aligner_on_time : assert property (@(posedge clk) farrow_done == phase[5]);
   queue_not_empty : assert property (@(posedge clk) !pop || queue_count != 2'd0);
-
-  // Group g takes the update from the error of the sample captured 3 + g
-  // cycles before, so at edge 4 + g, well inside the twelve cycles of the loop
-  for (genvar g = 0; g < 4; g++) begin : g_update_time
-    update_in_time : assert property (@(posedge clk)
-      !(update_valid && update_group == 2'(g)) || phase[3+g]);
-  end
 
 endmodule

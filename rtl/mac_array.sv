@@ -12,9 +12,8 @@ module mac_array #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     group_valid,
-  input  logic [1:0]               group,
-  input  logic                     enable,      // with group 0: estimate is zero when low
+  input  logic [3:0]               group_select,  // one-hot group
+  input  logic                     enable,        // with group 0: estimate is zero when low
   input  logic [(DENSE_TAPS+4)*24-1:0] w_i,
   input  logic [(DENSE_TAPS+4)*24-1:0] w_q,
   input  logic [(DENSE_TAPS+4)*16-1:0] r_i,
@@ -56,7 +55,7 @@ module mac_array #(
       pick_r_i[m] = '0;
       pick_r_q[m] = '0;
       for (int g = 0; g < 4; g++) begin
-        if (group == 2'(g) && g * MACS + m < TAPS) begin
+        if (group_select[g] && g * MACS + m < TAPS) begin
           pick_w_i[m] = w_i[24*(g*MACS+m) +: 24];
           pick_w_q[m] = w_q[24*(g*MACS+m) +: 24];
           pick_r_i[m] = r_i[16*(g*MACS+m) +: 16];
@@ -81,13 +80,13 @@ module mac_array #(
       op_last <= 1'b0;
       op_enable <= 1'b0;
     end else begin
-      op_valid <= group_valid;
-      op_first <= group_valid & (group == 2'd0);
-      op_last <= group_valid & (group == 2'd3);
-      if (group_valid && group == 2'd0) begin
+      op_valid <= |group_select;
+      op_first <= group_select[0];
+      op_last <= group_select[3];
+      if (group_select[0]) begin
         op_enable <= enable;
       end
-      if (group_valid) begin
+      if (|group_select) begin
         for (int m = 0; m < MACS; m++) begin
           op_w_i[m] <= pick_w_i[m];
           op_w_q[m] <= pick_w_q[m];

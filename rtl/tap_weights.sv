@@ -12,8 +12,8 @@ module tap_weights #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          update_valid,
-  input  logic [1:0]                    update_group,
+  input  logic                          capture,          // received sample captured
+  input  logic [3:0]                    update_select,    // one-hot group
   input  logic                          adapt,
   input  logic                          zero,
   input  logic [3:0]                    side_in,
@@ -68,7 +68,7 @@ module tap_weights #(
       step = step_dense;
       live = 1'b1;
       for (int g = 0; g < 4; g++) begin
-        if (update_group == 2'(g) && g * MACS + m < TAPS) begin
+        if (update_select[g] && g * MACS + m < TAPS) begin
           reg_i = r_i[16*(g*MACS+m) +: 16];
           reg_q = r_q[16*(g*MACS+m) +: 16];
           if (g * MACS + m >= DENSE_TAPS) begin
@@ -118,12 +118,12 @@ module tap_weights #(
       ev_sat <= 1'b0;
     end else begin
       for (int k = 0; k < TAPS; k++) begin
-        if (update_valid && update_group == 2'(k / MACS)) begin
+        if (update_select[k / MACS]) begin
           weight_i[k] <= next_i[k % MACS];
           weight_q[k] <= next_q[k % MACS];
         end
       end
-      ev_sat <= update_valid & (|clipped);
+      ev_sat <= (|update_select) & (|clipped);
     end
   end
 
@@ -132,6 +132,38 @@ module tap_weights #(
       w_i[24*k +: 24] = weight_i[k];
       w_q[24*k +: 24] = weight_q[k];
     end
+  end
+
+  // Updates still owed to captured samples, per group: each must land within
+  // twelve cycles of its capture, so no more may be owed than samples captured
+  // in the last eleven cycles
+  logic [2:0]  owed [4];
+  logic [10:0] captured;
+  logic [3:0]  recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        owed[g] <= '0;
+      end
+      captured <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        owed[g] <= owed[g] + 3'(capture) - 3'(update_select[g]);
+      end
+      captured <= {captured[9:0], capture};
+    end
+  end
+
+  always_comb begin
+    recent = '0;
+    for (int j = 0; j < 11; j++) begin
+      recent = recent + 4'(captured[j]);
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_update_age
+    update_in_time : assert property (@(posedge clk) 4'(owed[g]) <= recent);
   end
 
 endmodule
