@@ -651,6 +651,7 @@ module loimaa_tb;
   logic        stream_on = 1'b0;
   logic        stream_idle = 1'b1;
   logic        stream_check = 1'b1;
+  logic        stream_ref_zero = 1'b0;
   int          stream_sent = 0;
 
   // One strobe of both streams, driven at a falling edge of clk and taken at the next rising one
@@ -664,7 +665,7 @@ module loimaa_tb;
     expect_check <= stream_check;
     expect_workload <= 1'b0;
     expect_index <= stream_sent;
-    value = next_random(state);
+    value = stream_ref_zero ? 32'd0 : next_random(state);
     ref_i <= value[31:16];
     ref_q <= value[15:0];
     ref_valid <= 1'b1;
@@ -933,6 +934,38 @@ module loimaa_tb;
     shadow_reset();
     check_expected(DELAY, "first access after rst_n in mid-traffic");
     check_after_stream("rst_n in mid-traffic");
+
+    // After rst_n the delay line reads as zero. With the reference zero from the reset on, every regressor is
+    // zero, so the weights stay at zero and each cancelled sample equals its received one, unless a sample
+    // from before the reset leaks through the window or a side tap.
+    stream_start();
+    wait_samples(600);
+    stream_stop();
+    @(posedge clk);
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b0;
+    #(minimum_ns);
+    rst_n = 1'b1;
+    shadow_reset();
+    stream_ref_zero = 1'b1;
+    program_register(CTRL, 32'h0000_0003);
+    program_register(DELAY, 32'h0080_012c);
+    program_register(STEP, 32'h0000_0000);
+    program_register(SIDE0, 32'h0000_007f);
+    program_register(SIDE0 + 8'd1, 32'h0000_0080);
+    program_register(SIDE0 + 8'd2, 32'h0000_0040);
+    program_register(SIDE0 + 8'd3, 32'h0000_00c0);
+    stream_start();
+    wait_samples(400);
+    stream_stop();
+    check_all_registers("reference zero after rst_n, canceller on", 1'b1);
+    stream_ref_zero = 1'b0;
+    @(posedge clk);
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b0;
+    #(minimum_ns);
+    rst_n = 1'b1;
+    shadow_reset();
 
     // reg_rst_n alone in mid-traffic, a read in flight
     program_nonreset();
