@@ -84,17 +84,8 @@ module sample_control #(
     logic [3:0]  step_side;
   } sample_t;
 
-  localparam sample_t RESET_SAMPLE = '{
-    bulk: BULK_MIN,
-    frac: 8'd0,
-    effective: 36'd0,
-    in_window: 4'hF,
-    pushes: 3'd1,
-    enables: 5'd0,
-    clear: 1'b0,
-    step_dense: 4'd10,
-    step_side: 4'd10
-  };
+  // bulk, frac, effective, in_window, pushes, enables, clear, steps
+  localparam sample_t RESET_SAMPLE = {BULK_MIN, 8'd0, 36'd0, 4'hF, 3'd1, 5'd0, 1'b0, 4'd10, 4'd10};
 
   // Host writes waiting for their sample
   logic [4:0] write_tag;
@@ -277,29 +268,15 @@ module sample_control #(
     logic [3:0] step_side;
   } update_t;
 
-  localparam shown_t RESET_SHOWN = '{
-    bulk: BULK_MIN,
-    frac: 8'd0,
-    effective: 36'd0,
-    corr_en: 1'b0
-  };
-
-  localparam update_t RESET_UPDATE = '{
-    in_window: 4'hF,
-    cancel: 1'b0,
-    adapt: 1'b0,
-    clear: 1'b0,
-    step_dense: 4'd10,
-    step_side: 4'd10
-  };
+  localparam shown_t RESET_SHOWN = {BULK_MIN, 8'd0, 36'd0, 1'b0};
+  localparam update_t RESET_UPDATE = {4'hF, 1'b0, 1'b0, 1'b0, 4'd10, 4'd10};
 
   shown_t  lead_shown;
   update_t lead_update;
 
-  assign lead_shown = '{bulk: lead.bulk, frac: lead.frac, effective: lead.effective,
-                        corr_en: lead.enables[3]};
-  assign lead_update = '{in_window: lead.in_window, cancel: lead.enables[0], adapt: lead.enables[1],
-                         clear: lead.clear, step_dense: lead.step_dense, step_side: lead.step_side};
+  assign lead_shown = {lead.bulk, lead.frac, lead.effective, lead.enables[3]};
+  assign lead_update = {lead.in_window, lead.enables[0], lead.enables[1], lead.clear,
+                        lead.step_dense, lead.step_side};
 
   logic [2:0] stage_pushes [4:6];
   shown_t     stage_shown [1:6];
