@@ -98,9 +98,9 @@ module delay_line (
                  : (ref_captured_index[0] && !ref_captured_valid) ? ref_captured_index + 16'd1
                  : {ref_captured_index[15:1], 1'b0};
 
-  // Rings
+  // Rings. Until its read returns, an entry keeps its reference index (mod
+  // 512) in the low bits of its data.
   logic [1:0]  bulk_state [BULK_DEPTH];
-  logic [8:0]  bulk_index [BULK_DEPTH];
   logic [31:0] bulk_data [BULK_DEPTH];
   logic [2:0]  bulk_head;
   logic [3:0]  bulk_fill;
@@ -108,7 +108,6 @@ module delay_line (
   logic [3:0]  pushes_due;
 
   logic [1:0]  side_state [4][SIDE_DEPTH];
-  logic [8:0]  side_slot_index [4][SIDE_DEPTH];
   logic [31:0] side_data [4][SIDE_DEPTH];
   logic [2:0]  side_head [4];
   logic [2:0]  side_fill [4];
@@ -135,18 +134,18 @@ module delay_line (
       if (!found && 4'(p) < bulk_fill && bulk_state[slot] == PENDING) begin
         found = 1'b1;
         want_position[0] = 3'(p);
-        want_word[0] = bulk_index[slot][8:1];
+        want_word[0] = bulk_data[slot][8:1];
         want_mask[0][slot] = 1'b1;
         if (4'(p + 1) < bulk_fill) begin
           want[0] = 1'b1;
-          if (!bulk_index[slot][0] && bulk_state[next] == PENDING
-              && bulk_index[next] == {bulk_index[slot][8:1], 1'b1}) begin
+          if (!bulk_data[slot][0] && bulk_state[next] == PENDING
+              && bulk_data[next][8:0] == {bulk_data[slot][8:1], 1'b1}) begin
             want_mask[0][next] = 1'b1;
           end
         end else begin
           // the partner may come with the next sample; wait unless the shift
           // register needs this one now
-          want[0] = bulk_index[slot][0] || 4'(p) < pushes_due;
+          want[0] = bulk_data[slot][0] || 4'(p) < pushes_due;
         end
       end
     end
@@ -165,16 +164,16 @@ module delay_line (
         if (!found && 3'(p) < side_fill[s] && side_state[s][side_slot] == PENDING) begin
           found = 1'b1;
           want_position[s+1] = 3'(p);
-          want_word[s+1] = side_slot_index[s][side_slot][8:1];
+          want_word[s+1] = side_data[s][side_slot][8:1];
           want_mask[s+1][side_slot] = 1'b1;
           if (3'(p + 1) < side_fill[s]) begin
             want[s+1] = 1'b1;
-            if (!side_slot_index[s][side_slot][0] && side_state[s][side_next] == PENDING
-                && side_slot_index[s][side_next] == {side_slot_index[s][side_slot][8:1], 1'b1}) begin
+            if (!side_data[s][side_slot][0] && side_state[s][side_next] == PENDING
+                && side_data[s][side_next][8:0] == {side_data[s][side_slot][8:1], 1'b1}) begin
               want_mask[s+1][side_next] = 1'b1;
             end
           end else begin
-            want[s+1] = side_slot_index[s][side_slot][0] || p <= 1;
+            want[s+1] = side_data[s][side_slot][0] || p <= 1;
           end
         end
       end
@@ -269,7 +268,6 @@ module delay_line (
       // the ring starts with u[4] to u[6], whose samples lie below index zero
       for (int e = 0; e < BULK_DEPTH; e++) begin
         bulk_state[e] <= FILLED;
-        bulk_index[e] <= '0;
         bulk_data[e] <= '0;
       end
       bulk_head <= '0;
@@ -290,19 +288,19 @@ module delay_line (
         for (int e = 0; e < BULK_DEPTH; e++) begin
           if (tag_mask[1][e] && bulk_state[e] == REQUESTED) begin
             bulk_state[e] <= FILLED;
-            bulk_data[e] <= bulk_index[e][0] ? landed[63:32] : landed[31:0];
+            bulk_data[e] <= bulk_data[e][0] ? landed[63:32] : landed[31:0];
           end
         end
       end
       if (alloc && bulk_room) begin
         for (int k = 0; k < 4; k++) begin
           if (3'(k) < bulk_count) begin
-            bulk_index[bulk_tail + 3'(k)] <= bulk_first[8:0] + 9'(k);
             if (3'(k) < bulk_zeros) begin
               bulk_state[bulk_tail + 3'(k)] <= FILLED;
               bulk_data[bulk_tail + 3'(k)] <= '0;
             end else begin
               bulk_state[bulk_tail + 3'(k)] <= PENDING;
+              bulk_data[bulk_tail + 3'(k)] <= 32'(bulk_first[8:0] + 9'(k));
             end
           end
         end
@@ -349,7 +347,6 @@ module delay_line (
       for (int s = 0; s < 4; s++) begin
         for (int e = 0; e < SIDE_DEPTH; e++) begin
           side_state[s][e] <= FILLED;
-          side_slot_index[s][e] <= '0;
           side_data[s][e] <= '0;
         end
         side_head[s] <= '0;
@@ -368,17 +365,17 @@ module delay_line (
           for (int e = 0; e < SIDE_DEPTH; e++) begin
             if (tag_mask[1][e] && side_state[s][e] == REQUESTED) begin
               side_state[s][e] <= FILLED;
-              side_data[s][e] <= side_slot_index[s][e][0] ? landed[63:32] : landed[31:0];
+              side_data[s][e] <= side_data[s][e][0] ? landed[63:32] : landed[31:0];
             end
           end
         end
         if (side_push[s]) begin
-          side_slot_index[s][side_tail[s]] <= side_index[16*s +: 9];
           if (side_zero[s]) begin
             side_state[s][side_tail[s]] <= FILLED;
             side_data[s][side_tail[s]] <= '0;
           end else begin
             side_state[s][side_tail[s]] <= PENDING;
+            side_data[s][side_tail[s]] <= 32'(side_index[16*s +: 9]);
           end
         end
         if (side_pop[s]) begin
