@@ -74,6 +74,19 @@ picture: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
+# Cells by unit at each tap count, without synthesis buffers
+COUNT_TAPS = 6 8 9 10
+COUNT_UNITS = sync_reset reg_port reg_file canceller delay_line farrow delay_tracker correlator sample_control
+cell-count:
+	for taps in $(COUNT_TAPS); do \
+	    mkdir -p $(RESULTS)/count_$$taps; \
+	    SYNTH_DIR=$(RESULTS)/count_$$taps SYNTH_THREADS=$(SYNTH_THREADS) DENSE_TAPS=$$taps KEEP_UNITS="$(COUNT_UNITS)" \
+	    RTL_FILES="$(RTL_FILES)" SRAM_MACROS="$(SRAM_MACROS)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    $(SYNTH) > $(RESULTS)/count_$$taps/1_synth.log 2>&1 || exit 1; \
+	    echo "DENSE_TAPS = $$taps"; \
+	    scripts/cell_count $(RESULTS)/count_$$taps/1_synth.v || exit 1; \
+	done
+
 clean:
 	rm -rf $(RESULTS)
 

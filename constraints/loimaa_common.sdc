@@ -18,7 +18,8 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set port_outside [at_mean_arrival reg_clk]
 
-# Scan chains, chain 7 on reg_clk
+# Scan chains, chain 7 on reg_clk. The scan ports get a budget in both modes,
+# because in the functional mode the last flop of each chain still drives its pin.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 2.0 $core_scan_in

@@ -15,7 +15,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # The bounding box is twice as wide as tall and the northeast notch, which
 # the receive front end takes, is 40% of each side. Every position below
 # follows from these two numbers.
-set die_width 2170.0
+set die_width 2520.0
 set die_height [expr {$die_width / 2.0}]
 set notch_x [expr {0.6 * $die_width}]
 set notch_y [expr {0.6 * $die_height}]
@@ -131,11 +131,15 @@ set correlator_west [expr {$rows_right - [llength $banks] * $bank_width - ([llen
 # Revision B strip
 # Revision B moves the notch's lower edge down to half the height, and its
 # core edge with it. The rows of that band take no macro, clock buffer or
-# received-path register now, and half of their area under the notch is kept
-# free so that few cells move then.
+# received-path register now, and half of them under the notch are blocked
+# so that few cells move then. We block every other row rather than set a
+# density limit, because the global placer ignores such limits and the
+# legalizer then drove the overflow up to a millimetre away.
 set strip_bottom [snap [expr {$strip_y - $core_margin}] $row_height]
 set strip_top [snap $core_notch_y $row_height]
-create_blockage -region [list $core_notch_x $strip_bottom $rows_right $strip_top] -max_density 50
+for {set y $strip_bottom} {$y + $row_height <= $strip_top + 1e-3} {set y [expr {$y + 2 * $row_height}]} {
+    create_blockage -region [list $core_notch_x $y $rows_right [expr {$y + $row_height}]]
+}
 
 # Pins
 # Each group is spread evenly over its part of an edge, on the tracks of the

@@ -16,6 +16,7 @@ write_db $results/3_1_global.odb
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -25,7 +26,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -digits 3
+report_checks -path_delay max -path_group clk -group_path_count 3 -digits 3
 
 write_db $results/3_place.odb
 write_def $results/3_place.def

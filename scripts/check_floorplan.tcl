@@ -56,12 +56,15 @@ if {abs($notch_x - 0.6 * $width) > 0.005 * $width || abs($notch_y - 0.6 * $heigh
 }
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
-set rows_top 0
+# The strip's lower edge as the floorplan draws it: half the height less the
+# core margin, down to a row boundary
+set rows_left $width
 foreach row [$block getRows] {
-    set rows_top [expr {max($rows_top, [um [[$row getBBox] yMax]])}]
+    set rows_left [expr {min($rows_left, [um [[$row getBBox] xMin]])}]
+    set row_height [um [[$row getBBox] dy]]
 }
-set core_margin [expr {$height - $rows_top}]
-set strip_bottom [expr {0.5 * $height - $core_margin}]
+set core_margin $rows_left
+set strip_bottom [expr {floor((0.5 * $height - $core_margin) / $row_height + 1e-6) * $row_height}]
 set strip [list $notch_x $strip_bottom $width $notch_y]
 
 # Utilization over the L
@@ -129,18 +132,24 @@ if {[llength $macros] != 7} {
     fail "[llength $macros] macros, not 7"
 }
 
-# Revision B strip
-set held 0
+# Revision B strip: about half of it under the notch blocked for placement
+set strip_area [expr {($width - $core_margin - $notch_x) * ($notch_y - $core_margin - $strip_bottom)}]
+set blocked 0.0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 60
-        && [um [$box xMin]] <= $notch_x && [um [$box xMax]] >= $width - $core_margin - 1.0
-        && [um [$box yMin]] <= $strip_bottom + 4.0 && [um [$box yMax]] >= $notch_y - $core_margin - 4.0} {
-        set held 1
-    }
+    set x1 [expr {max([um [$box xMin]], $notch_x)}]
+    set y1 [expr {max([um [$box yMin]], $strip_bottom)}]
+    set x2 [expr {min([um [$box xMax]], $width)}]
+    set y2 [expr {min([um [$box yMax]], $notch_y)}]
+    if {$x2 <= $x1 || $y2 <= $y1} continue
+    set density [$blockage getMaxDensity]
+    set share [expr {$density > 0 ? (100.0 - $density) / 100.0 : 1.0}]
+    set blocked [expr {$blocked + $share * ($x2 - $x1) * ($y2 - $y1)}]
 }
-if {!$held} {
-    fail "no partial placement blockage of at most 60% covers the strip"
+set blocked_percent [expr {100.0 * $blocked / $strip_area}]
+puts [format "strip blocked for placement: %.0f%%" $blocked_percent]
+if {$blocked_percent < 40.0 || $blocked_percent > 60.0} {
+    fail [format "the strip is %.0f%% blocked for placement, not about half" $blocked_percent]
 }
 
 proc first_registers {port} {
