@@ -26,6 +26,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Units stay modules only for the cell count by unit
+if {[info exists ::env(KEEP_UNITS)]} {
+    set_keep_hierarchy $::env(KEEP_UNITS)
+}
+
 read_rtl -top loimaa -parameter DENSE_TAPS=$::env(DENSE_TAPS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff constraints/loimaa_func.sdc
 
