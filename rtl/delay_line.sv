@@ -41,7 +41,7 @@ module delay_line (
   output logic               ev_underrun
 );
 
-  localparam int BULK_DEPTH = 8;
+  localparam int BULK_DEPTH = 10;
   localparam int SIDE_DEPTH = 6;
   localparam int STREAMS = 5;
 
@@ -49,9 +49,15 @@ module delay_line (
   localparam logic [1:0] REQUESTED = 2'd1;
   localparam logic [1:0] FILLED = 2'd2;
 
-  // Side rings hold six samples: from the lead sample to the one delivered
+  // A side ring holds the samples from the lead sample to the one delivered.
+  // The bulk ring has room for a re-centring and a host write of DELAY that
+  // land on adjacent samples, four shift register samples each.
   function automatic logic [2:0] side_ring(input logic [3:0] slot);
     return (slot >= 4'(SIDE_DEPTH)) ? 3'(slot - 4'(SIDE_DEPTH)) : slot[2:0];
+  endfunction
+
+  function automatic logic [3:0] bulk_ring(input logic [4:0] slot);
+    return (slot >= 5'(BULK_DEPTH)) ? 4'(slot - 5'(BULK_DEPTH)) : slot[3:0];
   endfunction
 
   // Reference input register beside the pins
@@ -102,7 +108,7 @@ module delay_line (
   // 512) in the low bits of its data.
   logic [1:0]  bulk_state [BULK_DEPTH];
   logic [31:0] bulk_data [BULK_DEPTH];
-  logic [2:0]  bulk_head;
+  logic [3:0]  bulk_head;
   logic [3:0]  bulk_fill;
   logic [3:0]  pushes_left;
   logic [3:0]  pushes_due;
@@ -114,14 +120,14 @@ module delay_line (
 
   // Next read of each stream
   logic                  want [STREAMS];
-  logic [2:0]            want_position [STREAMS];
+  logic [3:0]            want_position [STREAMS];
   logic [7:0]            want_word [STREAMS];
   logic [BULK_DEPTH-1:0] want_mask [STREAMS];
 
   always_comb begin
     logic       found;
-    logic [2:0] slot;
-    logic [2:0] next;
+    logic [3:0] slot;
+    logic [3:0] next;
 
     want[0] = 1'b0;
     want_position[0] = '0;
@@ -129,11 +135,11 @@ module delay_line (
     want_mask[0] = '0;
     found = 1'b0;
     for (int p = 0; p < BULK_DEPTH; p++) begin
-      slot = bulk_head + 3'(p);
-      next = slot + 3'd1;
+      slot = bulk_ring(5'(bulk_head) + 5'(p));
+      next = bulk_ring(5'(slot) + 5'd1);
       if (!found && 4'(p) < bulk_fill && bulk_state[slot] == PENDING) begin
         found = 1'b1;
-        want_position[0] = 3'(p);
+        want_position[0] = 4'(p);
         want_word[0] = bulk_data[slot][8:1];
         want_mask[0][slot] = 1'b1;
         if (4'(p + 1) < bulk_fill) begin
@@ -163,14 +169,14 @@ module delay_line (
         side_next = side_ring(4'(side_slot) + 4'd1);
         if (!found && 3'(p) < side_fill[s] && side_state[s][side_slot] == PENDING) begin
           found = 1'b1;
-          want_position[s+1] = 3'(p);
+          want_position[s+1] = 4'(p);
           want_word[s+1] = side_data[s][side_slot][8:1];
-          want_mask[s+1][side_slot] = 1'b1;
+          want_mask[s+1][4'(side_slot)] = 1'b1;
           if (3'(p + 1) < side_fill[s]) begin
             want[s+1] = 1'b1;
             if (!side_data[s][side_slot][0] && side_state[s][side_next] == PENDING
                 && side_data[s][side_next][8:0] == {side_data[s][side_slot][8:1], 1'b1}) begin
-              want_mask[s+1][side_next] = 1'b1;
+              want_mask[s+1][4'(side_next)] = 1'b1;
             end
           end else begin
             want[s+1] = side_data[s][side_slot][0] || p <= 1;
@@ -187,7 +193,7 @@ module delay_line (
   logic [BULK_DEPTH-1:0] read_mask;
 
   always_comb begin
-    logic [2:0] best;
+    logic [3:0] best;
     read = 1'b0;
     best = '0;
     read_stream = '0;
@@ -253,13 +259,13 @@ module delay_line (
   // the aligner registers its inputs at the end of that cycle.
   logic [31:0] shift [4];
   logic        bulk_pop;
-  logic [2:0]  bulk_tail;
+  logic [3:0]  bulk_tail;
   logic        bulk_room;
   logic        bulk_underrun;
 
   assign pushes_due = pushes_left + (slot_phase1 ? 4'(deliver_count) : 4'd0);
   assign bulk_pop = pushes_due != 4'd0 && bulk_fill != 4'd0 && bulk_state[bulk_head] == FILLED;
-  assign bulk_tail = bulk_head + bulk_fill[2:0];
+  assign bulk_tail = bulk_ring(5'(bulk_head) + 5'(bulk_fill));
   assign bulk_room = bulk_fill - 4'(bulk_pop) + 4'(bulk_count) <= 4'(BULK_DEPTH);
   assign bulk_underrun = (slot_phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
 
@@ -296,17 +302,17 @@ module delay_line (
         for (int k = 0; k < 4; k++) begin
           if (3'(k) < bulk_count) begin
             if (3'(k) < bulk_zeros) begin
-              bulk_state[bulk_tail + 3'(k)] <= FILLED;
-              bulk_data[bulk_tail + 3'(k)] <= '0;
+              bulk_state[bulk_ring(5'(bulk_tail) + 5'(k))] <= FILLED;
+              bulk_data[bulk_ring(5'(bulk_tail) + 5'(k))] <= '0;
             end else begin
-              bulk_state[bulk_tail + 3'(k)] <= PENDING;
-              bulk_data[bulk_tail + 3'(k)] <= 32'(bulk_first[8:0] + 9'(k));
+              bulk_state[bulk_ring(5'(bulk_tail) + 5'(k))] <= PENDING;
+              bulk_data[bulk_ring(5'(bulk_tail) + 5'(k))] <= 32'(bulk_first[8:0] + 9'(k));
             end
           end
         end
       end
       if (bulk_pop) begin
-        bulk_head <= bulk_head + 3'd1;
+        bulk_head <= bulk_ring(5'(bulk_head) + 5'd1);
         shift[0] <= bulk_data[bulk_head];
         for (int k = 1; k < 4; k++) begin
           shift[k] <= shift[k-1];
