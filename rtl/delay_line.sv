@@ -124,64 +124,79 @@ module delay_line (
   logic [7:0]            want_word [STREAMS];
   logic [BULK_DEPTH-1:0] want_mask [STREAMS];
 
+  // The first pending sample is found on the state vector turned to start at
+  // the head, so that only its own slot and the next one are read for data.
   always_comb begin
-    logic       found;
-    logic [3:0] slot;
-    logic [3:0] next;
+    logic [BULK_DEPTH-1:0] pending;
+    logic                  found;
+    logic [3:0]            first;
+    logic [3:0]            slot;
+    logic [3:0]            next;
 
-    want[0] = 1'b0;
-    want_position[0] = '0;
-    want_word[0] = '0;
-    want_mask[0] = '0;
-    found = 1'b0;
     for (int p = 0; p < BULK_DEPTH; p++) begin
-      slot = bulk_ring(5'(bulk_head) + 5'(p));
-      next = bulk_ring(5'(slot) + 5'd1);
-      if (!found && 4'(p) < bulk_fill && bulk_state[slot] == PENDING) begin
+      pending[p] = 4'(p) < bulk_fill && bulk_state[bulk_ring(5'(bulk_head) + 5'(p))] == PENDING;
+    end
+    found = 1'b0;
+    first = '0;
+    for (int p = BULK_DEPTH - 1; p >= 0; p--) begin
+      if (pending[p]) begin
         found = 1'b1;
-        want_position[0] = 4'(p);
-        want_word[0] = bulk_data[slot][8:1];
-        want_mask[0][slot] = 1'b1;
-        if (4'(p + 1) < bulk_fill) begin
-          want[0] = 1'b1;
-          if (!bulk_data[slot][0] && bulk_state[next] == PENDING
-              && bulk_data[next][8:0] == {bulk_data[slot][8:1], 1'b1}) begin
-            want_mask[0][next] = 1'b1;
-          end
-        end else begin
-          // the partner may come with the next sample; wait unless the shift
-          // register needs this one now
-          want[0] = bulk_data[slot][0] || 4'(p) < pushes_due;
-        end
+        first = 4'(p);
       end
+    end
+    slot = bulk_ring(5'(bulk_head) + 5'(first));
+    next = bulk_ring(5'(slot) + 5'd1);
+
+    want_position[0] = first;
+    want_word[0] = bulk_data[slot][8:1];
+    want_mask[0] = '0;
+    want_mask[0][slot] = 1'b1;
+    if (first + 4'd1 < bulk_fill) begin
+      want[0] = found;
+      if (!bulk_data[slot][0] && bulk_state[next] == PENDING
+          && bulk_data[next][8:0] == {bulk_data[slot][8:1], 1'b1}) begin
+        want_mask[0][next] = 1'b1;
+      end
+    end else begin
+      // the partner may come with the next sample; wait unless the shift
+      // register needs this one now
+      want[0] = found && (bulk_data[slot][0] || first < pushes_due);
     end
 
     for (int s = 0; s < 4; s++) begin
-      logic [2:0] side_slot;
-      logic [2:0] side_next;
-      want[s+1] = 1'b0;
-      want_position[s+1] = '0;
-      want_word[s+1] = '0;
-      want_mask[s+1] = '0;
-      found = 1'b0;
+      logic [SIDE_DEPTH-1:0] side_pending;
+      logic                  side_found;
+      logic [2:0]            side_first;
+      logic [2:0]            side_slot;
+      logic [2:0]            side_next;
+
       for (int p = 0; p < SIDE_DEPTH; p++) begin
-        side_slot = side_ring(4'(side_head[s]) + 4'(p));
-        side_next = side_ring(4'(side_slot) + 4'd1);
-        if (!found && 3'(p) < side_fill[s] && side_state[s][side_slot] == PENDING) begin
-          found = 1'b1;
-          want_position[s+1] = 4'(p);
-          want_word[s+1] = side_data[s][side_slot][8:1];
-          want_mask[s+1][4'(side_slot)] = 1'b1;
-          if (3'(p + 1) < side_fill[s]) begin
-            want[s+1] = 1'b1;
-            if (!side_data[s][side_slot][0] && side_state[s][side_next] == PENDING
-                && side_data[s][side_next][8:0] == {side_data[s][side_slot][8:1], 1'b1}) begin
-              want_mask[s+1][4'(side_next)] = 1'b1;
-            end
-          end else begin
-            want[s+1] = side_data[s][side_slot][0] || p <= 1;
-          end
+        side_pending[p] = 3'(p) < side_fill[s]
+                       && side_state[s][side_ring(4'(side_head[s]) + 4'(p))] == PENDING;
+      end
+      side_found = 1'b0;
+      side_first = '0;
+      for (int p = SIDE_DEPTH - 1; p >= 0; p--) begin
+        if (side_pending[p]) begin
+          side_found = 1'b1;
+          side_first = 3'(p);
         end
+      end
+      side_slot = side_ring(4'(side_head[s]) + 4'(side_first));
+      side_next = side_ring(4'(side_slot) + 4'd1);
+
+      want_position[s+1] = 4'(side_first);
+      want_word[s+1] = side_data[s][side_slot][8:1];
+      want_mask[s+1] = '0;
+      want_mask[s+1][4'(side_slot)] = 1'b1;
+      if (side_first + 3'd1 < side_fill[s]) begin
+        want[s+1] = side_found;
+        if (!side_data[s][side_slot][0] && side_state[s][side_next] == PENDING
+            && side_data[s][side_next][8:0] == {side_data[s][side_slot][8:1], 1'b1}) begin
+          want_mask[s+1][4'(side_next)] = 1'b1;
+        end
+      end else begin
+        want[s+1] = side_found && (side_data[s][side_slot][0] || side_first <= 3'd1);
       end
     end
   end
