@@ -163,9 +163,14 @@ module canceller #(
   end
 
   // Dense window: entry k holds u[n + 2 - k] until edge 6 of sample n, when
-  // u[n + 3] enters. A clear applying at n zeroes u[n - 1] and older at edge 3.
+  // u[n + 3] enters. A clear applying at n zeroes u[n - 1] and older at edge 2,
+  // where the previous sample's u may enter at the same time, so that the
+  // update from error n takes its regressors from the cleared window.
   logic signed [15:0] window_i [WINDOW];
   logic signed [15:0] window_q [WINDOW];
+  logic               window_zero;
+
+  assign window_zero = phase[1] & window_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,17 +178,19 @@ module canceller #(
         window_i[k] <= '0;
         window_q[k] <= '0;
       end
-    end else if (phase[5]) begin
-      window_i[0] <= u_i;
-      window_q[0] <= u_q;
-      for (int k = 1; k < WINDOW; k++) begin
-        window_i[k] <= window_i[k-1];
-        window_q[k] <= window_q[k-1];
+    end else if (phase[5] || window_zero) begin
+      if (phase[5]) begin
+        window_i[0] <= u_i;
+        window_q[0] <= u_q;
       end
-    end else if (phase[2] && window_clear) begin
-      for (int k = 3; k < WINDOW; k++) begin
-        window_i[k] <= '0;
-        window_q[k] <= '0;
+      for (int k = 1; k < WINDOW; k++) begin
+        if (window_zero && k >= 3) begin
+          window_i[k] <= '0;
+          window_q[k] <= '0;
+        end else if (phase[5]) begin
+          window_i[k] <= window_i[k-1];
+          window_q[k] <= window_q[k-1];
+        end
       end
     end
   end
@@ -292,6 +299,7 @@ module canceller #(
     .rst_n(rst_n),
     .capture(phase[0]),
     .update_select(phase[6:3]),
+    .regressor_select(phase[5:2]),
     .adapt(hold_adapt),
     .zero(hold_zero),
     .side_in(hold_side_in),

@@ -14,6 +14,7 @@ module tap_weights #(
   input  logic                          rst_n,
   input  logic                          capture,          // received sample captured
   input  logic [3:0]                    update_select,    // one-hot group
+  input  logic [3:0]                    regressor_select, // the same, one cycle earlier
   input  logic                          adapt,
   input  logic                          zero,
   input  logic [3:0]                    side_in,
@@ -45,6 +46,32 @@ module tap_weights #(
     end
   endfunction
 
+  // Regressors of the units, taken one cycle ahead: the window and the side
+  // histories already hold them then, and the update cycle is the longest of
+  // the canceller
+  logic signed [15:0] unit_r_i [MACS];
+  logic signed [15:0] unit_r_q [MACS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < MACS; m++) begin
+        unit_r_i[m] <= '0;
+        unit_r_q[m] <= '0;
+      end
+    end else if (|regressor_select) begin
+      for (int m = 0; m < MACS; m++) begin
+        unit_r_i[m] <= '0;
+        unit_r_q[m] <= '0;
+        for (int g = 0; g < 4; g++) begin
+          if (regressor_select[g] && g * MACS + m < TAPS) begin
+            unit_r_i[m] <= r_i[16*(g*MACS+m) +: 16];
+            unit_r_q[m] <= r_q[16*(g*MACS+m) +: 16];
+          end
+        end
+      end
+    end
+  end
+
   // Update units, unit m serving tap group * MACS + m
   logic signed [23:0] next_i [MACS];
   logic signed [23:0] next_q [MACS];
@@ -63,18 +90,14 @@ module tap_weights #(
       logic signed [24:0] sum_i;
       logic signed [24:0] sum_q;
 
-      reg_i = '0;
-      reg_q = '0;
+      reg_i = unit_r_i[m];
+      reg_q = unit_r_q[m];
       step = step_dense;
       live = 1'b1;
       for (int g = 0; g < 4; g++) begin
-        if (update_select[g] && g * MACS + m < TAPS) begin
-          reg_i = r_i[16*(g*MACS+m) +: 16];
-          reg_q = r_q[16*(g*MACS+m) +: 16];
-          if (g * MACS + m >= DENSE_TAPS) begin
-            step = step_side;
-            live = side_in[g*MACS+m-DENSE_TAPS];
-          end
+        if (update_select[g] && g * MACS + m >= DENSE_TAPS && g * MACS + m < TAPS) begin
+          step = step_side;
+          live = side_in[g*MACS+m-DENSE_TAPS];
         end
       end
 
