@@ -2,6 +2,7 @@
 # Each stage reruns only when the content of its inputs changes.
 
 include tools/tools.mk
+include tools/fourstate.mk
 
 DESIGN = loimaa
 DENSE_TAPS ?= 8
