@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spacing",
+      "+test=spacing +then=load",
       "+test=corr_echoes +test_mode=1",
       "+test=corr_static",
       "+test=corr_static16",
@@ -68,7 +68,7 @@
       "+test=wraps",
       "+test=window",
       "+test=registers",
-      "+test=saturation",
+      "+test=saturation +corr_stop=1",
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2"
     ],

@@ -684,6 +684,35 @@ def case_saturation(taps):
     return session
 
 
+def case_load(taps):
+    """Full rate with the reference 64 ahead and four side taps far apart, odd then even offsets."""
+    rng = np.random.default_rng(1001)
+    lead = 64
+    odd = (-127, -41, 43, 127)
+    even = (-126, -40, 42, 126)
+    phases = [(200, odd), (201, even), (300, odd), (131, even), (132, odd), (333, even), (334, odd), (165, even)]
+    length = 450
+    samples = length * len(phases)
+    ref_i, ref_q, ref = reference(rng, samples + lead)
+    bulk, offsets = phases[0]
+    echo = 0.3 * np.exp(0.9j) * delayed(ref, bulk + taps // 2 + 0.4)
+    for gain, offset in zip((0.12, -0.10j, 0.08, 0.10j), offsets):
+        echo = echo + gain * delayed(ref, bulk + offset)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("load", ref_i, ref_q, rx_i, rx_q, lead, taps)
+
+    session.write(lm.ADDR_STEP, 2 | 1 << 8)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN)
+    for bulk, offsets in phases:
+        for tap, offset in enumerate(offsets):
+            session.write(lm.ADDR_SIDE + tap, side(offset))
+        session.write(lm.ADDR_DELAY, delay_word(bulk))
+        session.stream(length)
+        session.read_status()
+        session.read_weights(dense=False)
+    return session
+
+
 CASES = {
     "workload": case_workload,
     "spacing": case_spacing,
@@ -695,6 +724,7 @@ CASES = {
     "window": case_window,
     "registers": case_registers,
     "saturation": case_saturation,
+    "load": case_load,
 }
 
 

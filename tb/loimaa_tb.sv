@@ -461,13 +461,12 @@ module loimaa_tb;
     end
   endtask
 
-  task automatic play_case(input string name);
+  task automatic play_case(input string name, inout logic workload_seen);
     logic [7:0]  op;
     logic [7:0]  address;
     logic [31:0] value;
     logic [31:0] arg;
     logic [31:0] data;
-    logic        workload_seen;
     logic        ended;
     real         limit_ns;
 
@@ -478,13 +477,15 @@ module loimaa_tb;
     fork
       begin
         #(limit_ns);
-        complain($sformatf("watchdog: the case did not end within %0.0f ns", limit_ns));
+        complain($sformatf("watchdog: the case %s did not end within %0.0f ns", name, limit_ns));
         finish_run(1'b0);
       end
     join_none
 
     reset_both(200.0);
-    workload_seen = 1'b0;
+    rx_next = 0;
+    ref_next = 0;
+    lead_known = 1'b0;
     ended = 1'b0;
     for (int line = 0; line < CMD_DEPTH && !case_broken && !ended; line++) begin
       op = cmd_mem[line][79:72];
@@ -515,6 +516,30 @@ module loimaa_tb;
     end
     if (!ended && !case_broken)
       complain($sformatf("tests/cases/%s.cmd has no END within %0d commands", name, CMD_DEPTH));
+    if (case_broken)
+      finish_run(1'b0);
+    disable fork;
+  endtask
+
+  // The case of +test, then the case of +then if given, then the directed streams that +corr_stop asks for
+  task automatic play_cases();
+    string second;
+    logic  workload_seen;
+    workload_seen = 1'b0;
+    play_case(test_name, workload_seen);
+    if ($value$plusargs("then=%s", second))
+      play_case(second, workload_seen);
+    if ($test$plusargs("corr_stop")) begin
+      fork
+        begin
+          #(2.0e6);
+          complain("watchdog: the correlator stops did not end within 2 ms");
+          finish_run(1'b0);
+        end
+      join_none
+      run_corr_stop();
+      disable fork;
+    end
     finish_run(workload_seen);
   endtask
 
@@ -1014,6 +1039,75 @@ module loimaa_tb;
     finish_run(1'b0);
   endtask
 
+  // Directed streams after the cases: both at the full rate, the canceller off, so each cancelled sample
+  // equals its received one. One slot, entered at a falling edge of clk.
+  int directed_sent = 0;
+
+  task automatic send_full_rate(input logic [31:0] rx_value, input logic [31:0] ref_value, input logic with_rx);
+    if (with_rx) begin
+      rx_i <= rx_value[31:16];
+      rx_q <= rx_value[15:0];
+      rx_valid <= 1'b1;
+      expect_out <= rx_value;
+      expect_check <= 1'b1;
+      expect_workload <= 1'b0;
+      expect_index <= directed_sent;
+      directed_sent++;
+    end
+    ref_i <= ref_value[31:16];
+    ref_q <= ref_value[15:0];
+    ref_valid <= 1'b1;
+    @(negedge clk);
+    rx_valid <= 1'b0;
+    ref_valid <= 1'b0;
+    scramble_idle_data();
+    repeat (3) @(negedge clk);
+  endtask
+
+  task automatic restart_directed();
+    reset_both(200.0);
+    shadow_reset();
+    directed_sent = 0;
+    @(negedge clk);
+  endtask
+
+  // A full-scale square tone, I and Q clipped, that turns over in 256 samples, so that every butterfly of
+  // the first stage sees a full-scale difference
+  function automatic logic [31:0] clipped_tone(input int n);
+    real phase;
+    phase = 2.0 * 3.14159265358979 * 25.5 / 256.0 * n;
+    return {$cos(phase) >= 0.0 ? 16'h7fff : 16'h8000, $sin(phase) >= 0.0 ? 16'h7fff : 16'h8000};
+  endfunction
+
+  // The correlator stopped a few samples into the first forward transform of the clipped tone. Its clock
+  // branch must still end the saturation pulse of the last butterfly: once STATUS is cleared with corr_en
+  // off, fft_sat stays clear. Four stops a sample apart meet both cycles of a butterfly.
+  task automatic run_corr_stop();
+    logic [31:0] status;
+    int          n;
+    for (int stop = 3; stop <= 6; stop++) begin
+      restart_directed();
+      program_register(CORR, 32'h0064_0001);
+      program_register(CTRL, 32'h0000_0008);
+      @(negedge clk);
+      for (n = 0; n < 4096 + 511 - 16 + stop; n++)
+        send_full_rate(clipped_tone(n), clipped_tone(n), 1'b1);
+      program_register(CTRL, 32'h0000_0000);
+      @(negedge clk);
+      repeat (64) begin
+        send_full_rate(clipped_tone(n), clipped_tone(n), 1'b1);
+        n++;
+      end
+      repeat (16) @(posedge clk);
+      register_read(STATUS, status);
+      if (!status[2])
+        complain($sformatf("the clipped tone set no fft_sat (STATUS %h)", status));
+      register_write(STATUS, 32'h0000_007f);
+      repeat (64) @(posedge clk);
+      check_expected(STATUS, $sformatf("correlator stopped %0d samples into its forward transform", stop));
+    end
+  endtask
+
   // rst_n over every clk cycle of a read and a write, reg_rst_n over a write
   task automatic run_reset_sweep();
     logic [31:0] data;
@@ -1118,7 +1212,7 @@ module loimaa_tb;
     case (test_name)
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
-      default: play_case(test_name);
+      default: play_cases();
     endcase
   end
 endmodule
