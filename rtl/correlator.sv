@@ -332,7 +332,10 @@ module correlator (
   );
 
   // Captures and the engine never meet in a bank
-  capture_b_engine : assert property (@(posedge gclk) !(capture_b && (engine_b_enable != 2'b00)));
-  capture_a_engine : assert property (@(posedge gclk) !(capture_a && (engine_a_enable != 2'b00)));
+  // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+  capture_b_engine : assert property (@(posedge gclk) disable iff (!rst_n) !(capture_b && (engine_b_enable != 2'b00)));
+  capture_a_engine : assert property (@(posedge gclk) disable iff (!rst_n) !(capture_a && (engine_a_enable != 2'b00)));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -478,9 +478,12 @@ module fft_engine (
   assign spectrum_wdata = {result, held};
 
   // No bank reads and writes in one cycle
-  a_read_write : assert property (@(posedge clk) !(a_read && (a_write || normalize_write)));
-  b_read_write : assert property (@(posedge clk) !(b_read && b_write));
-  spectrum0_read_write : assert property (@(posedge clk) !(spectrum_read && spectrum_write0));
-  spectrum1_read_write : assert property (@(posedge clk) !(spectrum_read && spectrum_write1));
+  // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+  a_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(a_read && (a_write || normalize_write)));
+  b_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(b_read && b_write));
+  spectrum0_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && spectrum_write0));
+  spectrum1_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && spectrum_write1));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
