@@ -79,14 +79,17 @@ def side_offsets():
 
 
 def centre_tap():
+    taps = lm.DEFAULT_DENSE_TAPS
+    centre = taps // 2
+    delay = 100 + centre
     rng = np.random.default_rng(111)
     samples = 6000
     ref_i, ref_q, ref = gen_cases.reference(rng, samples)
-    echo = 0.35 * np.exp(0.9j) * gen_cases.delayed(ref, 104.0)
+    echo = 0.35 * np.exp(0.9j) * gen_cases.delayed(ref, float(delay))
     rx_i, rx_q, other = gen_cases.received(rng, echo)
-    print("Review case 1: converged residual for an echo at 104 with the bulk delay at 100")
-    for label, frac in (("tap 3.5, fraction 128", 128), ("centre tap 4, fraction 0", 0)):
-        session = gen_cases.Session("centre", ref_i, ref_q, rx_i, rx_q, 0, lm.DEFAULT_DENSE_TAPS)
+    print(f"Review case 1: converged residual for an echo at {delay} with the bulk delay at 100")
+    for label, frac in ((f"tap {centre - 0.5}, fraction 128", 128), (f"centre tap {centre}, fraction 0", 0)):
+        session = gen_cases.Session("centre", ref_i, ref_q, rx_i, rx_q, 0, taps)
         session.extras.update(echo=echo, other=other)
         session.write(lm.ADDR_STEP, 2 | 4 << 8)
         session.write(lm.ADDR_DELAY, gen_cases.delay_word(100, frac))

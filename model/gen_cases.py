@@ -427,7 +427,7 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
     frac = 230
     start = bulk + taps // 2 + frac / 256
     up = start + 50 / 256
-    down = up - 80 / 256
+    down = up - 120 / 256
     ref_i, ref_q, ref = reference(rng, samples + lead)
     pieces = [(0, start), (1500, (start, up)), (5500, up), (7000, (up, down)), (13000, down)]
     main = 0.35 * np.exp(2.0j) * delayed(ref, piecewise_delay(len(ref), pieces))
@@ -437,7 +437,9 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
     session = Session(name, ref_i, ref_q, rx_i, rx_q, lead, taps, **model_options)
     session.extras.update(echo=echo, other=other, main=main[:samples], sides=sides[:samples])
 
-    session.write(lm.ADDR_STEP, 2 | 4 << 8)
+    # At six taps a dense step of 2 leaves the weights too noisy for the early/late balance and
+    # the tracker runs away from the echo; with a step of 4 it follows the drift both ways.
+    session.write(lm.ADDR_STEP, 4 | 4 << 8)
     session.write(lm.ADDR_DELAY, delay_word(bulk, frac))
     session.write(lm.ADDR_SIDE + 0, side(50))
     session.write(lm.ADDR_SIDE + 1, side(-40))

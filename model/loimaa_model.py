@@ -4,7 +4,7 @@ import math
 
 import numpy as np
 
-DEFAULT_DENSE_TAPS = 8
+DEFAULT_DENSE_TAPS = 6
 SIDE_TAPS = 4
 
 DELAY_MIN = 16

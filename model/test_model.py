@@ -136,14 +136,15 @@ def test_writes_apply_sixteen_samples_later():
 
 
 def test_integer_echo_on_the_centre_tap_converges():
-    stimulus = echo_stimulus(104, samples=3000, gain=0.4)
+    taps = lm.DEFAULT_DENSE_TAPS
+    stimulus = echo_stimulus(100 + taps // 2, samples=3000, gain=0.4)
     writes = [(lm.ADDR_DELAY, 100), (lm.ADDR_STEP, 0x0402), (lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN)]
     model = run(stimulus, writes, 3000)
     residual = np.mean(np.array(model.out_i[2000:], dtype=float) ** 2)
     received = np.mean(np.array(stimulus.rx_i[2000:3000], dtype=float) ** 2)
     assert residual < received / 1000
-    energy = [model.read(lm.ADDR_WDENSE + 2 * k) for k in range(8)]
-    assert max(range(8), key=lambda k: abs(lm.signed(energy[k], 32))) == 4
+    energy = [model.read(lm.ADDR_WDENSE + 2 * k) for k in range(taps)]
+    assert max(range(taps), key=lambda k: abs(lm.signed(energy[k], 32))) == taps // 2
 
 
 def test_clear_zeroes_three_estimates():
