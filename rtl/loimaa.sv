@@ -1,7 +1,7 @@
 // Loimaa-ICS echo canceller, one flat level
 
 module loimaa #(
-  parameter int DENSE_TAPS = 8
+  parameter int DENSE_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
