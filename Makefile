@@ -5,7 +5,7 @@ include tools/tools.mk
 include tools/fourstate.mk
 
 DESIGN = loimaa
-DENSE_TAPS ?= 8
+DENSE_TAPS ?= 6
 RESULTS ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
