@@ -100,7 +100,8 @@ First review
      - Costs derived from bit counts; the table sums to about 30,900 cells
        at eight taps.
      - First synthesis at 6, 8, 9 and 10 taps, counted by module without
-       synthesis buffers (``runs/``).
+       synthesis buffers: six taps came nearest, at 57,705 cells, and the
+       specification's *Sizes* section gives the measured cells by unit.
    * - DR-10
      - serious
      - A butterfly that reads in one cycle and writes back in the next has
@@ -132,7 +133,7 @@ Second review
        numbers of taps on each side; re-centring sets the fraction to zero,
        so the peak falls on the centre tap.
      - ``corr_static``: echo energy on the centre tap; the model prints the
-       residual at tap 3.5 against the centre tap.
+       residual half a tap off the centre against the centre tap.
    * - DR-12
      - serious
      - Side taps read raw samples at ``D + offset``, so at a wrap they jump a

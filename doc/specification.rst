@@ -200,8 +200,8 @@ the regressor of ``est[n]``. Updates run only with ``CTRL.cancel_en`` and
 MAC schedule
 ~~~~~~~~~~~~
 
-The MAC array has ``MACS = ceil(T / 4)`` complex multipliers, 3 at eight
-dense taps and 4 at nine or ten. Tap ``k`` (side taps numbered ``N`` to
+The MAC array has ``MACS = ceil(T / 4)`` complex multipliers, 3 at six to
+eight dense taps and 4 at nine or ten. Tap ``k`` (side taps numbered ``N`` to
 ``N + 3``) always uses multiplier ``k mod MACS`` in cycle ``k / MACS`` of the
 pass, so each weight register feeds one 4:1 operand multiplexer. Operands are
 registered at the multiplier, the 16 x 18 product takes one cycle into a
@@ -263,12 +263,12 @@ At a wrap the total delay ``D + F/256`` moves by one LSB only. The dense
 window is interpolated, so it stays continuous, and the weights keep their
 taps. Shifting the dense weights one tap at a wrap would leave every weight a
 sample away from the regressor it was trained on, and the model shows the
-residual rising above the uncancelled echo (about 1.9 dB) until the weights
-relearn. We read the wrap rule of the statement of work as follows: the bulk
-pointer steps at the wrap, and the weights shift one tap with it only where
-the window itself jumps a whole sample. In this design the only whole-sample
-jumps are a host write of the delay and a re-centring; a re-centring clears the
-weights, and a host write leaves them to the host.
+residual rising above the uncancelled echo (about 1 dB at six taps) until the
+weights relearn. We read the wrap rule of the statement of work as follows:
+the bulk pointer steps at the wrap, and the weights shift one tap with it only
+where the window itself jumps a whole sample. In this design the only
+whole-sample jumps are a host write of the delay and a re-centring; a
+re-centring clears the weights, and a host write leaves them to the host.
 
 The side taps read raw samples at ``D + e_s``, so at a wrap the effective
 offsets step the other way (``e_s = e_s - 1`` when ``D`` steps up) and their
@@ -500,25 +500,40 @@ no round is running. Each clock gate has a test enable, driven by
 Sizes
 -----
 
-The sizing parameter is ``DENSE_TAPS`` (6 to 10). A dense tap costs about
+The sizing parameter is ``DENSE_TAPS`` (6 to 10). The statement of work plans
+eight dense taps and accepts 6 to 10 after a trial synthesis, taking the value
+that comes nearest 32,000 cells. The plan's estimate put a dense tap at about
 400 cells (a 48-bit weight with its update adders, its window and history
-registers and its share of the operand multiplexers), and a complex MAC about
-3,600 (four 16 x 18 multipliers of about 850 cells and their adders).
+registers and its share of the operand multiplexers) and a complex MAC at
+about 3,600 (four 16 x 18 multipliers of about 850 cells and their adders),
+about 30,900 cells in all at eight taps and 34,900 at nine.
 
-=============  ===========================  =================
-Unit           Memories                     Cells (estimate)
-=============  ===========================  =================
-Delay line     1 x 256x64                   1,800
-Aligner                                     1,500
-Canceller                                   16,400
-Tracker                                     1,200
-Correlator     4 x 256x32, 2 x 256x48       7,500
-Register port                               2,500
-=============  ===========================  =================
+The first synthesis, counted by unit without the synthesis buffers and the
+SRAMs, gave 57,705 cells at six taps, 58,669 at eight, 65,161 at nine and
+65,525 at ten; nine and ten taps take a fourth MAC. Every size is 80% or more
+above 32,000 and six taps come nearest, so ``DENSE_TAPS`` is 6, with
+``MACS = 3`` and ``T = 10``.
 
-The table sums to about 30,900 cells at eight taps and 34,900 at nine. The
-first synthesis at 6, 8, 9 and 10 taps sets ``DENSE_TAPS`` to the value that
-comes nearest 32,000 cells.
+==============  ===========================  ===================
+Unit            Memories                     Cells at six taps
+==============  ===========================  ===================
+Canceller                                    25,357
+Delay line      1 x 256x64                   9,040
+Aligner                                      10,214
+Correlator      4 x 256x32, 2 x 256x48       5,464
+Sample control                               3,715
+Tracker                                      2,259
+Register file                                1,155
+Register port                                453
+Top and resets                               48
+Total                                        57,705
+==============  ===========================  ===================
+
+At the 7.3 ns period each single-cycle 16 x 18 multiplier maps to about 1,400
+cells, against the 850 the estimate assumed, and the MAC array has nine of
+them, three real products for each complex one. The aligner's fixed latency of
+four cycles needs a wide multiply-add (21 x 24) per component, which the
+estimate did not allow for.
 
 Timing budgets
 --------------
