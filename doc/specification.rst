@@ -479,12 +479,12 @@ stays low.
 Clocks and modes
 ----------------
 
-==========  ========  ====================  ====================
-Clock       Port      ``func``              ``shift``
-==========  ========  ====================  ====================
-``clk``     ``clk``   7.299 ns (137 MHz)    20 ns
-``reg_clk`` ``reg_clk``  40 ns (25 MHz)     20 ns
-==========  ========  ====================  ====================
+===========  ===========  ====================  ====================
+Clock        Port         ``func``              ``shift``
+===========  ===========  ====================  ====================
+``clk``      ``clk``      7.299 ns (137 MHz)    20 ns
+``reg_clk``  ``reg_clk``  40 ns (25 MHz)        20 ns
+===========  ===========  ====================  ====================
 
 The two clocks are asynchronous. In the ``shift`` mode both run at 50 MHz,
 ``scan_en`` and ``test_mode`` are high, the reset synchronizers are bypassed
