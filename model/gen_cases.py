@@ -192,10 +192,11 @@ def case_workload(taps):
     rng = np.random.default_rng(101)
     samples = 6000
     bulk = 100
+    centre = bulk + taps // 2 + 0.12
     ref_i, ref_q, ref = reference(rng, samples)
-    cluster = (0.10 * delayed(ref, bulk + 2.12)
-               + 0.35 * np.exp(0.7j) * delayed(ref, bulk + 4.12)
-               - 0.06j * delayed(ref, bulk + 6.12))
+    cluster = (0.10 * delayed(ref, centre - 2)
+               + 0.35 * np.exp(0.7j) * delayed(ref, centre)
+               - 0.06j * delayed(ref, centre + 2))
     sides = 0.10j * delayed(ref, bulk + 37) + 0.06 * delayed(ref, bulk - 45)
     echo = cluster + sides
     rx_i, rx_q, other = received(rng, echo)
