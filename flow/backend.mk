@@ -1,0 +1,76 @@
+# Loimaa-ICS back end: clock tree, routing, final views, GDS and their checks.
+# Included from the Makefile after its placement rules.
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BACKEND_LIBRARY = $(FLOW_LIBRARY) $(SDC_FILES)
+VIEW_CORNERS = slow fast
+
+# The SRAMs' layouts hold a few empty cells of their own
+SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: cts route final gds views clock-report scan-shift scan-shift-broken picture-route backend
+
+$(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
+	$(ROUTER) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
+	@grep "^Clock:" $(RESULTS)/4_cts.log
+
+$(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
+	$(ROUTER) flow/route.tcl > $(RESULTS)/5_route.log 2>&1 || { tail -20 $(RESULTS)/5_route.log; exit 1; }
+
+$(RESULTS)/6_final.stamp: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.stamp
+	$(ROUTER) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
+
+# Timing views, one session a corner, so that no corner's delays leak into
+# another's view
+$(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.def flow/timing_view.tcl
+	VIEW_CORNER=$* $(ROUTER) flow/timing_view.tcl > $(RESULTS)/6_final_$*.log 2>&1 \
+	|| { tail -20 $(RESULTS)/6_final_$*.log; exit 1; }
+
+# GDS
+# A run-time copy of the kit's KLayout technology names our LEFs by their full
+# paths, since KLayout counts relative ones from the DEF's folder.
+$(RESULTS)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef),<lef-files>$(lef)</lef-files>),' \
+	    -e 's,<map-file>.*</map-file>,<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>,' $< > $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --tech $(RESULTS)/klayout.lyt --def $< --top $(DESIGN) --out $@ \
+	    --allow-empty '$(SRAM_EMPTY_CELLS)' \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) > $(RESULTS)/6_final_gds.log 2>&1 \
+	|| { tail -20 $(RESULTS)/6_final_gds.log; exit 1; }
+
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def
+views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).lib)
+gds: $(RESULTS)/6_final.gds
+backend: gds views
+
+# Checks
+clock-report: $(RESULTS)/5_route.odb
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    STAGE=5_route SDC_FILE=$$sdc $(ROUTER) scripts/clock_report.tcl > $(RESULTS)/clock_report.log 2>&1 \
+	    || { tail -20 $(RESULTS)/clock_report.log; exit 1; }; \
+	    grep "^Clock report" $(RESULTS)/clock_report.log; \
+	done
+
+scan-shift: $(RESULTS)/6_final.def
+	scripts/scan_shift --netlist $(RESULTS)/6_final.v --work build/scan_shift
+
+scan-shift-broken: $(RESULTS)/6_final.def
+	! scripts/scan_shift --netlist $(RESULTS)/6_final.v --work build/scan_shift_broken --break-chain 3
+
+picture-route: $(RESULTS)/6_final.def
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=runs/loimaa_route.png IMAGE_RESOLUTION=2.5 \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture_route.log 2>&1

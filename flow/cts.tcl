@@ -1,0 +1,315 @@
+# Clock tree: a buffered trunk from the clock pin to the centre of the L, the
+# trees below it, the SRAMs on an earlier branch, then timing repair. The SRAM
+# clock pins leave the core clock's net before the tree is built and return on
+# a tree net that arrives about 0.4 ns ahead of the registers, through a buffer
+# of their own beside the macro.
+
+source flow/setup.tcl
+read_stage 3_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-Metal5
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc to_dbu {value} {
+    expr {round($value * $::dbu)}
+}
+
+# Centre of the L
+# The centroid of the die polygon, by the shoelace formula
+set points [[$block getDieAreaPolygon] getPoints]
+set area 0.0
+set centre_x 0.0
+set centre_y 0.0
+set count [llength $points]
+for {set index 0} {$index < $count} {incr index} {
+    set this [lindex $points $index]
+    set next [lindex $points [expr {($index + 1) % $count}]]
+    lassign [lmap value [concat $this $next] { microns $value }] x0 y0 x1 y1
+    set cross [expr {$x0 * $y1 - $x1 * $y0}]
+    set area [expr {$area + $cross / 2.0}]
+    set centre_x [expr {$centre_x + ($x0 + $x1) * $cross / 6.0}]
+    set centre_y [expr {$centre_y + ($y0 + $y1) * $cross / 6.0}]
+}
+set centre_x [expr {$centre_x / $area}]
+set centre_y [expr {$centre_y / $area}]
+puts "Clock: centre of the L at [format %.1f $centre_x] [format %.1f $centre_y]"
+
+# Revision B strip, as the floorplan's blockages cover it
+set strip_bottom 1e9
+set strip_top -1e9
+set strip_west 1e9
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set strip_bottom [expr {min($strip_bottom, [microns [$box yMin]])}]
+    set strip_top [expr {max($strip_top, [microns [$box yMax]])}]
+    set strip_west [expr {min($strip_west, [microns [$box xMin]])}]
+}
+if {$strip_top < $strip_bottom} {
+    error "no strip blockages in 3_place"
+}
+
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc tree_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set next [[$inst getFirstOutput] getNet]
+            if {$next eq "NULL"} continue
+            lappend found $next
+            lappend queue $next
+        }
+    }
+    return $found
+}
+
+# SRAM clock pins off the tree
+set core_net [[$block findBTerm clk] getNet]
+set clock_gate {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend clock_gate $inst
+    }
+}
+if {[llength $clock_gate] != 1} {
+    error "expected one clock gate, found [llength $clock_gate]"
+}
+set gated_net [[$clock_gate findITerm GCLK] getNet]
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    set net [$pin getNet]
+    if {$net ne $core_net && $net ne $gated_net} {
+        error "[$inst getName]/A_CLK is on [$net getName], not on a core clock net"
+    }
+    dict set sram_pins [$inst getName] [expr {$net eq $core_net ? "core" : "gated"}]
+    $pin disconnect
+}
+puts "Clock: [dict size $sram_pins] SRAM clock pins taken off the tree"
+
+# Trunk
+# Buffers every 200 um on the straight line from the pin to the centre. At
+# the end of the trunk the clock gate and one root buffer share the clock,
+# so that the gated tree starts level with the free one; a gate left among
+# the free tree's sinks put the correlator's registers 1.3 ns late.
+set trunk_master sg13g2_buf_8
+set trunk_step 200.0
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set trunk_length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+set trunk_count [expr {int(ceil($trunk_length / $trunk_step))}]
+
+set free_net [odb::dbNet_create $block clock_free]
+$free_net setSigType CLOCK
+foreach iterm [$core_net getITerms] {
+    $iterm disconnect
+    $iterm connect $free_net
+}
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+set input_net $core_net
+for {set index 0} {$index < $trunk_count} {incr index} {
+    set share [expr {double($index) / ($trunk_count - 1)}]
+    set x [expr {$pin_x + $share * ($centre_x - $pin_x)}]
+    set y [expr {max($pin_y + 15.0, $pin_y + $share * ($centre_y - $pin_y))}]
+    set buffer [new_cell $trunk_master clock_trunk_$index $x $y]
+    [$buffer findITerm A] connect $input_net
+    if {$index == $trunk_count - 1} {
+        set output_net $root_net
+    } else {
+        set output_net [odb::dbNet_create $block clock_trunk_$index]
+        $output_net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $output_net
+    set input_net $output_net
+    lappend trunk_cells [$buffer getName]
+}
+puts "Clock: trunk of $trunk_count $trunk_master over [format %.0f $trunk_length] um"
+
+set free_root [new_cell sg13g2_buf_16 clock_free_root [expr {$centre_x - 10.0}] $centre_y]
+[$free_root findITerm A] connect $root_net
+[$free_root findITerm X] connect $free_net
+lappend trunk_cells [$free_root getName]
+[$clock_gate findITerm CLK] disconnect
+[$clock_gate findITerm CLK] connect $root_net
+$clock_gate setLocation [to_dbu [expr {$centre_x + 10.0}]] [to_dbu $centre_y]
+global_connect
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
+
+# Trees
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list clock_free [$gated_net getName] reg_clk] \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 \
+    -max_skew 0.15 \
+    -apply_ndr none
+
+# No clock buffer in the strip: those that the tree put there move just below it
+set moved 0
+foreach root [list $free_net $gated_net [[$block findBTerm reg_clk] getNet]] {
+    foreach net [tree_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set box [$inst getBBox]
+        if {[microns [$box xMax]] > $strip_west && [microns [$box yMax]] > $strip_bottom && [microns [$box yMin]] < $strip_top} {
+            $inst setLocation [$box xMin] [to_dbu [expr {$strip_bottom - 2 * 3.78}]]
+            incr moved
+        }
+    }
+}
+puts "Clock: moved $moved clock cells out of the strip"
+global_connect
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM branch
+# Each domain's SRAMs hang on a branch of their own that leaves the root of
+# their tree at the centre: one buffer there, one beside each macro. Hung on
+# inner tree nets instead, their long wires slowed the whole gated tree.
+# Where a macro lands more than the window ahead of the mean arrival at the
+# registers of its own domain, which take its read data, we add buffers
+# before its pin one at a time.
+set sram_lead_least 0.3
+set sram_lead_most 0.5
+set sram_stages_most 4
+
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set late {}
+    foreach {all early value} [regexp -all -inline {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        lappend late $value
+    }
+    if {![llength $late]} {
+        error "no arrival of clk at [get_full_name $pin]"
+    }
+    tcl::mathfunc::max {*}$late
+}
+
+proc domain_sinks {root} {
+    set pins {}
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+proc sram_lead {name domain} {
+    estimate_parasitics -placement
+    set times [lmap pin [dict get $::sram_sinks $domain] { late_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    expr {$mean - [late_arrival [get_pins $name/A_CLK]]}
+}
+
+set sram_cells {}
+set branch_roots [dict create core $root_net gated $gated_net]
+set branch_offset [dict create core -20.0 gated 20.0]
+dict for {domain root} $branch_roots {
+    set names [dict keys [dict filter $sram_pins value $domain]]
+    if {![llength $names]} continue
+    set branch [new_cell sg13g2_buf_16 clock_sram_$domain $centre_x [expr {$centre_y + [dict get $branch_offset $domain]}]]
+    set branch_net [odb::dbNet_create $block clock_sram_$domain]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $root
+    [$branch findITerm X] connect $branch_net
+    lappend sram_cells [$branch getName]
+    foreach name $names {
+        set sram [$block findInst $name]
+        set pin_box [[$sram findITerm A_CLK] getBBox]
+        set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set y [expr {$y + ([$sram getOrient] eq "MX" ? 25.0 : -25.0)}]
+        set buffer [new_cell sg13g2_buf_8 ${name}_clock $x $y]
+        set sram_net [odb::dbNet_create $block ${name}_clock]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm A] connect $branch_net
+        [$buffer findITerm X] connect $sram_net
+        [$sram findITerm A_CLK] connect $sram_net
+        lappend sram_cells [$buffer getName]
+    }
+}
+global_connect
+detailed_placement
+
+set sram_sinks [dict create core [domain_sinks $free_net] gated [domain_sinks $gated_net]]
+dict for {name domain} $sram_pins {
+    set stages 0
+    while {[set lead [sram_lead $name $domain]] > $sram_lead_most && $stages < $sram_stages_most} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        incr stages
+        detailed_placement
+    }
+    puts [format "Clock: %s on the %s branch with %d added stages, %.3f ns ahead" $name $domain $stages $lead]
+}
+foreach net [$block getNets] {
+    if {[string match *_clock_delay* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match *_clock_delay* [$inst getName]]} {
+        lappend sram_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells $sram_cells]
+global_connect
+detailed_placement
+set register_mean [mean_clock_arrival clk slow]
+dict for {name domain} $sram_pins {
+    set lead [sram_lead $name $domain]
+    set arrival [late_arrival [get_pins $name/A_CLK]]
+    puts [format "Clock: %s at %.3f ns, %.3f ns ahead of its domain's registers, %.3f ns ahead of all" \
+        $name $arrival $lead [expr {$register_mean - $arrival}]]
+}
+
+# Repair
+# Hold into the SRAMs needs 0.1 ns more than the rest, which the macros'
+# clock pins get as uncertainty.
+set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+write_db $results/4_cts.odb

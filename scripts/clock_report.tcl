@@ -1,0 +1,87 @@
+# Skew and insertion delay at the registers, per clock and corner, of STAGE in the mode of SDC_FILE
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage $::env(STAGE)
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+set block [ord::get_db_block]
+
+if {[string match 5_* $::env(STAGE)] || [string match 6_* $::env(STAGE)]} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# Rising-edge arrival at a pin, midway between early and late
+proc arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text all early late]} {
+        return {}
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set failures 0
+foreach clock {clk reg_clk} {
+    set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+    foreach corner {slow fast} {
+        set register_times {}
+        set macro_times {}
+        foreach pin $pins {
+            set time [arrival $pin $clock $corner]
+            if {$time eq ""} continue
+            if {[get_property [$pin instance] is_macro]} {
+                dict set macro_times [get_full_name [$pin instance]] $time
+            } else {
+                lappend register_times $time
+            }
+        }
+        if {![llength $register_times]} {
+            puts "FAIL: no register of $clock has an arrival at $corner"
+            incr failures
+            continue
+        }
+        set least [tcl::mathfunc::min {*}$register_times]
+        set most [tcl::mathfunc::max {*}$register_times]
+        set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+        puts [format "Clock report %s %s %s: %d registers, insertion %.3f min %.3f mean %.3f max, skew %.3f ns" \
+            $mode $clock $corner [llength $register_times] $least $mean $most [expr {$most - $least}]]
+        dict for {name time} $macro_times {
+            puts [format "Clock report %s %s %s: %s at %.3f, %.3f ns ahead of the mean" \
+                $mode $clock $corner $name $time [expr {$mean - $time}]]
+        }
+    }
+}
+
+# Fanout and strip of the clock nets
+set strip_bottom 1e12
+set strip_top -1e12
+set strip_west 1e12
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+    set strip_top [expr {max($strip_top, [$box yMax])}]
+    set strip_west [expr {min($strip_west, [$box xMin])}]
+}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr clock_nets
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > 8} {
+        puts "FAIL: clock net [$net getName] drives $loads pins"
+        incr failures
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [[$driver getInst] getBBox]
+    if {[$box xMax] > $strip_west && [$box yMax] > $strip_bottom && [$box yMin] < $strip_top} {
+        puts "FAIL: clock cell [[$driver getInst] getName] lies in the revision B strip"
+        incr failures
+    }
+}
+puts "Clock report $mode: $clock_nets clock nets, $failures faults"
+if {$failures} {
+    exit 1
+}
