@@ -165,3 +165,36 @@ Second review
        in a single holding register.
      - A two-entry estimate queue; each subtraction removes one entry.
      - ``spacing``: the stream with spacings alternating 4 and 8.
+
+Findings from the model and the bench
+-------------------------------------
+
+These came from runs of the model and the bench, not from a review. Each is
+listed as a weakness of the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-16
+     - moderate
+     - At six dense taps with a dense step exponent of 2, the weights are too
+       noisy for the early/late balance, which no longer rises steadily with
+       the echo's offset, so the tracker can step the wrong way (the fraction
+       ran from 214 to 74 while the echo drifted up).
+     - None in the design. The tracker behaves with dense step exponents of 3
+       or more; the interface documents this as a setting rule. Open.
+     - ``wraps`` runs at a dense step of 4; the model's seed sweep (12 of 12
+       seeds wrap both ways at six taps) is in the model's analysis, not in CI.
+   * - DR-17
+     - minor
+     - A static echo half a sample between taps settles near a fraction of 63
+       instead of 128 with the default tracker threshold of 32, which leaves a
+       dead zone around the balance.
+     - None. The threshold is programmable; the ``wraps`` case uses 4.
+     - ``model/analysis.py`` prints the residual on and off the centre tap.
