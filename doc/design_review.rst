@@ -189,8 +189,9 @@ listed as a weakness of the design as it stands.
        ran from 214 to 74 while the echo drifted up).
      - None in the design. The tracker behaves with dense step exponents of 3
        or more; the interface documents this as a setting rule. Open.
-     - ``wraps`` runs at a dense step of 4; the model's seed sweep (12 of 12
-       seeds wrap both ways at six taps) is in the model's analysis, not in CI.
+     - ``wraps`` runs at a dense step of 4. A sweep of the model over 12
+       stimulus seeds (all wrap both ways) was run once by hand and is not
+       part of CI.
    * - DR-17
      - minor
      - A static echo half a sample between taps settles near a fraction of 63

@@ -105,6 +105,9 @@ to ``CTRL``, ``DELAY``, ``STEP``, ``TRACK`` and ``SIDE`` take effect from
 sample ``rx_index + 16``; a read returns the written value at once, except for
 ``DELAY`` and the effective offsets, which follow the samples.
 
+The tracker needs ``STEP.dense`` of 3 or more at six dense taps: with
+smaller exponents the weights are too noisy for its early/late balance.
+
 STATUS
 ~~~~~~
 
