@@ -152,20 +152,21 @@ if {$blocked_percent < 40.0 || $blocked_percent > 60.0} {
     fail [format "the strip is %.0f%% blocked for placement, not about half" $blocked_percent]
 }
 
-proc first_registers {port} {
-    set found {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+# The first registers that the received stream reaches from its pins
+proc first_registers {ports} {
+    set block [ord::get_db_block]
+    set nets [lmap port $ports { [$block findBTerm $port] getNet }]
     set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    set found {}
+    for {set next 0} {$next < [llength $nets]} {incr next} {
+        set net [lindex $nets $next]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend found $inst
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                dict set found [$inst getName] $inst
             } else {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
@@ -175,16 +176,13 @@ proc first_registers {port} {
             }
         }
     }
-    return $found
+    dict values $found
 }
 
-foreach bterm [$block getBTerms] {
-    if {[string match rx_* [$bterm getName]]} {
-        foreach inst [first_registers [$bterm getName]] {
-            if {[overlaps [$inst getBBox] {*}$strip]} {
-                fail "received-path register [$inst getName] lies in the strip"
-            }
-        }
+set rx_ports [lmap bterm [$block getBTerms] { if {[string match rx_* [$bterm getName]]} { $bterm getName } else continue }]
+foreach inst [first_registers $rx_ports] {
+    if {![[$inst getMaster] isBlock] && [overlaps [$inst getBBox] {*}$strip]} {
+        fail "received-path register [$inst getName] lies in the strip"
     }
 }
 foreach inst [$block getInsts] {
