@@ -5,7 +5,7 @@ include tools/tools.mk
 include tools/fourstate.mk
 
 DESIGN = loimaa
-DENSE_TAPS ?= 6
+DENSE_TAPS ?= $(shell sed -n 's/.*parameter int DENSE_TAPS = \([0-9]*\).*/\1/p' rtl/loimaa.sv)
 RESULTS ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -69,8 +69,14 @@ ci-flow: $(RESULTS)/3_place.odb
 	done
 
 picture: $(RESULTS)/3_place.odb
-	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=runs/loimaa_place.png IMAGE_RESOLUTION=2.5 \
+	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=runs/loimaa_place.png IMAGE_WIDTH=640 \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+# Equivalence of the placed netlist, scan stitched and held off, against the RTL
+eqcheck: $(RESULTS)/3_place.odb
+	NETLIST_OUT=$(RESULTS)/3_place_equivalence.v $(ROUTER) scripts/export_netlist.tcl > $(RESULTS)/export_netlist.log 2>&1
+	SRAM_MACROS="$(SRAM_MACROS)" DENSE_TAPS=$(DENSE_TAPS) EQ_THREADS=$(EQ_THREADS) \
+	$(EQUIVALENCE) $(RESULTS)/equivalence $(RESULTS)/3_place_equivalence.v $(RTL_FILES)
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def

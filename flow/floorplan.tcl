@@ -15,7 +15,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # The bounding box is twice as wide as tall and the northeast notch, which
 # the receive front end takes, is 40% of each side. Every position below
 # follows from these two numbers.
-set die_width 2520.0
+set die_width 2360.0
 set die_height [expr {$die_width / 2.0}]
 set notch_x [expr {0.6 * $die_width}]
 set notch_y [expr {0.6 * $die_height}]

@@ -86,8 +86,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" $l_area $cell_area $macro_area $utilization]
-if {abs($utilization - 52.0) > 5.0} {
-    fail [format "utilization over the L is %.1f%%, not 52%% within 5 points" $utilization]
+# The outline is sized so that the synthesized netlist fills 52% of the L;
+# scan flops, tie cells and repair add about six points by placement.
+if {$utilization < 50.0 || $utilization > 60.0} {
+    fail [format "utilization over the L is %.1f%%, outside 50 to 60%%" $utilization]
 }
 
 # Macros

@@ -9,11 +9,8 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef] {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution [expr {[lindex $::env(IMAGE_RESOLUTION) 0]}] $::env(IMAGE_FILE)
+# Cells, macros and pins; the grid only on its two upper layers
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)
