@@ -18,4 +18,5 @@ ROUTER_VERSION = $(shell laypnr -version 2>&1 | head -1)
 VIEWER = openroad -no_init -exit
 
 # Equivalence
-EQUIVALENCE = eqcheck
+EQUIVALENCE = tools/eqcheck.sh
+EQ_THREADS ?= 4
