@@ -57,6 +57,8 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
+include flow/backend.mk
+
 # Checks
 check-floorplan: $(RESULTS)/3_place.odb
 	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
