@@ -1,0 +1,79 @@
+Placement of the six-tap RTL
+============================
+
+We ran ``make place`` on the RTL of commit 497b784 at ``DENSE_TAPS = 6``:
+synthesis at the slow corner, the L floorplan with the SRAM rows, pins and the
+power grid, the scan swap, global placement, stitching of the eight chains,
+repair and legalization. Figures are at the slow corner (1.08 V, 125 C) with
+5% OCV on cells and nets, 0.22 ns of setup uncertainty and ideal clocks.
+
+============================  ==========================================
+Figure                        Value
+============================  ==========================================
+Synthesized cells             59,279 (5,801 registers), 0.788 mm2
+Outline                       2,360 x 1,180 um box, L of 2.339 mm2
+Synthesized cells and macros  52.2% of the L
+Placed cells and macros       57.3% of the L (scan flops, ties, repair)
+Setup WNS, TNS (func)         +0.405 ns, 0.0 ns
+Setup WNS (shift, 20 ns)      +7.40 ns
+Hold WNS (ideal clocks)       -0.66 ns, into the delay line's A_DIN
+Scan chains                   7 of 817 or 818 flops on clk, 78 on reg_clk
+Largest legalization move     104 um (mean 1.7 um)
+============================  ==========================================
+
+The worst functional path runs from ``u_delay_line.bulk_head[0]`` to
+``u_delay_line.side_state[2][1][0]``. Hold is left to the clock tree stage:
+the SRAM's data inputs need about 1 ns after the clock at the fast corner, and
+their clock branch will come 0.3 to 0.5 ns early.
+
+Die outline
+-----------
+
+OpenROAD 26Q2 keeps a polygon die: ``initialize_floorplan -die_area`` takes
+the six corners of the L, cuts the rows to it and writes them as DEF
+``DIEAREA`` points, and the power grid stops at the notch without any
+blockage. The die is therefore the L itself, and the received pins sit on the
+notch's lower edge as a real boundary. signoff's placement, grid and macros
+checks passed on the placed DEF of this run, and its placement and routing
+checks, ``inside`` among them, passed on a small routed design with pins on
+the inner edge of the same kind of outline.
+
+Revision B strip
+----------------
+
+The first placements kept the strip at half density with a blockage of
+``-max_density 50``. The global placer ignored it and filled the strip, and
+the legalizer then pushed the overflow up to a millimetre away: setup went
+from +0.36 ns after repair to -3.84 ns after legalization, on the MAC array's
+products. We now block every other row of the strip under the notch instead.
+
+=========================  ==============  ================
+Strip blockage             WNS after DPL   Largest move
+=========================  ==============  ================
+density limit of 50%       -3.84 ns        1,009 um
+every other row blocked    +0.43 ns        83 um
+=========================  ==============  ================
+
+Checks seen to fail
+-------------------
+
+``scripts/check_floorplan.tcl`` passes on this DEF. On a copy with working
+array A0 turned to R0 and ``rx_valid`` moved to the south edge it reported::
+
+    FAIL working array u_correlator.u_bank_a0.u_sram is not MX along the south edge
+    FAIL pin rx_valid at (2465.66, 0.0) is not on the notch's lower inner edge
+    check_floorplan: 2 failures
+
+``scripts/check_flow.tcl`` (``make ci-flow``) passes in both modes. With an
+SDC that adds two false paths naming a port and a pin that do not exist it
+failed with four items, the two names and the two empty exceptions.
+
+Not run or not met
+------------------
+
+- The clock tree, routing and sign-off timing belong to the back-end stages.
+- ``make early`` fails the ``sdc`` check until the sign-off configuration
+  gives the scan ports a budget in both modes and every port one in the shift
+  mode. With those entries added to a copy, every early check passed.
+- The synthesized netlist holds about 59,000 cells against the plan's 32,000
+  (see ``first_synthesis.rst``), close to the sign-off ceiling of 64,000.
