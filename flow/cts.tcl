@@ -137,7 +137,7 @@ for {set index 0} {$index < $trunk_count} {incr index} {
     if {$index == $trunk_count - 1} {
         set output_net $root_net
     } else {
-        set output_net [odb::dbNet_create $block clock_trunk_$index]
+        set output_net [odb::dbNet_create $block clock_trunk_${index}_out]
         $output_net setSigType CLOCK
     }
     [$buffer findITerm X] connect $output_net
@@ -239,7 +239,7 @@ dict for {domain root} $branch_roots {
     set names [dict keys [dict filter $sram_pins value $domain]]
     if {![llength $names]} continue
     set branch [new_cell sg13g2_buf_16 clock_sram_$domain $centre_x [expr {$centre_y + [dict get $branch_offset $domain]}]]
-    set branch_net [odb::dbNet_create $block clock_sram_$domain]
+    set branch_net [odb::dbNet_create $block clock_sram_${domain}_out]
     $branch_net setSigType CLOCK
     [$branch findITerm A] connect $root
     [$branch findITerm X] connect $branch_net
@@ -251,7 +251,7 @@ dict for {domain root} $branch_roots {
         set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
         set y [expr {$y + ([$sram getOrient] eq "MX" ? 25.0 : -25.0)}]
         set buffer [new_cell sg13g2_buf_8 ${name}_clock $x $y]
-        set sram_net [odb::dbNet_create $block ${name}_clock]
+        set sram_net [odb::dbNet_create $block ${name}_clock_out]
         $sram_net setSigType CLOCK
         [$buffer findITerm A] connect $branch_net
         [$buffer findITerm X] connect $sram_net
@@ -267,7 +267,7 @@ dict for {name domain} $sram_pins {
     set stages 0
     while {[set lead [sram_lead $name $domain]] > $sram_lead_most && $stages < $sram_stages_most} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
-            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_out
         incr stages
         detailed_placement
     }

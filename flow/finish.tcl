@@ -20,6 +20,7 @@ write_abstract_lef -bloat_occupied_layers $results/6_final.lef
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 
 report_worst_slack -max
 report_worst_slack -min

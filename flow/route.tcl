@@ -4,36 +4,12 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_stage 4_cts
 
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
 # Signals stay on Metal2 to Metal5; TopMetal1 is left to the supply.
-# Crowding Metal2 slows the detailed route most, so it gets the largest
-# share held back.
+# We hold back no capacity: at 0.65 on Metal2 and 0.5 on Metal3 the mouths
+# of the 40 um gaps between the SRAMs, where every vertical net across a
+# macro row has to pass, overflowed by 2,500 tracks, and at 0.1 by a few.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-# Notch keep-out
-# The notch is the corner of the bounding box that the die polygon leaves
-# out; every routing layer gets an obstruction over it.
-set die [$block getDieArea]
-set inner {}
-foreach point [[$block getDieAreaPolygon] getPoints] {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-        lappend inner $x $y
-    }
-}
-if {[llength $inner] != 2} {
-    error "expected one inner corner of the die, found [expr {[llength $inner] / 2}]"
-}
-lassign $inner notch_x notch_y
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x $notch_y [$die xMax] [$die yMax]
-}
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
 # Global route
 global_route -congestion_report_file $results/5_route_congestion.rpt -verbose
@@ -43,9 +19,15 @@ report_worst_slack -min
 report_tns
 
 # Repair on global routes
+# Vertical wires cannot cross an SRAM, so a net from the correlator's
+# channel to the logic north of its upper row takes a gap between the macros,
+# up to a millimetre out of its way. Repair cells route the same way: further
+# rounds of repair on the new routes swung between -0.9 and -4.8 ns without
+# settling, so we make one.
+set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_route_congestion_repair.rpt

@@ -27,6 +27,8 @@ read_sdc $results/6_final.sdc
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final_$corner.spef
+read_spef $results/6_final_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name loimaa_$corner $results/6_final_$corner.lib

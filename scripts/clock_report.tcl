@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 if {[string match 5_* $::env(STAGE)] || [string match 6_* $::env(STAGE)]} {
     set_extraction_rules_file $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/$::env(STAGE)_clock_report.spef
+    read_spef $results/$::env(STAGE)_clock_report.spef
 } else {
     estimate_parasitics -placement
 }
@@ -31,10 +33,15 @@ foreach clock {clk reg_clk} {
         foreach pin $pins {
             set time [arrival $pin $clock $corner]
             if {$time eq ""} continue
-            if {[get_property [$pin instance] is_macro]} {
-                dict set macro_times [get_full_name [$pin instance]] $time
-            } else {
+            if {![get_property [$pin instance] is_macro]} {
                 lappend register_times $time
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set time [arrival [get_pins [$inst getName]/A_CLK] $clock $corner]
+            if {$time ne ""} {
+                dict set macro_times [$inst getName] $time
             }
         }
         if {![llength $register_times]} {
