@@ -83,12 +83,13 @@ module scan_shift_tb;
   end
 
   // Shift
-  // Zeros first, so that every flop holds a known value, then random bits.
-  // At each falling edge we sample the outputs and drive the next inputs;
-  // a bit driven at edge t leaves its chain at edge t + length.
+  // Zeros first, so that every flop holds a known value, then random bits,
+  // of which at least 256 leave each chain. At each falling edge we sample
+  // the outputs and drive the next inputs; a bit driven at edge t leaves its
+  // chain at edge t + length.
   initial begin
     #1;
-    cycles = 2 * longest + 64;
+    cycles = 2 * longest + 8 + 256;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
