@@ -322,7 +322,10 @@ module canceller #(
   assign side_w_q = weight_q[TAPS*24-1:DENSE_TAPS*24];
 
   // Schedule checks
-  aligner_on_time : assert property (@(posedge clk) farrow_done == phase[5]);
-  queue_not_empty : assert property (@(posedge clk) !pop || queue_count != 2'd0);
+  // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+  aligner_on_time : assert property (@(posedge clk) disable iff (!rst_n) farrow_done == phase[5]);
+  queue_not_empty : assert property (@(posedge clk) disable iff (!rst_n) !pop || queue_count != 2'd0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

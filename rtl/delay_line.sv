@@ -434,14 +434,17 @@ module delay_line (
     return delay >= 16'd15 && delay <= 16'd442 && !ahead[15] && ahead != 16'd0;
   endfunction
 
+  // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
   for (genvar s = 0; s < 4; s++) begin : g_side_window
-    side_read_window : assert property (@(posedge clk)
+    side_read_window : assert property (@(posedge clk) disable iff (!rst_n)
       !alloc || side_zero[s] || in_window(side_index[16*s +: 16]));
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_bulk_window
-    bulk_read_window : assert property (@(posedge clk)
+    bulk_read_window : assert property (@(posedge clk) disable iff (!rst_n)
       !alloc || 3'(k) >= bulk_count || 3'(k) < bulk_zeros || in_window(bulk_first + 16'(k)));
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -185,8 +185,11 @@ module tap_weights #(
     end
   end
 
+  // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
   for (genvar g = 0; g < 4; g++) begin : g_update_age
-    update_in_time : assert property (@(posedge clk) 4'(owed[g]) <= recent);
+    update_in_time : assert property (@(posedge clk) disable iff (!rst_n) 4'(owed[g]) <= recent);
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
