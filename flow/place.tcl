@@ -7,6 +7,62 @@ source flow/scan.tcl
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# Received-stream capture
+# The received path drops from the notch's pins to its first registers just
+# below the revision B strip, so that the strip holds none of them. A region
+# under the strip keeps them there.
+proc received_registers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[string match rx_* [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen {}
+    set found {}
+    for {set next 0} {$next < [llength $nets]} {incr next} {
+        set net [lindex $nets $next]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                dict set found [$inst getName] $inst
+            } elseif {![[$inst getMaster] isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set first_row [[lindex [$block getRows] 0] getBBox]
+set core_margin [expr {[$first_row xMin] / double($dbu)}]
+set row_height [expr {[$first_row dy] / double($dbu)}]
+set strip_bottom [expr {floor((0.5 * $die_height - $core_margin) / $row_height + 1e-6) * $row_height}]
+set capture_depth 40.0
+
+set capture_region [odb::dbRegion_create $block rx_capture]
+odb::dbBox_create $capture_region \
+    [expr {round(0.6 * $die_width * $dbu)}] [expr {round(($strip_bottom - $capture_depth) * $dbu)}] \
+    [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round($strip_bottom * $dbu)}]
+set capture_group [odb::dbGroup_create $capture_region rx_capture]
+set captured [received_registers]
+foreach inst $captured {
+    $capture_group addInst $inst
+}
+puts "Received stream: [llength $captured] first registers held under the strip"
+
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # Chains follow the first placement, then the placer settles their wires

@@ -19,8 +19,14 @@ proc fail {text} {
 proc um {value} {
     expr {$value / double($::dbu)}
 }
+# A flop by its pins, since the DEF comes without Liberty
+proc is_flop {master} {
+    expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}
+}
 proc overlaps {box x1 y1 x2 y2} {
-    expr {[um [$box xMax]] > $x1 && [um [$box xMin]] < $x2 && [um [$box yMax]] > $y1 && [um [$box yMin]] < $y2}
+    set tolerance 0.001
+    expr {[um [$box xMax]] > $x1 + $tolerance && [um [$box xMin]] < $x2 - $tolerance
+          && [um [$box yMax]] > $y1 + $tolerance && [um [$box yMin]] < $y2 - $tolerance}
 }
 
 # Outline
@@ -167,7 +173,7 @@ proc first_registers {ports} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            if {[is_flop [$inst getMaster]] || [[$inst getMaster] isBlock]} {
                 dict set found [$inst getName] $inst
             } else {
                 foreach output [$inst getITerms] {
@@ -349,7 +355,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set driver [$iterm getInst]
             set driver_master [[$driver getMaster] getName]
             if {[string match sg13g2_tie* $driver_master]
-                || ([[$driver getMaster] isSequential] && [clock_root $driver] ne $expected)} {
+                || ([is_flop [$driver getMaster]] && [clock_root $driver] ne $expected)} {
                 fail "chain $chain ends on [$last getName], a synchronizer's first stage"
             }
         }
@@ -360,10 +366,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts "chain $chain: [llength $flops] flops on $clocks"
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
+    if {[is_flop [$inst getMaster]] && [$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
         fail "scan flop [$inst getName] is in no chain"
     }
-    if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] eq "NULL" && [$inst findITerm RESET_B] ne "NULL"} {
+    if {[is_flop [$inst getMaster]] && [$inst findITerm SCD] eq "NULL" && [$inst findITerm RESET_B] ne "NULL"} {
         fail "flop [$inst getName] has no scan input"
     }
 }
@@ -373,6 +379,34 @@ if {[llength $lengths] == 7} {
     if {$longest - $shortest > 2} {
         fail "core clock chains range from $shortest to $longest flops"
     }
+}
+
+# Scan enable tree: every scan flop behind buffers of fanout 8 at most
+set nets [list [[$block findBTerm scan_en] getNet]]
+set enabled 0
+set widest 0
+for {set next 0} {$next < [llength $nets]} {incr next} {
+    set fanout 0
+    foreach iterm [[lindex $nets $next] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCE" && [is_flop [$inst getMaster]]} {
+            incr enabled
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+puts "scan_en: $enabled scan flops behind [expr {[llength $nets] - 1}] tree cells, fanout at most $widest"
+if {$enabled != [dict size $chained] || $widest > 8} {
+    fail "scan_en reaches $enabled of [dict size $chained] scan flops with a fanout of up to $widest"
 }
 
 if {[llength $failures]} {
