@@ -13,16 +13,17 @@ Figure                        Value
 Synthesized cells             59,279 (5,801 registers), 0.788 mm2
 Outline                       2,360 x 1,180 um box, L of 2.339 mm2
 Synthesized cells and macros  52.2% of the L
-Placed cells and macros       57.3% of the L (scan flops, ties, repair)
-Setup WNS, TNS (func)         +0.405 ns, 0.0 ns
+Placed cells and macros       57.4% of the L (scan flops, ties, repair)
+Setup WNS, TNS (func)         +0.416 ns, 0.0 ns
 Setup WNS (shift, 20 ns)      +7.40 ns
-Hold WNS (ideal clocks)       -0.66 ns, into the delay line's A_DIN
+Hold WNS (ideal clocks)       -0.63 ns, into the delay line's A_DIN
 Scan chains                   7 of 817 or 818 flops on clk, 78 on reg_clk
-Largest legalization move     104 um (mean 1.7 um)
+Largest legalization move     119 um (mean 1.8 um)
 ============================  ==========================================
 
-The worst functional path runs from ``u_delay_line.bulk_head[0]`` to
-``u_delay_line.side_state[2][1][0]``. Hold is left to the clock tree stage:
+The worst functional paths run from ``u_farrow.frac_held[0]`` to
+``u_farrow.u_q[14]`` (+0.416 ns) and from ``u_delay_line.bulk_head[0]`` to
+``u_delay_line.side_state[1][2][0]`` (+0.433 ns). Hold is left to the clock tree stage:
 the SRAM's data inputs need about 1 ns after the clock at the fast corner, and
 their clock branch will come 0.3 to 0.5 ns early.
 
@@ -53,6 +54,17 @@ Strip blockage             WNS after DPL   Largest move
 density limit of 50%       -3.84 ns        1,009 um
 every other row blocked    +0.43 ns        83 um
 =========================  ==============  ================
+
+Received stream
+---------------
+
+The floorplan check first looked for registers with Liberty's sequential
+flag, which a DEF read without Liberty never sets, so its received-path test
+passed on nothing. Once it found flops by their pins it reported 17 of the
+canceller's capture registers (``u_canceller.captured_i`` and ``_q``) inside
+the strip. The placement now puts the 33 first registers of the ``rx_*``
+pins into a region 40 um deep right under the strip, and the check passes;
+setup stayed at +0.42 ns.
 
 Checks seen to fail
 -------------------
