@@ -7,7 +7,8 @@
 set -e
 folder=$(readlink -f "$1")
 netlist=$2
-shift 2
+stages=$3
+shift 3
 kit=$FLOW_HOME/platforms/ihp-sg13g2
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libs="$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -18,6 +19,7 @@ done
 rm -rf "$folder"
 mkdir -p "$folder/in"
 cp "$netlist" "$folder/in/net.v"
+cp -r "$stages" "$folder/in/stages"
 lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 gatesyn ref --top loimaa $lib_flags -G DENSE_TAPS="$DENSE_TAPS" --remove-port scan_out \
     --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
@@ -36,6 +38,9 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: ${EQ_THREADS:-4}
