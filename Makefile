@@ -78,7 +78,7 @@ picture: $(RESULTS)/3_place.odb
 eqcheck: $(RESULTS)/3_place.odb
 	NETLIST_OUT=$(RESULTS)/3_place_equivalence.v $(ROUTER) scripts/export_netlist.tcl > $(RESULTS)/export_netlist.log 2>&1
 	SRAM_MACROS="$(SRAM_MACROS)" DENSE_TAPS=$(DENSE_TAPS) EQ_THREADS=$(EQ_THREADS) \
-	$(EQUIVALENCE) $(RESULTS)/equivalence $(RESULTS)/3_place_equivalence.v $(RTL_FILES)
+	$(EQUIVALENCE) $(RESULTS)/equivalence $(RESULTS)/3_place_equivalence.v $(RESULTS)/1_synth_stages $(RTL_FILES)
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
