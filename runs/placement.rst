@@ -66,6 +66,16 @@ the strip. The placement now puts the 33 first registers of the ``rx_*``
 pins into a region 40 um deep right under the strip, and the check passes;
 setup stayed at +0.42 ns.
 
+Equivalence
+-----------
+
+``make eqcheck`` proved the placed netlist, chains stitched and ``scan_en``
+held low, equal to the RTL in 30 s: mode replace from both resets, with the
+synthesis stages as hints, ``golden_x: dont_care`` for two reads past the end
+of short arrays in the delay line, and ``control_rule: off`` for the two
+clocks. The first try named no reset and ended inconclusive after seven
+minutes, with no relation found between the registers.
+
 Checks seen to fail
 -------------------
 
