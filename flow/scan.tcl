@@ -47,6 +47,10 @@ proc swap_scan_flops {} {
         dict for {pin net} $nets {
             [$scan_flop findITerm $pin] connect $net
         }
+        if {![dict exists $nets Q]} {
+            dict set nets Q [odb::dbNet_create $block "${name}_scan_q"]
+            [$scan_flop findITerm Q] connect [dict get $nets Q]
+        }
         [$scan_flop findITerm SCE] connect $enable
         [$scan_flop findITerm SCD] connect [dict get $nets Q]
         if {$status ne "NONE"} {
