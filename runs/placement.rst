@@ -27,6 +27,25 @@ The worst functional paths run from ``u_farrow.frac_held[0]`` to
 the SRAM's data inputs need about 1 ns after the clock at the fast corner, and
 their clock branch will come 0.3 to 0.5 ns early.
 
+SRAM paths
+----------
+
+Every SRAM's read (from ``A_DOUT`` to its register) and write (into its
+data, address and enables) meets the slow corner after placement, the
+correlator banks' reads by 0.53 ns and more.
+
+=============================  ==============  ===============
+SRAM                           Read slack      Write slack
+=============================  ==============  ===============
+``u_bank_a0``                  0.531 ns        0.649 ns
+``u_bank_a1``                  0.641 ns        0.933 ns
+``u_bank_b0``                  0.812 ns        1.093 ns
+``u_bank_b1``                  1.321 ns        0.825 ns
+``u_spectrum0``                0.725 ns        1.675 ns
+``u_spectrum1``                0.673 ns        1.281 ns
+delay line                     0.779 ns        0.483 ns
+=============================  ==============  ===============
+
 Die outline
 -----------
 
