@@ -268,6 +268,18 @@ foreach net [$block getNets] {
     }
 }
 
+# Routing layers that the flow sets: signals on Metal5 at most
+foreach script [glob flow/*.tcl] {
+    set channel [open $script]
+    set text [read $channel]
+    close $channel
+    foreach {line layers} [regexp -all -inline -line {set_routing_layers\s+-signal\s+(\S+)} $text] {
+        if {![regexp {^Metal[1-5]-Metal[1-5]$} $layers]} {
+            fail "$script routes signals on $layers"
+        }
+    }
+}
+
 # Scan chains
 proc clock_root {inst} {
     set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
