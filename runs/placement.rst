@@ -117,4 +117,5 @@ Not run or not met
   gives the scan ports a budget in both modes and every port one in the shift
   mode. With those entries added to a copy, every early check passed.
 - The synthesized netlist holds about 59,000 cells against the plan's 32,000
-  (see ``first_synthesis.rst``), close to the sign-off ceiling of 64,000.
+  (see ``first_synthesis.rst``). Sign-off's size bar, 1.5 times the locked
+  64,000, still holds.
