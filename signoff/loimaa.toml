@@ -17,6 +17,35 @@ sdc = ["constraints/loimaa_func.sdc"]
 name = "shift"
 sdc = ["constraints/loimaa_shift.sdc"]
 
+# Port budgets the specification leaves to the block: scan ports in both
+# modes, and the streams and the register port in the shift mode
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 2.55]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Kit memories
 
 [[macro]]
