@@ -147,9 +147,10 @@ run                                    During a pause, the weight after the upda
                                        the last captured sample
 ``STATUS`` write of 1 and a new event  the event wins: the bit stays set
 in the same cycle
-``rst_n`` during a transfer            ``reg_ack`` never rises for it; a write that the
-                                       core had not executed is lost, one it had
-                                       executed stays
+``rst_n`` during a transfer            ``reg_ack`` rises for it only within two
+                                       ``reg_clk`` edges of ``rst_n`` falling, with the
+                                       executed read's data, and is low from the third;
+                                       a write that the core had not executed is lost
 ``reg_rst_n`` during a transfer        the request is dropped unless the core had
                                        already executed it; ``reg_ack`` is low
 =====================================  =================================================

@@ -451,8 +451,15 @@ cycle:
 * The request and acknowledge flags each pass three stages before they act,
   one more than the clears, so that a flag which a reset cuts short inside the
   synchronizer is always overtaken by the clear. A read whose acknowledge the
-  core raised just before ``rst_n`` never reaches ``reg_ack``, and a request
-  that ``reg_rst_n`` cuts short is never executed.
+  core raised less than one ``reg_clk`` period before ``rst_n`` never reaches
+  ``reg_ack``, and a request that ``reg_rst_n`` cuts short inside the core's
+  synchronizer is never executed.
+* An acknowledge that had already crossed further when ``rst_n`` fell can
+  still raise ``reg_ack`` in the first two ``reg_clk`` edges after it, with the
+  data of the read that the core executed, and the clear lowers it on the
+  third edge. No clear can stop that acknowledge, because the clear itself
+  needs two edges to cross. The host therefore waits three ``reg_clk`` edges
+  after a core reset before it gives up a transfer.
 
 ==================  ==========================  ==========================
 Reset applied       Core (``clk``)              Front end (``reg_clk``)
