@@ -70,8 +70,11 @@ First review
        synchronizer: the core executes a transfer whose port is in reset.
      - Each reset clears the other end of the handshake through a
        synchronizer, and the flags pass one stage more than the clears.
-     - ``resets``: ``rst_n`` swept over every ``clk`` cycle of a read and a
-       write at several ``reg_clk`` phases, ``reg_rst_n`` over a write.
+     - ``reset_sweep``: ``rst_n`` swept over every ``clk`` cycle of a read
+       and a write at three ``reg_clk`` phases, ``reg_rst_n`` over a write.
+       ``reg_ack`` rises after ``rst_n`` only within two ``reg_clk`` edges and
+       with the executed read's data, which is the limit of a clear that needs
+       two edges to cross (see the specification's "Resets").
    * - DR-7
      - serious
      - A side tap at +127 with a bulk delay of 40 reads samples not yet
@@ -82,9 +85,11 @@ First review
        weight. We chose a larger smallest delay over forwarding from the
        pairing buffer, which saves the forwarding multiplexers at the cost of
        about ten samples of reach.
-     - ``window``: delay 16, and delay 40 with a side tap at +127, leads 0
-       and 64; the delay line's assertion that every read lies in the
-       written window.
+     - ``window``: delay 16, and delay 40 with side taps at +127 (inside,
+       delay 167) and -127 (outside: the review's "+127" in the
+       specification's sign); ``farrow_steps`` and ``load`` at a lead of 64;
+       the delay line's assertion that every read lies in the written
+       window.
    * - DR-8
      - serious
      - Revision B shortens the TopMetal1 straps under the notch, so supply
