@@ -100,3 +100,15 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+
+# Landing checks, as CI runs them
+.PHONY: ci signoff
+ci:
+	scripts/run_ci.sh
+
+# The whole block from a clean checkout: every stage to GDS, the sign-off
+# command, then the checks of our own. The command's verdict is its last line;
+# it exits 0 while every failure is on the pending list.
+signoff: backend
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count
