@@ -18,6 +18,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Long nets
+# The library allows slews up to 2.5 ns, so a small gate could drive a net of
+# a millimetre round an SRAM row untouched; 0.3 pF on a nand2_2 cost 1.2 ns.
+# Within this step we hold slews to 0.6 ns, so that such nets get buffers.
+set_max_transition 0.6 [current_design]
+
 # Repair on global routes
 # Vertical wires cannot cross an SRAM, so a net from the correlator's
 # channel to the logic north of its upper row takes a gap between the macros,
@@ -55,5 +61,30 @@ check_placement
 # Detailed route
 detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 check_antennas
+
+# Repair on the extracted wires
+# The routes of repair cells added on global routes can still go round an
+# SRAM row, so we time the real wires once and repair what misses, in an
+# incremental route of the nets that the repair touched.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_worst_slack -max
+report_tns
+if {[sta::worst_slack_cmd max] < 0.0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.03
+    detailed_placement
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    check_antennas
+}
 
 write_db $results/5_route.odb

@@ -22,8 +22,21 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 read_liberty $platform/lib/$cell_library.lib
 
 read_db $results/6_final.odb
+
+# The written SDC names the slow library in its driving cells, which a
+# session of another corner cannot read, and a driving cell would count into
+# every arc of the view. We read a copy without them.
+set sdc_in [open $results/6_final.sdc]
+set sdc_out [open $results/6_final_$corner.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_in
+close $sdc_out
 set ::clock_tree_built 1
-read_sdc $results/6_final.sdc
+read_sdc $results/6_final_$corner.sdc
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
