@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place ci-flow check-floorplan picture early eqcheck cell-count clean FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan picture early equivalence cell-count clean FORCE
 all: place
 
 $(RESULTS)/1_synth.stamp: FORCE
@@ -75,7 +75,7 @@ picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture.log 2>&1
 
 # Equivalence of the placed netlist, scan stitched and held off, against the RTL
-eqcheck: $(RESULTS)/3_place.odb
+equivalence: $(RESULTS)/3_place.odb
 	NETLIST_OUT=$(RESULTS)/3_place_equivalence.v $(ROUTER) scripts/export_netlist.tcl > $(RESULTS)/export_netlist.log 2>&1
 	SRAM_MACROS="$(SRAM_MACROS)" DENSE_TAPS=$(DENSE_TAPS) EQ_THREADS=$(EQ_THREADS) \
 	$(EQUIVALENCE) $(RESULTS)/equivalence $(RESULTS)/3_place_equivalence.v $(RESULTS)/1_synth_stages $(RTL_FILES)

@@ -88,7 +88,7 @@ setup stayed at +0.42 ns.
 Equivalence
 -----------
 
-``make eqcheck`` proved the placed netlist, chains stitched and ``scan_en``
+``make equivalence`` proved the placed netlist, chains stitched and ``scan_en``
 held low, equal to the RTL in 30 s: mode replace from both resets, with the
 synthesis stages as hints, ``golden_x: dont_care`` for two reads past the end
 of short arrays in the delay line, and ``control_rule: off`` for the two

@@ -26,7 +26,7 @@ step model python3 -m pytest model -q
 step function signoff run signoff/loimaa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
 step flow make ci-flow
 step floorplan make check-floorplan
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 [ -n "$failures" ] && echo "failed:$failures"

@@ -34,7 +34,7 @@ corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of setup uncertainty.
 | About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst`, a9447ce | **open** |
 | Static IR drop 3% per rail | not measured yet | | open |
 | Routed DRC, LVS, antennas | not signed off yet | | open |
-| Equivalence, placed netlist to RTL | proved equivalent | `make eqcheck` in CI | met |
+| Equivalence, placed netlist to RTL | proved equivalent | `make equivalence` in CI | met |
 | Coverage, mutants | lines 99.4%, branches 99.1%; mutants 27 of 30, control 16 of 20 | sign-off `coverage,mutants`, 415c068 | met |
 | Gate-level bench, synthesized netlist | all 12 runs from three random starts and all ones | sign-off `gatesim`, 415c068 | met |
 
