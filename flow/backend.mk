@@ -12,14 +12,14 @@ SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 .PHONY: cts route final gds views clock-report scan-shift scan-shift-broken picture-route backend
 
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
+	$(call stamp,$< flow/cts.tcl flow/strip.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
 	$(ROUTER) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
 	@grep "^Clock:" $(RESULTS)/4_cts.log
 
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
+	$(call stamp,$< flow/route.tcl flow/strip.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
 	$(ROUTER) flow/route.tcl > $(RESULTS)/5_route.log 2>&1 || { tail -20 $(RESULTS)/5_route.log; exit 1; }
@@ -66,11 +66,11 @@ clock-report: $(RESULTS)/5_route.odb
 	done
 
 scan-shift: $(RESULTS)/6_final.def
-	scripts/scan_shift --netlist $(RESULTS)/6_final.v --work build/scan_shift
+	scripts/scan_shift --netlist $(RESULTS)/6_final.v --work $(RESULTS)/scan_shift
 
 scan-shift-broken: $(RESULTS)/6_final.def
-	! scripts/scan_shift --netlist $(RESULTS)/6_final.v --work build/scan_shift_broken --break-chain 3
+	! scripts/scan_shift --netlist $(RESULTS)/6_final.v --work $(RESULTS)/scan_shift_broken --break-chain 3
 
 picture-route: $(RESULTS)/6_final.def
-	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=runs/loimaa_route.png IMAGE_RESOLUTION=2.5 \
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=runs/loimaa_route.png IMAGE_WIDTH=640 \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture_route.log 2>&1

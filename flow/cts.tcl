@@ -40,20 +40,6 @@ set centre_x [expr {$centre_x / $area}]
 set centre_y [expr {$centre_y / $area}]
 puts "Clock: centre of the L at [format %.1f $centre_x] [format %.1f $centre_y]"
 
-# Revision B strip, as the floorplan's blockages cover it
-set strip_bottom 1e9
-set strip_top -1e9
-set strip_west 1e9
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set strip_bottom [expr {min($strip_bottom, [microns [$box yMin]])}]
-    set strip_top [expr {max($strip_top, [microns [$box yMax]])}]
-    set strip_west [expr {min($strip_west, [microns [$box xMin]])}]
-}
-if {$strip_top < $strip_bottom} {
-    error "no strip blockages in 3_place"
-}
-
 proc new_cell {master name x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -166,21 +152,9 @@ clock_tree_synthesis -clk_nets [list clock_free [$gated_net getName] reg_clk] \
     -max_skew 0.15 \
     -apply_ndr none
 
-# No clock buffer in the strip: those that the tree put there move just below it
-set moved 0
-foreach root [list $free_net $gated_net [[$block findBTerm reg_clk] getNet]] {
-    foreach net [tree_nets $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        set box [$inst getBBox]
-        if {[microns [$box xMax]] > $strip_west && [microns [$box yMax]] > $strip_bottom && [microns [$box yMin]] < $strip_top} {
-            $inst setLocation [$box xMin] [to_dbu [expr {$strip_bottom - 2 * 3.78}]]
-            incr moved
-        }
-    }
-}
-puts "Clock: moved $moved clock cells out of the strip"
+# No clock buffer in the strip
+source flow/strip.tcl
+clock_cells_out_of_strip
 global_connect
 detailed_placement
 
@@ -301,6 +275,7 @@ set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
+clock_cells_out_of_strip
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_stage 4_cts
+source flow/strip.tcl
 
 # Signals stay on Metal2 to Metal5; TopMetal1 is left to the supply.
 # We hold back no capacity: at 0.65 on Metal2 and 0.5 on Metal3 the mouths
@@ -35,6 +36,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
+clock_cells_out_of_strip
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -78,6 +80,7 @@ if {[sta::worst_slack_cmd max] < 0.0} {
     repair_design
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
     repair_timing -hold -hold_margin 0.03
+    clock_cells_out_of_strip
     detailed_placement
     global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

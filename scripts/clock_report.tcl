@@ -65,8 +65,10 @@ foreach clock {clk reg_clk} {
 set strip_bottom 1e12
 set strip_top -1e12
 set strip_west 1e12
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
+    if {[$box dy] > $row_height} continue
     set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
     set strip_top [expr {max($strip_top, [$box yMax])}]
     set strip_west [expr {min($strip_west, [$box xMin])}]
