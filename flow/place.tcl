@@ -67,6 +67,12 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # Chains follow the first placement, then the placer settles their wires
 stitch_scan_chains
+
+# Port buffers
+# Every switching port meets a buffer of its own, so the pins see one known
+# load and drive whatever the chip puts on them. This comes after the
+# stitching, which is what connects the scan ports.
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 write_db $results/3_1_global.odb
 
