@@ -52,12 +52,27 @@ module delay_line (
   // A side ring holds the samples from the lead sample to the one delivered.
   // The bulk ring has room for a re-centring and a host write of DELAY that
   // land on adjacent samples, four shift register samples each.
+  // The ring positions stay inside their arrays for every value of the
+  // pointer registers, reachable or not, so that no read ever falls off the
+  // end of an array.
   function automatic logic [2:0] side_ring(input logic [3:0] slot);
-    return (slot >= 4'(SIDE_DEPTH)) ? 3'(slot - 4'(SIDE_DEPTH)) : slot[2:0];
+    if (slot >= 4'(2 * SIDE_DEPTH)) begin
+      return 3'(slot - 4'(2 * SIDE_DEPTH));
+    end else if (slot >= 4'(SIDE_DEPTH)) begin
+      return 3'(slot - 4'(SIDE_DEPTH));
+    end
+    return slot[2:0];
   endfunction
 
   function automatic logic [3:0] bulk_ring(input logic [4:0] slot);
-    return (slot >= 5'(BULK_DEPTH)) ? 4'(slot - 5'(BULK_DEPTH)) : slot[3:0];
+    if (slot >= 5'(3 * BULK_DEPTH)) begin
+      return 4'(slot - 5'(3 * BULK_DEPTH));
+    end else if (slot >= 5'(2 * BULK_DEPTH)) begin
+      return 4'(slot - 5'(2 * BULK_DEPTH));
+    end else if (slot >= 5'(BULK_DEPTH)) begin
+      return 4'(slot - 5'(BULK_DEPTH));
+    end
+    return slot[3:0];
   endfunction
 
   // Reference input register beside the pins
@@ -279,7 +294,7 @@ module delay_line (
   logic        bulk_underrun;
 
   assign pushes_due = pushes_left + (slot_phase1 ? 4'(deliver_count) : 4'd0);
-  assign bulk_pop = pushes_due != 4'd0 && bulk_fill != 4'd0 && bulk_state[bulk_head] == FILLED;
+  assign bulk_pop = pushes_due != 4'd0 && bulk_fill != 4'd0 && bulk_state[bulk_ring(5'(bulk_head))] == FILLED;
   assign bulk_tail = bulk_ring(5'(bulk_head) + 5'(bulk_fill));
   assign bulk_room = bulk_fill - 4'(bulk_pop) + 4'(bulk_count) <= 4'(BULK_DEPTH);
   assign bulk_underrun = (slot_phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
@@ -328,7 +343,7 @@ module delay_line (
       end
       if (bulk_pop) begin
         bulk_head <= bulk_ring(5'(bulk_head) + 5'd1);
-        shift[0] <= bulk_data[bulk_head];
+        shift[0] <= bulk_data[bulk_ring(5'(bulk_head))];
         for (int k = 1; k < 4; k++) begin
           shift[k] <= shift[k-1];
         end
@@ -409,9 +424,9 @@ module delay_line (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      side_i[16*s +: 16] = side_data[s][side_head[s]][15:0];
-      side_q[16*s +: 16] = side_data[s][side_head[s]][31:16];
-      side_underrun[s] = (slot_phase6 && (side_fill[s] == 3'd0 || side_state[s][side_head[s]] != FILLED))
+      side_i[16*s +: 16] = side_data[s][side_ring(4'(side_head[s]))][15:0];
+      side_q[16*s +: 16] = side_data[s][side_ring(4'(side_head[s]))][31:16];
+      side_underrun[s] = (slot_phase6 && (side_fill[s] == 3'd0 || side_state[s][side_ring(4'(side_head[s]))] != FILLED))
                       || (alloc && side_fill[s] == 3'(SIDE_DEPTH));
     end
   end
