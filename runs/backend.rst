@@ -108,3 +108,29 @@ low, and the run fails::
   SCAN SHIFT FAIL: chain 3 of 818 flops, 124 wrong bits
 
 The picture of the routed layout is ``loimaa_route.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/loimaa.toml -j 8 --out build/signoff/full`` on this
+layout took 31 minutes (drc alone 17) and failed four checks of 30:
+
+==============  ==========================================================
+Check           Result
+==============  ==========================================================
+slack           setup at func, slow: -0.287 ns, 16 of 11,968 endpoints,
+                -2.175 ns in all, worst ``u_correlator.u_fft_engine.y_i[13]``
+                to ``product_i[31]``; hold +0.061 ns (fast); shift +7.03 ns
+electrical      port_buffers: 139 ports meet logic with no buffer between
+rtl             182 of 2,592 registers and 10 delay-line SRAM inputs differ:
+                the layout's netlist is older than the RTL it is held to
+record          no row for loimaa in runs/signoff.csv yet
+==============  ==========================================================
+
+drc (0 markers), lvs, routing (0 router markers), antenna, clocks, ir
+(0.337%, 4.0 mV), power (68.8 mW), grid, macros and placement passed. Its
+clock figures: latency 2.05 ns at the slow corner, skew 0.280 ns, port skew
+0.142 ns, clock slew 61 ps. Our final -0.07 ns of setup read -0.29 ns there,
+since its slow corner takes 1.12 times the nominal capacitance. A larger
+setup margin in the repair on extracted wires (0.25 ns) made the final slack
+worse (-0.50 ns), as its new cells rerouted round the SRAM row again.
