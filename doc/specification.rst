@@ -573,11 +573,19 @@ Floorplan
 The die is an L: a bounding box twice as wide as it is tall, with a notch of
 40% by 40% removed at the northeast corner, where the receive front end sits.
 For a box of width ``W`` and height ``H = W/2`` the L covers
-``0.84 W H = 1.68 H^2``. Cells and macros fill 52% of it at RTL freeze. The
-first estimate of 0.60 mm2 of cells and 0.433 mm2 of macros gives 1.98 mm2 of
-L, so ``H = 1,085 um``, ``W = 2,170 um`` and a notch of 868 x 434 um. Every
-macro and pin is placed relative to the outline, so the final size changes
-only ``W`` and ``H``.
+``0.84 W H = 1.68 H^2``. Cells and macros fill 52% of it at RTL freeze.
+
+The plan's first estimate of 0.60 mm2 of cells and 0.433 mm2 of macros gave
+1.98 mm2 of L, a box of 2,170 x 1,085 um. The six-tap synthesis measured
+0.788 mm2 of cells (59,279 cells with buffers), so cells and macros take
+1.221 mm2 and the L needs 1.221 / 0.52 = 2.348 mm2. That gives
+``H = sqrt(2.348 / 1.68) = 1.182 mm``, and we freeze the outline at a box of
+2,360 x 1,180 um (2.785 mm2), an L of 2.339 mm2 at 52.2% and a notch of
+944 x 472 um. Revision B removes the strip of 944 x 118 um (0.111 mm2), which
+leaves 2.228 mm2 and raises the utilization to 54.8%. Placement adds the scan
+flops, tie cells and repair, so the placed design fills 57.4% of the L. Every
+macro and pin is placed relative to the outline, so the size is one number in
+the floorplan script.
 
 ==============  ==========================  ========================================
 Macro           Size (um)                   Place
