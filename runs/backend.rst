@@ -134,3 +134,12 @@ clock figures: latency 2.05 ns at the slow corner, skew 0.280 ns, port skew
 since its slow corner takes 1.12 times the nominal capacitance. A larger
 setup margin in the repair on extracted wires (0.25 ns) made the final slack
 worse (-0.50 ns), as its new cells rerouted round the SRAM row again.
+
+After that run we raised the setup margin of the repair behind the clock
+tree from 0.05 to 0.25 ns. On the same placement, with routing and the rest
+unchanged, our final slack went from -0.07 to +0.08 ns (hold +0.08 ns), and
+``signoff --only slack,electrical`` read -0.242 ns at func, slow, with 4
+endpoints missing by 0.378 ns in all (was 16 and 2.175 ns), the worst now the
+write data of a working array, ``u_correlator.u_fft_engine.step[1]`` to
+``u_bank_a0.u_sram/A_DIN[20]``. The SRAM's early clock takes its 0.4 ns from
+exactly these write paths. The full run above is of the earlier margin.
