@@ -1,8 +1,8 @@
 # Clock tree: a buffered trunk from the clock pin to the centre of the L, the
 # trees below it, the SRAMs on an earlier branch, then timing repair. The SRAM
 # clock pins leave the core clock's net before the tree is built and return on
-# a tree net that arrives about 0.4 ns ahead of the registers, through a buffer
-# of their own beside the macro.
+# a branch of their own from the root of their domain's tree, delayed until
+# they arrive 0.3 to 0.5 ns ahead of that domain's registers.
 
 source flow/setup.tcl
 read_stage 3_place
