@@ -9,4 +9,6 @@ Run                    Stage      WNS (ns)    TNS (ns)  Hold (ns) Overflow   DRC
 =====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
 first synthesis        synthesis                                                       cells only   first_synthesis.rst
 six-tap placement      placement  +0.416      0.0       -0.63                          1.344        placement.rst
+six-tap routed         sign-off   -0.287      -2.175    +0.061    0          0         1.344        backend.rst
+port buffers, rings    sign-off   -1.075      -6.17     +0.07     0          0         1.346        final_signoff.rst
 =====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
