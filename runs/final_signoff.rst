@@ -35,6 +35,22 @@ slack (setup)      -0.287 ns          -1.075 ns
 slack (hold)       +0.061 ns          +0.07 ns
 =================  =================  =================
 
+============================  =====================================
+Figure (this run)             Value
+============================  =====================================
+Verdict                       FAIL: 28 passed, slack failed
+Setup, func slow / fast       -1.075 / +2.637 ns
+Setup, shift slow             +7.231 ns
+Hold, worst (fast)            +0.072 ns
+Clock latency, skew           1.964 ns, 0.498 ns
+Port skew, clock slew         0.393 ns, 75 ps
+Power (workload, typical)     69.3 mW (clock 11.8 mW)
+Static IR drop                0.46% (5.5 mV), limit 3%
+DRC, router markers           0, 0
+Cells (placed), area          69,121, 0.953 mm2; 51.2% of the core
+Wire, vias                    3.78 m, 511,059
+============================  =====================================
+
 Every other check passed in both runs (drc 0 markers, lvs, routing, antenna,
 ir, power, clocks, crossings, equiv, gatesim, coverage, mutants).
 
