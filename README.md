@@ -9,56 +9,72 @@ side taps, adapted by sign-error LMS. A delay tracker steers the fraction, and a
 512-point FFT correlator finds the bulk delay in the background. The block is
 one flat level, `loimaa`, in IHP SG13G2 at 137 MHz, with seven SRAMs.
 
-![Placed layout: the L outline with the delay line on the north edge of the west leg and the correlator's two SRAM rows along the south edge](runs/loimaa_place.png)
+![Routed layout: the L outline with the delay line on the north edge of the west leg and the correlator's two SRAM rows along the south edge](runs/loimaa_route.png)
 
-The design is **not signed off**. The RTL, the bench and the flow through
-placement are complete and pass their checks; routing and the first full
-sign-off run are the work in progress (see Status).
+The design is **not signed off**. The last full run of the sign-off command
+(`runs/final_signoff.rst`, RTL of commit d5bc571, layout rebuilt by
+`make backend`) passed 28 checks and failed one: setup at the slow corner misses
+by 1.075 ns at 17 of 11,968 endpoints, all on the correlator's write data into
+its working-array banks. DRC, LVS, routing, antennas, IR drop, power, clocks,
+equivalence, crossings, gate-level runs, coverage and mutants pass.
 
 ## Targets and results
 
 Figures name the run and the commit that produced them. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of setup uncertainty.
 
-| Target (specification) | Measured | Run, commit | Status |
+| Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 137 MHz (7.299 ns) | setup WNS +0.416 ns, TNS 0 after placement (ideal clocks) | `runs/placement.rst`, 497b784 | met at placement; sign-off timing open |
-| Scan shift 50 MHz, register port 25 MHz | shift-mode WNS +7.40 ns after placement | `runs/placement.rst`, 497b784 | met at placement |
-| Port budgets, uncertainty, 5% derates | sign-off `sdc`, `constrained`, `exceptions` pass on the placed DEF | `make early`, 0958dc6 | met |
+| Core clock 137 MHz (7.299 ns), setup | -1.075 ns, 17 endpoints (best full run -0.287 ns) | sign-off, `runs/final_signoff.rst` | **open** |
+| Hold at the fast corner, 0.05 ns uncertainty | +0.072 ns | sign-off, same run | met |
+| Scan shift 50 MHz | setup +7.23 ns, hold +0.072 ns | sign-off, same run | met |
+| Register port 25 MHz, asynchronous | crossings listed and proved by structure; port budgets pass | sign-off `crossings`, `sdc` | met |
+| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass | sign-off, same run | met |
+| Static IR drop, 3% per rail | 0.46% (5.5 mV) | sign-off `ir`, same run | met |
 | Received to cancelled latency, at most 4 cycles | 3 cycles | bench `workload`, `spacing` | met |
 | Output interval at the full input rate, at most 4 cycles | 4 cycles | bench `workload` | met |
-| LMS loop, at most 12 cycles | update written by edge 7; RTL assertion in every run | bench, all runs | met |
-| L outline, box 2:1, notch 40% x 40% | box 2,360 x 1,180 um, L of 2.339 mm2, polygon die | `make check-floorplan`, 497b784 | met |
-| Utilization 52% at RTL freeze | 52.2% of the L (synthesized cells and macros); 57.4% placed | `runs/placement.rst` | met |
-| Pin edges, layers, revision B strip | floorplan check passes | `make check-floorplan` | met |
-| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst`, a9447ce | **open** |
-| Static IR drop 3% per rail | not measured yet | | open |
-| Routed DRC, LVS, antennas | not signed off yet | | open |
-| Equivalence, placed netlist to RTL | proved equivalent | `make equivalence` in CI | met |
-| Coverage, mutants | lines 99.4%, branches 99.1%; mutants 27 of 30, control 16 of 20 | sign-off `coverage,mutants`, 415c068 | met |
-| Gate-level bench, synthesized netlist | all 12 runs from three random starts and all ones | sign-off `gatesim`, 415c068 | met |
+| LMS loop, at most 12 cycles | every weight written by edge 7; RTL assertion in every run | bench, all runs | met |
+| L outline, box 2:1, notch 40% x 40% | box 2,360 x 1,180 um, L of 2.339 mm2, polygon die | `make check-floorplan` | met |
+| Utilization 52% at RTL freeze (about 55% in revision B) | 52.2% of the L from synthesis (54.8% without the strip); 57.4% placed | `runs/placement.rst` | met |
+| Pin edges, layers, revision B strip | floorplan check passes; signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | `make check-floorplan` | met |
+| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.37 to 0.49 ns ahead of their registers; skew 0.50 ns | sign-off `clocks`, `runs/backend.rst` | met |
+| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst` | **open** |
+| DRC, LVS, routing, antennas | 0 markers, LVS clean | sign-off, same run | met |
+| Equivalence, netlists to RTL | placed netlist proved equal; final netlist `equiv` and `rtl` pass | CI, sign-off | met |
+| Coverage, mutants | lines 99.4%, branches 99.1%; mutants 93% of 30, control 80% of 20 | sign-off, same run | met |
+| Gate-level bench | all 12 runs on the synthesized and final netlists, from three random starts and all ones | sign-off `gatesim`, same run | met |
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model and its
-generated cases, the RTL of every unit, the self-checking bench (12 runs, all
-passing in about 6 s of simulation), the four-state check, constraints for both
-modes, synthesis, the L floorplan with its SRAM rows, pins, revision B strip and
-power grid, scan insertion with eight chains, placement at the clock, and CI.
+generated cases, the RTL of every unit, the self-checking bench (12 runs, about
+6 s of simulation), the four-state check, constraints for both modes,
+synthesis, the L floorplan with its SRAM rows, pins, revision B strip and power
+grid, scan insertion with eight chains and a scan shift simulation of the
+routed netlist, placement, the clock tree, routing, the GDS and the first full
+sign-off runs, and CI.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
+- Setup at the slow corner. The correlator's final butterfly adder drives the
+  data inputs of all four working-array banks, 1.7 mm apart, without a
+  register, and the banks' early clock takes 0.4 ns more. Three attempts at
+  the layout level (a slew limit in routing, a repair margin after the tree, a
+  shorter clock lead for the banks) did not close it; the fix is a registered
+  write stage per pair of banks in the RTL (`runs/final_signoff.rst`).
 - Cell count. The design has 57,705 cells at six dense taps, 80% over the
-  statement's estimate. The single-cycle multipliers map to about 1,400 cells
-  each against the 850 the estimate assumed, and the Farrow's four-cycle
-  latency needs a wide multiply-add. Three reductions were made (shared LMS
-  update, three-multiply complex products, a two-cycle correlator multiplier).
-- Clock tree, routing, GDS and the full sign-off run: in progress.
-- Revision B (the ECO on the routed base) is not started.
+  statement's estimate. Single-cycle multipliers map to about 1,400 cells each
+  against the 850 the estimate assumed, and the Farrow's four-cycle latency
+  needs a wide multiply-add. Three reductions were made (shared LMS update,
+  three-multiply complex products, a two-cycle correlator multiplier).
+- The router reports 33 markers where the received pins end on the notch edge;
+  the sign-off routing check counts none. The pins should move slightly into
+  the die.
 - The tracker needs a dense step exponent of 3 or more at six taps (review
   finding DR-16).
-
-Open items of the sign-off stand in `signoff/pending`, each with its figure.
+- Revision B (the ECO on the routed base) is not started.
+- `make signoff` has not yet been run end to end from a clean checkout; its
+  stages were each run from `build/` (`make backend`, then the command).
 
 ## Using the repository
 
@@ -71,7 +87,10 @@ layout, simulation and equivalence tools listed with their versions in
 |---|---|
 | `scripts/run_ci.sh` | the test command of CI: model checks, sign-off's lock, design, bench and mutants, the flow through placement with its checks, equivalence, and sign-off's early checks on the placed design |
 | `make place` | synthesis, floorplan, scan and placement into `build/loimaa/` |
+| `make backend` | clock tree, routing, final views and GDS |
 | `make signoff` | every stage to GDS, the sign-off command, then the project's own checks |
+| `make scan-shift` | shifts a pattern through every scan chain of the routed netlist |
+| `make clock-report` | skew and insertion delay at the registers, per clock and corner |
 | `make cell-count` | cells by unit at 6, 8, 9 and 10 dense taps |
 | `make fourstate` | no output is unknown after reset, in four-state simulation |
 | `python3 model/gen_cases.py` | regenerates the bench's cases from the model |
