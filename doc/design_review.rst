@@ -113,9 +113,12 @@ First review
        1.8 ns for a complex multiply after the SRAM's derated read.
      - Read on even cycles, write three cycles later on odd cycles, two
        butterflies in flight.
-     - Placed timing of every bank's read to write-back; transforms against
-       the model; the correlator's assertion that no bank reads and writes in
-       one cycle.
+     - Placed timing of every bank's read to write-back (met at placement);
+       transforms against the model; the correlator's assertion that no bank
+       reads and writes in one cycle. On the routed layout the write-back
+       into the working-array banks misses setup by up to 1.075 ns, because
+       one unregistered adder output drives all four banks; open, with the
+       fix in the sign-off record.
 
 Second review
 -------------
