@@ -12,4 +12,5 @@ first synthesis        synthesis                                                
 six-tap placement      placement  +0.416      0.0       -0.63                          1.344        placement.rst
 six-tap routed         sign-off   -0.287      -2.175    +0.061    0          0         0.940        backend.rst
 port buffers, rings    sign-off   -1.075      -6.17     +0.072    0          0         0.953        final_signoff.rst
+clean make signoff     sign-off   -0.266                +0.080    0          0         0.957        final_signoff.rst
 =====================  =========  ==========  ========  ========  =========  ========  ===========  ============================

@@ -92,3 +92,17 @@ of their outputs. We kept the committed branch. With the slew limit in the
 routing step and the repair margin after the tree, this is the third attempt
 on the write paths at the layout level; what limits them is the unregistered
 write data that one adder sends to four banks, which only the RTL can change.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 01e18d9, at the default 6
+threads, rebuilt the block and ran the command in 26 minutes::
+
+  fail record: setup_slack_ns: -0.2655, recorded as -1.0752 (within 0.146)
+  fail record: wire_length_um: 3.8523e+06, recorded as 3.7756e+06
+  SIGNOFF FAIL loimaa (not signed off): 28 passed; failed: record; open: slack
+
+The thread count changes the placement and routing, so the recorded 8-thread
+figures do not match. The slack there is -0.266 ns on the same write paths.
+The make stopped at the command's failure, before the project's own checks.

@@ -73,8 +73,14 @@ Open, each with its figure in `signoff/pending`:
 - The tracker needs a dense step exponent of 3 or more at six taps (review
   finding DR-16).
 - Revision B (the ECO on the routed base) is not started.
-- `make signoff` has not yet been run end to end from a clean checkout; its
-  stages were each run from `build/` (`make backend`, then the command).
+- `make signoff` from a clean checkout (default 6 threads) rebuilt the block
+  and ran the command in 26 minutes: 28 checks passed, setup -0.266 ns (open),
+  and `record` failed, because `runs/signoff.csv` was recorded from an 8-thread
+  build and the thread count changes the layout. The make stopped there, so
+  the project's own checks after the command ran only from `build/` (scan
+  shift, clock report, floorplan, four-state, cell count).
+- The layout differs between thread counts: the same commit gave -1.075 ns at
+  8 threads and -0.266 ns at 6.
 
 ## Using the repository
 
