@@ -352,21 +352,29 @@ Each working array is two 256x32 banks, with ``{Q, I}`` in a word. Element
 ``i >> 1``. The two operands of a butterfly differ in one address bit, so they
 always lie in different banks. The SRAM's read takes 5.4 ns, which leaves no
 time for arithmetic in the same cycle, so each bank reads on even cycles and
-is written five cycles later on odd cycles, with three butterflies in flight
-and a drain of four cycles at each stage boundary. One butterfly unit does one
+is written seven cycles later on odd cycles, with four butterflies in flight
+and a drain of eight cycles at each stage boundary. A result is formed five
+cycles after its read and held, with its address and write enable, in a
+write-back register for two cycles: the banks' data inputs come from
+registers, one set for each pair of banks, and not from the butterfly's
+adder, whose output would otherwise cross the whole row of banks in the
+cycle of the write. One butterfly unit does one
 butterfly every two cycles: two real multipliers form the real part of the
 product in one cycle and the imaginary part in the next, and one quarter-wave
 twiddle table in logic serves both factors. The cross-spectrum is two 256x48
 banks, ``{Q, I}`` at 24 bits each, with bin address ``i`` in bank ``i & 1`` at
 row ``i >> 1``. The accumulation reads a row of A, B and the cross-spectrum
 every four cycles, forms one bin every two cycles on the same multipliers and
-writes each bin back on an odd cycle; the normalization keeps the same
-schedule, one shifter serving all four components of a row.
+writes each bin back on an odd cycle through the same write-back registers;
+the normalization keeps the same schedule, one shifter serving all four
+components of a row.
 
-A segment takes about 4,600 cycles for each forward transform and 1,000 for
-the accumulation, so it ends within about 2,600 samples of its capture at the
-full rate. The normalization, inverse transform and peak search take about
-6,200 cycles. Both fit in a 4096-sample period at any legal rate.
+A transform stage and the peak search take 520 cycles, the accumulation and
+the normalization 1,032. A segment thus takes 4,680 cycles for each forward
+transform and 1,032 for the accumulation, so it ends within about 2,600
+samples of its capture at the full rate. The normalization, inverse transform
+and peak search take 6,232 cycles. Both fit in a 4096-sample period at any
+legal rate.
 
 Report and re-centring
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -215,8 +215,10 @@ module correlator (
   logic        engine_write;
   logic [7:0]  engine_addr0;
   logic [7:0]  engine_addr1;
-  logic [31:0] engine_wdata0;
-  logic [31:0] engine_wdata1;
+  logic [31:0] engine_a_wdata0;
+  logic [31:0] engine_a_wdata1;
+  logic [31:0] engine_b_wdata0;
+  logic [31:0] engine_b_wdata1;
   logic [31:0] a_rdata0;
   logic [31:0] a_rdata1;
   logic [31:0] b_rdata0;
@@ -244,8 +246,10 @@ module correlator (
     .work_write(engine_write),
     .work_addr0(engine_addr0),
     .work_addr1(engine_addr1),
-    .work_wdata0(engine_wdata0),
-    .work_wdata1(engine_wdata1),
+    .a_wdata0(engine_a_wdata0),
+    .a_wdata1(engine_a_wdata1),
+    .b_wdata0(engine_b_wdata0),
+    .b_wdata1(engine_b_wdata1),
     .a_rdata0(a_rdata0),
     .a_rdata1(a_rdata1),
     .b_rdata0(b_rdata0),
@@ -271,7 +275,7 @@ module correlator (
     .enable((capture_b & ~b_bank) | engine_b_enable[0]),
     .write(capture_b | engine_write),
     .addr(capture_b ? ref_index[8:1] : engine_addr0),
-    .wdata(capture_b ? {ref_q, ref_i} : engine_wdata0),
+    .wdata(capture_b ? {ref_q, ref_i} : engine_b_wdata0),
     .rdata(b_rdata0)
   );
 
@@ -280,7 +284,7 @@ module correlator (
     .enable((capture_b & b_bank) | engine_b_enable[1]),
     .write(capture_b | engine_write),
     .addr(capture_b ? ref_index[8:1] : engine_addr1),
-    .wdata(capture_b ? {ref_q, ref_i} : engine_wdata1),
+    .wdata(capture_b ? {ref_q, ref_i} : engine_b_wdata1),
     .rdata(b_rdata1)
   );
 
@@ -299,7 +303,7 @@ module correlator (
     .enable(capture_a | engine_a_enable[0]),
     .write(capture_a | engine_write),
     .addr(capture_a ? (a_bank ? a_pad_row : a_sample_row) : engine_addr0),
-    .wdata(capture_a ? (a_bank ? 32'd0 : {rx_q, rx_i}) : engine_wdata0),
+    .wdata(capture_a ? (a_bank ? 32'd0 : {rx_q, rx_i}) : engine_a_wdata0),
     .rdata(a_rdata0)
   );
 
@@ -308,7 +312,7 @@ module correlator (
     .enable(capture_a | engine_a_enable[1]),
     .write(capture_a | engine_write),
     .addr(capture_a ? (a_bank ? a_sample_row : a_pad_row) : engine_addr1),
-    .wdata(capture_a ? (a_bank ? {rx_q, rx_i} : 32'd0) : engine_wdata1),
+    .wdata(capture_a ? (a_bank ? {rx_q, rx_i} : 32'd0) : engine_a_wdata1),
     .rdata(a_rdata1)
   );
 

@@ -2,7 +2,8 @@
 // transform in place, the cross-spectrum accumulation, the normalization of the spectrum into A
 // and the peak search. Two multipliers form a complex product in two cycles, so a butterfly or
 // a bin takes two cycles. Each pass is a fixed schedule on one step counter, in groups of four
-// steps: banks are read on even steps, and results written on odd steps of the next group.
+// steps: banks are read on even steps, and each result is formed on an odd step of the next
+// group, held in a write-back register and written two steps later, again on an odd step.
 
 module fft_engine (
   input  logic        clk,
@@ -16,14 +17,17 @@ module fft_engine (
   input  logic        normalize,
   input  logic        search,
   output logic        done,
-  // working arrays: the banks of A and B share address, data and direction
+  // working arrays: the banks of A and B share address and direction; each bank pair has its
+  // own write data
   output logic [1:0]  a_enable,
   output logic [1:0]  b_enable,
   output logic        work_write,
   output logic [7:0]  work_addr0,
   output logic [7:0]  work_addr1,
-  output logic [31:0] work_wdata0,
-  output logic [31:0] work_wdata1,
+  output logic [31:0] a_wdata0,
+  output logic [31:0] a_wdata1,
+  output logic [31:0] b_wdata0,
+  output logic [31:0] b_wdata1,
   input  logic [31:0] a_rdata0,
   input  logic [31:0] a_rdata1,
   input  logic [31:0] b_rdata0,
@@ -74,8 +78,9 @@ module fft_engine (
   endfunction
 
   // Step counter
-  // A transform stage and the search take 516 steps, the accumulation and the normalization
-  // 1028 (a row of two bins every four steps). Step 4g + k belongs to group g.
+  // A transform stage and the search take 520 steps, the accumulation and the normalization
+  // 1032 (a row of two bins every four steps). Step 4g + k belongs to group g. Groups 1 to 128
+  // (1 to 256) form results; the last group is the drain, in which the held writes land.
   logic        running;
   logic        long_pass;
   logic [10:0] step;
@@ -84,16 +89,19 @@ module fft_engine (
   logic [7:0]  write_group;
   logic        last_step;
   logic        reading;
+  logic        drain;
   logic        settled;
 
   assign running = transform | accumulate | normalize | search;
   assign long_pass = accumulate | normalize;
   assign group = step[10:2];
   assign write_group = group[7:0] - 8'd1;
-  assign last_step = (step[1:0] == 2'd3) & (long_pass ? step[10] : step[9]);
+  // The pass ends at step 4 * 129 + 3 (4 * 257 + 3); the step counter goes no further.
+  assign drain = step[2] & (long_pass ? step[10] : step[9]);
+  assign last_step = (step[1:0] == 2'd3) & drain;
   assign done = last_step & (~transform | (stage == 4'd8));
   assign reading = long_pass ? ~step[10] : ~step[9];
-  assign settled = group != 9'd0;
+  assign settled = (group != 9'd0) & ~drain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,9 +146,6 @@ module fft_engine (
     end
   end
 
-  assign work_addr0 = transform ? (first_row | (pair_parity ? span_row : 8'd0)) : pass_addr;
-  assign work_addr1 = transform ? (first_row | (pair_parity ? 8'd0 : span_row)) : pass_addr;
-  assign spectrum_addr = row;
 
   // Read data registers, nothing in front of them
   logic [31:0] a_data0;
@@ -441,18 +446,25 @@ module fft_engine (
   end
 
   // Memory requests
-  logic even_read;
-  logic odd_write;
-  logic row_read;
-  logic a_read;
-  logic b_read;
-  logic a_write;
-  logic b_write;
-  logic normalize_write;
-  logic normalize_bank;
-  logic spectrum_read;
-  logic spectrum_write0;
-  logic spectrum_write1;
+  // A write is formed on an odd step, as it was issued before the write-back registers, and held
+  // in them for two steps: they drive the banks on the next odd step, so that the adder's
+  // result reaches a register and not the banks' inputs. The data registers of A and B load
+  // only for their own array, which keeps one register per bank pair. Reads are not held.
+  logic       even_read;
+  logic       odd_write;
+  logic       row_read;
+  logic       a_read;
+  logic       b_read;
+  logic       a_write;
+  logic       b_write;
+  logic       normalize_write;
+  logic       normalize_bank;
+  logic       spectrum_read;
+  logic       spectrum_write0;
+  logic       spectrum_write1;
+  logic [1:0] a_write_request;
+  logic       a_data_load;
+  logic       spectrum_load;
 
   assign even_read = ~step[0] & reading;
   assign odd_write = step[0] & settled;
@@ -466,16 +478,99 @@ module fft_engine (
   assign spectrum_read = ((accumulate & ~first_segment) | normalize) & reading & (step[1:0] == 2'd2);
   assign spectrum_write0 = accumulate & odd_write & ~step[1];
   assign spectrum_write1 = accumulate & odd_write & step[1];
+  assign a_write_request = {a_write | (normalize_write & normalize_bank),
+                            a_write | (normalize_write & ~normalize_bank)};
+  assign a_data_load = step[0] & (transform & array_a | normalize);
+  assign spectrum_load = step[0] & accumulate;
 
-  assign a_enable = {a_read | a_write | (normalize_write & normalize_bank),
-                     a_read | a_write | (normalize_write & ~normalize_bank)};
-  assign b_enable = {2{b_read | b_write}};
-  assign work_write = odd_write & (transform | normalize);
-  assign work_wdata0 = (transform & ~pair_parity) ? half_sum : result_word;
-  assign work_wdata1 = (transform & pair_parity) ? half_sum : result_word;
-  assign spectrum_enable = {spectrum_read | spectrum_write1, spectrum_read | spectrum_write0};
-  assign spectrum_write = accumulate & odd_write;
-  assign spectrum_wdata = {result, held};
+  // Write-back registers: requests, addresses and data
+  logic [1:0]  wb_a_write;
+  logic        wb_b_write;
+  logic [1:0]  wb_spectrum_write;
+  logic [7:0]  wb_addr0;
+  logic [7:0]  wb_addr1;
+  logic [7:0]  wb_spectrum_addr;
+  logic [31:0] wb_a_data0;
+  logic [31:0] wb_a_data1;
+  logic [31:0] wb_b_data0;
+  logic [31:0] wb_b_data1;
+  logic [47:0] wb_spectrum_data;
+  logic [7:0]  read_addr0;
+  logic [7:0]  read_addr1;
+
+  assign read_addr0 = transform ? (first_row | (pair_parity ? span_row : 8'd0)) : pass_addr;
+  assign read_addr1 = transform ? (first_row | (pair_parity ? 8'd0 : span_row)) : pass_addr;
+
+  // A pass that stops early drops its held write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_a_write <= '0;
+      wb_b_write <= 1'b0;
+      wb_spectrum_write <= '0;
+    end else if (!running) begin
+      wb_a_write <= '0;
+      wb_b_write <= 1'b0;
+      wb_spectrum_write <= '0;
+    end else if (step[0]) begin
+      wb_a_write <= a_write_request;
+      wb_b_write <= b_write;
+      wb_spectrum_write <= {spectrum_write1, spectrum_write0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_addr0 <= '0;
+      wb_addr1 <= '0;
+      wb_spectrum_addr <= '0;
+    end else if (step[0]) begin
+      wb_addr0 <= read_addr0;
+      wb_addr1 <= read_addr1;
+      wb_spectrum_addr <= row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_a_data0 <= '0;
+      wb_a_data1 <= '0;
+    end else if (a_data_load) begin
+      wb_a_data0 <= (transform & ~pair_parity) ? half_sum : result_word;
+      wb_a_data1 <= (transform & pair_parity) ? half_sum : result_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_b_data0 <= '0;
+      wb_b_data1 <= '0;
+    end else if (b_write) begin
+      wb_b_data0 <= pair_parity ? result_word : half_sum;
+      wb_b_data1 <= pair_parity ? half_sum : result_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_spectrum_data <= '0;
+    end else if (spectrum_load) begin
+      wb_spectrum_data <= {result, held};
+    end
+  end
+
+  assign work_addr0 = step[0] ? wb_addr0 : read_addr0;
+  assign work_addr1 = step[0] ? wb_addr1 : read_addr1;
+  assign a_enable = {2{a_read}} | ({2{step[0]}} & wb_a_write);
+  assign b_enable = {2{b_read | (step[0] & wb_b_write)}};
+  assign work_write = step[0] & ((|wb_a_write) | wb_b_write);
+  assign a_wdata0 = wb_a_data0;
+  assign a_wdata1 = wb_a_data1;
+  assign b_wdata0 = wb_b_data0;
+  assign b_wdata1 = wb_b_data1;
+  assign spectrum_enable = {spectrum_read, spectrum_read} | ({2{step[0]}} & wb_spectrum_write);
+  assign spectrum_write = step[0] & (|wb_spectrum_write);
+  assign spectrum_addr = step[0] ? wb_spectrum_addr : row;
+  assign spectrum_wdata = wb_spectrum_data;
 
   // No bank reads and writes in one cycle
   // disable iff samples the reset as a plain input, which the linter takes for a synchronous use
@@ -484,6 +579,12 @@ module fft_engine (
   b_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(b_read && b_write));
   spectrum0_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && spectrum_write0));
   spectrum1_read_write : assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && spectrum_write1));
+  // No read meets a held write to its own row, which would return the row before the write.
+  // Within a transform stage reads and writes touch different butterflies, and a pass ends
+  // drained (below); the accumulation reads the spectrum row after the one it holds.
+  spectrum_held_write : assert property (@(posedge clk) disable iff (!rst_n) !(spectrum_read && (wb_spectrum_write != 2'b00) && (row == wb_spectrum_addr)));
+  // A pass ends with no held write
+  drained : assert property (@(posedge clk) disable iff (!rst_n) !(last_step && ((wb_a_write != 2'b00) || wb_b_write || (wb_spectrum_write != 2'b00))));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
