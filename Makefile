@@ -85,6 +85,7 @@ early: $(RESULTS)/3_place.odb
 
 # Cells by unit at each tap count, without synthesis buffers
 COUNT_TAPS = 6 8 9 10
+CELL_TARGET = 32000
 COUNT_UNITS = sync_reset reg_port reg_file canceller delay_line farrow delay_tracker correlator sample_control
 cell-count:
 	for taps in $(COUNT_TAPS); do \
@@ -95,6 +96,9 @@ cell-count:
 	    echo "DENSE_TAPS = $$taps"; \
 	    scripts/cell_count $(RESULTS)/count_$$taps/1_synth.v || exit 1; \
 	done
+	scripts/cell_count $(RESULTS)/count_$(DENSE_TAPS)/1_synth.v --target $(CELL_TARGET) > $(RESULTS)/cell_count.txt \
+	    || { tail -1 $(RESULTS)/cell_count.txt; exit 1; }
+	tail -1 $(RESULTS)/cell_count.txt
 
 clean:
 	rm -rf $(RESULTS)
@@ -108,7 +112,16 @@ ci:
 
 # The whole block from a clean checkout: every stage to GDS, the sign-off
 # command, then the checks of our own. The command's verdict is its last line;
-# it exits 0 while every failure is on the pending list.
+# it exits 0 while every failure is on the pending list. Our checks run
+# whatever the verdict, and the target fails if the command or any of them
+# fails.
+OWN_CHECKS = check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count
 signoff: backend
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN)
-	$(MAKE) check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed="$$failed $$check"; status=1; }; \
+	done; \
+	echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
+	exit $$status
