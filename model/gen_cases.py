@@ -218,10 +218,11 @@ def case_workload(taps):
 
 
 def case_spacing(taps):
-    """The same sample path at spacings 4, 5, 8, 20 and the 4/8 gap pattern."""
+    """The same sample path at spacings 4, 5, 8, 20 and the 4/8 gap pattern, then a clear at spacing 8."""
     rng = np.random.default_rng(202)
     plan = [(1280, 4, False), (1024, 5, False), (768, 8, False), (320, 20, False), (896, 4, True)]
-    samples = sum(count for count, _, _ in plan)
+    cleared = 256
+    samples = sum(count for count, _, _ in plan) + cleared
     bulk = 60
     lead = 8
     ref_i, ref_q, ref = reference(rng, samples + lead)
@@ -244,6 +245,11 @@ def case_spacing(taps):
         session.read(lm.ADDR_WDENSE + 2 * (taps // 2) + 1)
         session.read(lm.ADDR_WSIDE)
     session.read_status()
+    session.read_weights()
+
+    # a clear between strobes eight cycles apart
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN | lm.CLEAR)
+    session.stream(cleared, spacing=8)
     session.read_weights()
     return session
 
