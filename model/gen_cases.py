@@ -722,6 +722,43 @@ def case_load(taps):
     return session
 
 
+def case_burst(taps):
+    """A re-centring and a host write of DELAY on adjacent samples, at the full rate with four side taps."""
+    rng = np.random.default_rng(1111)
+    lead = 63
+    offsets = (-126, -40, 42, 126)
+    bulk = 200
+    report = 4096 + 2 * lm.PERIOD
+    samples = report + 512
+    ref_i, ref_q, ref = reference(rng, samples + lead)
+    echo = 0.3 * np.exp(0.9j) * delayed(ref, 300.0)
+    for gain, offset in zip((0.12, -0.10j, 0.08, 0.10j), offsets):
+        echo = echo + gain * delayed(ref, bulk + offset)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("burst", ref_i, ref_q, rx_i, rx_q, lead, taps)
+
+    session.write(lm.ADDR_STEP, 2 | 1 << 8)
+    for tap, offset in enumerate(offsets):
+        session.write(lm.ADDR_SIDE + tap, side(offset))
+    session.write(lm.ADDR_DELAY, delay_word(bulk))
+    session.write(lm.ADDR_CORR, 100 << 16 | 1)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.CORR_EN | lm.RECENTRE_EN)
+
+    # the report re-centres from report + 16, the write lands at report + 15
+    session.stream_to(report - 1)
+    session.write(lm.ADDR_DELAY, delay_word(132))
+    session.stream_to(report + 64)
+    session.read(lm.ADDR_CORR_PEAK)
+    session.read(lm.ADDR_DELAY)
+    session.read_status()
+    session.stream_to(samples)
+    session.read_status()
+    session.read_weights(dense=False)
+    if not any(event[0] == report + 16 and event[1] == "recentre" for event in session.model.events):
+        raise RuntimeError("burst: no re-centring at the report")
+    return session
+
+
 CASES = {
     "workload": case_workload,
     "spacing": case_spacing,
@@ -734,6 +771,7 @@ CASES = {
     "registers": case_registers,
     "saturation": case_saturation,
     "load": case_load,
+    "burst": case_burst,
 }
 
 
