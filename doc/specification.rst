@@ -608,6 +608,10 @@ stay unrotated (mirrored where needed) with those pins facing the logic. The
 canceller fills the middle of the west leg, next to the ``ref_*`` and
 ``out_*`` pins on the west edge. The correlator's two rows face each other
 across a channel of about 150 um that holds the butterfly and the accumulator.
+The cross-spectrum row is centred over the working arrays with 120 um between
+its banks, so that the channel opens north at both ends and in the middle;
+vertical wires cannot cross an SRAM, and a channel closed at the east edge
+left its east end one way out.
 The received pins lie on the notch's lower inner edge. The received path drops
 to its input register just below the revision B strip and runs west above the
 correlator's upper row to the canceller. The register port, clocks, resets and

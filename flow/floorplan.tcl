@@ -111,15 +111,20 @@ foreach bank $banks {
     set bank_x [snap [expr {$bank_x + $bank_width + $macro_gap}] $site_width]
 }
 
+# The cross-spectrum row is centred over the working arrays, with a wider gap
+# between its banks. Flush with the east edge it closed the channel's east
+# end, and the thousand nets into that pocket overflowed its one way out.
+set spectrum_gap 120.0
 set spectrum_names {u_spectrum0 u_spectrum1}
 set spectra [lmap name $spectrum_names { find_macro RM_IHPSG13_1P_256x48_c2_bm_bist *${name}* }]
 set spectrum_width [expr {[[[lindex $spectra 0] getMaster] getWidth] / double($dbu)}]
-set row_width [expr {[llength $spectra] * $spectrum_width + ([llength $spectra] - 1) * $macro_gap}]
-set spectrum_x [snap [expr {$rows_right - $row_width}] $site_width]
+set spectrum_row_width [expr {[llength $spectra] * $spectrum_width + ([llength $spectra] - 1) * $spectrum_gap}]
+set bank_row_west [expr {$rows_right - $row_width}]
+set spectrum_x [snap [expr {$bank_row_west + ($row_width - $spectrum_row_width) / 2.0}] $site_width]
 set upper_y [snap [expr {$lower_y + $sram_height + $channel_height}] $row_height]
 foreach spectrum $spectra {
     place_sram $spectrum $spectrum_x $upper_y R0
-    set spectrum_x [snap [expr {$spectrum_x + $spectrum_width + $macro_gap}] $site_width]
+    set spectrum_x [snap [expr {$spectrum_x + $spectrum_width + $spectrum_gap}] $site_width]
 }
 
 # No rows within a halo of the macros, which keeps their pin side clear for

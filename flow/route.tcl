@@ -66,19 +66,28 @@ check_antennas
 
 # Repair on the extracted wires
 # The routes of repair cells added on global routes can still go round an
-# SRAM row, so we time the real wires once and repair what misses, in an
-# incremental route of the nets that the repair touched.
+# SRAM row, so we time the real wires and repair what misses, in an
+# incremental route of the nets that the repair touched. Resistance comes
+# from the technology LEF: the extraction rules alone give the kit's vias a
+# tenth of their resistance, and long nets round the SRAM rows then read up
+# to half of their delay. A round aims 0.15 ns beyond zero, the rest of what
+# the slow corner's capacitance adds; we make two at most.
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-report_worst_slack -max
-report_tns
-if {[sta::worst_slack_cmd max] < 0.0} {
+set routed_margin 0.15
+
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -lef_res
+    write_spef $::results/5_route.spef
+    read_spef $::results/5_route.spef
+    report_worst_slack -max
+    report_tns
+}
+
+proc repair_routed {} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -setup -setup_margin $::routed_margin -skip_pin_swap
     repair_timing -hold -hold_margin 0.03
     clock_cells_out_of_strip
     detailed_placement
@@ -86,8 +95,16 @@ if {[sta::worst_slack_cmd max] < 0.0} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    detailed_route -output_drc $::results/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     check_antennas
+}
+
+extract_routed
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_slack -max] >= $routed_margin} break
+    puts "Routed repair, round $round"
+    repair_routed
+    extract_routed
 }
 
 write_db $results/5_route.odb

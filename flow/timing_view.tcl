@@ -39,7 +39,7 @@ set ::clock_tree_built 1
 read_sdc $results/6_final_$corner.sdc
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
 write_spef $results/6_final_$corner.spef
 read_spef $results/6_final_$corner.spef
 report_worst_slack -max

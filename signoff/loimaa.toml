@@ -2,10 +2,14 @@
 include = "signoff/loimaa.limits.toml"
 design = "design.json"
 
+# The build to judge; -D results=FOLDER judges another
+[vars]
+results = "build/loimaa"
+
 [files]
-synth = "build/loimaa/1_synth.v"
-def = "build/loimaa/6_final.def"
-gds = "build/loimaa/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 
