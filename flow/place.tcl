@@ -72,16 +72,15 @@ stitch_scan_chains
 # Every switching port meets a buffer of its own, so the pins see one known
 # load and drive whatever the chip puts on them. This comes after the
 # stitching, which is what connects the scan ports. The nets between the
-# ports and their buffers, clocks aside, are kept from repair, which would
-# otherwise take a port buffer out again when it rebuffers the net behind it.
+# signal ports and their buffers, clocks aside, are kept from repair, which
+# would otherwise take a port buffer out again when it rebuffers the net
+# behind it.
 buffer_ports -inputs -outputs
-set port_nets {}
-foreach port [get_ports *] {
-    if {[get_full_name $port] ni {clk reg_clk}} {
-        lappend port_nets [get_nets -of_objects $port]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk reg_clk}} {
+        [$bterm getNet] setDoNotTouch 1
     }
 }
-set_dont_touch $port_nets
 global_placement -incremental -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 write_db $results/3_1_global.odb
 
