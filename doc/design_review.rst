@@ -111,14 +111,17 @@ First review
      - serious
      - A butterfly that reads in one cycle and writes back in the next has
        1.8 ns for a complex multiply after the SRAM's derated read.
-     - Read on even cycles, write three cycles later on odd cycles, two
-       butterflies in flight.
+     - Read on even cycles, write seven cycles later on odd cycles through
+       write-back registers, one set for each bank pair, four butterflies in
+       flight.
      - Placed timing of every bank's read to write-back (met at placement);
-       transforms against the model; the correlator's assertion that no bank
-       reads and writes in one cycle. On the routed layout the write-back
-       into the working-array banks misses setup by up to 1.075 ns, because
-       one unregistered adder output drives all four banks; open, with the
-       fix in the sign-off record.
+       transforms against the model; the correlator's assertions that no
+       bank reads and writes in one cycle, that no pass ends with a held
+       write and that no spectrum read meets a held write to its row (each
+       seen to fire on a mutated copy). The first routed layout missed by up
+       to 1.075 ns, since one unregistered adder output drove all four banks;
+       with the write-back registers and the cross-spectrum row centred, the
+       routed block meets setup at sign-off (``runs/closure.rst``).
 
 Second review
 -------------
