@@ -11,76 +11,70 @@ one flat level, `loimaa`, in IHP SG13G2 at 137 MHz, with seven SRAMs.
 
 ![Routed layout: the L outline with the delay line on the north edge of the west leg and the correlator's two SRAM rows along the south edge](runs/loimaa_route.png)
 
-The design is **not signed off**. The last full run of the sign-off command
-(`runs/final_signoff.rst`, RTL of commit d5bc571, layout rebuilt by
-`make backend`) passed 28 checks and failed one: setup at the slow corner misses
-by 1.075 ns at 17 of 11,968 endpoints, all on the correlator's write data into
-its working-array banks. DRC, LVS, routing, antennas, IR drop, power, clocks,
-equivalence, crossings, gate-level runs, coverage and mutants pass.
+The sign-off command passes: **SIGNOFF PASS**, 29 checks, on the full run
+recorded in `runs/closure.rst` (flow of commit a46d6df, RTL of commit 69f04e7,
+`make backend` at the default six threads). Its figures are recorded in
+`runs/signoff.csv`. One target of the statement stays open: the cell count
+(below), which the command does not judge.
 
 ## Targets and results
 
 Figures name the run and the commit that produced them. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of setup uncertainty.
+corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of setup uncertainty. "Sign-off"
+is the full run of `runs/closure.rst`.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 137 MHz (7.299 ns), setup | -1.075 ns, 17 endpoints (best full run -0.287 ns) | sign-off, `runs/final_signoff.rst` | **open** |
-| Hold at the fast corner, 0.05 ns uncertainty | +0.072 ns | sign-off, same run | met |
-| Scan shift 50 MHz | setup +7.23 ns, hold +0.072 ns | sign-off, same run | met |
-| Register port 25 MHz, asynchronous | crossings listed and proved by structure; port budgets pass | sign-off `crossings`, `sdc` | met |
-| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass | sign-off, same run | met |
-| Static IR drop, 3% per rail | 0.46% (5.5 mV) | sign-off `ir`, same run | met |
+| Core clock 137 MHz (7.299 ns), setup | +0.117 ns (typical +1.703, fast +2.429) | sign-off | met |
+| Hold at every corner, 0.05 ns uncertainty | +0.095 ns (fast) | sign-off | met |
+| Scan shift 50 MHz | setup +7.53 ns, hold +0.095 ns | sign-off | met |
+| Register port 25 MHz, asynchronous | 77 crossings proved by structure; port budgets pass | sign-off `crossings`, `sdc` | met |
+| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.259 ns | sign-off | met |
+| Static IR drop, 3% per rail | 1.05% (12.6 mV) | sign-off `ir` | met |
+| Power, workload | 68.6 mW (clock 11.0 mW) | sign-off `power` | recorded |
 | Received to cancelled latency, at most 4 cycles | 3 cycles | bench `workload`, `spacing` | met |
 | Output interval at the full input rate, at most 4 cycles | 4 cycles | bench `workload` | met |
 | LMS loop, at most 12 cycles | every weight written by edge 7; RTL assertion in every run | bench, all runs | met |
 | L outline, box 2:1, notch 40% x 40% | box 2,360 x 1,180 um, L of 2.339 mm2, polygon die | `make check-floorplan` | met |
-| Utilization 52% at RTL freeze (about 55% in revision B) | 52.2% of the L from synthesis (54.8% without the strip); 57.4% placed | `runs/placement.rst` | met |
+| Utilization 52% at RTL freeze (about 55% in revision B) | 52.2% of the L from synthesis (54.8% without the strip); 52.0% of the core placed and routed | `runs/placement.rst`, sign-off | met |
 | Pin edges, layers, revision B strip | floorplan check passes; signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | `make check-floorplan` | met |
-| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.37 to 0.49 ns ahead of their registers; skew 0.50 ns | sign-off `clocks`, `runs/backend.rst` | met |
-| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst` | **open** |
-| DRC, LVS, routing, antennas | 0 markers, LVS clean | sign-off, same run | met |
+| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.30 to 0.41 ns ahead of their registers; latency 2.02 ns, skew 0.38 ns | sign-off `clocks`, `make clock-report` | met |
+| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst`, `make cell-count` | **open** |
+| DRC, LVS, routing, antennas | 0 markers, LVS clean, 0 router markers at sign-off | sign-off | met |
 | Equivalence, netlists to RTL | placed netlist proved equal; final netlist `equiv` and `rtl` pass | CI, sign-off | met |
-| Coverage, mutants | lines 99.4%, branches 99.1%; mutants 93% of 30, control 80% of 20 | sign-off, same run | met |
-| Gate-level bench | all 12 runs on the synthesized and final netlists, from three random starts and all ones | sign-off `gatesim`, same run | met |
+| Coverage, mutants | lines 99.45%, branches 99.09%; mutants 93% of 30, control 85% of 20 | sign-off | met |
+| Gate-level bench | all runs on the synthesized and final netlists | sign-off `gatesim` | met |
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model and its
-generated cases, the RTL of every unit, the self-checking bench (12 runs, about
-6 s of simulation), the four-state check, constraints for both modes,
-synthesis, the L floorplan with its SRAM rows, pins, revision B strip and power
-grid, scan insertion with eight chains and a scan shift simulation of the
-routed netlist, placement, the clock tree, routing, the GDS and the first full
-sign-off runs, and CI.
+generated cases, the RTL of every unit, the self-checking bench, the
+four-state check, constraints for both modes, synthesis, the L floorplan with
+its SRAM rows, pins, revision B strip and power grid, scan insertion with eight
+chains and a scan shift simulation of the routed netlist, placement, the clock
+tree, routing, the GDS, the full sign-off run in both modes (SIGNOFF PASS), and
+CI.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Setup at the slow corner. The correlator's final butterfly adder drives the
-  data inputs of all four working-array banks, 1.7 mm apart, without a
-  register, and the banks' early clock takes 0.4 ns more. Three attempts at
-  the layout level (a slew limit in routing, a repair margin after the tree, a
-  shorter clock lead for the banks) did not close it; the fix is a registered
-  write stage per pair of banks in the RTL (`runs/final_signoff.rst`).
-- Cell count. The design has 57,705 cells at six dense taps, 80% over the
-  statement's estimate. Single-cycle multipliers map to about 1,400 cells each
-  against the 850 the estimate assumed, and the Farrow's four-cycle latency
-  needs a wide multiply-add. Three reductions were made (shared LMS update,
-  three-multiply complex products, a two-cycle correlator multiplier).
-- The router reports 33 markers where the received pins end on the notch edge;
-  the sign-off routing check counts none. The pins should move slightly into
-  the die.
+- Cell count (`signoff/pending`, and `make cell-count` fails against 32,000
+  with 25% either way). The design has 57,705 cells at six dense taps, 80%
+  over the statement's estimate. Single-cycle multipliers map to about 1,400
+  cells each against the 850 the estimate assumed, and the Farrow's
+  four-cycle latency needs a wide multiply-add. Three reductions were made
+  (shared LMS update, three-multiply complex products, a two-cycle correlator
+  multiplier).
+- The flow's router reports 33 markers where the received pins end on the
+  notch edge, which it counts as an obstruction; the sign-off routing check
+  counts none. Pins 10 nm inside the edge gave 33 spacing markers instead, so
+  they stay on the edge.
 - The tracker needs a dense step exponent of 3 or more at six taps (review
   finding DR-16).
+- Five mutants of the sign-off draw survive; `tb/README.rst` gives why no
+  legal stimulus reaches each.
+- The layout depends on the thread count; `runs/signoff.csv` is recorded from
+  the default of six threads (`FLOW_THREADS`).
 - Revision B (the ECO on the routed base) is not started.
-- `make signoff` from a clean checkout (default 6 threads) rebuilt the block
-  and ran the command in 26 minutes: 28 checks passed, setup -0.266 ns (open),
-  and `record` failed, because `runs/signoff.csv` was recorded from an 8-thread
-  build and the thread count changes the layout. The make stopped there, so
-  the project's own checks after the command ran only from `build/` (scan
-  shift, clock report, floorplan, four-state, cell count).
-- The layout differs between thread counts: the same commit gave -1.075 ns at
-  8 threads and -0.266 ns at 6.
 
 ## Using the repository
 
