@@ -15,4 +15,5 @@ port buffers, rings    sign-off   -1.075      -6.17     +0.072    0          0  
 clean make signoff     sign-off   -0.266                +0.080    0          0         0.957        final_signoff.rst
 write-back registers   sign-off   -0.484                                                            closure.rst
 centred spectrum row   sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
+clean make signoff     sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
 =====================  =========  ==========  ========  ========  =========  ========  ===========  ============================

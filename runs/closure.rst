@@ -128,3 +128,32 @@ reports 33 markers where the received pins end on the notch edge. It counts
 the notch as an obstruction and says that no wire mends them. The sign-off
 routing check counts none. A build with the pins 10 nm inside the edge gave
 33 spacing markers in place of the shorts, so the pins stay on the edge.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit f25cfb0, at the default six
+threads, took 37.5 minutes. Its final DEF had the same SHA-256 as the build
+above, and the command compared the recorded figures::
+
+  SIGNOFF PASS loimaa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check_floorplan: pass
+  Clock report loimaa_func clk slow: 5935 registers, insertion 1.533 min 1.929 mean 2.190 max, skew 0.657 ns
+  SCAN SHIFT PASS: 8 chains, longest 847 flops, 1958 cycles at 20.0 ns
+  SCAN SHIFT FAIL: chain 3 of 847 flops, 124 wrong bits      (the broken-chain run, as it should)
+  FOURSTATE PASS 1601 checks                                 (three seeds)
+  cell count FAIL: 58131 cells against about 32000 (+82%, allowed 25%)
+  own checks: 6 run, failed: cell-count
+
+The clock report measures at every register, so its skew (0.657 ns at slow)
+is wider than the figure of the sign-off command's ``clocks`` check. After
+routing, the SRAM clocks arrive 0.10 to 0.40 ns ahead of the mean of all
+``clk`` registers at the slow corner. After the tree they were 0.30 to 0.41 ns
+ahead of their own branch's registers (``4_cts.log``). The cell count at 6,
+8, 9 and 10 dense taps was 58,131, 58,850, 66,149 and 66,571. The
+write-back registers add about 200 registers and 700 cells to the
+correlator, and six taps still come nearest to 32,000. The make exits with
+an error for the cell count alone. A CI run on a fresh clone of the same
+commit failed its equivalence step, because the netlist export could not
+take the scan ports off their ``dont_touch`` nets. Commit 13462e8 fixes the
+export, and the step then passed.

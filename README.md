@@ -38,8 +38,8 @@ is the full run of `runs/closure.rst`.
 | L outline, box 2:1, notch 40% x 40% | box 2,360 x 1,180 um, L of 2.339 mm2, polygon die | `make check-floorplan` | met |
 | Utilization 52% at RTL freeze (about 55% in revision B) | 52.2% of the L from synthesis (54.8% without the strip); 52.0% of the core placed and routed | `runs/placement.rst`, sign-off | met |
 | Pin edges, layers, revision B strip | floorplan check passes; signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | `make check-floorplan` | met |
-| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.30 to 0.41 ns ahead of their registers; latency 2.02 ns, skew 0.38 ns | sign-off `clocks`, `make clock-report` | met |
-| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 57,705 at 6 taps (nearest), 58,669 at 8 | `runs/first_synthesis.rst`, `make cell-count` | **open** |
+| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.30 to 0.41 ns ahead of their branch's registers after the tree, 0.10 to 0.40 ns ahead of the mean of all registers after routing; latency 2.02 ns, skew 0.38 ns (sign-off), 0.66 ns over every register (clock report) | sign-off `clocks`, `make clock-report` | **partly**: after routing, four of the six correlator SRAMs lead the mean by less than 0.3 ns |
+| About 32,000 cells, `DENSE_TAPS` 6 to 10 | 58,131 at 6 taps (nearest), 58,850 at 8 | `make cell-count` in the clean `make signoff`, `runs/closure.rst` | **open** |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, 0 router markers at sign-off | sign-off | met |
 | Equivalence, netlists to RTL | placed netlist proved equal; final netlist `equiv` and `rtl` pass | CI, sign-off | met |
 | Coverage, mutants | lines 99.45%, branches 99.09%; mutants 93% of 30, control 85% of 20 | sign-off | met |
@@ -55,10 +55,16 @@ chains and a scan shift simulation of the routed netlist, placement, the clock
 tree, routing, the GDS, the full sign-off run in both modes (SIGNOFF PASS), and
 CI.
 
+`make signoff` from a fresh clone (commit f25cfb0, 37.5 minutes) rebuilt the
+identical layout and gave SIGNOFF PASS with the recorded figures. The
+project's own checks passed (floorplan, clock report, scan shift and its
+broken-chain run, four-state), except the cell count, so the make exits with
+an error.
+
 Open:
 
 - Cell count (`signoff/pending`, and `make cell-count` fails against 32,000
-  with 25% either way). The design has 57,705 cells at six dense taps, 80%
+  with 25% either way). The design has 58,131 cells at six dense taps, 82%
   over the statement's estimate. Single-cycle multipliers map to about 1,400
   cells each against the 850 the estimate assumed, and the Farrow's
   four-cycle latency needs a wide multiply-add. Three reductions were made
