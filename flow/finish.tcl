@@ -16,12 +16,8 @@ write_sdc $results/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $results/6_final.lef
 
 # Extraction comes last, since it drops the router's patches from the
-# database in memory. Resistance comes from the technology LEF, as in the
-# routing step.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# database in memory
+extract_wires $results/6_final.spef
 
 report_worst_slack -max
 report_worst_slack -min

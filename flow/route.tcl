@@ -32,13 +32,18 @@ set_max_transition 0.6 [current_design]
 # rounds of repair on the new routes swung between -0.9 and -4.8 ns without
 # settling, so we make one.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.03
-clock_cells_out_of_strip
-detailed_placement
-global_route -end_incremental -congestion_report_file $results/5_route_congestion_repair.rpt
+
+proc repair_on_routes {setup_margin args} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin 0.03
+    clock_cells_out_of_strip
+    detailed_placement
+    global_route -end_incremental {*}$args
+}
+
+repair_on_routes 0.05 -congestion_report_file $results/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -53,45 +58,10 @@ detailed_placement
 check_placement
 check_antennas
 
-# Fill
+# Fill and detailed route
 # Plain fill cells only: the decap cells break rule M1.b. They go in before
 # the detailed route, which then routes around them cleanly.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-# Detailed route
-detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-check_antennas
-
-# Repair on the extracted wires
-# The routes of repair cells added on global routes can still go round an
-# SRAM row, so we time the real wires and repair what misses, in an
-# incremental route of the nets that the repair touched. Resistance comes
-# from the technology LEF: the extraction rules alone give the kit's vias a
-# tenth of their resistance, and long nets round the SRAM rows then read up
-# to half of their delay. A round aims 0.15 ns beyond zero, the rest of what
-# the slow corner's capacitance adds; we make two at most.
-set_extraction_rules_file $platform/rcx_patterns.rules
-set routed_margin 0.15
-
-proc extract_routed {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -lef_res
-    write_spef $::results/5_route.spef
-    read_spef $::results/5_route.spef
-    report_worst_slack -max
-    report_tns
-}
-
-proc repair_routed {} {
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $::routed_margin -skip_pin_swap
-    repair_timing -hold -hold_margin 0.03
-    clock_cells_out_of_strip
-    detailed_placement
-    global_route -end_incremental
+proc fill_and_route {} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
@@ -99,11 +69,29 @@ proc repair_routed {} {
     check_antennas
 }
 
+fill_and_route
+
+# Repair on the extracted wires
+# The routes of repair cells added on global routes can still go round an
+# SRAM row, so we time the real wires and repair what misses, in an
+# incremental route of the nets that the repair touched. A round aims 0.15 ns
+# beyond zero, the rest of what the slow corner's capacitance adds against
+# sign-off; we make two at most.
+set routed_margin 0.15
+
+proc extract_routed {} {
+    extract_wires $::results/5_route.spef
+    report_worst_slack -max
+    report_tns
+}
+
 extract_routed
 for {set round 1} {$round <= 2} {incr round} {
     if {[worst_slack -max] >= $routed_margin} break
     puts "Routed repair, round $round"
-    repair_routed
+    remove_fillers
+    repair_on_routes $routed_margin
+    fill_and_route
     extract_routed
 }
 

@@ -32,3 +32,14 @@ proc read_stage {name} {
     read_sdc $::env(SDC_FILE)
     source $::platform/setRC.tcl
 }
+
+# Extraction of routed wires
+# Resistance comes from the technology LEF: the extraction rules alone give
+# the kit's vias a tenth of their resistance, and long nets round the SRAM
+# rows then read up to half of their delay against sign-off.
+proc extract_wires {spef} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -lef_res
+    write_spef $spef
+    read_spef $spef
+}

@@ -38,6 +38,7 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $results/6_final_$corner.sdc
 source $platform/setRC.tcl
+# Resistance from the technology LEF, as in every extraction of the flow
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
 write_spef $results/6_final_$corner.spef

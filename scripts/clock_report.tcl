@@ -7,10 +7,7 @@ set mode [file rootname [file tail $::env(SDC_FILE)]]
 set block [ord::get_db_block]
 
 if {[string match 5_* $::env(STAGE)] || [string match 6_* $::env(STAGE)]} {
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
-    write_spef $results/$::env(STAGE)_clock_report.spef
-    read_spef $results/$::env(STAGE)_clock_report.spef
+    extract_wires $results/$::env(STAGE)_clock_report.spef
 } else {
     estimate_parasitics -placement
 }
