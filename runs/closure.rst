@@ -157,3 +157,7 @@ an error for the cell count alone. A CI run on a fresh clone of the same
 commit failed its equivalence step, because the netlist export could not
 take the scan ports off their ``dont_touch`` nets. Commit 13462e8 fixes the
 export, and the step then passed.
+
+A later commit wrote the flow's extraction, its incremental repair and its
+fill and detailed route once each, as procedures. ``make backend`` after it
+gave a final DEF with the same SHA-256, so the figures above stand for it.
