@@ -147,8 +147,9 @@ above, and the command compared the recorded figures::
 
 The clock report measures at every register, so its skew (0.657 ns at slow)
 is wider than the figure of the sign-off command's ``clocks`` check. After
-routing, the SRAM clocks arrive 0.10 to 0.40 ns ahead of the mean of all
-``clk`` registers at the slow corner. After the tree they were 0.30 to 0.41 ns
+routing, the six correlator SRAM clocks arrive 0.10 to 0.29 ns ahead of the
+mean of all ``clk`` registers at the slow corner, and the delay line's 0.40
+ns ahead, so the correlator's banks miss the plan's lead of 0.3 to 0.5 ns. After the tree they were 0.30 to 0.41 ns
 ahead of their own branch's registers (``4_cts.log``). The cell count at 6,
 8, 9 and 10 dense taps was 58,131, 58,850, 66,149 and 66,571. The
 write-back registers add about 200 registers and 700 cells to the

@@ -13,7 +13,8 @@ one flat level, `loimaa`, in IHP SG13G2 at 137 MHz, with seven SRAMs.
 
 The sign-off command passes: **SIGNOFF PASS**, 29 checks, on the full run
 recorded in `runs/closure.rst` (flow of commit a46d6df, RTL of commit 69f04e7,
-`make backend` at the default six threads). Its figures are recorded in
+`make backend` at the default six threads; commit f0058ca builds the same
+final DEF). Its figures are recorded in
 `runs/signoff.csv`. One target of the statement stays open: the cell count
 (below), which the command does not judge.
 
@@ -38,7 +39,7 @@ is the full run of `runs/closure.rst`.
 | L outline, box 2:1, notch 40% x 40% | box 2,360 x 1,180 um, L of 2.339 mm2, polygon die | `make check-floorplan` | met |
 | Utilization 52% at RTL freeze (about 55% in revision B) | 52.2% of the L from synthesis (54.8% without the strip); 52.0% of the core placed and routed | `runs/placement.rst`, sign-off | met |
 | Pin edges, layers, revision B strip | floorplan check passes; signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | `make check-floorplan` | met |
-| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.30 to 0.41 ns ahead of their branch's registers after the tree, 0.10 to 0.40 ns ahead of the mean of all registers after routing; latency 2.02 ns, skew 0.38 ns (sign-off), 0.66 ns over every register (clock report) | sign-off `clocks`, `make clock-report` | **partly**: after routing, four of the six correlator SRAMs lead the mean by less than 0.3 ns |
+| Clock tree | trunk to the centre, fanout at most 8; SRAMs 0.30 to 0.41 ns ahead of their branch's registers after the tree, 0.10 to 0.40 ns ahead of the mean of all registers after routing; latency 2.02 ns, skew 0.38 ns (sign-off), 0.66 ns over every register (clock report) | sign-off `clocks`, `make clock-report` | **partly**: after routing, the six correlator SRAMs lead the mean by 0.10 to 0.29 ns |
 | About 32,000 cells, `DENSE_TAPS` 6 to 10 | 58,131 at 6 taps (nearest), 58,850 at 8 | `make cell-count` in the clean `make signoff`, `runs/closure.rst` | **open** |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, 0 router markers at sign-off | sign-off | met |
 | Equivalence, netlists to RTL | placed netlist proved equal; final netlist `equiv` and `rtl` pass | CI, sign-off | met |
@@ -74,6 +75,10 @@ Open:
   notch edge, which it counts as an obstruction; the sign-off routing check
   counts none. Pins 10 nm inside the edge gave 33 spacing markers instead, so
   they stay on the edge.
+- SRAM clock lead: 0.30 to 0.41 ns ahead of their branch's registers after
+  the tree, but after routing the six correlator SRAMs lead the mean of all
+  registers by 0.10 to 0.29 ns only, the delay line's by 0.40 ns (slow corner,
+  `make clock-report`).
 - The tracker needs a dense step exponent of 3 or more at six taps (review
   finding DR-16).
 - Five mutants of the sign-off draw survive; `tb/README.rst` gives why no
