@@ -119,3 +119,9 @@ max = 4
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4
+
+# Outline frozen at RTL freeze: bounding box 2,360 x 1,180 um of the L at 52%
+
+[[goal]]
+figure = "die_area_um2"
+max = 2785000
