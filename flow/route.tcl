@@ -69,6 +69,7 @@ proc fill_and_route {} {
     check_antennas
 }
 
+clear_notch_pins
 fill_and_route
 
 # Repair on the extracted wires

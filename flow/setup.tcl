@@ -43,3 +43,60 @@ proc extract_wires {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# Pins on the notch edge
+# The database blocks the L's bounding box outside the die on every layer,
+# and the router reads a pin that ends on the notch edge as a short to that
+# blockage. On each layer with such pins the blockage steps back by the
+# layer's spacing around each pin, and only there, so that no wire can reach
+# past the edge.
+proc clear_notch_pins {} {
+    set block [ord::get_db_block]
+    set obstructions [lsearch -all -inline -not [lmap obstruction [$block getObstructions] {
+        expr {[$obstruction isSystemReserved] ? $obstruction : ""}
+    }] ""]
+    set cleared 0
+    foreach obstruction $obstructions {
+        set area [$obstruction getBBox]
+        set layer [$area getTechLayer]
+        set pins {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] ne $layer} continue
+                    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
+                        || [$box yMax] < [$area yMin] || [$box yMin] > [$area yMax]} continue
+                    if {[$box yMax] != [$area yMin] || [$box xMin] < [$area xMin] || [$box xMax] > [$area xMax]} {
+                        error "pin [$bterm getName] meets the blockage outside the die other than on its lower edge"
+                    }
+                    lappend pins [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        if {$pins eq {}} continue
+        set space [$layer getSpacing]
+        set left [$area xMin]
+        set bottom [$area yMin]
+        set right [$area xMax]
+        set top [$area yMax]
+        odb::dbObstruction_destroy $obstruction
+        set pieces [list [list $left [expr {$bottom + $space}] $right $top]]
+        set x $left
+        foreach pin [lsort -integer -index 0 $pins] {
+            lassign $pin pin_left pin_right
+            if {$pin_left - $space > $x} {
+                lappend pieces [list $x $bottom [expr {$pin_left - $space}] [expr {$bottom + $space}]]
+            }
+            set x [expr {$pin_right + $space}]
+        }
+        if {$x < $right} {
+            lappend pieces [list $x $bottom $right [expr {$bottom + $space}]]
+        }
+        foreach piece $pieces {
+            [odb::dbObstruction_create $block $layer {*}$piece] setIsSystemReserved 1
+        }
+        incr cleared [llength $pins]
+        puts "Notch: [llength $pins] pins cleared on [$layer getName]"
+    }
+    return $cleared
+}
