@@ -19,4 +19,5 @@ VIEWER = openroad -no_init -exit
 
 # Equivalence
 EQUIVALENCE = tools/eqcheck.sh
+EQUIVALENCE_NETLISTS = tools/eqcheck_netlists.sh
 EQ_THREADS ?= 4
