@@ -63,6 +63,19 @@ include flow/backend.mk
 check-floorplan: $(RESULTS)/3_place.odb
 	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
 
+# Revision B against the routed base: its floorplan, and its final netlist
+# with scan. Neither rule builds the layouts they read.
+REVB_RESULTS ?= build/$(DESIGN)_revb
+BASE_RESULTS ?= build/$(DESIGN)
+.PHONY: check-floorplan-revb equivalence-revb
+check-floorplan-revb:
+	REVISION=b DEF_FILE=$(REVB_RESULTS)/6_final.def BASE_DEF_FILE=$(BASE_RESULTS)/6_final.def \
+	$(VIEWER) scripts/check_floorplan.tcl
+
+equivalence-revb:
+	SRAM_MACROS="$(SRAM_MACROS)" EQ_THREADS=$(EQ_THREADS) \
+	$(EQUIVALENCE_NETLISTS) $(REVB_RESULTS)/equivalence_base $(BASE_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.v
+
 ci-flow: $(RESULTS)/3_place.odb
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	    SDC_FILE=$$sdc $(ROUTER) scripts/check_flow.tcl > $(RESULTS)/check_flow.log 2>&1 \

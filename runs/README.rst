@@ -17,3 +17,86 @@ write-back registers   sign-off   -0.484                                        
 centred spectrum row   sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
 clean make signoff     sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
 =====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
+
+Revision B checks
+-----------------
+
+Revision B is checked against the routed base by two targets. ``make
+check-floorplan-revb`` runs ``scripts/check_floorplan.tcl`` on
+``build/loimaa_revb/6_final.def`` with ``REVISION=b`` and the base's
+``6_final.def`` as ``BASE_DEF_FILE``. ``make equivalence-revb`` proves
+``build/loimaa_revb/6_final.v`` against the base's ``6_final.v`` with the
+equivalence checker (``tools/``). Revision B's layout did not exist yet, so
+every run below used the base's files or copies of them edited in ``/tmp``,
+and the logs are in ``build/revb_checks/``.
+
+For revision B the floorplan check keeps the base's checks with revision B's
+numbers. The notch corner must be at 0.6 W and 0.5 H, and the utilization
+bounds of 50 and 60% scale with the ratio of the two L areas (1.05) to 52.5
+and 63.0%. The strip blockage check is left out, since the strip lies outside
+the die. It adds that the bounding box and the notch's west edge equal the
+base's, that no row and no cell driving a clock net lies in the strip, that
+every pin other than ``rx_*`` has the base's shapes and layers (supplies
+included), and that the 33 received pins keep the base's order from west to
+east. The hand-made revision B came from a base DEF by a script outside the
+repository. It moved the notch edge of ``DIEAREA`` to y = 590 um, cut the rows
+that cross the strip at the notch's x, moved the cells above the new edge 40 um
+below it, removed the supply shapes there and moved the received pins down by
+118 um. Its cells overlap and its signal wires still cross the strip, so it
+tests the check and nothing else.
+
+====================================================  ========  =====================================================
+Floorplan check input                                 Verdict   Failures
+====================================================  ========  =====================================================
+base ``3_place.def``                                  pass      none (58.4%, strip 51% blocked)
+base ``6_final.def``                                  fail      utilization 60.1%, ``clkbuf_leaf_728_clock_free``
+                                                                in the strip
+base ``6_final.def``, one Metal5 segment of net       fail      as above, and ``_000072_`` routed on TopMetal1
+``_000072_`` moved to TopMetal1
+base ``6_final.def`` given as revision B              fail      notch corner at (1416.0, 708.0), rows ROW_153 to
+                                                                ROW_181 in the strip, ``clkbuf_leaf_728_clock_free``
+                                                                in the strip, utilization 60.1% (32 in all)
+hand-made revision B from ``3_place.def``             pass      none (61.3%, 165 of 165 pins unmoved)
+the same with ``rx_i[0]`` and ``rx_i[1]`` swapped     fail      received pin 15 from the west is ``rx_i[0]``
+the same with ``ref_i[3]`` 0.96 um higher             fail      ``ref_i[3]`` at y 783.74, the base has 782.78
+hand-made revision B from ``6_final.def``             fail      utilization 63.1%, outside 52.5 to 63.0%
+the same with ``clock_sram_gated`` in the strip       fail      as above, and ``clock_sram_gated`` in the notch and
+                                                                in the strip (a ``buf_16`` on a clock net)
+revision B without ``BASE_DEF_FILE``, or with a       fail      exit 1 before any check
+missing one
+====================================================  ========  =====================================================
+
+The routing-layer check used to stop with a Tcl error on every routed DEF,
+because it asked a wire for its length on one layer, which the database does
+not offer. It now walks each wire and collects its layers, and the third row
+shows it failing. ``make check-floorplan`` reads the placed DEF, so the error
+had not shown there.
+
+The equivalence run compares registers one to one by name and holds no input,
+so the scan ports, ``scan_en`` and ``test_mode`` are compared too. The base's
+final netlist against itself gave 31,441 compare points on each side (74
+outputs, 30,033 register inputs) and no difference.
+
+==========================================================  ==============  ===================================================
+Equivalence input (against the base's ``6_final.v``)        Verdict         Difference
+==========================================================  ==============  ===================================================
+the same netlist                                            equivalent
+every ``nand2_1`` and ``buf_1`` sized up, two inverters     equivalent
+on the D net of ``u_canceller.captured_i[10]``
+``_055132_`` made a ``nor2_1`` from a ``nand2_1``           not equivalent  data of ``u_canceller.u_tap_weights.weight_i[0][23]``
+``SCD`` of ``u_canceller.captured_i[0]`` on its own D net   not equivalent  data of ``u_canceller.captured_i[0]``
+==========================================================  ==============  ===================================================
+
+The last pair passes when ``scan_en`` is held low, which is why the run holds
+nothing. Both targets were also run through make with ``REVB_RESULTS`` set to
+a folder holding the hand-made DEF from ``3_place.def`` and the resized
+netlist (pass and equivalent). Without ``build/loimaa_revb`` both fail.
+
+Open points. The routed base fails its own floorplan check on utilization
+(60.1% against 60%, a bound set for placement, before the clock tree and the
+repairs after it add 1.7 points) and on ``clkbuf_leaf_728_clock_free`` in the
+strip. Revision B inherits the first. The same cells over the smaller L give
+63.1% against 63.0%, so the real revision B will fail there unless its cell
+area falls. The check reads no signal wire in the notch or the strip, in either
+revision, and the hand-made revision B above passed with its wires still there.
+Neither target has run on revision B's own layout.

@@ -1,20 +1,44 @@
-# Floorplan and scan targets of a placed DEF: openroad -exit scripts/check_floorplan.tcl with DEF_FILE set
+# Floorplan and scan targets of a placed or routed DEF (DEF_FILE), of revision B with REVISION=b and BASE_DEF_FILE
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [glob $sram_dir/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef] {
-    read_lef $lef
-}
-read_def $::env(DEF_FILE)
-
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures {}
 proc fail {text} {
     lappend ::failures $text
     puts "FAIL $text"
+}
+
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base b}} {
+    fail "REVISION is $revision, not base or b"
+    exit 1
+}
+if {$revision eq "b" && ![info exists ::env(BASE_DEF_FILE)]} {
+    fail "revision B is checked against the base, but BASE_DEF_FILE is not set"
+    exit 1
+}
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set libraries [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+    {*}[glob $sram_dir/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef]]
+foreach lef $libraries {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The base's DEF goes into a database of its own, since read_def takes one design
+if {$revision eq "b"} {
+    set base_db [odb::dbDatabase_create]
+    foreach lef $libraries {
+        odb::read_lef $base_db $lef
+    }
+    set base_chip [odb::read_def [$base_db getTech] $::env(BASE_DEF_FILE)]
+    if {$base_chip eq "NULL" || [$base_chip getBlock] eq "NULL"} {
+        fail "base DEF $::env(BASE_DEF_FILE) could not be read"
+        exit 1
+    }
+    set base_block [$base_chip getBlock]
 }
 proc um {value} {
     expr {$value / double($::dbu)}
@@ -29,38 +53,52 @@ proc overlaps {box x1 y1 x2 y2} {
           && [um [$box yMax]] > $y1 + $tolerance && [um [$box yMin]] < $y2 - $tolerance}
 }
 
-# Outline
-set vertices [[$block getDieAreaPolygon] getPoints]
-set points {}
-for {set i 0} {$i < [$vertices size]} {incr i} {
-    set point [list [um [[$vertices get $i] getX]] [um [[$vertices get $i] getY]]]
-    if {$point ni $points} {
-        lappend points $point
+# Outline: bounding box, the notch's inner corner and the area of the L
+proc outline {block what} {
+    set vertices [[$block getDieAreaPolygon] getPoints]
+    set points {}
+    for {set i 0} {$i < [$vertices size]} {incr i} {
+        set point [list [um [[$vertices get $i] getX]] [um [[$vertices get $i] getY]]]
+        if {$point ni $points} {
+            lappend points $point
+        }
     }
-}
-set xs [lmap point $points { lindex $point 0 }]
-set ys [lmap point $points { lindex $point 1 }]
-set width [tcl::mathfunc::max {*}$xs]
-set height [tcl::mathfunc::max {*}$ys]
-set notch_x ""
-foreach point $points {
-    lassign $point x y
-    if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
-        set notch_x $x
-        set notch_y $y
+    set width [tcl::mathfunc::max {*}[lmap point $points { lindex $point 0 }]]
+    set height [tcl::mathfunc::max {*}[lmap point $points { lindex $point 1 }]]
+    set corner {}
+    foreach point $points {
+        lassign $point x y
+        if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+            set corner $point
+        }
     }
+    if {[llength $points] != 6 || $corner eq ""} {
+        fail "$what is not an L with a notch: $points"
+        exit 1
+    }
+    lassign $corner notch_x notch_y
+    list $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 }
-if {[llength $points] != 6 || $notch_x eq ""} {
-    fail "die is not an L with a notch: $points"
-    exit 1
-}
+
+lassign [outline $block die] width height notch_x notch_y l_area
 if {abs($width - 2.0 * $height) > 0.005 * $width} {
     fail "bounding box $width x $height is not twice as wide as tall"
 }
-if {abs($notch_x - 0.6 * $width) > 0.005 * $width || abs($notch_y - 0.6 * $height) > 0.005 * $height} {
-    fail "notch corner at ($notch_x, $notch_y), not at 60% of each side"
+set notch_share [expr {$revision eq "b" ? 0.5 : 0.6}]
+if {abs($notch_x - 0.6 * $width) > 0.005 * $width || abs($notch_y - $notch_share * $height) > 0.005 * $height} {
+    fail [format "notch corner at (%s, %s), not at 60%% of the width and %.0f%% of the height" $notch_x $notch_y [expr {100 * $notch_share}]]
 }
-set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+
+# Revision B keeps the base's bounding box and the notch's west edge
+if {$revision eq "b"} {
+    lassign [outline $base_block "base die"] base_width base_height base_notch_x base_notch_y base_l_area
+    if {abs($base_notch_y - 0.6 * $base_height) > 0.005 * $base_height} {
+        fail "the base DEF's notch edge is at $base_notch_y, not at 60% of its height"
+    }
+    if {$width != $base_width || $height != $base_height || $notch_x != $base_notch_x} {
+        fail "bounding box $width x $height with the notch from x $notch_x, against the base's $base_width x $base_height from x $base_notch_x"
+    }
+}
 
 # The strip's lower edge as the floorplan draws it: half the height less the
 # core margin, down to a row boundary
@@ -72,6 +110,13 @@ foreach row [$block getRows] {
 set core_margin $rows_left
 set strip_bottom [expr {floor((0.5 * $height - $core_margin) / $row_height + 1e-6) * $row_height}]
 set strip [list $notch_x $strip_bottom $width $notch_y]
+
+# In revision B the strip lies outside the die, between half the height and
+# the base's notch edge. Its lower edge is taken from the height and not from
+# the outline, so that a DEF with the notch still at 0.6 H shows what it holds.
+if {$revision eq "b"} {
+    set strip [list $notch_x [expr {0.5 * $height}] $width $base_notch_y]
+}
 
 # Utilization over the L
 set cell_area 0.0
@@ -94,8 +139,14 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" $l_area $cell_area $macro_area $utilization]
 # The outline is sized so that the synthesized netlist fills 52% of the L;
 # scan flops, tie cells and repair add about six points by placement.
-if {$utilization < 50.0 || $utilization > 60.0} {
-    fail [format "utilization over the L is %.1f%%, outside 50 to 60%%" $utilization]
+# Revision B puts the same cells on an L that is smaller by the strip, so
+# both bounds scale by the ratio of the two areas (1.05, which takes the 52%
+# to 54.6%).
+set scale [expr {$revision eq "b" ? $base_l_area / $l_area : 1.0}]
+set lowest [expr {50.0 * $scale}]
+set highest [expr {60.0 * $scale}]
+if {$utilization < $lowest || $utilization > $highest} {
+    fail [format "utilization over the L is %.1f%%, outside %.1f to %.1f%%" $utilization $lowest $highest]
 }
 
 # Macros
@@ -140,24 +191,33 @@ if {[llength $macros] != 7} {
     fail "[llength $macros] macros, not 7"
 }
 
-# Revision B strip: about half of it under the notch blocked for placement
-set strip_area [expr {($width - $core_margin - $notch_x) * ($notch_y - $core_margin - $strip_bottom)}]
-set blocked 0.0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set x1 [expr {max([um [$box xMin]], $notch_x)}]
-    set y1 [expr {max([um [$box yMin]], $strip_bottom)}]
-    set x2 [expr {min([um [$box xMax]], $width)}]
-    set y2 [expr {min([um [$box yMax]], $notch_y)}]
-    if {$x2 <= $x1 || $y2 <= $y1} continue
-    set density [$blockage getMaxDensity]
-    set share [expr {$density > 0 ? (100.0 - $density) / 100.0 : 1.0}]
-    set blocked [expr {$blocked + $share * ($x2 - $x1) * ($y2 - $y1)}]
-}
-set blocked_percent [expr {100.0 * $blocked / $strip_area}]
-puts [format "strip blocked for placement: %.0f%%" $blocked_percent]
-if {$blocked_percent < 40.0 || $blocked_percent > 60.0} {
-    fail [format "the strip is %.0f%% blocked for placement, not about half" $blocked_percent]
+# Revision B strip: about half of it under the notch blocked for placement in
+# the base, and no row in it in revision B
+if {$revision eq "base"} {
+    set strip_area [expr {($width - $core_margin - $notch_x) * ($notch_y - $core_margin - $strip_bottom)}]
+    set blocked 0.0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set x1 [expr {max([um [$box xMin]], $notch_x)}]
+        set y1 [expr {max([um [$box yMin]], $strip_bottom)}]
+        set x2 [expr {min([um [$box xMax]], $width)}]
+        set y2 [expr {min([um [$box yMax]], $notch_y)}]
+        if {$x2 <= $x1 || $y2 <= $y1} continue
+        set density [$blockage getMaxDensity]
+        set share [expr {$density > 0 ? (100.0 - $density) / 100.0 : 1.0}]
+        set blocked [expr {$blocked + $share * ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set blocked_percent [expr {100.0 * $blocked / $strip_area}]
+    puts [format "strip blocked for placement: %.0f%%" $blocked_percent]
+    if {$blocked_percent < 40.0 || $blocked_percent > 60.0} {
+        fail [format "the strip is %.0f%% blocked for placement, not about half" $blocked_percent]
+    }
+} else {
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] {*}$strip]} {
+            fail "row [$row getName] lies in the strip"
+        }
+    }
 }
 
 # The first registers that the received stream reaches from its pins
@@ -193,8 +253,48 @@ foreach inst [first_registers $rx_ports] {
         fail "received-path register [$inst getName] lies in the strip"
     }
 }
+
+# Cells that drive a clock net: the nets that the DEF marks as clock, and
+# those that the clock ports reach through buffers, inverters and clock gates
+proc clock_drivers {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm reg_clk] getNet]]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set seen {}
+    set drivers {}
+    for {set next 0} {$next < [llength $nets]} {incr next} {
+        set net [lindex $nets $next]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [$inst getName] 1
+            } elseif {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                                                 || ([[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"))} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+# The base names its clock buffers; revision B takes every cell on a clock net
+if {$revision eq "b"} {
+    set clock_cells [clock_drivers]
+}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] && [overlaps [$inst getBBox] {*}$strip]} {
+    set clock_cell [expr {$revision eq "b" ? [dict exists $clock_cells [$inst getName]] : [string match clkbuf* [$inst getName]]}]
+    if {$clock_cell && [overlaps [$inst getBBox] {*}$strip]} {
         fail "clock buffer [$inst getName] lies in the strip"
     }
 }
@@ -241,7 +341,78 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Revision B against the base: every pin but the received ones keeps its
+# shapes and layers, supplies included, and the received pins keep their order
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    lsort $shapes
+}
+proc received_order {block} {
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[string match rx_* [$bterm getName]] && [llength [$bterm getBPins]]} {
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            lappend pins [list [$bterm getName] [expr {[$box xMin] + [$box xMax]}]]
+        }
+    }
+    lmap pin [lsort -integer -index 1 $pins] { lindex $pin 0 }
+}
+
+if {$revision eq "b"} {
+    set kept 0
+    set others 0
+    foreach base_bterm [$base_block getBTerms] {
+        set name [$base_bterm getName]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of the base is missing"
+            continue
+        }
+        if {[string match rx_* $name]} continue
+        incr others
+        if {[pin_shapes $bterm] eq [pin_shapes $base_bterm]} {
+            incr kept
+        } else {
+            fail "pin $name at [pin_shapes $bterm], the base has it at [pin_shapes $base_bterm]"
+        }
+    }
+    if {[llength [$block getBTerms]] != [llength [$base_block getBTerms]]} {
+        fail "[llength [$block getBTerms]] pins, the base has [llength [$base_block getBTerms]]"
+    }
+    set order [received_order $block]
+    set base_order [received_order $base_block]
+    if {$order ne $base_order || [llength $order] != 33} {
+        set first 0
+        while {$first < [llength $order] && [lindex $order $first] eq [lindex $base_order $first]} {
+            incr first
+        }
+        fail "received pin [expr {$first + 1}] from the west is [lindex $order $first], the base has [lindex $base_order $first] there ([llength $order] pins, the base [llength $base_order])"
+    }
+    puts "pins against the base: $kept of $others unmoved, [llength $order] received pins compared in order"
+}
+
 # Routing layers
+proc wire_layers {decoder wire} {
+    set layers {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            dict set layers [[$decoder getLayer] getName] 1
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            dict set layers [[[$decoder getVia] getTopLayer] getName] 1
+        }
+    }
+    dict keys $layers
+}
+
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -260,8 +431,8 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer {TopMetal1 TopMetal2} {
-            if {[$wire getLength [[ord::get_db_tech] findLayer $layer]] > 0} {
+        foreach layer [wire_layers $decoder $wire] {
+            if {$layer in {TopMetal1 TopMetal2}} {
                 fail "signal net [$net getName] is routed on $layer"
             }
         }
