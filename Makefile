@@ -58,6 +58,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 include flow/backend.mk
+include flow/views.mk
 
 # Checks
 check-floorplan: $(RESULTS)/3_place.odb

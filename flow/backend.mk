@@ -4,12 +4,11 @@
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BACKEND_LIBRARY = $(FLOW_LIBRARY) $(SDC_FILES)
-VIEW_CORNERS = slow fast
 
 # The SRAMs' layouts hold a few empty cells of their own
 SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts route final gds views clock-report scan-shift scan-shift-broken picture-route backend
+.PHONY: cts route final gds clock-report scan-shift scan-shift-broken picture-route backend
 
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/strip.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
@@ -30,12 +29,6 @@ $(RESULTS)/6_final.stamp: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.stamp
 	$(ROUTER) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
 
-# Timing views, one session a corner, so that no corner's delays leak into
-# another's view
-$(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.def flow/timing_view.tcl
-	VIEW_CORNER=$* $(ROUTER) flow/timing_view.tcl > $(RESULTS)/6_final_$*.log 2>&1 \
-	|| { tail -20 $(RESULTS)/6_final_$*.log; exit 1; }
-
 # GDS
 # A run-time copy of the kit's KLayout technology names our LEFs by their full
 # paths, since KLayout counts relative ones from the DEF's folder.
@@ -53,9 +46,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt scripts/me
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def
-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/6_final_$(corner).lib)
 gds: $(RESULTS)/6_final.gds
-backend: gds views
+backend: gds
 
 # Checks
 clock-report: $(RESULTS)/5_route.odb
