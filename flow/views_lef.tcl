@@ -125,6 +125,16 @@ if {$obs_end < 0} {
     error "OBS block in $abstract has no end"
 }
 
+# Mirrored placement is allowed, a quarter turn is not: it would lay the
+# TopMetal1 straps along the chip's TopMetal2 grid instead of across it
+set size_line [lsearch -regexp $lines {^\s*SIZE }]
+if {$size_line < 0 || $size_line > $obs_start} {
+    error "no SIZE in the macro of $abstract"
+}
+set lines [linsert $lines [expr {$size_line + 1}] "  SYMMETRY X Y ;"]
+incr obs_start
+incr obs_end
+
 set out [open $::env(VIEW_LEF) w]
 puts $out [join [lrange $lines 0 [expr {$obs_start - 1}]] "\n"]
 puts $out "  OBS"
