@@ -198,11 +198,18 @@ listed as a weakness of the design as it stands.
        noisy for the early/late balance, which no longer rises steadily with
        the echo's offset, so the tracker can step the wrong way (the fraction
        ran from 214 to 74 while the echo drifted up).
-     - None in the design. The tracker behaves with dense step exponents of 3
-       or more; the interface documents this as a setting rule. Open.
-     - ``wraps`` runs at a dense step of 4. A sweep of the model over 12
-       stimulus seeds (all wrap both ways) was run once by hand and is not
-       part of CI.
+     - None in the RTL yet. The interface gives a legal range of 3 to 6 for
+       both step fields at six taps. On the ``wraps`` stimulus with six seeds
+       the fraction fell while the echo drifted up at dense steps of 1 and 2
+       (every seed), and followed both drifts at 3 to 6. With a drift at the
+       tracker's full rate the lag stayed between 0.58 and 0.85 samples at 3
+       to 6, reached 1.15 at 7 and was still growing at 1.81 at 8. The reset
+       value of 10 lies outside the range: at a quarter of the full rate,
+       after 524,288 samples of settling, the lag grew with the drift to a
+       whole sample. Changing the reset value is open.
+     - ``wraps`` runs at a dense step of 4. The sweeps were run by hand on the
+       model and are not part of CI. No bench run covers the reset value yet,
+       since a drifting echo at that step is not followed.
    * - DR-17
      - minor
      - A static echo half a sample between taps settles near a fraction of 63

@@ -83,7 +83,8 @@ Address    Name             Type  Reset        Fields
                                                [2] ``track_en``, [3] ``corr_en``,
                                                [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
 0x02       ``DELAY``        RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
-0x03       ``STEP``         RW    0x00000A0A   [3:0] ``dense`` step exponent, [11:8] ``side`` step exponent
+0x03       ``STEP``         RW    0x00000A0A   [3:0] ``dense`` step exponent, legal 3 to 6,
+                                               [11:8] ``side`` step exponent, legal 3 to 6
 0x04       ``TRACK``        RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
 0x05       ``CORR``         RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
                                                [31:16] ``threshold``
@@ -105,8 +106,16 @@ to ``CTRL``, ``DELAY``, ``STEP``, ``TRACK`` and ``SIDE`` take effect from
 sample ``rx_index + 16``; a read returns the written value at once, except for
 ``DELAY`` and the effective offsets, which follow the samples.
 
-The tracker needs ``STEP.dense`` of 3 or more at six dense taps: with
-smaller exponents the weights are too noisy for its early/late balance.
+The step ranges hold at six dense taps. Below a dense exponent of 3 the
+weights are too noisy for the tracker's early/late balance, which then steps
+against the echo's drift. Above 6 they settle too slowly for the tracker to
+follow a drift at its full rate, one fraction step every 64 samples, which is
+the fastest drift the specification lets it follow. The side taps are not
+tracked, so their bounds come from the residual: below 3 the noise of the side
+weights raises it, and above 6 they take longer than one correlator round at
+the default four segments (20,480 samples) to settle after a clear. The reset
+value of both fields (10) lies above the range, so the host must write
+``STEP`` before it sets ``adapt_en``.
 
 STATUS
 ~~~~~~
