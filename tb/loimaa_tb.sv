@@ -518,6 +518,11 @@ module loimaa_tb;
       complain($sformatf("tests/cases/%s.cmd has no END within %0d commands", name, CMD_DEPTH));
     if (case_broken)
       finish_run(1'b0);
+
+    // Delay line reads (specification, "Delay line"): every legal stream is served in time
+    register_read(STATUS, data);
+    if (data[3])
+      complain($sformatf("case %s: STATUS.underrun set after %0d samples", name, rx_next));
     disable fork;
   endtask
 
