@@ -51,12 +51,7 @@ set core_polygon [list \
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site CoreSite
 
-# Tracks on the cells' grid, 0.48 across and 0.42 along the rows
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_routing_tracks
 
 # Core extent as the rows came out
 set row_boxes [lmap row [$block getRows] { $row getBBox }]
