@@ -84,9 +84,25 @@ ci-flow: $(RESULTS)/3_place.odb
 	    tail -1 $(RESULTS)/check_flow.log; \
 	done
 
-picture: $(RESULTS)/3_place.odb
-	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=runs/loimaa_place.png IMAGE_WIDTH=640 \
-	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture.log 2>&1
+# Pictures
+# They draw whatever build RESULTS holds and never start a stage, so a missing
+# DEF or GDS stops them instead of rebuilding the block.
+PICTURE_LOGS = build/pictures/$(DESIGN)
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+PICTURE_PLACE = $(PYTHON_EXE) scripts/picture_place.py --def $(RESULTS)/3_place.def \
+    $(addprefix --lef ,$(PICTURE_LEFS)) --title "$(DESIGN) placement"
+
+.PHONY: pictures
+pictures: picture picture-route
+
+picture:
+	@mkdir -p $(PICTURE_LOGS)
+	$(PICTURE_PLACE) --out runs/$(DESIGN)_place.png > $(PICTURE_LOGS)/place.log 2>&1 \
+	|| { tail -5 $(PICTURE_LOGS)/place.log; exit 1; }
+	$(PICTURE_PLACE) --out runs/$(DESIGN)_overview.png --width 640 --text-scale 1.5 --compact \
+	    > $(PICTURE_LOGS)/overview.log 2>&1 || { tail -5 $(PICTURE_LOGS)/overview.log; exit 1; }
+	@tail -1 $(PICTURE_LOGS)/place.log
 
 # Equivalence of the placed netlist, scan stitched and held off, against the RTL
 equivalence: $(RESULTS)/3_place.odb

@@ -63,6 +63,9 @@ scan-shift: $(RESULTS)/6_final.def
 scan-shift-broken: $(RESULTS)/6_final.def
 	! scripts/scan_shift --netlist $(RESULTS)/6_final.v --work $(RESULTS)/scan_shift_broken --break-chain 3
 
-picture-route: $(RESULTS)/6_final.def
-	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=runs/loimaa_route.png IMAGE_WIDTH=640 \
-	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(RESULTS)/picture_route.log 2>&1
+picture-route:
+	@mkdir -p $(PICTURE_LOGS)
+	$(PYTHON_EXE) scripts/picture_route.py --gds $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def \
+	    --title "$(DESIGN) routed" --layers-out runs/$(DESIGN)_route.png --detail-out runs/$(DESIGN)_route_detail.png \
+	    > $(PICTURE_LOGS)/route.log 2>&1 || { tail -5 $(PICTURE_LOGS)/route.log; exit 1; }
+	@tail -2 $(PICTURE_LOGS)/route.log

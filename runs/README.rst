@@ -100,3 +100,57 @@ strip. Revision B inherits the first. The same cells over the smaller L give
 area falls. The check reads no signal wire in the notch or the strip, in either
 revision, and the hand-made revision B above passed with its wires still there.
 Neither target has run on revision B's own layout.
+
+Pictures
+--------
+
+The layout pictures are drawn with KLayout's Python module by
+``scripts/picture_place.py`` and ``scripts/picture_route.py``. ``make
+pictures`` draws all four for the build in ``RESULTS`` and names them after
+``DESIGN``, so ``make pictures RESULTS=build/loimaa_revb DESIGN=loimaa_revb``
+will draw revision B. The rules read a finished build and never start a stage.
+The pictures below were drawn from ``build/loimaa``.
+
+===========================  ==========================================  ==========================================
+Picture                      Drawn from (SHA-256 prefix)                 Shows
+===========================  ==========================================  ==========================================
+``loimaa_place.png``         ``3_place.def`` (``bccbd58ae5dc``)          cell density in 20 um bins, SRAMs, signal
+                                                                         pins, the strip and the ``rx_capture``
+                                                                         region
+``loimaa_overview.png``      ``3_place.def`` (``bccbd58ae5dc``)          the same at 640 px with only the colour
+                                                                         bar, for the README
+``loimaa_route.png``         ``6_final.gds`` (``d2341cc13e4b``), made    one panel per metal layer from Metal1 to
+                             from ``6_final.def`` (``4916f6b92a69``)     TopMetal1, with the detail window boxed
+``loimaa_route_detail.png``  the same GDS                                a 40 x 22.5 um window from (1502, 449) um
+                                                                         with every metal and via layer
+===========================  ==========================================  ==========================================
+
+Density is the standard-cell area in a bin over the free row area there, which
+is the rows less the SRAMs and the placement blockages. Bins with less than a
+fifth of their area free, such as those under the SRAMs and their halos, are
+left white. In this build the median bin is at 58%, the 95th percentile at 72%
+and the fullest at 100%. The dark band just under the strip is the
+``rx_capture`` region (x 1416 to 2350 um, y 538 to 578 um), which holds only
+42 cells. The strip is outlined where the one-row placement blockages lie (x
+1406.0 to 2349.6 um, y 578.3 to 695.5 um), that is the band from 0.5 to 0.6 H
+moved down by the core margin onto the rows. Where there are no such
+blockages, as in revision B, nothing is outlined and the log says so. Signal
+pins are drawn as markers (130 on Metal2, 66 on Metal3). The supply pins are
+the TopMetal1 straps and are not marked.
+
+The routed pictures read the GDS, in which supply and signal wires share their
+layers, so both are drawn. The GDS was merged again from the same final DEF
+while the pictures were being made, and its SHA-256 prefix went from
+``da7dde90dce3`` to ``d2341cc13e4b``. The pictures drawn from the two are
+identical pixel for pixel. The detail window sits by default at 0.645 W and
+0.39 H, in the east leg under the strip where all six metal layers carry wires,
+and each layer is hatched so that the ones below show through. ``--detail``
+moves it.
+
+Revision B has no build yet, so neither script has drawn it. The placement
+script was run on a copy of the base's placed DEF with the notch edge moved to
+0.5 H and the strip blockages removed, and it drew the new L without a strip
+outline. The route script has read only the base's GDS. A missing input stops
+both, for example ``make pictures RESULTS=build/loimaa_revb
+DESIGN=loimaa_revb`` ends with ``picture_place: no
+build/loimaa_revb/3_place.def`` and a failed make.
