@@ -59,6 +59,7 @@ place: $(RESULTS)/3_place.odb
 
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
 
 # Checks
 check-floorplan: $(RESULTS)/3_place.odb
