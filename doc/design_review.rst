@@ -198,18 +198,24 @@ listed as a weakness of the design as it stands.
        noisy for the early/late balance, which no longer rises steadily with
        the echo's offset, so the tracker can step the wrong way (the fraction
        ran from 214 to 74 while the echo drifted up).
-     - None in the RTL yet. The interface gives a legal range of 3 to 6 for
-       both step fields at six taps. On the ``wraps`` stimulus with six seeds
-       the fraction fell while the echo drifted up at dense steps of 1 and 2
-       (every seed), and followed both drifts at 3 to 6. With a drift at the
-       tracker's full rate the lag stayed between 0.58 and 0.85 samples at 3
-       to 6, reached 1.15 at 7 and was still growing at 1.81 at 8. The reset
-       value of 10 lies outside the range: at a quarter of the full rate,
-       after 524,288 samples of settling, the lag grew with the drift to a
-       whole sample. Changing the reset value is open.
-     - ``wraps`` runs at a dense step of 4. The sweeps were run by hand on the
-       model and are not part of CI. No bench run covers the reset value yet,
-       since a drifting echo at that step is not followed.
+     - Closed. Both step fields now reset to 4, inside the legal range of 3
+       to 6 that the interface gives at six taps, an RTL change made for this
+       finding. The range comes from sweeps of the model. On the ``wraps``
+       stimulus with six seeds the fraction fell while the echo drifted up at
+       dense steps of 1 and 2 (every seed), and followed both drifts at 3 to
+       6. With a drift at the tracker's full rate the lag stayed between 0.58
+       and 0.85 samples at 3 to 6, reached 1.15 at 7 and was still growing at
+       1.81 at 8. At the old reset value of 10 and a quarter of the full
+       rate, after 524,288 samples of settling, the lag grew with the drift
+       to a whole sample.
+     - ``drift``: only ``CTRL`` written, an echo that drifts up two
+       samples at the tracker's full rate and back, every output bit-exact,
+       and ``DELAY`` read every 4,096 samples must follow the echo to within
+       one sample. Generated at the old reset value and played on the RTL
+       before the change, the same case matched every sample and failed on
+       the way down, where ``DELAY`` rose by two samples while the echo fell
+       by two. The sweeps were run by hand on the model and are not part of
+       CI.
    * - DR-17
      - minor
      - A static echo half a sample between taps settles near a fraction of 63

@@ -83,7 +83,7 @@ Address    Name             Type  Reset        Fields
                                                [2] ``track_en``, [3] ``corr_en``,
                                                [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
 0x02       ``DELAY``        RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
-0x03       ``STEP``         RW    0x00000A0A   [3:0] ``dense`` step exponent, legal 3 to 6,
+0x03       ``STEP``         RW    0x00000404   [3:0] ``dense`` step exponent, legal 3 to 6,
                                                [11:8] ``side`` step exponent, legal 3 to 6
 0x04       ``TRACK``        RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
 0x05       ``CORR``         RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
@@ -113,9 +113,9 @@ follow a drift at its full rate, one fraction step every 64 samples, which is
 the fastest drift the specification lets it follow. The side taps are not
 tracked, so their bounds come from the residual: below 3 the noise of the side
 weights raises it, and above 6 they take longer than one correlator round at
-the default four segments (20,480 samples) to settle after a clear. The reset
-value of both fields (10) lies above the range, so the host must write
-``STEP`` before it sets ``adapt_en``.
+the default four segments (20,480 samples) to settle after a clear. Both
+fields reset to 4, inside the range, so the host can set ``adapt_en`` without
+writing ``STEP`` first.
 
 STATUS
 ~~~~~~

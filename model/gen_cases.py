@@ -19,6 +19,7 @@ OP_WRITE = 0x01
 OP_READ = 0x02
 OP_STREAM = 0x03
 OP_IDLE = 0x04
+OP_FOLLOW = 0x05
 
 COMPARE = 1 << 16
 ALTERNATE = 1 << 17
@@ -158,6 +159,10 @@ class Session:
 
     def idle(self, cycles):
         self.commands.append((OP_IDLE, 0, cycles, 0))
+
+    def follow(self, drift, tolerance, phase_end=False):
+        """A tracking mark on the DELAY read before it; drift in 1/256 sample since the last mark."""
+        self.commands.append((OP_FOLLOW, int(phase_end), drift & ALL, tolerance))
 
     def outputs(self):
         return np.array(self.model.out_i) + 1j * np.array(self.model.out_q)
@@ -477,6 +482,89 @@ def case_wraps(taps):
     return session
 
 
+def follow_misses(commands):
+    """The bench's rule for tracking marks, applied to the commands and the model's reads."""
+    misses = []
+    count = 0
+    total = None
+    marks = []
+    drifted = 0
+    phase = None
+    for op, address, value, argument in commands:
+        if op == OP_STREAM:
+            count += value
+            total = None
+        elif op == OP_READ and address == lm.ADDR_DELAY:
+            total = (value & 0x1FF) * 256 + (value >> 16 & 0xFF)
+        elif op == OP_FOLLOW:
+            name = f"mark {len(marks)} at sample {count}"
+            if total is None:
+                misses.append(f"{name}: no DELAY read since the last stream")
+                continue
+            if not marks:
+                marks.append((total, count))
+                phase = (total, 0)
+                continue
+            drift = lm.signed(value, 32)
+            drifted += drift
+            moved = total - marks[-1][0]
+            if abs(moved) > (count - marks[-1][1]) // lm.TRACK_BLOCK + 1:
+                misses.append(f"{name}: moved {moved} in {count - marks[-1][1]} samples")
+            if abs(total - marks[0][0] - drifted) > argument:
+                misses.append(f"{name}: moved {total - marks[0][0]} since mark 0, the echo {drifted}")
+            phase = (phase[0], phase[1] + drift)
+            if address:
+                phase_moved = total - phase[0]
+                if phase[1] and phase_moved * phase[1] <= 0:
+                    misses.append(f"{name}: moved {phase_moved} over a drift of {phase[1]}")
+                phase = (total, 0)
+            marks.append((total, count))
+    return misses
+
+
+def drift_session(taps):
+    rng = np.random.default_rng(1212)
+    lead = 1
+    hold = 8192
+    # two samples at the tracker's full rate, one fraction step per block
+    ramp = 2 * 256 * lm.TRACK_BLOCK
+    start = lm.DELAY_MIN + taps // 2
+    top = start + 2
+    ends = np.cumsum([hold, ramp, hold, ramp, hold])
+    samples = int(ends[-1])
+    pieces = [(0, start), (ends[0], (start, top)), (ends[1], top), (ends[2], (top, start)), (ends[3], start)]
+    ref_i, ref_q, ref = reference(rng, samples + lead)
+    path = piecewise_delay(len(ref), pieces)
+    echo = 0.35 * np.exp(1.3j) * delayed(ref, path)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("drift", ref_i, ref_q, rx_i, rx_q, lead, taps)
+    session.extras.update(echo=echo[:samples], other=other, path=path[:samples])
+
+    # every register but CTRL keeps its reset value
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
+    session.stream_to(hold)
+    session.read(lm.ADDR_DELAY)
+    session.follow(0, 256)
+    mark = hold
+    for sample in range(hold + 4096, samples + 1, 4096):
+        session.stream_to(sample)
+        session.read(lm.ADDR_DELAY)
+        session.follow(int(round((path[sample] - path[mark]) * 256)), 256, phase_end=sample in ends)
+        mark = sample
+    session.read_status()
+    session.read_weights()
+    return session
+
+
+def case_drift(taps):
+    """The reset STEP and TRACK with an echo drifting up two samples and back at the tracker's full rate."""
+    session = drift_session(taps)
+    misses = follow_misses(session.commands)
+    if misses:
+        raise RuntimeError("drift: " + "; ".join(misses))
+    return session
+
+
 def case_window(taps):
     """Smallest delay and side taps at the edges of the written window, aligned streams."""
     rng = np.random.default_rng(707)
@@ -767,6 +855,7 @@ CASES = {
     "corr_static16": case_corr_static16,
     "farrow_steps": case_farrow_steps,
     "wraps": case_wraps,
+    "drift": case_drift,
     "window": case_window,
     "registers": case_registers,
     "saturation": case_saturation,

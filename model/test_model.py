@@ -197,6 +197,22 @@ def test_committed_case_matches_the_model(name, tmp_path):
         assert committed == read_words(os.path.join(tmp_path, name + suffix))
 
 
+def test_drift_case_follows_the_echo():
+    assert gen_cases.follow_misses(gen_cases.build("drift").commands) == []
+
+
+def test_follow_rule_fails_at_the_old_step_reset(monkeypatch):
+    monkeypatch.setattr(lm, "RESET_STEP", 0x00000A0A)
+    misses = gen_cases.follow_misses(gen_cases.drift_session(lm.DEFAULT_DENSE_TAPS).commands)
+    assert any("over a drift of -512" in miss for miss in misses)
+
+
+def test_follow_rule_fails_on_a_reversed_drift():
+    commands = [(op, flag, (-lm.signed(value, 32)) & gen_cases.ALL if op == gen_cases.OP_FOLLOW else value, mask)
+                for op, flag, value, mask in gen_cases.build("drift").commands]
+    assert gen_cases.follow_misses(commands)
+
+
 def test_a_corrupted_expected_output_is_caught(tmp_path):
     gen_cases.build("workload").save(tmp_path)
     path = os.path.join(tmp_path, "workload.exp")

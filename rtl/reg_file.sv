@@ -131,8 +131,8 @@ module reg_file #(
       delay_bulk <= BULK_MIN;
       delay_frac <= '0;
       step_wr <= 1'b0;
-      step_dense <= 4'd10;
-      step_side <= 4'd10;
+      step_dense <= 4'd4;
+      step_side <= 4'd4;
       track_wr <= 1'b0;
       track_threshold <= 8'h20;
       side_wr <= '0;

@@ -85,7 +85,7 @@ module sample_control #(
   } sample_t;
 
   // bulk, frac, effective, in_window, pushes, enables, clear, steps
-  localparam sample_t RESET_SAMPLE = {BULK_MIN, 8'd0, 36'd0, 4'hF, 3'd1, 5'd0, 1'b0, 4'd10, 4'd10};
+  localparam sample_t RESET_SAMPLE = {BULK_MIN, 8'd0, 36'd0, 4'hF, 3'd1, 5'd0, 1'b0, 4'd4, 4'd4};
 
   // Host writes waiting for their sample
   logic [4:0] write_tag;
@@ -269,7 +269,7 @@ module sample_control #(
   } update_t;
 
   localparam shown_t RESET_SHOWN = {BULK_MIN, 8'd0, 36'd0, 1'b0};
-  localparam update_t RESET_UPDATE = {4'hF, 1'b0, 1'b0, 1'b0, 4'd10, 4'd10};
+  localparam update_t RESET_UPDATE = {4'hF, 1'b0, 1'b0, 1'b0, 4'd4, 4'd4};
 
   shown_t  lead_shown;
   update_t lead_update;

@@ -346,7 +346,7 @@ module loimaa_tb;
       op = cmd_mem[i][79:72];
       count = cmd_mem[i][63:32];
       arg = cmd_mem[i][31:0];
-      if (op == 8'h00 || op > 8'h04)
+      if (op == 8'h00 || op > 8'h05)
         break;
       if (op == 8'h01 || op == 8'h02)
         transfers += 1.0;
@@ -461,6 +461,58 @@ module loimaa_tb;
     end
   endtask
 
+  // Tracking marks: a FOLLOW command judges the DELAY read just before it, as 256 D + F, against the echo's
+  // drift since the previous mark, which the case gives in 1/256 sample
+  int   follow_marks;
+  int   follow_first;
+  int   follow_last;
+  int   follow_last_sample;
+  int   follow_drift;
+  int   follow_phase_start;
+  int   follow_phase_drift;
+  int   delay_total;
+  logic delay_fresh;
+
+  task automatic follow_mark(input int line, input logic phase_end, input int drift, input int tolerance);
+    int moved;
+    int phase_moved;
+    int blocks;
+    if (!delay_fresh) begin
+      complain($sformatf("command %0d: FOLLOW with no read of DELAY since the last STREAM", line));
+      case_broken = 1'b1;
+      return;
+    end
+    if (follow_marks > 0) begin
+      moved = delay_total - follow_last;
+      blocks = (rx_next - follow_last_sample) / 64 + 1;
+      follow_drift += drift;
+      follow_phase_drift += drift;
+      if (moved > blocks || moved < -blocks)
+        complain($sformatf("mark %0d at sample %0d: the tracker moved %0d/256 in %0d samples", follow_marks,
+                           rx_next, moved, rx_next - follow_last_sample));
+      if (delay_total - follow_first - follow_drift > tolerance
+          || follow_first + follow_drift - delay_total > tolerance)
+        complain($sformatf("mark %0d at sample %0d: DELAY moved %0d/256 since mark 0, the echo %0d/256 (limit %0d)",
+                           follow_marks, rx_next, delay_total - follow_first, follow_drift, tolerance));
+      if (phase_end) begin
+        phase_moved = delay_total - follow_phase_start;
+        if ((follow_phase_drift > 0 && phase_moved <= 0) || (follow_phase_drift < 0 && phase_moved >= 0))
+          complain($sformatf("mark %0d at sample %0d: DELAY moved %0d/256 while the echo drifted %0d/256",
+                             follow_marks, rx_next, phase_moved, follow_phase_drift));
+      end
+      $display("follow mark %0d at sample %0d: DELAY moved %0d/256 since mark 0, the echo %0d/256", follow_marks,
+               rx_next, delay_total - follow_first, follow_drift);
+    end else
+      follow_first = delay_total;
+    if (follow_marks == 0 || phase_end) begin
+      follow_phase_start = delay_total;
+      follow_phase_drift = 0;
+    end
+    follow_last = delay_total;
+    follow_last_sample = rx_next;
+    follow_marks++;
+  endtask
+
   task automatic play_case(input string name, inout logic workload_seen);
     logic [7:0]  op;
     logic [7:0]  address;
@@ -487,6 +539,9 @@ module loimaa_tb;
     ref_next = 0;
     lead_known = 1'b0;
     ended = 1'b0;
+    follow_marks = 0;
+    follow_drift = 0;
+    delay_fresh = 1'b0;
     for (int line = 0; line < CMD_DEPTH && !case_broken && !ended; line++) begin
       op = cmd_mem[line][79:72];
       address = cmd_mem[line][71:64];
@@ -500,13 +555,19 @@ module loimaa_tb;
           if ((data & arg) != (value & arg))
             complain($sformatf("command %0d: register 0x%h reads %h, expected %h (mask %h) after %0d samples",
                                line, address, data, value, arg, rx_next));
+          if (address == DELAY) begin
+            delay_total = int'(data[8:0]) * 256 + int'(data[23:16]);
+            delay_fresh = 1'b1;
+          end
         end
         8'h03: begin
+          delay_fresh = 1'b0;
           play_stream(int'(value), arg);
           if (arg[18])
             workload_seen = 1'b1;
         end
         8'h04: repeat (int'(value)) @(posedge clk);
+        8'h05: follow_mark(line, address[0], int'(value), int'(arg));
         default: begin
           complain($sformatf("command %0d: unknown operation %h", line, op));
           case_broken = 1'b1;
@@ -564,8 +625,8 @@ module loimaa_tb;
     shadow_enables = 5'd0;
     shadow_bulk = 9'd16;
     shadow_frac = 8'd0;
-    shadow_step_dense = 4'd10;
-    shadow_step_side = 4'd10;
+    shadow_step_dense = 4'd4;
+    shadow_step_side = 4'd4;
     shadow_threshold = 8'h20;
     shadow_segments = 5'd4;
     shadow_corr_threshold = 16'h0200;
