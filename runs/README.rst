@@ -154,3 +154,53 @@ outline. The route script has read only the base's GDS. A missing input stops
 both, for example ``make pictures RESULTS=build/loimaa_revb
 DESIGN=loimaa_revb`` ends with ``picture_place: no
 build/loimaa_revb/3_place.def`` and a failed make.
+
+Hand-off views
+--------------
+
+``make views`` built the base's views into ``build/handoff/loimaa/`` in about
+12 seconds with ``FLOW_THREADS=4``, from the DEF that the base's full sign-off
+run judged (SHA-256 prefix ``4916f6b92a69``, verdict PASS). The three timing
+sessions reported the worst slack of the views' own timing, close to
+sign-off's figures for the same layout:
+
+======  ===============  ==============  ===============  ==============
+Corner  Setup, views     Setup, signoff  Hold, views      Hold, signoff
+======  ===============  ==============  ===============  ==============
+slow    +0.12 ns         +0.117 ns       +0.32 ns         +0.337 ns
+typ     +1.73 ns         +1.703 ns       +0.17 ns         +0.186 ns
+fast    +2.44 ns         +2.429 ns       +0.09 ns         +0.095 ns
+======  ===============  ==============  ===============  ==============
+
+``make check-views`` then passed all 26 checks of ``scripts/check_views`` on
+the base and failed on revision B, whose build had no final files:
+``views: /work/main/build/loimaa_revb/6_final.gds is missing; loimaa_revb must
+be routed and signed off first``.
+
+The check was seen to fail on bad inputs, each written to ``/tmp``:
+
+==============================================  ====  ===========================================================
+Input                                           Exit  Lines that failed
+==============================================  ====  ===========================================================
+LEF with ``rx_i[3]`` moved 10 um along the      1     ``LEF pin shapes: 1 differ: rx_i[3] (+10, +0) um``,
+notch edge                                            ``LEF pins clear of obstructions: covered: rx_i[3]``
+LEF with one ``RECT`` turned into an unknown    1     ``parse: ...:2356: unread statement RECTANGLE 1783.1 707.2 ;``
+statement
+Typical Liberty cut off at 300,000 bytes        1     ``parse: ...loimaa_typ.lib: Liberty: values( never closes``
+==============================================  ====  ===========================================================
+
+Revision B's path was tried on a hand-made stand-in, the base's final DEF
+with the notch edge moved to 590 um and the received pins moved down to it,
+read into a database in ``build/views_helper/revb_try/``. The LEF script drew
+the L with the new notch, and the check passed every LEF, pin and outline
+line against that DEF. It failed only its sign-off record line, as it should,
+since no sign-off run judged that DEF. The base's LEF checked against the same
+DEF failed the outline, the 33 received pins (each 118 um off) and the
+obstructions, which then reached outside the outline.
+
+A slow model written once without the SDC's derates, outside ``make views``,
+kept the same clock insertion delays and clock to output arcs, and its input
+checks were 0.1 to 0.2 ns lower. The hand-off models therefore carry the
+block's derates on their checks only. The typical and fast views and revision
+B's views have not been compared against any other timer, and the LEF has not
+been read by a chip-level placer or router.
