@@ -325,8 +325,9 @@ It is an ECO on the routed base with the same logic. The received pins keep
 their x positions, order, layer and size and move down to the new edge. Every
 other pin, the supply straps (which already end below the strip), the SRAMs,
 the constraints and the port budgets stay as they are, and the level is to be
-signed off under the same limits. The LEF keeps the same ``SIZE`` and draws the new L
-on ``OVERLAP``.
+signed off under the same limits. The LEF keeps the same ``SIZE`` and draws
+the new L on ``OVERLAP``. The design keeps the name ``loimaa`` in the ECO's
+files, so a chip that used both levels would have to rename one.
 
 The views of revision B come from ``make views-loimaa_revb`` once
 ``build/loimaa_revb/`` holds its signed-off layout, and ``make views`` fails

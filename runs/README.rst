@@ -198,6 +198,15 @@ since no sign-off run judged that DEF. The base's LEF checked against the same
 DEF failed the outline, the 33 received pins (each 118 um off) and the
 obstructions, which then reached outside the outline.
 
+Revision B's ECO then wrote its final files into ``build/loimaa_revb/``
+(16:07 build, DEF SHA-256 prefix ``f29456b01baa``), but no sign-off run has judged
+them yet. ``make views-loimaa_revb`` and ``make pin-table-loimaa_revb``
+therefore stop, because ``build/signoff/loimaa_revb/report.json`` is missing. The
+LEF script run by hand on that database (into ``build/views_helper/revb_real/``)
+gave the L with its notch floor at 590 um, and its outline, all 198 pins and
+its obstructions matched that DEF. The design is still named ``loimaa`` there,
+and a trial pin table placed the 33 received pins at the base's x positions.
+
 A slow model written once without the SDC's derates, outside ``make views``,
 kept the same clock insertion delays and clock to output arcs, and its input
 checks were 0.1 to 0.2 ns lower. The hand-off models therefore carry the
