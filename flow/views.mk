@@ -17,7 +17,7 @@ $(foreach level,$(HANDOFF_LEVELS),check-views-$(level)): check-views-%: views-%
 	scripts/check_views --design $* --views build/handoff/$* --def build/$*/6_final.def --signoff build/signoff/$*
 
 HANDOFF = build/handoff/$(DESIGN)
-HANDOFF_WORK = build/views_helper/$(DESIGN)
+HANDOFF_WORK = build/handoff/.work/$(DESIGN)
 SIGNOFF_RESULTS = build/signoff/$(DESIGN)
 
 # Sources

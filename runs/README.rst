@@ -191,20 +191,20 @@ Typical Liberty cut off at 300,000 bytes        1     ``parse: ...loimaa_typ.lib
 
 Revision B's path was tried on a hand-made stand-in, the base's final DEF
 with the notch edge moved to 590 um and the received pins moved down to it,
-read into a database in ``build/views_helper/revb_try/``. The LEF script drew
-the L with the new notch, and the check passed every LEF, pin and outline
-line against that DEF. It failed only its sign-off record line, as it should,
+read into a database of its own. The LEF script drew the L with the new
+notch, and the check passed every LEF, pin and outline line against that
+DEF. It failed only its sign-off record line, as it should,
 since no sign-off run judged that DEF. The base's LEF checked against the same
 DEF failed the outline, the 33 received pins (each 118 um off) and the
 obstructions, which then reached outside the outline.
 
 Revision B's ECO then wrote its final files into ``build/loimaa_revb/``
-(16:07 build, DEF SHA-256 prefix ``f29456b01baa``), but no sign-off run has judged
-them yet. ``make views-loimaa_revb`` and ``make pin-table-loimaa_revb``
-therefore stop, because ``build/signoff/loimaa_revb/report.json`` is missing. The
-LEF script run by hand on that database (into ``build/views_helper/revb_real/``)
-gave the L with its notch floor at 590 um, and its outline, all 198 pins and
-its obstructions matched that DEF. The design is still named ``loimaa`` there,
+(16:07 build, DEF SHA-256 prefix ``f29456b01baa``), but no sign-off run has
+judged them yet. ``make views-loimaa_revb`` and ``make pin-table-loimaa_revb``
+therefore stop, because ``build/signoff/loimaa_revb/report.json`` is
+missing. The LEF script, run by hand on that database, gave the L with its
+notch floor at 590 um, and its outline, all 198 pins and its obstructions
+matched that DEF. The design is still named ``loimaa`` there,
 and a trial pin table placed the 33 received pins at the base's x positions.
 
 A slow model written once without the SDC's derates, outside ``make views``,
