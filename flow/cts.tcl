@@ -272,12 +272,13 @@ dict for {name domain} $sram_pins {
 # Hold into the SRAMs needs 0.1 ns more than the rest, which the macros'
 # clock pins get as uncertainty.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+set_clock_uncertainty -hold 0.13 [input_port_flops]
 
 # The routes round the SRAM rows and sign-off's slow extraction take about
 # 0.25 ns from the tree's slack, which we keep in hand here.
 repair_design
 repair_timing -setup -setup_margin 0.25 -skip_pin_swap
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.06
 clock_cells_out_of_strip
 detailed_placement
 optimize_mirroring

@@ -32,12 +32,13 @@ set_max_transition 0.6 [current_design]
 # rounds of repair on the new routes swung between -0.9 and -4.8 ns without
 # settling, so we make one.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+set_clock_uncertainty -hold 0.13 [input_port_flops]
 
 proc repair_on_routes {setup_margin args} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin 0.03
+    repair_timing -hold -hold_margin 0.06
     clock_cells_out_of_strip
     detailed_placement
     global_route -end_incremental {*}$args

@@ -36,6 +36,39 @@ proc make_routing_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# First flops behind the input ports
+# Each data input reaches its first flop through its port buffer, and
+# perhaps a gate, with no minimum delay outside the block. Sign-off met the
+# shortest of these paths (scan_in and rx_i) by little more than the
+# repair's 0.03 ns, so those flops' clock pins get 0.08 ns more hold
+# uncertainty and the repair keeps that much more in hand.
+proc input_port_flops {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in {clk reg_clk rst_n reg_rst_n scan_en test_mode}} continue
+        set nets [list [$bterm getNet]]
+        for {set next 0} {$next < [llength $nets]} {incr next} {
+            foreach iterm [[lindex $nets $next] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[[$inst getMaster] isSequential]} {
+                    dict set pins [$inst getName] 1
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lmap name [dict keys $pins] { get_pins $name/CLK }]
+}
+
 proc read_stage {name} {
     read_db $::results/$name.odb
     read_sdc $::env(SDC_FILE)

@@ -1,7 +1,8 @@
 # Clock cells out of the revision B strip
 
-# The strip is the extent of the floorplan's one-row blockages under the
-# notch. A clock cell there moves to the same x, two rows below the strip and
+# The strip runs from the lowest of the floorplan's one-row blockages under
+# the notch up to the highest row east of them, one row above the last
+# blockage. A clock cell there moves to the same x, two rows below the strip and
 # below any region that lies there, such as the received capture, which would
 # push it back; the next legalization settles it.
 proc clock_cells_out_of_strip {} {
@@ -19,6 +20,12 @@ proc clock_cells_out_of_strip {} {
     }
     if {$strip_top < $strip_bottom} {
         error "no strip blockages in the floorplan"
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > $strip_west && [$box yMin] >= $strip_bottom} {
+            set strip_top [expr {max($strip_top, [$box yMax])}]
+        }
     }
     set moved 0
     foreach net [$block getNets] {
