@@ -362,10 +362,49 @@ proc changed_cells {} {
     return $changed
 }
 
+# A moved cell can now drive a wire up to a few hundred microns long with the
+# drive strength that its short net had. Where such a driver is on a path
+# that misses the margin and its output slews over 0.25 ns, it takes the next
+# drive strength of its cell, or a buffer beside it where the cell has none;
+# the repair, held by its own costs, leaves many of them as they are.
+proc size_up_slow_drivers {nets margin} {
+    set db [ord::get_db]
+    set sized 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        if {[get_property $pin slack_max] >= $margin || [get_property $pin slew_max] < 0.25} continue
+        if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family strength]} continue
+        set stronger_master ""
+        foreach stronger {2 4 8} {
+            if {$stronger > $strength && [$db findMaster ${family}_$stronger] ne "NULL"} {
+                set stronger_master ${family}_$stronger
+                break
+            }
+        }
+        if {$stronger_master ne ""} {
+            replace_cell [$inst getName] $stronger_master
+        } elseif {![$net isDoNotTouch]} {
+            lassign [$inst getLocation] x y
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+                -buffer_name eco_drive -net_name eco_drive
+        } else {
+            continue
+        }
+        incr sized
+    }
+    return $sized
+}
+
 proc repair_round {round margin} {
     set before [changed_cells]
     remove_fill
     global_route -start_incremental
+    puts "Routed repair, round $round: [size_up_slow_drivers [dict values $::touched] $margin] drivers sized up or buffered"
     repair_design
     repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_size_down -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -sequence sizeup,buffer
     repair_timing -hold -hold_margin 0.03

@@ -17,12 +17,12 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pin_order", "pins"]
-except = ["rx_*", "clkbuf_leaf_728_clock_free"]
-reason = "the received pins move to the notch's new lower edge, each at its own x; the one clock buffer that stood in the strip's top row, which the base's strip blockages did not cover, moves below the strip with the strip's cells"
+except = ["rx_*"]
+reason = "the received pins move to the notch's new lower edge, each at its own x and in the base's order"
 
-# Moved share: base instances moved or removed, over the base's 153,583
-# instances, fill included
+# Moved share: base instances moved or removed, over the base's 152,107
+# instances, fill included (flow/eco.tcl reports the same count)
 [[goal]]
 figure = "moved_share"
-value = "(cells_moved + cells_removed) / 153583.0"
+value = "(cells_moved + cells_removed) / 152107.0"
 max = 0.15
