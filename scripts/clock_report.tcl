@@ -1,4 +1,5 @@
-# Skew and insertion delay at the registers, per clock and corner, of STAGE in the mode of SDC_FILE
+# Skew and insertion delay at the registers, per clock and corner, of STAGE in the mode of SDC_FILE,
+# on sign-off's parasitics where PARASITICS_DIR names them
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -6,7 +7,11 @@ read_stage $::env(STAGE)
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 set block [ord::get_db_block]
 
-if {[string match 5_* $::env(STAGE)] || [string match 6_* $::env(STAGE)]} {
+if {[info exists ::env(PARASITICS_DIR)]} {
+    # Sign-off's own parasitics, one file a corner
+    read_spef -corner slow $::env(PARASITICS_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(PARASITICS_DIR)/fast_1p32V_m40C.spef
+} elseif {[string match 5_* $::env(STAGE)] || [string match 6_* $::env(STAGE)]} {
     extract_wires $results/$::env(STAGE)_clock_report.spef
 } else {
     estimate_parasitics -placement
@@ -58,6 +63,23 @@ foreach clock {clk reg_clk} {
     }
 }
 
+# Setup slack of each SRAM's read and write paths at the slow corner, which
+# the SRAMs' early clock serves
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set read [find_timing_paths -from [get_pins $name/A_DOUT*] -path_delay max -group_path_count 1]
+    set write [find_timing_paths -to [get_pins "$name/A_DIN* $name/A_ADDR* $name/A_WEN $name/A_MEN $name/A_REN"] \
+        -path_delay max -group_path_count 1]
+    if {![llength $read] || ![llength $write]} {
+        puts "FAIL: no read or write path of $name"
+        incr failures
+        continue
+    }
+    puts [format "Clock report %s SRAM %s: read slack %.3f ns, write slack %.3f ns" $mode $name \
+        [get_property [lindex $read 0] slack] [get_property [lindex $write 0] slack]]
+}
+
 # Fanout and strip of the clock nets
 set strip_bottom 1e12
 set strip_top -1e12
@@ -69,6 +91,12 @@ foreach blockage [$block getBlockages] {
     set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
     set strip_top [expr {max($strip_top, [$box yMax])}]
     set strip_west [expr {min($strip_west, [$box xMin])}]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $strip_west && [$box yMin] >= $strip_bottom} {
+        set strip_top [expr {max($strip_top, [$box yMax])}]
+    }
 }
 set clock_nets 0
 foreach net [$block getNets] {
