@@ -118,12 +118,28 @@ set core_polygon [list $core_margin $core_margin \
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site CoreSite
 cut_rows -halo_width_x 20.0 -halo_width_y 20.0
 make_routing_tracks
+
+# The row that straddles the new core edge under the notch comes out whole,
+# two microns above that edge, so it ends at the west leg like the rows above.
 set row_end 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] > [dbu $core_notch_y]} {
+    if {[$box yMax] > [dbu $core_notch_y] && [$box xMax] <= [dbu $core_notch_x]} {
         set row_end [expr {max($row_end, [$box xMax])}]
     }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $core_notch_y] || [$box xMax] <= $row_end} continue
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set sites [expr {($row_end - $x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
 }
 
 # Supply
