@@ -673,12 +673,35 @@ Revision B
 ----------
 
 Revision B drops the notch's lower edge by a tenth of the block's height,
-which raises utilization to about 55%, and no macro may sit in the strip. It
-is an ECO on the routed base with unchanged logic. It removes the strip's rows,
-legalizes only the cells that lay in the strip, moves the received pins to the
-new edge in the same order, removes the strip's rails and Metal5 straps, and
-reroutes the nets it touched. SRAMs and clock buffers outside the strip stay,
-moved registers keep their clock leaf nets, and at most 15% of instances move.
-All other pins keep their positions. The ECO writes the pin and moved-instance
-report, is proved equivalent to the base, and is signed off under the same
-limits.
+from 0.6 H to 0.5 H (708 to 590 um), and no macro may sit in the strip that
+this takes from the block. The logic is unchanged, so there is no functional
+patch. The ECO (``flow/eco.tcl``) works on the base's routed database and
+writes its own build:
+
+* It removes the strip's fill, the base's strip blockages and the strip's
+  feed (its Metal5 and Metal4 straps and their vias), sets the new outline and
+  rows, and trims the Metal1 rails of the rows that now end at the west leg.
+* Each received pin moves straight down to the new edge at its own x, so the
+  order along the edge is the base's. Every other pin stays.
+* The strip's cells are placed folded down about the strip's lower edge at
+  half scale, into the band under the strip that held only the received
+  path's first registers, and legalized with every other cell locked.
+* Nets with a moved pin or cell, or with a wire in the band that left the die,
+  lose their wires and are routed again; all other wiring stays.
+* Fill comes out while cells move, and each base fill cell goes back under
+  its name and in its place wherever it still fits.
+* Where a moved driver now slews over 0.25 ns on a path that misses the
+  margin, it is sized up or buffered, and a repair that only sizes up and
+  buffers closes the rest.
+
+SRAMs and clock cells keep their places, and moved registers keep their clock
+leaf nets. The ECO writes the pin and moved-instance report, which counts the
+moved share both over every instance and without fill cells, against 15%.
+Revision B is proved equivalent to the base and signed off under the same
+limits, with a ``[frozen]`` table that keeps the base's ports, logic, clock
+tree and pins, the received pins aside.
+
+Measured on the outline's own basis (synthesized cells and the SRAMs over the
+L, as at RTL freeze), the new L is 54.8% full. Placed and routed, with scan,
+the tree and repair, the floorplan check reads 62.8%, against 59.6% for the
+base.
