@@ -65,8 +65,7 @@
       "+test=corr_static",
       "+test=corr_static16",
       "+test=farrow_steps",
-      "+test=wraps",
-      "+test=drift",
+      "+test=wraps +then=drift",
       "+test=window +then=burst",
       "+test=registers",
       "+test=saturation +corr_stop=1",

@@ -664,10 +664,32 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters on the south edge and a buffered trunk takes it to the centre
-of the L before the tree. The SRAM clock pins hang on an earlier branch, 0.3 to
-0.5 ns ahead of the registers, because their read paths bind. Every clock net
-keeps the kit's fanout limit of 8. ``reg_clk`` has its own small tree near the
-south edge.
+of the L before the tree. The SRAM clock pins hang on an earlier branch,
+because their read paths bind. Every clock net keeps the kit's fanout limit
+of 8. ``reg_clk`` has its own small tree near the south edge.
+
+The plan gave the SRAMs a lead of 0.3 to 0.5 ns as the means to close their
+read paths. The tree and the routes give less to the correlator's banks. On
+sign-off's slow-corner parasitics of the routed base, the SRAM clocks lead
+the mean arrival at the ``clk`` registers as follows, and the lead is enough:
+every read path keeps 0.53 ns of setup slack or more at the slow corner, and
+every write path 0.31 ns or more (``make clock-report`` with
+``PARASITICS_DIR``, recorded in the closure record of both revisions).
+
+================================  =========  ==========  ===========
+SRAM                              Lead (ns)  Read (ns)   Write (ns)
+================================  =========  ==========  ===========
+Correlator working array A0       0.26       0.53        1.15
+Correlator working array A1       0.16       0.68        1.03
+Correlator working array B0       0.12       0.91        1.42
+Correlator working array B1       0.10       1.25        1.63
+Cross-spectrum 0                  0.20       0.93        3.02
+Cross-spectrum 1                  0.11       0.89        2.99
+Delay line                        0.44       1.04        0.31
+================================  =========  ==========  ===========
+
+Read and write are the worst setup slacks of the paths out of and into each
+SRAM at the slow corner, with the 0.22 ns of uncertainty and 5% OCV.
 
 Revision B
 ----------
