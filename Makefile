@@ -143,18 +143,26 @@ FORCE:
 ci:
 	scripts/run_ci.sh
 
-# The whole block from a clean checkout: every stage to GDS, the sign-off
-# command, then the checks of our own. The command's verdict is its last line;
-# it exits 0 while every failure is on the pending list. Our checks run
-# whatever the verdict, and the target fails if the command or any of them
-# fails.
-OWN_CHECKS = check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count
+# Both levels from a clean checkout: the base to GDS and its sign-off, then
+# revision B by the ECO on it and its sign-off, then the hand-off views and
+# the checks of our own on both. The command's verdict is its last line; it
+# exits 0 while every failure is on the pending list. Our checks run whatever
+# the verdicts, and the target fails if a command or any check fails. A check
+# marked @revb runs on revision B's build.
+OWN_CHECKS = check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
+    check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
 signoff: backend
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory revb || status=1; \
+	signoff run signoff/$(REVB).toml -j $(FLOW_THREADS) --out build/signoff/$(REVB) || status=1; \
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed="$$failed $$check"; status=1; }; \
+	    case $$check in \
+	    *@revb) $(MAKE) --no-print-directory $${check%@revb} RESULTS=$(REVB_RESULTS) ECO_BASE=$(RESULTS) \
+	                || { failed="$$failed $$check"; status=1; } ;; \
+	    *) $(MAKE) --no-print-directory $$check || { failed="$$failed $$check"; status=1; } ;; \
+	    esac; \
 	done; \
 	echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
 	exit $$status
