@@ -1,17 +1,33 @@
 name,figure,value
-loimaa,bench_cycles,25965
+loimaa,bench_cycles,26031
 loimaa,bench_latency_cycles,3
 loimaa,bench_output_interval_cycles,4
-loimaa,cell_area_um2,973972
+loimaa,cell_area_um2,961797
 loimaa,core_area_um2,2.70608e+06
 loimaa,die_area_um2,2.7848e+06
 loimaa,excepted_endpoints,12178
 loimaa,exceptions,10
-loimaa,hold_slack_ns,0.095083
+loimaa,hold_slack_ns,0.108334
 loimaa,max_delays_ns,27.299
 loimaa,period_ns,7.299
-loimaa,power_mw,68.648
-loimaa,setup_slack_ns,0.117265
-loimaa,synth_cells,59995
+loimaa,power_mw,68.4901
+loimaa,setup_slack_ns,0.227148
+loimaa,synth_cells,59652
 loimaa,timed_endpoints,36776
-loimaa,wire_length_um,3.66339e+06
+loimaa,wire_length_um,3.63412e+06
+loimaa_revb,bench_cycles,26031
+loimaa_revb,bench_latency_cycles,3
+loimaa_revb,bench_output_interval_cycles,4
+loimaa_revb,cell_area_um2,966126
+loimaa_revb,core_area_um2,2.70608e+06
+loimaa_revb,die_area_um2,2.7848e+06
+loimaa_revb,excepted_endpoints,12178
+loimaa_revb,exceptions,10
+loimaa_revb,hold_slack_ns,0.103781
+loimaa_revb,max_delays_ns,27.299
+loimaa_revb,period_ns,7.299
+loimaa_revb,power_mw,69.1148
+loimaa_revb,setup_slack_ns,0.277728
+loimaa_revb,synth_cells,59652
+loimaa_revb,timed_endpoints,36776
+loimaa_revb,wire_length_um,3.63945e+06

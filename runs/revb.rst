@@ -1,0 +1,97 @@
+Both revisions: the base's open items and revision B by ECO
+============================================================
+
+This record follows the base from its signed-off layout of commit f0058ca
+through three changes, and revision B from its first ECO to sign-off. Every
+build is ``make backend`` (or ``make revb``) at the default six threads.
+
+Router markers at the received pins
+-----------------------------------
+
+The flow's router reported 33 markers, one for each ``rx_*`` pin, all of the
+same kind::
+
+  violation type: Short
+    srcs: net:rx_i[15] obstruction:
+    bbox = (1468.7000, 707.9990) - (1468.9000, 708.0010) on Layer Metal2
+
+The database models the L as its bounding box with a system blockage on every
+layer over the notch, and the router reads a pin shape that ends on the notch
+edge as a short to that blockage. Pins moved 10 nm inside had given spacing
+markers instead. Around each pin on the notch edge the blockage now steps
+back by the layer's spacing (``clear_notch_pins`` in ``flow/setup.tcl``,
+called before the detailed route and again by the ECO on the new edge), so a
+pocket of exactly that spacing stays free and no wire can reach past the
+edge. The detailed route of the base came out bit for bit the same (final DEF
+SHA-256 4916f6b9), and the router's own check fell from 33 markers to 0. The
+ECO's detailed route and the final check of both levels report 0.
+
+Step reset values (DR-16)
+-------------------------
+
+Model sweeps put the legal range of both step exponents at 3 to 6 at six dense
+taps, and the reset value of 10 above it (``doc/design_review.rst``, DR-16).
+Both fields now reset to 4 in the register file and in the per-sample control
+(commit 7ad94ad), and the new ``drift`` case shows the tracker following a
+drifting echo from the reset values. That is an RTL change, so the base was
+rebuilt from synthesis. The new layout read, at sign-off's slack check:
+
+=========================================  ===========  ==========  ================================================
+Build                                      Setup (ns)   Hold (ns)   Worst hold path
+=========================================  ===========  ==========  ================================================
+f0058ca, signed off                        +0.117       +0.095      scan input
+RTL of the step change (run ``rtl4``)      +0.149       +0.028      ``scan_in[4]`` to ``a_data0[25]`` SCD
+scan inputs held 0.08 ns more (``rtl5``)   +0.289       +0.082      ``rx_i[3]`` to ``captured_i[3]``
+every input port's first flop (``rtl6``)   +0.174       +0.095      scan link ``prod_3[0][10]`` to
+                                                                    ``spectrum_data0[28]`` SCD
+hold repair aims 0.06 ns (``rtl7``)        +0.227       +0.108      
+=========================================  ===========  ==========  ================================================
+
+The shortest hold paths run from an input port, through its buffer alone, to
+its first flop, with no minimum delay outside the block. The flow repaired hold
+to 0.03 ns and sign-off met these paths by about that. The first flops behind
+every data input now get 0.08 ns more hold uncertainty during repair, and hold
+repair aims 0.06 ns (commit d9e4221). The same commit carries the strip's
+clock keep-out up to the row above its last blockage: the base had a clock
+buffer, ``clkbuf_leaf_728_clock_free``, in that row, which lies in the strip.
+The tree step of the rebuilt base moved 36 clock cells out of the strip.
+
+Revision B
+----------
+
+The ECO (``flow/eco.tcl``) reads the base's final database and writes
+``build/loimaa_revb``. Judged by the flow's own extraction after its detailed
+route, the attempts went as follows. The first eight ran on the base of
+commit f0058ca, the last three on the rebuilt base.
+
+===  ===================================================  ===========  =====================================================
+#    Placement of the strip's cells                       WNS (ns)     What decided it
+===  ===================================================  ===========  =====================================================
+1    one row below the strip, fill removed below it       (none)       115 cells found no gap: the freed sites lie between
+     until twice their width was free                                 cells that stay, most narrower than a flop
+2    as 1, the cells of those rows may give way           -5.96        2,171 cells moved over 12 rows, up to 929 um
+3    folded down about the strip's lower edge             -1.05        multipliers of the MAC array split across the fold
+4    as 3, with the stock repair and fill removed         -3.81        the repair resized 2,391 cells, 1,222 of them down,
+     round each new cell                                               took out 37,675 fill cells and moved cells 637 um
+5    as 4, repair by sizing up and buffering only         -6.74        new cells still moved up to 731 um to find room
+6    the global placer on the strip's cells alone         -1.41        worse than the fold; 102 cells moved over 12 rows
+7    fold, with all fill out and put back by name         (none)       strip cells pushed 1,130 um west: the received
+                                                                       path's region barred them from the empty band under
+                                                                       the strip
+8    as 7 with that region removed, fold at half scale    +0.34        sign-off setup +0.259 ns, hold +0.110 ns
+9    as 8 on the rebuilt base                             -0.28        the repair stops by its own costs on long nets of
+                                                                       weak moved drivers (0.83 ns on one xor2_1)
+10   as 9, such drivers sized up or buffered first        +0.40        floorplan check: rails of the row that straddles
+                                                                       the new core edge still reached into the notch
+11   as 10, that row ends at the west leg too             +0.37        floorplan check and equivalence pass
+===  ===================================================  ===========  =====================================================
+
+Attempt 11 is the ECO as committed. It moved 2,648 cells out of the strip and
+removed 3,007 fill cells there. Its pin and moved-instance report
+(``runs/loimaa_revb_eco_report.txt``, written by ``flow/eco.tcl`` in ``make
+revb``) gives the moved share as 6.29% of every instance and 3.99% without
+fill cells, against 15%. The flow places no tap cells.
+
+On that build, ``make check-floorplan-revb`` passed (62.8% of the new L placed)
+and ``make equivalence-revb`` proved revision B's final netlist equal to the
+base's (exit 0, "No difference was found").
