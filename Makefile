@@ -91,7 +91,9 @@ ci-flow: $(RESULTS)/3_place.odb
 PICTURE_LOGS = build/pictures/$(DESIGN)
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-PICTURE_PLACE = $(PYTHON_EXE) scripts/picture_place.py --def $(RESULTS)/3_place.def \
+# Revision B has no placement step of its own: draw its routed DEF
+PLACE_DEF ?= $(RESULTS)/3_place.def
+PICTURE_PLACE = $(PYTHON_EXE) scripts/picture_place.py --def $(PLACE_DEF) \
     $(addprefix --lef ,$(PICTURE_LEFS)) --title "$(DESIGN) placement"
 
 .PHONY: pictures

@@ -145,11 +145,14 @@ def main():
     macros = []
     for inst in top.each_inst():
         name = inst.cell.name
+        # Vias, and fill cells, which a routed DEF holds in every free site
         if name.startswith("VIA_"):
             continue
         box = inst.cell.dbbox_per_layer(outline_layer).transformed(inst.dcplx_trans)
         if name.startswith("RM_IHPSG13"):
             macros.append((inst.property(1) or name, box))
+        elif name.startswith("sg13g2_fill_"):
+            continue
         elif name.startswith("sg13g2_"):
             cells.append(box)
     if not cells:
