@@ -5,18 +5,23 @@ One row per run that decided something. Each has a record beside this file.
 Figures are at the slow corner with 5% OCV and 0.22 ns of setup uncertainty;
 hold is the worst over the corners. Area is the cells' area, macros aside.
 
-=====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
-Run                    Stage      WNS (ns)    TNS (ns)  Hold (ns) Overflow   DRC       Area (mm2)   Record
-=====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
-first synthesis        synthesis                                                       cells only   first_synthesis.rst
-six-tap placement      placement  +0.416      0.0       -0.63                          1.344        placement.rst
-six-tap routed         sign-off   -0.287      -2.175    +0.061    0          0         0.940        backend.rst
-port buffers, rings    sign-off   -1.075      -6.17     +0.072    0          0         0.953        final_signoff.rst
-clean make signoff     sign-off   -0.266                +0.080    0          0         0.957        final_signoff.rst
-write-back registers   sign-off   -0.484                                                            closure.rst
-centred spectrum row   sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
-clean make signoff     sign-off   +0.117      0.0       +0.095    0          0         0.974        closure.rst
-=====================  =========  ==========  ========  ========  =========  ========  ===========  ============================
+====================  =========  ========  ========  =========  ========  ========  ==========  ===================
+Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (mm2)  Record
+====================  =========  ========  ========  =========  ========  ========  ==========  ===================
+first synthesis       synthesis                                                     cells only  first_synthesis.rst
+six-tap placement     placement  +0.416    0.0       -0.63                          1.344       placement.rst
+six-tap routed        sign-off   -0.287    -2.175    +0.061     0         0         0.940       backend.rst
+port buffers, rings   sign-off   -1.075    -6.17     +0.072     0         0         0.953       final_signoff.rst
+clean make signoff    sign-off   -0.266              +0.080     0         0         0.957       final_signoff.rst
+write-back registers  sign-off   -0.484                                                         closure.rst
+centred spectrum row  sign-off   +0.117    0.0       +0.095     0         0         0.974       closure.rst
+clean make signoff    sign-off   +0.117    0.0       +0.095     0         0         0.974       closure.rst
+step reset (rtl4)     slack      +0.149    0.0       +0.028               0                     revb.rst
+port flops (rtl6)     slack      +0.174    0.0       +0.095               0                     revb.rst
+hold 0.06 (base)      sign-off   +0.227    0.0       +0.108     0         0         0.962       revb.rst
+first ECO (old base)  slack      +0.259    0.0       +0.110               0         0.980       revb.rst
+revision B            sign-off   +0.278    0.0       +0.104     0         0         0.966       revb.rst
+====================  =========  ========  ========  =========  ========  ========  ==========  ===================
 
 Revision B checks
 -----------------
@@ -28,7 +33,9 @@ check-floorplan-revb`` runs ``scripts/check_floorplan.tcl`` on
 ``build/loimaa_revb/6_final.v`` against the base's ``6_final.v`` with the
 equivalence checker (``tools/``). Revision B's layout did not exist yet, so
 every run below used the base's files or copies of them edited in ``/tmp``,
-and the logs are in ``build/revb_checks/``.
+and the logs are in ``build/revb_checks/``. On the layout that ``make revb`` then built (commit 64f72b3),
+both targets passed: the floorplan check at 62.8% of the new L, and the
+equivalence checker with "No difference was found" (``runs/revb.rst``).
 
 For revision B the floorplan check keeps the base's checks with revision B's
 numbers. The notch corner must be at 0.6 W and 0.5 H, and the utilization
