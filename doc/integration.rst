@@ -14,9 +14,10 @@ Hand-off views
 and ``build/handoff/loimaa_revb/``, and ``make check-views`` reads them back
 against the routed DEF. The views are taken only from a DEF whose SHA-256
 matches the one recorded by the level's sign-off run. The macro, the timing
-cell and the netlist module take the design's name from the DEF (``loimaa``
-in the base), and the timing libraries are named after the level and corner
-(``loimaa_slow``).
+cell and the netlist module take the design's name from the DEF, which is
+``loimaa`` in both levels, and the timing libraries are named after the level
+and corner (``loimaa_slow``, ``loimaa_revb_slow``). Each level's views are
+built once its own sign-off run ends with a PASS verdict.
 
 ======================  =============================================================
 File                    Contents
@@ -36,18 +37,27 @@ Each timing model is written in a session that loads only its own corner,
 from the functional SDC without its ``set_driving_cell`` line. A driving cell
 on the clock port would otherwise count into every arc of the model. The two
 SDC files are the mode files with the common file written in place. They still
-source the sign-off command's SDC helper, which picks the register nearest the
+source the sign-off command's SDC library, which picks the register nearest the
 mean clock arrival as the reference of every port budget when the SDC is read.
 
 Outline and orientation
 -----------------------
 
-The block is an L in a box of 2,360 x 1,180 um. The notch of 944 x 472 um is
-cut from the north-east corner (x from 1,416 um, y from 708 um), and the
-receive front end goes into it. LEF cannot give a rectilinear ``SIZE``, so the
-abstract keeps the box there and draws the L as two rectangles on the
-technology's ``OVERLAP`` layer, which tells the placer what it may not
-overlap. Metal1 to Metal5 are closed over the L except for a clearance of the
+The block is an L in a box of 2,360 x 1,180 um. The notch is cut from the
+north-east corner and the receive front end goes into it. Its west edge is at
+x = 1,416 um in both levels, and its lower edge is at 0.6 H in the base and
+0.5 H in revision B.
+
+==========  ==================  ===============  ==========
+Level       Notch lower edge    Notch (um)       L (mm2)
+==========  ==================  ===============  ==========
+Base        y = 708 um          944 x 472        2.339
+Revision B  y = 590 um          944 x 590        2.228
+==========  ==================  ===============  ==========
+
+LEF cannot give a rectilinear ``SIZE``, so the abstract keeps the box there
+and draws the L as two rectangles on the technology's ``OVERLAP`` layer,
+which tells the placer what it may not overlap. Metal1 to Metal5 are closed over the L except for a clearance of the
 layer's spacing round each signal pin. TopMetal1 is open between the supply
 straps and TopMetal2 is left entirely to the chip. Nothing of the block lies in
 the notch.
@@ -59,11 +69,15 @@ across it. Mirroring moves the pins and the notch as follows.
 ===========  ===========  ===========================  ==========================  ==========================
 Orientation  Notch        Received pins                Stream pins                 South edge pins
 ===========  ===========  ===========================  ==========================  ==========================
-R0 (N)       north-east   notch floor, y = 708 um      west edge                   south edge
+R0 (N)       north-east   notch floor                  west edge                   south edge
 MY (FN)      north-west   notch floor, order reversed  east edge                   south edge, order reversed
-MX (FS)      south-east   notch roof, y = 472 um       west edge, order reversed   north edge
+MX (FS)      south-east   notch roof                   west edge, order reversed   north edge
 R180 (S)     south-west   notch roof, order reversed   east edge, order reversed   north edge, order reversed
 ===========  ===========  ===========================  ==========================  ==========================
+
+In the base the notch floor of an R0 instance lies at y = 708 um and the
+roof of an MX instance at y = 472 um. Revision B's edge at 0.5 H lies at
+y = 590 um in either case.
 
 Mirrored instances keep their strap and row directions, so both can share one
 supply grid. For example, an MY instance placed west of an R0 instance puts
@@ -75,7 +89,7 @@ Pins
 ----
 
 Signal pins stand on the die edge, 0.2 um wide and 0.8 um deep. The received
-stream enters on Metal2 at the notch floor, the reference and cancelled
+stream enters on Metal2 at the notch's lower edge, the reference and cancelled
 streams on Metal3 at the west edge, and the register port, clocks, resets and
 test pins on Metal2 at the south edge, west of the correlator. The table
 below is generated from the routed DEF of the base by ``make
@@ -95,15 +109,16 @@ and west, with a TopVia2 stack wherever a chip strap crosses a block strap of
 its own net. Under the notch only TopMetal2 straps between y = 11 um and
 y = 576 um reach the block.
 
-The block's own static IR drop is 1.05% (12.6 mV) of each rail, against the
-limit of 3%, in the base's full sign-off run (the *Setup closure* record,
-Full sign-off). That run held every TopMetal1 strap ideal over its whole length.
-The chip's drop down to the straps adds to it, so the chip's grid may lose at
-most about 1.95% (23 mV) at the block's pins. A chip grid that touches the
-straps only where its own straps cross them also raises the drop inside the
-block a little, which the chip's analysis must include. The same run gives
-68.6 mW for the workload at the typical corner, about 57 mA a rail for each
-instance.
+The block's own static IR drop is worst on ``VSS``, at 1.00% (12.0 mV) in
+the base and 0.88% (10.5 mV) in revision B, against the limit of 3%. ``VDD``
+drops 0.33% (4 mV) and 0.04% (0.5 mV). These figures come from each level's
+full sign-off run on the rebuilt layouts, which held every TopMetal1 strap
+ideal over its whole length. The chip's drop down to the straps adds to it,
+so the chip's grid may lose at most about 2.0% (24 mV) at the block's pins. A
+chip grid that touches the straps only where its own straps cross them also
+raises the drop inside the block a little, which the chip's analysis must
+include. The same runs give 68.5 mW (base) and 69.1 mW (revision B) for the
+workload at the typical corner, about 58 mA a rail for each instance.
 
 Clocks and timing
 -----------------
@@ -112,25 +127,53 @@ Clocks and timing
 register port's front end. The two are asynchronous. All crossings go through
 the register port's handshake synchronizers, so the chip need not relate
 them. The clock enters on the south edge, and a buffered trunk takes it to the
-centre of the L before the tree. The SRAM clock pins hang on an earlier branch.
+centre of the L before the tree. The SRAM clock pins hang on an earlier branch,
+so the SRAMs lead the mean register arrival by 0.10 to 0.44 ns at the slow
+corner (specification, Clock tree).
 
 The timing models give the insertion delay from each clock pin to the
 block's sequential pins. The spread between minimum and maximum covers every
-sequential pin, the SRAMs included, which lead by design. Figures below are at
-zero input slew, from ``make views`` on the base (DEF SHA-256 4916f6b92a69).
+sequential pin, the SRAMs included, which lead by design. The hand-off models
+of the rebuilt layouts do not exist yet, so the figures in this section come
+from models that run ``integration2`` wrote with the views' own timing script
+(``flow/timing_view.tcl``), one session a corner, on each level's final
+database with sign-off's parasitics and the functional SDC without its
+driving cells, as ``make views`` does. They are rising-edge figures at zero
+input slew. The base's DEF has the SHA-256 prefix 0153ce6c9d47 and revision
+B's 4ade29fc917d. The models' own worst slacks (slow setup +0.23 and +0.28
+ns, fast hold +0.11 and +0.10 ns) agree with sign-off's.
 
-======  ==================  ==================
-Corner  ``clk`` (ns)        ``reg_clk`` (ns)
-======  ==================  ==================
-slow    1.536 to 2.260      0.329 to 0.334
-typ     0.967 to 1.446      0.214 to 0.217
-fast    0.661 to 0.986      0.152 to 0.155
-======  ==================  ==================
+======  ================  ================  ==================  ==================
+Corner  ``clk``, base     ``clk``, B        ``reg_clk``, base   ``reg_clk``, B
+======  ================  ================  ==================  ==================
+slow    1.541 to 2.313    1.541 to 2.312    0.326 to 0.331      0.326 to 0.331
+typ     0.970 to 1.479    0.970 to 1.478    0.211 to 0.216      0.211 to 0.216
+fast    0.664 to 1.007    0.664 to 1.007    0.149 to 0.154      0.149 to 0.154
+======  ================  ================  ==================  ==================
 
-Sign-off measured the mean arrival at the ``clk`` registers as 2.015 ns
-(slow), 1.271 ns (typical) and 0.857 ns (fast), with a register skew of 0.379
-ns, and at the ``reg_clk`` registers as 0.393, 0.251 and 0.174 ns, with an
-``sg13g2_buf_4`` driving each clock port. The chip's tree should clock the
+Sign-off measured the mean arrival at the registers with an ``sg13g2_buf_4``
+driving each clock port. The clock report (``scripts/clock_report.tcl`` on
+sign-off's parasitics, run ``integration2``) gives the spread over the 5,935
+``clk`` registers, SRAMs aside.
+
+==========================================  ================  ================
+Figure                                      Base (ns)         Revision B (ns)
+==========================================  ================  ================
+``clk`` mean arrival, slow                  2.019             2.021
+``clk`` mean arrival, typical               1.277             1.278
+``clk`` mean arrival, fast                  0.862             0.863
+``clk`` registers, slow                     1.581 to 2.353    1.581 to 2.353
+``clk`` registers, fast                     0.678 to 1.020    0.678 to 1.020
+``clk`` skew at sign-off                    0.458             0.451
+``clk`` port registers, from the mean       0.297             0.295
+``reg_clk`` mean arrival, slow              0.399             0.399
+``reg_clk`` mean arrival, typical           0.254             0.254
+``reg_clk`` mean arrival, fast              0.175             0.175
+==========================================  ================  ================
+
+The port register row is the largest distance from the mean of a register
+behind a ``clk`` port, at the slow corner, against sign-off's limit of 0.5 ns.
+The 78 ``reg_clk`` registers lie within 0.005 ns of their mean. The chip's tree should clock the
 registers that talk to the block about that much after the edge at the
 block's clock pin, because every port budget counts from the mean arrival
 inside the block.
@@ -169,26 +212,34 @@ For the static timing of the chip the models give these checks at the pins,
 relative to the clock pin (first entry of each table, zero slew and the
 smallest load).
 
-==========================  =============  =============  =============
-Arc                         slow (ns)      typ (ns)       fast (ns)
-==========================  =============  =============  =============
-``rx_i[0]`` setup, hold     -1.087, 1.418  -0.716, 0.918  -0.505, 0.637
-``rx_valid`` setup, hold    0.720, 1.418   0.387, 0.915   0.184, 0.634
-``ref_valid`` setup, hold   1.238, 1.194   0.738, 0.760   0.449, 0.519
-``clk`` to ``out_i[0]``     3.371          2.101          1.397
-``clk`` to ``out_valid``    2.518          1.573          1.050
-``reg_clk`` to ``reg_ack``  0.994          0.620          0.413
-==========================  =============  =============  =============
+Each figure is the larger of the rise and fall entries.
+
+==========================  ======  =============  =============  =============
+Arc                         Level   slow (ns)      typ (ns)       fast (ns)
+==========================  ======  =============  =============  =============
+``rx_i[0]`` setup, hold     base    -0.872, 1.254  -0.578, 0.820  -0.425, 0.578
+\                           B       -0.908, 1.287  -0.599, 0.841  -0.438, 0.589
+``rx_valid`` setup, hold    base    0.966, 1.167   0.547, 0.767   0.302, 0.551
+\                           B       1.216, 1.193   0.689, 0.780   0.378, 0.558
+``ref_valid`` setup, hold   base    0.724, 1.278   0.434, 0.813   0.282, 0.560
+\                           B       0.998, 1.280   0.605, 0.814   0.400, 0.561
+``clk`` to ``out_i[0]``     base    3.613          2.228          1.457
+\                           B       3.619          2.231          1.460
+``clk`` to ``out_valid``    base    2.608          1.623          1.076
+\                           B       2.609          1.624          1.076
+``reg_clk`` to ``reg_ack``  base    1.002          0.622          0.412
+\                           B       1.002          0.622          0.412
+==========================  ======  =============  =============  =============
 
 The hold figures show why the chip must balance its tree to the block. A
 stream register clocked at the block's clock pin would have to hold its data
-1.4 ns at the slow corner.
+about 1.3 ns at the slow corner.
 
 The setup and hold checks of the models carry the 5% derates of the sign-off
 constraints, but the clock to output arcs and the insertion delays do not. A
-slow model written once without the derates (outside ``make views``) had the
-same insertion delays and clock to output arcs, and checks about 0.1 to 0.2 ns
-lower (``rx_i[0]`` hold 1.304 against 1.418 ns). The chip's own derate on the
+slow model of the base written without the derates (run ``integration2``) had
+the same insertion delays and clock to output arcs, and checks 0.12 to 0.20 ns
+lower (``rx_i[0]`` hold 1.132 against 1.254 ns). The chip's own derate on the
 block therefore counts twice on the input checks and once elsewhere. The
 models also leave out the path exceptions that name ``-to``, which are the
 crossings between the two clocks. No boundary arc crosses the clocks, so we
@@ -244,7 +295,9 @@ is:
 2. Read ``ID`` (0x00). At six dense taps it reads 0x4C490601.
 3. With the streams stopped, write ``DELAY`` (0x02) with the expected bulk
    delay ``D`` and fraction ``F``, the side offsets in ``SIDE0`` to ``SIDE3``
-   (0x10 to 0x13), ``STEP`` (0x03), ``TRACK`` (0x04) and ``CORR`` (0x05).
+   (0x10 to 0x13), and ``TRACK`` (0x04) and ``CORR`` (0x05) where their reset
+   values do not suit. ``STEP`` (0x03) resets to 0x00000404 and needs a
+   write only for other step exponents.
 4. Write ``CTRL`` (0x01), for example 0x03 for cancelling with adaptation, or
    0x1F to add the tracker, the correlator and re-centring.
 5. Start the streams, the reference leading the received stream by 0 to 64
@@ -260,10 +313,10 @@ The settings must keep to these rules:
 
 * ``DELAY.D`` is held in 16 to 440, and a write outside that range is
   clamped. Reads of the delay line are legal from 15 to 442 samples.
-* ``STEP.dense`` and ``STEP.side`` must lie in the legal range given in the
-  interface (*Loimaa-ICS interface*, Registers), which follows from design
-  review finding DR-16 (*Design review*). In the signed-off base
-  both fields reset to 10, so the start-up sequence always writes ``STEP``.
+* ``STEP.dense`` and ``STEP.side`` must lie in 3 to 6 at six dense taps
+  (*Loimaa-ICS interface*, Registers). Both reset to 4, inside that range,
+  since design review finding DR-16 was closed (*Design review*), so the host
+  can set ``CTRL.adapt_en`` without writing ``STEP`` first.
 * ``TRACK.threshold`` is the share of the total tap energy, in 1/256, that
   the late and early halves must differ by before the tracker steps. The
   reset value of 32 leaves a dead zone in which a static echo half a sample
@@ -309,9 +362,10 @@ Chain   In                Out               Clock        Flops
 7       ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  78
 ======  ================  ================  ===========  ========
 
-The lengths were traced from the hand-off netlist of the base by
-``scripts/scan_shift``, whose simulation then shifted a pattern through every
-chain (8 chains, 1,958 cycles at 20 ns, pass). In the functional mode the last
+The lengths are the same in both levels. Run ``integration2`` traced them
+from the final netlist of each level with ``scripts/scan_shift``, whose
+simulation then shifted a pattern through every chain (8 chains, 1,958 cycles
+at 20 ns, pass on both). In the functional mode the last
 flop of each chain still drives its ``scan_out`` pin, which therefore toggles.
 The RTL ties ``scan_out`` low, so a chip simulation on the RTL and one on the
 netlist differ there.
@@ -320,35 +374,82 @@ Revision B
 ----------
 
 Revision B drops the notch's lower edge from 0.6 H (y = 708 um) to 0.5 H
-(y = 590 um) and gives the strip of 944 x 118 um above it to the front end.
-It is an ECO on the routed base with the same logic. The received pins keep
-their x positions, order, layer and size and move down to the new edge. Every
-other pin, the supply straps (which already end below the strip), the SRAMs,
-the constraints and the port budgets stay as they are, and the level is to be
-signed off under the same limits. The LEF keeps the same ``SIZE`` and draws
-the new L on ``OVERLAP``. The design keeps the name ``loimaa`` in the ECO's
-files, so a chip that used both levels would have to rename one.
+(y = 590 um) and gives the strip of 944 x 118 um above it (x from 1,416 to
+2,360 um, y from 590 to 708 um) to the front end. It is an ECO on the routed
+base with the same logic, and ``make equivalence-revb`` proved its final
+netlist equal to the base's, scan included.
 
-The views of revision B come from ``make views-loimaa_revb`` once
-``build/loimaa_revb/`` holds its signed-off layout, and ``make views`` fails
-until then. Its pin table is then written by ``make pin-table-loimaa_revb``
-into ``pins_loimaa_revb.rst``, to be included here. The timing figures above
-are the base's and will be read again from revision B's models.
+The 33 received pins moved straight down to the new edge. Each keeps its x
+(centres from 1,468.8 um for ``rx_i[15]`` to 2,306.88 um for ``rx_valid``),
+its layer, its size and its place in the base's order. Every other signal
+pin, the supply straps (which already end at y = 576.7 um, below the strip),
+the SRAMs, the clock tree, the constraints and the port budgets are as in the
+base. Sign-off's frozen check found no change to the ports, the logic, the
+clock tree, the pin order or any pin other than ``rx_*``. The LEF keeps the
+same ``SIZE`` and draws the new L on ``OVERLAP``.
+
+Inside the block the strip's cells were folded down into the band under the
+new edge and legalized with every other cell locked. Nets with a moved pin or
+cell were routed again. The ECO's pin and moved-instance report gives these
+counts against the base's 152,107 instances, 83,345 of them fill cells.
+
+==========================================  ==========================
+Change                                      Count
+==========================================  ==========================
+cells moved                                 2,741 (145 registers)
+fill cells removed                          6,832
+instances added                             2,377
+moved share, every instance                 9,573 of 152,107 (6.29%)
+moved share, fill cells aside               2,741 of 68,762 (3.99%)
+==========================================  ==========================
+
+Both shares are held to at most 15%. Sign-off, which counts no fill cells,
+also found 583 cells resized, 228 added and 4,532 nets rerouted.
+
+Revision B's full sign-off run passed every check that applied but the
+record, which lacked its row and was fixed after the run. The base's full run on the
+rebuilt layout failed only the design check, on the number of bench runs,
+also fixed after the run. The layout figures of both runs stand.
+
+==========================  ================  ================
+Figure                      Base              Revision B
+==========================  ================  ================
+Setup slack, slow           +0.227 ns         +0.278 ns
+Hold slack, fast            +0.108 ns         +0.104 ns
+IR drop, ``VSS``            1.00% (12.0 mV)   0.88% (10.5 mV)
+IR drop, ``VDD``            0.33% (4.0 mV)    0.04% (0.5 mV)
+Power, workload at typical  68.5 mW           69.1 mW
+Clock slew, typical         64 ps             54 ps
+==========================  ================  ================
+
+The timing figures of both levels are in the tables of Clocks and timing
+above. Revision B's views come from ``make views-loimaa_revb`` once its
+sign-off run gives a PASS verdict, and ``make pin-table-loimaa_revb`` then
+writes its pin table from the same DEF.
+
+.. include:: pins_loimaa_revb.rst
 
 Open items
 ----------
 
-The sign-off command's pending list holds two items, neither of which changes
-the boundary:
+The sign-off command's pending list is empty. For integration the following
+is still open or untried:
 
-* The cell count is 58,131 at six dense taps against the statement's estimate
-  of about 32,000.
-* After routing, the six correlator SRAM clocks lead the mean of the ``clk``
-  registers by 0.10 to 0.29 ns at the slow corner, against the planned 0.3 to
-  0.5 ns. Sign-off's clock and slack checks pass.
-
-The flow's own router reports 33 markers where the received pins end on the
-notch edge, which it reads as an obstruction. Sign-off's routing check counts
-none. Whether the chip's router meets the same markers at those pins has not
-been tried. Revision B's views, its pin table and the
-re-reading of the timing figures from its models are still to come.
+* Neither rebuilt layout has a PASS verdict yet, so neither has its hand-off
+  views. The timing figures above come from models written outside ``make
+  views`` and must be read again from the views once they exist.
+* No chip-level router has read either LEF. The block's own router ends at
+  zero markers at the received pins, because its blockage over the notch now
+  steps back round each pin on the notch edge. Whether a chip router meets
+  markers where those pins end on the edge has not been tried.
+* Both levels carry the design name ``loimaa`` in their GDS top cell, LEF
+  macro, netlist module and timing cell. Only the Liberty library names
+  differ, so a chip that used both levels would have to rename one.
+* The timing models leave out the crossings between the two clocks. No
+  boundary arc crosses the clocks, so we expect no change, but that was not
+  checked.
+* Sign-off's DRC did not check metal density and treats the SRAMs as black
+  boxes, so the chip's own density and SRAM checks must cover the block.
+* The IR figures hold every block strap ideal, and the power figures leave
+  out glitch power, because the activity comes from a simulation without cell
+  delays.
