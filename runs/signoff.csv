@@ -25,6 +25,7 @@ loimaa_revb,excepted_endpoints,12178
 loimaa_revb,exceptions,10
 loimaa_revb,hold_slack_ns,0.103781
 loimaa_revb,max_delays_ns,27.299
+loimaa_revb,moved_share,0.0398621
 loimaa_revb,period_ns,7.299
 loimaa_revb,power_mw,69.1148
 loimaa_revb,setup_slack_ns,0.277728
