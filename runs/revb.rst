@@ -95,3 +95,41 @@ fill cells, against 15%. The flow places no tap cells.
 On that build, ``make check-floorplan-revb`` passed (62.8% of the new L placed)
 and ``make equivalence-revb`` proved revision B's final netlist equal to the
 base's (exit 0, "No difference was found").
+
+Both levels from a fresh clone
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 64f72b3 at the default six
+threads and took 67 minutes. It rebuilt both layouts bit for bit (final DEF
+SHA-256 0153ce6c9d47 for the base and 4ade29fc917d for revision B, the same as
+the development builds) and wrote the same pin and moved-instance report.
+
+=====================  =======================  =======================
+Figure                 ``loimaa``               ``loimaa_revb``
+=====================  =======================  =======================
+Verdict                SIGNOFF PASS, 30 checks  30 passed, ``record``
+                                                failed (below)
+Setup, slow            +0.227 ns                +0.278 ns
+Setup, typical, fast   +1.979, +2.581 ns        +1.808, +2.460 ns
+Hold, fast             +0.108 ns                +0.104 ns
+IR drop                1.00%                    0.88%
+Power, workload        68.5 mW                  69.1 mW
+Clock skew, port skew  0.458, 0.297 ns          0.451, 0.295 ns
+Cells placed           68,755                   68,983
+Moved, rerouted        (base)                   2,741 cells, 4,532 nets
+=====================  =======================  =======================
+
+Revision B's run failed only its record::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): moved_share
+
+Its moved share is a goal of its own configuration, and the run that recorded
+revision B's figures had not included the goals. A run of its bench, frozen
+and goals groups with ``--record`` wrote it (3.99%, over the base's 68,762
+cells, as the configuration counts it since commit 6971ff2; the clone's run
+still divided by every instance and read 1.80%). The project's own checks
+passed on both levels: the floorplan checks, the clock reports, scan shift
+and its broken-chain run, four-state, the cell count, revision B's
+equivalence to the base, and the base's hand-off views. Revision B's views
+stopped on its FAIL verdict, as they must.
