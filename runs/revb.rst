@@ -133,3 +133,16 @@ passed on both levels: the floorplan checks, the clock reports, scan shift
 and its broken-chain run, four-state, the cell count, revision B's
 equivalence to the base, and the base's hand-off views. Revision B's views
 stopped on its FAIL verdict, as they must.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on the development builds, whose
+final DEFs equal the clone's: ``loimaa`` SIGNOFF PASS, 30 checks; and, after
+the moved share was recorded, ``loimaa_revb`` SIGNOFF PASS, 31 checks. With
+those verdicts ``make views check-views`` built and checked every view of both
+levels (``check_views: 0 failed`` twice). A first try of the views in the
+development build failed on a netlist and a GDS copied there before the base
+was rebuilt: the copies are made by date, and the rebuilt sources carried
+older dates. Removing ``build/handoff`` cured it; a clean checkout cannot meet
+it.

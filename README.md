@@ -16,14 +16,14 @@ Revision B, `loimaa_revb`, is an ECO on the routed base with the same logic:
 the notch's lower edge drops to half the height and the strip above it goes to
 the receive front end (`runs/revb.rst`, pictures `runs/loimaa_revb_*.png`).
 
-Both levels pass the sign-off command on their full runs, apart from two
-bookkeeping items that were fixed after them: the base's bench held
-13 runs against at most 12 (`design`), since chained into 12 and passed in run `bench3`,
-and revision B's missing record in `runs/signoff.csv` (`record`), since
-written. The figures come from those runs on the layouts of commit 64f72b3
-(RTL of commit 7ad94ad), at the default six threads. The pending list is
-empty. A `make signoff` of both levels from a fresh clone is recorded in
-`runs/revb.rst`.
+Both levels are signed off. `make signoff` from a fresh clone of commit
+64f72b3 rebuilt both layouts bit for bit in 67 minutes and gave **SIGNOFF
+PASS** for `loimaa` (30 checks); `loimaa_revb` passed 30 checks and failed
+only its record, which lacked the moved share and was then written
+(`runs/revb.rst`). The release runs, `signoff run signoff/NAME.toml
+--release` on those same layouts, are named in the release section below. The
+figures come from these runs (RTL of commit 7ad94ad, default six threads).
+The pending list is empty.
 
 ## Targets and results
 
@@ -78,6 +78,17 @@ Open or weak:
   the default of six threads (`FLOW_THREADS`).
 - Both levels keep the design name `loimaa`, so a chip that uses both must
   rename one (`doc/integration.rst`).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Both configurations passed the release bars on
+the layouts that the fresh clone of commit 64f72b3 rebuilt bit for bit:
+`signoff run signoff/loimaa.toml --release` gave SIGNOFF PASS with 30 checks
+and `signoff run signoff/loimaa_revb.toml --release` SIGNOFF PASS with 31.
+Later commits up to the tag change only records and documents. `make views`
+then built every hand-off view of both levels into `build/handoff/`, and `make
+check-views` passed on both (`doc/integration.rst` tells the chip team how to
+use them).
 
 ## Using the repository
 
