@@ -423,9 +423,8 @@ Clock slew, typical         64 ps             54 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing
-above. Revision B's views come from ``make views-loimaa_revb`` once its
-sign-off run gives a PASS verdict, and ``make pin-table-loimaa_revb`` then
-writes its pin table from the same DEF.
+above. Revision B's views come from ``make views-loimaa_revb``, and ``make
+pin-table-loimaa_revb`` writes its pin table from the same DEF.
 
 .. include:: pins_loimaa_revb.rst
 
@@ -435,9 +434,10 @@ Open items
 The sign-off command's pending list is empty. For integration the following
 is still open or untried:
 
-* Neither rebuilt layout has a PASS verdict yet, so neither has its hand-off
-  views. The timing figures above come from models written outside ``make
-  views`` and must be read again from the views once they exist.
+* Both levels now have a PASS verdict (the release runs of release 1.0), and
+  ``make views`` built and checked their views. The timing figures above come
+  from models that the views' own timing script wrote on the same parasitics
+  before those verdicts; they have not been read again from the views.
 * No chip-level router has read either LEF. The block's own router ends at
   zero markers at the received pins, because its blockage over the notch now
   steps back round each pin on the notch edge. Whether a chip router meets
