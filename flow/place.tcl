@@ -99,14 +99,8 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -path_group clk -group_path_count 3 -digits 3
 
 # Read and write paths of each SRAM
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set read [find_timing_paths -from [get_pins $name/A_DOUT*] -path_delay max -group_path_count 1]
-    set write [find_timing_paths -to [get_pins "$name/A_DIN* $name/A_ADDR* $name/A_WEN $name/A_MEN $name/A_REN"] \
-        -path_delay max -group_path_count 1]
-    puts [format "SRAM %-36s read slack %6.3f ns, write slack %6.3f ns" $name \
-        [get_property [lindex $read 0] slack] [get_property [lindex $write 0] slack]]
+dict for {name slacks} [sram_slacks] {
+    puts [format "SRAM %-36s read slack %6.3f ns, write slack %6.3f ns" $name {*}$slacks]
 }
 
 write_db $results/3_place.odb

@@ -69,6 +69,23 @@ proc input_port_flops {} {
     return [lmap name [dict keys $pins] { get_pins $name/CLK }]
 }
 
+# Worst setup slack of each SRAM's read and write paths, by instance name; a
+# side with no path reads as an empty string
+proc sram_slacks {} {
+    set slacks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set read [find_timing_paths -from [get_pins $name/A_DOUT*] -path_delay max -group_path_count 1]
+        set write [find_timing_paths -to [get_pins "$name/A_DIN* $name/A_ADDR* $name/A_WEN $name/A_MEN $name/A_REN"] \
+            -path_delay max -group_path_count 1]
+        dict set slacks $name [lmap path [list $read $write] {
+            expr {[llength $path] ? [get_property [lindex $path 0] slack] : ""}
+        }]
+    }
+    return $slacks
+}
+
 proc read_stage {name} {
     read_db $::results/$name.odb
     read_sdc $::env(SDC_FILE)

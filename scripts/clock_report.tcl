@@ -65,19 +65,13 @@ foreach clock {clk reg_clk} {
 
 # Setup slack of each SRAM's read and write paths at the slow corner, which
 # the SRAMs' early clock serves
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set read [find_timing_paths -from [get_pins $name/A_DOUT*] -path_delay max -group_path_count 1]
-    set write [find_timing_paths -to [get_pins "$name/A_DIN* $name/A_ADDR* $name/A_WEN $name/A_MEN $name/A_REN"] \
-        -path_delay max -group_path_count 1]
-    if {![llength $read] || ![llength $write]} {
+dict for {name slacks} [sram_slacks] {
+    if {"" in $slacks} {
         puts "FAIL: no read or write path of $name"
         incr failures
         continue
     }
-    puts [format "Clock report %s SRAM %s: read slack %.3f ns, write slack %.3f ns" $mode $name \
-        [get_property [lindex $read 0] slack] [get_property [lindex $write 0] slack]]
+    puts [format "Clock report %s SRAM %s: read slack %.3f ns, write slack %.3f ns" $mode $name {*}$slacks]
 }
 
 # Fanout and strip of the clock nets

@@ -85,7 +85,7 @@ Release 1.0 is tagged `v1.0`. Both configurations passed the release bars on
 the layouts that the fresh clone of commit 64f72b3 rebuilt bit for bit:
 `signoff run signoff/loimaa.toml --release` gave SIGNOFF PASS with 30 checks
 and `signoff run signoff/loimaa_revb.toml --release` SIGNOFF PASS with 31.
-Later commits up to the tag change records and documents, the picture script, and revision B's moved-share goal (now over the base's cells without fill), which the release run of revision B already used; none touches the RTL, the constraints or a flow step. `make views`
+Later commits up to the tag change records and documents, the picture script, one procedure that the placement and the clock report now share for the SRAM slacks (the rebuilt final DEF is the same), and revision B's moved-share goal (now over the base's cells without fill), which the release run of revision B already used; none touches the RTL or the constraints, or changes a layout. `make views`
 then built every hand-off view of both levels into `build/handoff/`, and `make
 check-views` passed on both (`doc/integration.rst` tells the chip team how to
 use them).
