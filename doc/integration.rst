@@ -133,15 +133,17 @@ corner (specification, Clock tree).
 
 The timing models give the insertion delay from each clock pin to the
 block's sequential pins. The spread between minimum and maximum covers every
-sequential pin, the SRAMs included, which lead by design. The hand-off models
-of the rebuilt layouts do not exist yet, so the figures in this section come
-from models that run ``integration2`` wrote with the views' own timing script
-(``flow/timing_view.tcl``), one session a corner, on each level's final
-database with sign-off's parasitics and the functional SDC without its
-driving cells, as ``make views`` does. They are rising-edge figures at zero
-input slew. The base's DEF has the SHA-256 prefix 0153ce6c9d47 and revision
-B's 4ade29fc917d. The models' own worst slacks (slow setup +0.23 and +0.28
-ns, fast hold +0.11 and +0.10 ns) agree with sign-off's.
+sequential pin, the SRAMs included, which lead by design. The figures below
+were read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the hand-off Liberty views that ``make signoff`` built from a checkout of
+commit 5bb2a10 (``build/handoff/LEVEL/LEVEL_CORNER.lib``, final DEF SHA-256
+0153ce6c9d47 for the base and 4ade29fc917d for revision B). Each view was
+written in a session that loaded only its own corner, from sign-off's
+parasitics and the functional SDC without its driving cells. They are
+rising-edge figures at zero input slew, and larger input slews add up to
+0.5 ns at the slow corner (the views' tables). The views' own worst slacks
+(slow setup +0.23 and +0.28 ns, fast hold +0.11 and +0.10 ns) agree with
+sign-off's. The chip's tree should allow for these latencies.
 
 ======  ================  ================  ==================  ==================
 Corner  ``clk``, base     ``clk``, B        ``reg_clk``, base   ``reg_clk``, B

@@ -21,6 +21,8 @@ port flops (rtl6)     slack      +0.174    0.0       +0.095               0     
 hold 0.06 (base)      sign-off   +0.227    0.0       +0.108     0         0         0.962       revb.rst
 first ECO (old base)  slack      +0.259    0.0       +0.110               0         0.980       revb.rst
 revision B            sign-off   +0.278    0.0       +0.104     0         0         0.966       revb.rst
+rerun 1.6d, base      sign-off   +0.227    0.0       +0.108     0         0         0.962       revb.rst
+rerun 1.6d, B         sign-off   +0.278    0.0       +0.104     0         0         0.966       revb.rst
 ====================  =========  ========  ========  =========  ========  ========  ==========  ===================
 
 Revision B checks

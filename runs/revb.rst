@@ -134,6 +134,31 @@ and its broken-chain run, four-state, the cell count, revision B's
 equivalence to the base, and the base's hand-off views. Revision B's views
 stopped on its FAIL verdict, as they must.
 
+Rerun with sign-off 1.6d
+------------------------
+
+``make signoff`` ran again in a fresh checkout of commit 5bb2a10 with version
+1.6d of the sign-off command, at the default six threads, and took 139
+minutes. The two mutant draws and the two ``rtl`` checks took 48 to 60 minutes
+each, about twice as long as before, which accounts for the longer run. The
+layouts came out bit for bit as before (final DEF SHA-256 0153ce6c9d47 and
+4ade29fc917d) and every figure equals the record in ``runs/signoff.csv``,
+which the ``record`` check compared on both levels::
+
+  SIGNOFF PASS loimaa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS loimaa_revb: 31 passed; not applicable: rebuilt, levels, faults
+  own checks: 11 run, failed: none
+
+The hand-off views of both levels were built in the same run and
+``check_views`` passed on both. The same five mutants survive on both levels
+(``tb/README.rst``). Two notes of the sign-off report say what it did not
+cover. ``drc`` did not check metal density and read the SRAMs as black boxes.
+``rtl`` compared the netlist with the RTL only with ``scan_en`` and
+``test_mode`` low, and 569 of its 19,502 compare points (accumulator bits of
+the MAC array) rest on 20,000 random cycles and not on a proof. The project's
+equivalence check proves the placed netlist against the RTL in CI, and
+revision B's final netlist against the base's.
+
 Release runs
 ------------
 

@@ -23,7 +23,11 @@ only its record, which lacked the moved share and was then written
 (`runs/revb.rst`). The release runs, `signoff run signoff/NAME.toml
 --release` on those same layouts, are named in the release section below. The
 figures come from these runs (RTL of commit 7ad94ad, default six threads).
-The pending list is empty.
+`make signoff` from a fresh checkout of commit 5bb2a10 with version 1.6d of
+the sign-off command rebuilt the same layouts, gave SIGNOFF PASS for both
+levels (30 and 31 checks) with every figure equal to the record, and passed
+all 11 of the project's own checks (`runs/revb.rst`, *Rerun with sign-off
+1.6d*). The pending list is empty.
 
 ## Targets and results
 
@@ -78,6 +82,10 @@ Open or weak:
   the default of six threads (`FLOW_THREADS`).
 - Both levels keep the design name `loimaa`, so a chip that uses both must
   rename one (`doc/integration.rst`).
+- Sign-off's `rtl` check leaves 569 of 19,502 compare points (MAC
+  accumulator bits) to 20,000 random cycles; the project's equivalence check
+  proves the placed netlist against the RTL with `scan_en` low. Sign-off's DRC did not check
+  metal density and reads the SRAMs as black boxes.
 
 ## Release 1.0
 
