@@ -159,6 +159,10 @@ the MAC array) rest on 20,000 random cycles and not on a proof. The project's
 equivalence check proves the placed netlist against the RTL in CI, and
 revision B's final netlist against the base's.
 
+The release runs (``signoff run signoff/NAME.toml --release``, 7 threads
+each, side by side) on the layouts of this rerun gave ``SIGNOFF PASS loimaa:
+30 passed`` and ``SIGNOFF PASS loimaa_revb: 31 passed`` in about 60 minutes.
+
 Release runs
 ------------
 
