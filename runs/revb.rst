@@ -163,6 +163,30 @@ The release runs (``signoff run signoff/NAME.toml --release``, 7 threads
 each, side by side) on the layouts of this rerun gave ``SIGNOFF PASS loimaa:
 30 passed`` and ``SIGNOFF PASS loimaa_revb: 31 passed`` in about 60 minutes.
 
+The release reports carry notes of what their checks left out. They are the
+same on both levels, and none of them is covered by another run here:
+
+==============  ==============================================================
+Check           What the report's note leaves out
+==============  ==============================================================
+``drc``         The kit's extra rules (not run for a release of over 10,000
+                cells), metal density, and the inside of the three SRAMs
+``lvs``         The inside of the three SRAMs (black boxes)
+``routing``     Some LEF58_ENCLOSURE rules of the technology LEF, which the
+                router's checker skips
+``parasitics``  Corner spread: the extraction rules are nominal, and max and
+                min RC are their capacitance times 1.12 and 0.88
+``ir``          The chip's own drop: ideal supplies at the 58 VDD and 59 VSS
+                pin shapes on TopMetal1
+``power``       Glitch power (activity from a run without cell delays)
+``crossings``   Gray coding, pulse widths and data stability, left to the
+                bench; the shift mode was not searched
+``rtl``         Scan mode (compared with ``scan_en`` and ``test_mode`` low)
+                and 569 compare points that rest on random cycles
+``constrained`` ``rst_n`` and ``reg_rst_n`` are timed by ``set_max_delay``
+                alone, with no port budget
+==============  ==============================================================
+
 Release runs
 ------------
 

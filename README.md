@@ -84,8 +84,10 @@ Open or weak:
   rename one (`doc/integration.rst`).
 - Sign-off's `rtl` check leaves 569 of 19,502 compare points (MAC
   accumulator bits) to 20,000 random cycles; the project's equivalence check
-  proves the placed netlist against the RTL with `scan_en` low. Sign-off's DRC did not check
-  metal density and reads the SRAMs as black boxes.
+  proves the placed netlist against the RTL with `scan_en` low. Sign-off's
+  DRC ran without the kit's extra rules (a release of over 10,000 cells) and
+  without metal density, and reads the SRAMs as black boxes. The other notes
+  of the release reports are listed in `runs/revb.rst`.
 
 ## Release 1.0
 
