@@ -151,20 +151,14 @@ which the ``record`` check compared on both levels::
 
 The hand-off views of both levels were built in the same run and
 ``check_views`` passed on both. The same five mutants survive on both levels
-(``tb/README.rst``). Two notes of the sign-off report say what it did not
-cover. ``drc`` did not check metal density and read the SRAMs as black boxes.
-``rtl`` compared the netlist with the RTL only with ``scan_en`` and
-``test_mode`` low, and 569 of its 19,502 compare points (accumulator bits of
-the MAC array) rest on 20,000 random cycles and not on a proof. The project's
-equivalence check proves the placed netlist against the RTL in CI, and
-revision B's final netlist against the base's.
+(``tb/README.rst``).
 
 The release runs (``signoff run signoff/NAME.toml --release``, 7 threads
 each, side by side) on the layouts of this rerun gave ``SIGNOFF PASS loimaa:
 30 passed`` and ``SIGNOFF PASS loimaa_revb: 31 passed`` in about 60 minutes.
 
-The release reports carry notes of what their checks left out. They are the
-same on both levels, and none of them is covered by another run here:
+The reports of both runs, the full ones and the release ones, carry the same
+notes of what their checks left out, on both levels:
 
 ==============  ==============================================================
 Check           What the report's note leaves out
@@ -181,11 +175,17 @@ Check           What the report's note leaves out
 ``power``       Glitch power (activity from a run without cell delays)
 ``crossings``   Gray coding, pulse widths and data stability, left to the
                 bench; the shift mode was not searched
-``rtl``         Scan mode (compared with ``scan_en`` and ``test_mode`` low)
-                and 569 compare points that rest on random cycles
+``rtl``         Scan mode (compared with ``scan_en`` and ``test_mode`` low),
+                and a proof of 569 of the 19,502 compare points (accumulator
+                bits of the MAC array), which rest on 20,000 random cycles
 ``constrained`` ``rst_n`` and ``reg_rst_n`` are timed by ``set_max_delay``
                 alone, with no port budget
 ==============  ==============================================================
+
+Only the ``rtl`` gap is covered by a run of the project's: its equivalence
+check proves the placed netlist against the RTL with ``scan_en`` low (in CI),
+and revision B's final netlist against the base's with the scan ports
+compared.
 
 Release runs
 ------------

@@ -100,10 +100,9 @@ then built every hand-off view of both levels into `build/handoff/`, and `make
 check-views` passed on both (`doc/integration.rst` tells the chip team how to
 use them).
 
-The tagged commit itself was then rebuilt from a fresh checkout by `make
-signoff` with version 1.6d of the sign-off command (same layouts and figures,
-`runs/revb.rst`), and the release runs on those layouts gave SIGNOFF PASS
-again, with 30 checks for `loimaa` and 31 for `loimaa_revb`.
+On the layouts that the tagged commit rebuilt with sign-off 1.6d (above), the
+release runs gave SIGNOFF PASS again, with 30 checks for `loimaa` and 31 for
+`loimaa_revb`.
 
 ## Using the repository
 
