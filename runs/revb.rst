@@ -157,8 +157,9 @@ The release runs (``signoff run signoff/NAME.toml --release``, 7 threads
 each, side by side) on the layouts of this rerun gave ``SIGNOFF PASS loimaa:
 30 passed`` and ``SIGNOFF PASS loimaa_revb: 31 passed`` in about 60 minutes.
 
-The reports of both runs, the full ones and the release ones, carry the same
-notes of what their checks left out, on both levels:
+The reports of the full and the release runs carry these notes of what their
+checks left out, the same on both levels. Only the release runs have the note
+on the kit's extra rules:
 
 ==============  ==============================================================
 Check           What the report's note leaves out
