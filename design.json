@@ -68,7 +68,7 @@
       "+test=wraps +then=drift",
       "+test=window +then=burst",
       "+test=registers",
-      "+test=saturation +corr_stop=1",
+      "+test=saturation +corr_stop=1 +sat_count=1",
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2"
     ],

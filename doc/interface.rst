@@ -10,33 +10,33 @@ in the registers.
 Ports
 -----
 
-=================  ====  =====  ==========  ==========================================
-Port               Dir   Width  Clock       Function
-=================  ====  =====  ==========  ==========================================
-``clk``            in    1                  core clock, 137 MHz
-``rst_n``          in    1                  core reset, active low, asynchronous
-``rx_i``           in    16     ``clk``     received sample, I
-``rx_q``           in    16     ``clk``     received sample, Q
-``rx_valid``       in    1      ``clk``     received sample strobe
-``ref_i``          in    16     ``clk``     reference sample, I
-``ref_q``          in    16     ``clk``     reference sample, Q
-``ref_valid``      in    1      ``clk``     reference sample strobe
-``out_i``          out   16     ``clk``     cancelled sample, I
-``out_q``          out   16     ``clk``     cancelled sample, Q
-``out_valid``      out   1      ``clk``     cancelled sample strobe
-``reg_clk``        in    1                  register port clock, 25 MHz
-``reg_rst_n``      in    1                  register port reset, active low, asynchronous
-``reg_req``        in    1      ``reg_clk`` request
-``reg_write``      in    1      ``reg_clk`` 1 for a write, 0 for a read
-``reg_addr``       in    8      ``reg_clk`` word address
-``reg_wdata``      in    32     ``reg_clk`` write data
-``reg_ack``        out   1      ``reg_clk`` acknowledge
-``reg_rdata``      out   32     ``reg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``        in    1                  scan shift enable
-``test_mode``      in    1                  test mode: reset bypass, clock gates open
-``scan_in``        in    8                  scan chain inputs
-``scan_out``       out   8                  scan chain outputs
-=================  ====  =====  ==========  ==========================================
+=================  ====  =====  ===========  ==========================================
+Port               Dir   Width  Clock        Function
+=================  ====  =====  ===========  ==========================================
+``clk``            in    1                   core clock, 137 MHz
+``rst_n``          in    1                   core reset, active low, asynchronous
+``rx_i``           in    16     ``clk``      received sample, I
+``rx_q``           in    16     ``clk``      received sample, Q
+``rx_valid``       in    1      ``clk``      received sample strobe
+``ref_i``          in    16     ``clk``      reference sample, I
+``ref_q``          in    16     ``clk``      reference sample, Q
+``ref_valid``      in    1      ``clk``      reference sample strobe
+``out_i``          out   16     ``clk``      cancelled sample, I
+``out_q``          out   16     ``clk``      cancelled sample, Q
+``out_valid``      out   1      ``clk``      cancelled sample strobe
+``reg_clk``        in    1                   register port clock, 25 MHz
+``reg_rst_n``      in    1                   register port reset, active low, asynchronous
+``reg_req``        in    1      ``reg_clk``  request
+``reg_write``      in    1      ``reg_clk``  1 for a write, 0 for a read
+``reg_addr``       in    8      ``reg_clk``  word address
+``reg_wdata``      in    32     ``reg_clk``  write data
+``reg_ack``        out   1      ``reg_clk``  acknowledge
+``reg_rdata``      out   32     ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``        in    1                   scan shift enable
+``test_mode``      in    1                   test mode: reset bypass, clock gates open
+``scan_in``        in    8                   scan chain inputs
+``scan_out``       out   8                   scan chain outputs
+=================  ====  =====  ===========  ==========================================
 
 Every output is driven from a register. Outputs are low while the core is in
 reset.
@@ -75,30 +75,32 @@ Registers
 Addresses are word addresses. An unmapped address reads zero and ignores
 writes; a write to a read-only register is ignored.
 
-=========  ===============  ====  ===========  ==============================================
-Address    Name             Type  Reset        Fields
-=========  ===============  ====  ===========  ==============================================
-0x00       ``ID``           RO    0x4C49nn01   [31:16] 0x4C49, [15:8] ``DENSE_TAPS``, [7:0] version 1
-0x01       ``CTRL``         RW    0x00000000   [0] ``cancel_en``, [1] ``adapt_en``,
-                                               [2] ``track_en``, [3] ``corr_en``,
-                                               [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
-0x02       ``DELAY``        RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
-0x03       ``STEP``         RW    0x00000404   [3:0] ``dense`` step exponent, legal 3 to 6,
-                                               [11:8] ``side`` step exponent, legal 3 to 6
-0x04       ``TRACK``        RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
-0x05       ``CORR``         RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
-                                               [31:16] ``threshold``
-0x06       ``STATUS``       W1C   0x00000000   see below
-0x07       ``RX_COUNT``     RO    0x00000000   [15:0] ``rx_index``
-0x08       ``CORR_PEAK``    RO    0x00000000   [7:0] delay ``d``, [24:8] magnitude ``|cI| + |cQ|``
-0x09       ``CORR_ROUNDS``  RO    0x00000000   [7:0] rounds reported, wrapping
-0x10-0x13  ``SIDE0-3``      RW    0x80000000   [7:0] programmed offset ``o_s`` (signed);
-                                               read also [24:16] effective offset ``e_s`` (signed),
-                                               [31] inside the written window
-0x40-0x53  ``WDENSE``       RO    0x00000000   dense weight ``k``: 0x40 + 2k I, 0x41 + 2k Q,
-                                               24 bits sign-extended; ``k >= DENSE_TAPS`` reads 0
-0x60-0x67  ``WSIDE``        RO    0x00000000   side weight ``s``: 0x60 + 2s I, 0x61 + 2s Q
-=========  ===============  ====  ===========  ==============================================
+=========  =================  ====  ===========  ==============================================
+Address    Name               Type  Reset        Fields
+=========  =================  ====  ===========  ==============================================
+0x00       ``ID``             RO    0x4C49nn02   [31:16] 0x4C49, [15:8] ``DENSE_TAPS``, [7:0] version 2
+0x01       ``CTRL``           RW    0x00000000   [0] ``cancel_en``, [1] ``adapt_en``,
+                                                 [2] ``track_en``, [3] ``corr_en``,
+                                                 [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
+0x02       ``DELAY``          RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
+0x03       ``STEP``           RW    0x00000404   [3:0] ``dense`` step exponent, legal 3 to 6,
+                                                 [11:8] ``side`` step exponent, legal 3 to 6
+0x04       ``TRACK``          RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
+0x05       ``CORR``           RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
+                                                 [31:16] ``threshold``
+0x06       ``STATUS``         W1C   0x00000000   see below
+0x07       ``RX_COUNT``       RO    0x00000000   [15:0] ``rx_index``
+0x08       ``CORR_PEAK``      RO    0x00000000   [7:0] delay ``d``, [24:8] magnitude ``|cI| + |cQ|``
+0x09       ``CORR_ROUNDS``    RO    0x00000000   [7:0] rounds reported, wrapping
+0x0A       ``OUT_SAT_COUNT``  RO    0x00000000   [15:0] saturated cancelled samples since the
+                                                 last clear, stopping at 0xFFFF
+0x10-0x13  ``SIDE0-3``        RW    0x80000000   [7:0] programmed offset ``o_s`` (signed);
+                                                 read also [24:16] effective offset ``e_s`` (signed),
+                                                 [31] inside the written window
+0x40-0x53  ``WDENSE``         RO    0x00000000   dense weight ``k``: 0x40 + 2k I, 0x41 + 2k Q,
+                                                 24 bits sign-extended; ``k >= DENSE_TAPS`` reads 0
+0x60-0x67  ``WSIDE``          RO    0x00000000   side weight ``s``: 0x60 + 2s I, 0x61 + 2s Q
+=========  =================  ====  ===========  ==============================================
 
 ``DELAY`` clamps ``D`` to 16..440 on a write, and reads return the values that
 apply to sample ``rx_index``, after any tracker step or re-centring. Writes
@@ -121,7 +123,7 @@ STATUS
 ~~~~~~
 
 Sticky bits are set by the event and cleared by writing 1. Live bits follow
-the design.
+the design. Writing 1 to ``out_sat`` also clears ``OUT_SAT_COUNT``.
 
 =====  ================  ======  ========================================================
 Bit    Name              Kind    Set when
@@ -156,6 +158,8 @@ run                                    During a pause, the weight after the upda
                                        the last captured sample
 ``STATUS`` write of 1 and a new event  the event wins: the bit stays set
 in the same cycle
+``STATUS.out_sat`` write of 1 and a    the event wins: the bit is set and
+saturated sample in the same cycle     ``OUT_SAT_COUNT`` reads 1
 ``rst_n`` during a transfer            ``reg_ack`` rises for it only within two
                                        ``reg_clk`` edges of ``rst_n`` falling, with the
                                        executed read's data, and is low from the third;

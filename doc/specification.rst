@@ -225,6 +225,21 @@ weights: the updates from errors ``m - 3``, ``m - 2`` and ``m - 1`` are
 replaced by the clear, and the first update after it is the one from error
 ``m``.
 
+Saturation count
+~~~~~~~~~~~~~~~~
+
+A cancelled sample is saturated when ``sat16`` clamps ``out_I``, ``out_Q`` or
+both. Each saturated sample sets ``STATUS.out_sat`` and adds one to
+``OUT_SAT_COUNT``, once however many components it clamps. A difference that
+lands exactly on -32768 or 32767 is not clamped and does not count. The count
+stops at 0xFFFF and holds there until it is cleared.
+
+Writing 1 to ``STATUS.out_sat`` clears the bit and the count together. Where
+that write executes in the same ``clk`` cycle as the event of a saturated
+sample, the event wins, as it does for every sticky bit: afterwards the bit is
+set and the count is 1. ``rst_n`` clears the count, and ``reg_rst_n`` alone
+leaves it running with the other core registers (see "Resets").
+
 Delay tracker
 -------------
 
@@ -727,3 +742,15 @@ Measured on the outline's own basis (synthesized cells and the SRAMs over the
 L, as at RTL freeze), the new L is 54.8% full. Placed and routed, with scan,
 the tree and repair, the floorplan check reads 62.8%, against 59.6% for the
 base.
+
+Revision history
+----------------
+
+========  ==================================================================
+Release   Change
+========  ==================================================================
+1.0       First release.
+1.1       Adds the ``OUT_SAT_COUNT`` register and raises the ``ID`` version
+          to 2. The change comes after the design freeze and is made as a
+          functional ECO on the routed 1.0 layout.
+========  ==================================================================

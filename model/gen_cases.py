@@ -640,10 +640,10 @@ def case_registers(taps):
     rx_i, rx_q, other = received(rng, echo)
     session = Session("registers", ref_i, ref_q, rx_i, rx_q, lead, taps)
     mapped = [lm.ADDR_ID, lm.ADDR_CTRL, lm.ADDR_DELAY, lm.ADDR_STEP, lm.ADDR_TRACK, lm.ADDR_CORR,
-              lm.ADDR_STATUS, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS]
+              lm.ADDR_STATUS, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS, lm.ADDR_OUT_SAT_COUNT]
     mapped += [lm.ADDR_SIDE + tap for tap in range(lm.SIDE_TAPS)]
     mapped += [lm.ADDR_WDENSE + k for k in range(20)] + [lm.ADDR_WSIDE + k for k in range(8)]
-    unmapped = [0x0A, 0x0F, 0x14, 0x20, 0x3F, 0x54, 0x5F, 0x68, 0x80, 0xC3, 0xFF]
+    unmapped = [0x0B, 0x0F, 0x14, 0x20, 0x3F, 0x54, 0x5F, 0x68, 0x80, 0xC3, 0xFF]
 
     # reset values
     for address in mapped + unmapped:
@@ -691,10 +691,10 @@ def case_registers(taps):
     session.idle(200)
 
     # read-only and unmapped writes are ignored
-    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS,
+    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS, lm.ADDR_OUT_SAT_COUNT,
                     lm.ADDR_WDENSE, lm.ADDR_WDENSE + 1, lm.ADDR_WSIDE] + unmapped:
         session.write(address, 0xA5A5A5A5)
-    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS,
+    for address in [lm.ADDR_ID, lm.ADDR_RX_COUNT, lm.ADDR_CORR_PEAK, lm.ADDR_CORR_ROUNDS, lm.ADDR_OUT_SAT_COUNT,
                     lm.ADDR_WDENSE, lm.ADDR_WDENSE + 1, lm.ADDR_WSIDE] + unmapped:
         session.read(address)
 
@@ -704,14 +704,17 @@ def case_registers(taps):
     session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
     session.stream_to(3072)
 
-    # STATUS clears bit by bit
+    # STATUS clears bit by bit, and its out_sat bit clears the count
     session.read_status(ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
     session.write(lm.ADDR_STATUS, lm.WEIGHT_SAT)
     session.read_status(ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
     session.write(lm.ADDR_STATUS, 0)
     session.read_status(ALL)
     session.write(lm.ADDR_STATUS, ALL)
     session.read_status(ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
     session.read_weights()
 
     # the clear bit reads zero and empties the weights
@@ -764,9 +767,12 @@ def case_saturation(taps):
     session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.CLEAR)
     session.stream_to(flip - 64)
     session.read_status(ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
     session.stream_to(output_end)
     session.read_status(ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
     session.write(lm.ADDR_STATUS, ALL)
+    session.read(lm.ADDR_OUT_SAT_COUNT)
 
     # a full-scale tone into the correlator
     session.write(lm.ADDR_CORR, 100 << 16 | 1)

@@ -35,6 +35,7 @@ ADDR_STATUS = 0x06
 ADDR_RX_COUNT = 0x07
 ADDR_CORR_PEAK = 0x08
 ADDR_CORR_ROUNDS = 0x09
+ADDR_OUT_SAT_COUNT = 0x0A
 ADDR_SIDE = 0x10
 ADDR_WDENSE = 0x40
 ADDR_WSIDE = 0x60
@@ -64,6 +65,9 @@ RESET_DELAY = 0x00000010
 RESET_STEP = 0x00000404
 RESET_TRACK = 0x00000020
 RESET_CORR = 0x02000004
+
+VERSION = 2
+COUNT_MAX = 0xFFFF
 
 
 class ModelTimingError(Exception):
@@ -318,6 +322,7 @@ class Loimaa:
         self.peak_delay = 0
         self.peak_magnitude = 0
         self.rounds = 0
+        self.out_sat_count = 0
 
         # host writes waiting for their sample, per register
         self.pending = {}
@@ -371,11 +376,22 @@ class Loimaa:
             segments = min(max(value & 0x1F, 1), 16)
             self.corr_reg = (value & 0xFFFF0000) | segments
         elif address == ADDR_STATUS:
+            # A clear written here also stands for one that meets the next sample's saturation in the same
+            # cycle. That sample is counted after the clear, so the event wins, as it does for the bit.
             self.status &= ~(value & STICKY)
+            if value & OUT_SAT:
+                self.out_sat_count = 0
         elif ADDR_SIDE <= address < ADDR_SIDE + SIDE_TAPS:
             tap = address - ADDR_SIDE
             self.side_reg[tap] = value & 0xFF
             self._schedule(address, apply, signed(value, 8))
+
+    def reset_core(self):
+        """rst_n: every register at its reset value and the samples numbered from zero again."""
+        self.__init__(self.stimulus, self.dense_taps, self.shift_weights_at_wrap, self.compensate_side_offsets)
+
+    def reset_port(self):
+        """reg_rst_n alone clears only the port's front end; the core's registers and streams run on."""
 
     def _schedule(self, register, apply, value):
         old = self.pending.get(register)
@@ -394,7 +410,7 @@ class Loimaa:
     def read(self, address):
         params = self.params
         if address == ADDR_ID:
-            return 0x4C490001 | (self.dense_taps << 8)
+            return 0x4C490000 | (self.dense_taps << 8) | VERSION
         if address == ADDR_CTRL:
             return self.ctrl_reg
         if address == ADDR_DELAY:
@@ -421,6 +437,8 @@ class Loimaa:
             return self.peak_delay | (self.peak_magnitude << 8)
         if address == ADDR_CORR_ROUNDS:
             return self.rounds & 0xFF
+        if address == ADDR_OUT_SAT_COUNT:
+            return self.out_sat_count
         if ADDR_SIDE <= address < ADDR_SIDE + SIDE_TAPS:
             self._check_quiet("SIDE")
             tap = address - ADDR_SIDE
@@ -610,6 +628,7 @@ class Loimaa:
         out_q, sat_q = sat(rx_q - est_q, 16)
         if sat_i or sat_q:
             self.status |= OUT_SAT
+            self.out_sat_count = min(self.out_sat_count + 1, COUNT_MAX)
         self.out_i.append(out_i)
         self.out_q.append(out_q)
 

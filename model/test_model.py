@@ -182,6 +182,92 @@ def test_bulk_delay_write_is_clamped():
     assert model.read(lm.ADDR_DELAY) == lm.DELAY_MAX
 
 
+# Output saturation count
+
+TRAINED = 440
+LEVEL = 20000
+
+
+def saturation_model(pattern):
+    """Weights trained on a constant reference and frozen, then one received sample per pattern letter.
+
+    The estimate settles near LEVEL on both components, so -LEVEL saturates a component and +LEVEL does not.
+    """
+    values = {"-": (LEVEL, LEVEL), "i": (-LEVEL, LEVEL), "q": (LEVEL, -LEVEL), "b": (-LEVEL, -LEVEL)}
+    rx = [(LEVEL, LEVEL)] * TRAINED + [values[letter] for letter in pattern]
+    count = len(rx)
+    stimulus = lm.Stimulus([16384] * count, [0] * count, [v[0] for v in rx], [v[1] for v in rx])
+    model = lm.Loimaa(stimulus)
+    model.write(lm.ADDR_STEP, 0x0303)
+    model.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN)
+    model.stream(TRAINED - 40)
+    model.write(lm.ADDR_CTRL, lm.CANCEL_EN)
+    model.stream(40)
+    return model
+
+
+def test_saturated_samples_count_once():
+    pattern = "-i-q-b--bbiq-"
+    model = saturation_model(pattern)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 0
+    assert not model.read(lm.ADDR_STATUS) & lm.OUT_SAT
+    model.stream(len(pattern))
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == sum(letter != "-" for letter in pattern)
+    assert model.read(lm.ADDR_STATUS) & lm.OUT_SAT
+
+
+def test_count_stops_at_full_scale():
+    model = saturation_model("b" * (lm.COUNT_MAX + 2))
+    model.stream(lm.COUNT_MAX - 1)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == lm.COUNT_MAX - 1
+    model.stream(1)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == lm.COUNT_MAX
+    model.stream(2)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == lm.COUNT_MAX
+
+
+def test_only_the_out_sat_bit_clears_the_count():
+    model = saturation_model("bbb-b")
+    model.stream(3)
+    for value in (0, lm.STICKY & ~lm.OUT_SAT):
+        model.write(lm.ADDR_STATUS, value)
+        assert model.read(lm.ADDR_OUT_SAT_COUNT) == 3
+    model.write(lm.ADDR_OUT_SAT_COUNT, 0)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 3
+    model.write(lm.ADDR_STATUS, lm.OUT_SAT)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 0
+    assert not model.read(lm.ADDR_STATUS) & lm.OUT_SAT
+    model.stream(1)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 0
+
+
+def test_clear_meeting_a_saturated_sample():
+    model = saturation_model("bbb")
+    model.stream(2)
+    model.write(lm.ADDR_STATUS, lm.OUT_SAT)
+    model.stream(1)
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 1
+    assert model.read(lm.ADDR_STATUS) & lm.OUT_SAT
+
+
+def test_core_reset_clears_the_count_and_port_reset_keeps_it():
+    model = saturation_model("bbbb")
+    model.stream(4)
+    model.reset_port()
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 4
+    model.reset_core()
+    assert model.read(lm.ADDR_OUT_SAT_COUNT) == 0
+    assert model.read(lm.ADDR_ID) & 0xFF == 2
+
+
+def test_count_check_fails_without_the_stop(monkeypatch):
+    monkeypatch.setattr(lm, "COUNT_MAX", 0x10000)
+    model = saturation_model("b" * 0x10001)
+    model.stream(0x10001)
+    with pytest.raises(AssertionError):
+        assert model.read(lm.ADDR_OUT_SAT_COUNT) == 0xFFFF
+
+
 # Generated files
 
 def read_words(path):

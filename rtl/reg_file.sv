@@ -65,11 +65,12 @@ module reg_file #(
   localparam logic [7:0] ADDR_RX_COUNT    = 8'h07;
   localparam logic [7:0] ADDR_CORR_PEAK   = 8'h08;
   localparam logic [7:0] ADDR_CORR_ROUNDS = 8'h09;
+  localparam logic [7:0] ADDR_OUT_SAT_COUNT = 8'h0A;
   localparam logic [7:0] ADDR_SIDE        = 8'h10;
   localparam logic [7:0] ADDR_WDENSE      = 8'h40;
   localparam logic [7:0] ADDR_WSIDE       = 8'h60;
 
-  localparam logic [31:0] ID_VALUE = {16'h4C49, 8'(DENSE_TAPS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4C49, 8'(DENSE_TAPS), 8'h02};
 
   localparam logic [8:0] BULK_MIN = 9'd16;
   localparam logic [8:0] BULK_MAX = 9'd440;
@@ -190,6 +191,26 @@ module reg_file #(
     end
   end
 
+  // Output saturation count: saturated cancelled samples since the count was
+  // last cleared, stopping at 0xFFFF. A write of 1 to STATUS.out_sat clears
+  // it with the sticky bit; a saturated sample in the same cycle wins, and
+  // the count is then 1.
+  logic [15:0] out_sat_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sat_count <= '0;
+    end else if (ev_out_sat) begin
+      if (cleared[0]) begin
+        out_sat_count <= 16'd1;
+      end else if (out_sat_count != 16'hFFFF) begin
+        out_sat_count <= out_sat_count + 16'd1;
+      end
+    end else if (cleared[0]) begin
+      out_sat_count <= '0;
+    end
+  end
+
   // Read multiplexer
   logic [31:0] read_value;
   logic [4:0]  weight_index;
@@ -249,6 +270,9 @@ module reg_file #(
       end
       ADDR_CORR_ROUNDS: begin
         read_value[7:0] = corr_rounds;
+      end
+      ADDR_OUT_SAT_COUNT: begin
+        read_value[15:0] = out_sat_count;
       end
       default: begin
         if (acc_addr[7:2] == ADDR_SIDE[7:2]) begin

@@ -24,6 +24,7 @@ module loimaa_tb;
   localparam logic [7:0] RX_COUNT = 8'h07;
   localparam logic [7:0] CORR_PEAK = 8'h08;
   localparam logic [7:0] CORR_ROUNDS = 8'h09;
+  localparam logic [7:0] OUT_SAT_COUNT = 8'h0a;
   localparam logic [7:0] SIDE0 = 8'h10;
   localparam logic [7:0] WDENSE = 8'h40;
   localparam logic [7:0] WSIDE = 8'h60;
@@ -606,6 +607,17 @@ module loimaa_tb;
       run_corr_stop();
       disable fork;
     end
+    if ($test$plusargs("sat_count")) begin
+      fork
+        begin
+          #(4.0e6);
+          complain("watchdog: the saturation count did not end within 4 ms");
+          finish_run(1'b0);
+        end
+      join_none
+      run_saturation_count();
+      disable fork;
+    end
     finish_run(workload_seen);
   endtask
 
@@ -646,7 +658,7 @@ module loimaa_tb;
     int          tap;
     value = 32'd0;
     if (address == ID)
-      value = {16'h4c49, 8'(dense_taps), 8'h01};
+      value = {16'h4c49, 8'(dense_taps), 8'h02};
     else if (address == CTRL)
       value = {27'd0, shadow_enables};
     else if (address == DELAY)
@@ -711,9 +723,9 @@ module loimaa_tb;
   // Every register; RX_COUNT only while the streams pause
   task automatic check_all_registers(input string context_text, input logic with_count);
     logic [7:0] unmapped [6];
-    unmapped = '{8'h0a, 8'h0f, 8'h14, 8'h3f, 8'h54, 8'h68};
+    unmapped = '{8'h0b, 8'h0f, 8'h14, 8'h3f, 8'h54, 8'h68};
     check_expected(ID, context_text);
-    for (logic [7:0] address = CTRL; address <= CORR_ROUNDS; address++)
+    for (logic [7:0] address = CTRL; address <= OUT_SAT_COUNT; address++)
       if (address != RX_COUNT)
         check_expected(address, context_text);
     if (with_count)
@@ -731,7 +743,7 @@ module loimaa_tb;
   task automatic check_id();
     logic [31:0] value;
     register_read(ID, value);
-    if (value[31:16] != 16'h4c49 || value[7:0] != 8'h01 || value[15:8] < 8'd6 || value[15:8] > 8'd10)
+    if (value[31:16] != 16'h4c49 || value[7:0] != 8'h02 || value[15:8] < 8'd6 || value[15:8] > 8'd10)
       complain($sformatf("ID reads %h", value));
     else
       dense_taps = int'(value[15:8]);
@@ -1110,12 +1122,17 @@ module loimaa_tb;
   int directed_sent = 0;
 
   task automatic send_full_rate(input logic [31:0] rx_value, input logic [31:0] ref_value, input logic with_rx);
+    send_directed(rx_value, ref_value, with_rx, rx_value, 1'b1);
+  endtask
+
+  task automatic send_directed(input logic [31:0] rx_value, input logic [31:0] ref_value, input logic with_rx,
+                               input logic [31:0] expected, input logic check);
     if (with_rx) begin
       rx_i <= rx_value[31:16];
       rx_q <= rx_value[15:0];
       rx_valid <= 1'b1;
-      expect_out <= rx_value;
-      expect_check <= 1'b1;
+      expect_out <= expected;
+      expect_check <= check;
       expect_workload <= 1'b0;
       expect_index <= directed_sent;
       directed_sent++;
@@ -1172,6 +1189,195 @@ module loimaa_tb;
       repeat (64) @(posedge clk);
       check_expected(STATUS, $sformatf("correlator stopped %0d samples into its forward transform", stop));
     end
+  endtask
+
+  // Output saturation count. The canceller is trained on a constant reference and frozen, so that its
+  // estimate stays constant and every output is sat16(rx - est) with est measured once at the pins.
+  localparam logic [31:0] SAT_REFERENCE = 32'h4000_0000;
+  localparam int SAT_LEVEL = 20000;
+  localparam int COUNT_FULL = 65535;
+
+  int frozen_i;
+  int frozen_q;
+  int sat_expected;
+
+  function automatic logic [15:0] clamp16(input int value);
+    return value > 32767 ? 16'h7fff : value < -32768 ? 16'h8000 : 16'(value);
+  endfunction
+
+  function automatic logic [31:0] frozen_output(input int value_i, input int value_q);
+    return {clamp16(value_i - frozen_i), clamp16(value_q - frozen_q)};
+  endfunction
+
+  function automatic logic frozen_saturates(input int value_i, input int value_q);
+    int out_i_value;
+    int out_q_value;
+    out_i_value = value_i - frozen_i;
+    out_q_value = value_q - frozen_q;
+    return out_i_value > 32767 || out_i_value < -32768 || out_q_value > 32767 || out_q_value < -32768;
+  endfunction
+
+  // One received sample at the full rate against the frozen estimate, entered at a falling edge of clk
+  task automatic send_frozen(input int value_i, input int value_q);
+    send_directed({16'(value_i), 16'(value_q)}, SAT_REFERENCE, 1'b1, frozen_output(value_i, value_q), 1'b1);
+    if (frozen_saturates(value_i, value_q) && sat_expected < COUNT_FULL)
+      sat_expected++;
+  endtask
+
+  task automatic check_sat_count(input string context_text);
+    logic [31:0] status;
+    check_register(OUT_SAT_COUNT, 32'(sat_expected), 32'hffff_ffff, context_text);
+    register_read(STATUS, status);
+    if (status[0] != (sat_expected != 0))
+      complain($sformatf("%s: STATUS.out_sat reads %0d with %0d saturated samples counted", context_text,
+                         status[0], sat_expected));
+    @(negedge clk);
+  endtask
+
+  // A write of 1 to STATUS.out_sat whose request the front end registers at a reg_clk edge in the middle of
+  // a clk cycle, and one saturated sample strobed delay_clk falling clk edges after the reg_clk edge before
+  // that request. The clk cycles of both then stand in the same relation for every call.
+  task automatic clear_against_sample(input int delay_clk);
+    real clk_phase;
+    do begin
+      @(negedge reg_clk);
+      clk_phase = ($realtime + 1.5 * REG_PERIOD_NS - last_clk_rise_ns) / clk_period_ns;
+      clk_phase = clk_phase - $floor(clk_phase);
+    end while (clk_phase < 0.25 || clk_phase > 0.75);
+    fork
+      register_write(STATUS, 32'h0000_0001);
+      begin
+        repeat (delay_clk + 1) @(negedge clk);
+        sat_expected = 0;
+        send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+      end
+    join
+  endtask
+
+  task automatic run_saturation_count();
+    logic [31:0] data;
+    logic [31:0] state;
+    logic        seen [64];
+    int          first_kept;
+    int          value_i;
+    int          value_q;
+    int          pick;
+    real         minimum_ns;
+    minimum_ns = 4.0 * REG_PERIOD_NS;
+    state = seed_state(seed_from_plusargs(), 4);
+    restart_directed();
+    sat_expected = 0;
+    check_sat_count("after both resets");
+
+    // Training
+    program_register(STEP, 32'h0000_0303);
+    program_register(CTRL, 32'h0000_0003);
+    @(negedge clk);
+    repeat (400)
+      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    program_register(CTRL, 32'h0000_0001);
+    @(negedge clk);
+    repeat (40)
+      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    send_directed(32'd0, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    frozen_i = -int'($signed(out_i));
+    frozen_q = -int'($signed(out_q));
+    $display("saturation count: frozen estimate %0d + j%0d", frozen_i, frozen_q);
+    if (frozen_i < SAT_LEVEL - 2000 || frozen_i > SAT_LEVEL + 2000 || frozen_q < SAT_LEVEL - 2000
+        || frozen_q > SAT_LEVEL + 2000)
+      complain("saturation count: the canceller did not train to the received level");
+    check_sat_count("after training");
+
+    // Counting: one count per sample, whichever components saturate, and none at exactly full scale
+    for (int n = 0; n < 240; n++) begin
+      pick = random_range(state, 0, 5);
+      value_i = pick == 1 || pick == 3 ? -SAT_LEVEL : pick == 4 ? frozen_i - 32768 : pick == 5 ? frozen_i - 32769
+                : SAT_LEVEL;
+      value_q = pick == 2 || pick == 3 ? -SAT_LEVEL : pick == 4 ? frozen_q - 32769 : pick == 5 ? frozen_q - 32768
+                : SAT_LEVEL;
+      send_frozen(value_i, value_q);
+    end
+    send_frozen(frozen_i - 32768, frozen_q - 32768);
+    check_sat_count("mixed samples");
+
+    // Clearing: only a 1 in STATUS.out_sat clears, the count itself is read-only
+    register_write(STATUS, 32'hffff_fffe);
+    register_write(OUT_SAT_COUNT, 32'h0000_0000);
+    check_sat_count("writes that must not clear the count");
+    register_write(STATUS, 32'h0000_0001);
+    sat_expected = 0;
+    check_sat_count("count cleared");
+    send_frozen(SAT_LEVEL, SAT_LEVEL);
+    check_sat_count("after a clear and an unsaturated sample");
+
+    // A clear against one saturated sample, swept a clk cycle at a time. Each clear finds the count at two
+    // or more. The sample counted before the clear gives a count and bit of zero, after it or in the same
+    // cycle one; in between no sweep point may fall, and both must be seen.
+    first_kept = -1;
+    for (int delay_clk = 0; delay_clk < 64; delay_clk++) begin
+      send_frozen(-SAT_LEVEL, SAT_LEVEL);
+      send_frozen(SAT_LEVEL, -SAT_LEVEL);
+      clear_against_sample(delay_clk);
+      repeat (8) @(posedge clk);
+      register_read(OUT_SAT_COUNT, data);
+      seen[delay_clk] = data == 32'd1;
+      if (data > 32'd1)
+        complain($sformatf("clear %0d clk edges after the sample's reg_clk edge: OUT_SAT_COUNT reads %h",
+                           delay_clk, data));
+      register_read(STATUS, data);
+      @(negedge clk);
+      if (data[0] != seen[delay_clk])
+        complain($sformatf("clear %0d clk edges after the sample's reg_clk edge: STATUS.out_sat %0d, count %0d",
+                           delay_clk, data[0], seen[delay_clk]));
+      if (seen[delay_clk] && first_kept < 0)
+        first_kept = delay_clk;
+      if (!seen[delay_clk] && first_kept >= 0)
+        complain($sformatf("clear %0d clk edges after the sample's reg_clk edge took the sample, though %0d kept it",
+                           delay_clk, first_kept));
+    end
+    if (first_kept <= 0)
+      complain($sformatf("the sweep of a clear against a saturated sample never crossed (first kept %0d)",
+                         first_kept));
+    $display("saturation count: the clear first keeps the sample %0d clk edges after the sample's reg_clk edge",
+             first_kept);
+    sat_expected = 1;
+    check_sat_count("after the sweep");
+
+    // reg_rst_n alone leaves the core's registers and streams running
+    fork
+      repeat (16) send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+      begin
+        repeat (5) @(posedge clk);
+        reg_rst_n = 1'b0;
+        #(minimum_ns);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (6) @(posedge reg_clk);
+    check_sat_count("saturated samples through reg_rst_n");
+
+    // The stop at 0xFFFF
+    repeat (COUNT_FULL - 1 - sat_expected)
+      send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+    check_sat_count("one short of full");
+    repeat (3)
+      send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+    check_sat_count("past full");
+    reg_rst_n = 1'b0;
+    #(minimum_ns);
+    reg_rst_n = 1'b1;
+    repeat (6) @(posedge reg_clk);
+    check_sat_count("full, then reg_rst_n");
+
+    // rst_n alone clears it
+    @(posedge clk);
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b0;
+    #(minimum_ns);
+    rst_n = 1'b1;
+    repeat (6) @(posedge reg_clk);
+    sat_expected = 0;
+    check_sat_count("full, then rst_n");
   endtask
 
   // rst_n over every clk cycle of a read and a write, reg_rst_n over a write
