@@ -4,6 +4,10 @@
 # Both netlists carry the same stitched chains, so nothing is held: scan_en,
 # test_mode and the scan ports are compared with the rest. Registers are
 # paired one to one by name, which is what an ECO that keeps the logic leaves.
+# With HOLD_SCAN=1 the golden is a netlist without chains: scan_en is held
+# low and scan_out reads zero in both copies, so the chains are not compared.
+# The chains give synchronizers' first stages a reader that the golden lacks,
+# so the pulse rule is off, as for the equivalence against the RTL.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one folder below.
 set -e
@@ -45,6 +49,21 @@ rm -rf "$folder"
 mkdir -p "$folder/in"
 cp "$golden" "$folder/in/golden.v"
 cp "$candidate" "$folder/in/candidate.v"
+held=""
+if [ "${HOLD_SCAN:-0}" = 1 ]; then
+    for copy in "$folder/in/golden.v" "$folder/in/candidate.v"; do
+        awk 'header { print; if ($0 ~ /\);/) header = 0; next }
+             /^ *output (\[7:0\] )?scan_out;/ { print; print "  wire [7:0] scan_out_unread;"; print "  assign scan_out = 8'"'"'b0;"; next }
+             { gsub(/scan_out\[/, "scan_out_unread["); print }' header=1 "$copy" > "$copy.held"
+        mv "$copy.held" "$copy"
+        if [ "$(grep -c 'assign scan_out = ' "$copy")" != 1 ]; then
+            echo "eqcheck_netlists: no scan_out port to hold in $copy" >&2
+            exit 1
+        fi
+    done
+    held="constants: {scan_en: 0}
+control_rule: off"
+fi
 
 cat > "$folder/job.yaml" <<JOB
 input_paths: ['in/golden.v', 'in/candidate.v']
@@ -57,6 +76,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: ${EQ_THREADS:-4}
 budget_wall_s: ${EQ_BUDGET_S:-1800}
+$held
 JOB
 cd "$folder"
 eqcheck --config job.yaml

@@ -14,7 +14,7 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dlygate* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_
 ROUTER = laypnr -exit
 ROUTER_VERSION = $(shell laypnr -version 2>&1 | head -1)
 
-# Pictures and DEF reading
+# DEF checks
 VIEWER = openroad -no_init -exit
 
 # Equivalence
