@@ -57,13 +57,18 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
+include flow/release.mk
+PATCH_START ?= $(START)
 include flow/backend.mk
 include flow/views.mk
 include flow/eco.mk
 
 # Checks
-check-floorplan: $(RESULTS)/3_place.odb
-	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
+# The base's layout is the 1.1 patch on release 1.0's, so its final DEF is
+# checked; PATCH_START= checks the placement of the RTL instead
+FLOORPLAN_DEF = $(if $(PATCH_START),$(RESULTS)/6_final.def,$(RESULTS)/3_place.def)
+check-floorplan: $(if $(PATCH_START),$(RESULTS)/6_final.def,$(RESULTS)/3_place.odb)
+	DEF_FILE=$(FLOORPLAN_DEF) $(VIEWER) scripts/check_floorplan.tcl
 
 # Revision B against the routed base: its floorplan, and its final netlist
 # with scan. Neither rule builds the layouts they read.
@@ -151,9 +156,9 @@ ci:
 # exits 0 while every failure is on the pending list. Our checks run whatever
 # the verdicts, and the target fails if a command or any check fails. A check
 # marked @revb runs on revision B's build.
-OWN_CHECKS = check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
+OWN_CHECKS = start equivalence-patch check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
     check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
-signoff: backend
+signoff: backend $(RESULTS)/1_synth_patched.v $(RESULTS)/loimaa.eco
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory revb || status=1; \

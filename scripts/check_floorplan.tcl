@@ -53,12 +53,25 @@ proc overlaps {box x1 y1 x2 y2} {
           && [um [$box yMax]] > $y1 + $tolerance && [um [$box yMin]] < $y2 - $tolerance}
 }
 
+# Die corners as x y pairs. OpenROAD returns the polygon's points as a vector
+# object, the router as a list of pairs without the closing point.
+proc die_corners {block} {
+    set vertices [[$block getDieAreaPolygon] getPoints]
+    if {[info commands $vertices] eq ""} {
+        return $vertices
+    }
+    set corners {}
+    for {set i 0} {$i < [$vertices size]} {incr i} {
+        lappend corners [list [[$vertices get $i] getX] [[$vertices get $i] getY]]
+    }
+    return $corners
+}
+
 # Outline: bounding box, the notch's inner corner and the area of the L
 proc outline {block what} {
-    set vertices [[$block getDieAreaPolygon] getPoints]
     set points {}
-    for {set i 0} {$i < [$vertices size]} {incr i} {
-        set point [list [um [[$vertices get $i] getX]] [um [[$vertices get $i] getY]]]
+    foreach vertex [die_corners $block] {
+        set point [lmap value $vertex { um $value }]
         if {$point ni $points} {
             lappend points $point
         }

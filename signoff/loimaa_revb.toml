@@ -7,9 +7,10 @@ design = "design.json"
 results = "build/loimaa_revb"
 base = "build/loimaa"
 
-# The logic is the base's, so the synthesized netlist is the base's too
+# The logic is the base's, so the synthesized netlist is the base's too:
+# release 1.0's with the 1.1 patch
 [files]
-synth = "$base/1_synth.v"
+synth = "$base/1_synth_patched.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
