@@ -150,9 +150,10 @@ FORCE:
 ci:
 	scripts/run_ci.sh
 
-# Both levels from a clean checkout: the base to GDS and its sign-off, then
-# revision B by the ECO on it and its sign-off, then the hand-off views and
-# the checks of our own on both. The command's verdict is its last line; it
+# Both levels from a clean checkout: release 1.0 rebuilt from the history,
+# the base by the 1.1 patch on it to GDS and its sign-off, then revision B by
+# the ECO on the base and its sign-off, then the hand-off views and the
+# checks of our own on both. The command's verdict is its last line; it
 # exits 0 while every failure is on the pending list. Our checks run whatever
 # the verdicts, and the target fails if a command or any check fails. A check
 # marked @revb runs on revision B's build.

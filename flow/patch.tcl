@@ -20,6 +20,15 @@ proc um {value} {
 proc is_fill {inst} {
     string match sg13g2_fill_* [[$inst getMaster] getName]
 }
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
 
 # Slack of the base
 # The base's own extraction, read corner by corner as sign-off does
@@ -221,6 +230,38 @@ foreach add $adds {
     }
 }
 
+# The new flops' scan enables join the scan enable tree like their clocks
+set enable_reference ""
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {[dict exists $scan_twins_of [[$inst getMaster] getName]] && [$enable getNet] ne "NULL"
+        && [lsearch -exact $new_flops $inst] < 0} {
+        set enable_reference [$enable getNet]
+        break
+    }
+}
+# The scan enable tree's nets are full, so the new enables hang on buffers
+# of their own, up to seven each, whose inputs join the tree
+set enables {}
+foreach inst $new_flops {
+    set enable [$inst findITerm SCE]
+    if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+        lappend enables $enable
+    }
+}
+for {set group 0} {7 * $group < [llength $enables]} {incr group} {
+    set name eco_enable_$group
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $branch
+    foreach enable [lrange $enables [expr {7 * $group}] [expr {7 * $group + 6}]] {
+        $enable connect $branch
+    }
+    lappend new_cells $buffer
+    lappend tree_pins [list [$buffer findITerm A] $enable_reference]
+    dict set touched $name $branch
+}
+
 # Rewired pins
 foreach rewire $rewires {
     lassign $rewire name pin_name ref
@@ -270,6 +311,39 @@ foreach name [dict keys $touched] {
         dict unset touched $name
     }
 }
+
+# Fan-out
+# The liberty limit is eight loads. Where the patch puts more on a net, its
+# new loads move behind buffers of their own, up to seven each.
+set fanout_buffers 0
+foreach net [lsort -unique [concat [dict values $touched] [dict values $new_nets]]] {
+    if {[$net isSpecial] || [load_count $net] <= $max_fanout} continue
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+            lappend new_loads $iterm
+        }
+    }
+    set groups [expr {([llength $new_loads] + 6) / 7}]
+    if {[load_count $net] - [llength $new_loads] + $groups > $max_fanout} {
+        error "patch: [$net getName] has no room for the patch's loads"
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+        set name eco_fanout_$fanout_buffers
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+        set branch [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach iterm [lrange $new_loads [expr {7 * $group}] [expr {7 * $group + 6}]] {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend new_cells $buffer
+        dict set touched $name $branch
+        incr fanout_buffers
+    }
+}
+puts "Fan-out: $fanout_buffers buffers"
 
 # Places of the new cells
 # Each goes to the mean place of the cells it shares nets with, tree nets
@@ -358,6 +432,28 @@ foreach blockage [$block getBlockages] {
     }
 }
 set taken_fill {}
+
+# The cells of the base's slowest paths keep a margin of free sites round
+# them, so that no new cell or its wiring crowds them
+set critical [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0.45 -group_path_count 500 -endpoint_path_count 4 -corner slow] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict set critical [$inst getName] $inst
+        }
+    }
+}
+set keep_out [expr {round(6 * $dbu)}]
+foreach inst [dict values $critical] {
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] - $row_height}]
+    for {set y [expr {$bottom - ($bottom % $row_height)}]} {$y <= [$box yMax]} {incr y $row_height} {
+        dict lappend taken $y [list [expr {[$box xMin] - $keep_out}] [expr {[$box xMax] + $keep_out}]]
+    }
+}
+puts "Keep-out: [dict size $critical] cells of paths within 0.45 ns of the clock"
 
 proc place_near {inst target_x target_y} {
     set width [[$inst getMaster] getWidth]
@@ -491,15 +587,6 @@ proc tree_nets {net} {
     return $nets
 }
 
-proc load_count {net} {
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
 
 proc net_center {net} {
     set driver [$net getFirstOutput]
@@ -519,43 +606,56 @@ proc net_center {net} {
 }
 
 # A new sink delays its leaf a little, which takes hold margin from the
-# leaf's flops as capture and setup margin as launch. A clock pin takes only
-# a leaf whose flops have margin to spare at both.
-set quiet_hold 0.2
-set quiet_setup 0.6
-proc quiet_leaf {net} {
-    if {[dict exists $::quiet $net]} {
-        return [dict get $::quiet $net]
+# leaf's flops as capture and setup margin as launch. A clock pin takes the
+# nearest leaf with room in the best of three tiers: flops with 0.2 ns of
+# hold and 0.6 ns of setup to spare, then 0.15 and 0.45, then any.
+proc leaf_tier {net} {
+    if {[dict exists $::leaf_tiers $net]} {
+        return [dict get $::leaf_tiers $net]
     }
     set leaf 0
-    set quiet 1
     foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] isSequential]} {
+            set leaf 1
+        }
+    }
+    set tier 4
+    if {$leaf} {
+        lassign [sink_margins [list $net]] hold setup
+        set tier [expr {$hold >= 0.2 && $setup >= 0.6 ? 1 : ($hold >= 0.15 && $setup >= 0.45 ? 2 : 3)}]
+    }
+    dict set ::leaf_tiers $net $tier
+    return $tier
+}
+
+proc sink_margins {nets} {
+    set hold 1.0
+    set setup 1.0
+    foreach other [concat {*}[lmap net $nets { $net getITerms }]] {
         if {![$other isInputSignal]} continue
         set inst [$other getInst]
         if {![[$inst getMaster] isSequential]} continue
-        set leaf 1
         foreach pin_name {D SCD} {
             set pin [get_pins -quiet [$inst getName]/$pin_name]
             if {$pin eq ""} continue
             set slack [get_property $pin slack_min]
-            if {$slack ne "" && $slack != "INF" && $slack < $::quiet_hold} {
-                set quiet 0
+            if {$slack ne "" && $slack != "INF"} {
+                set hold [expr {min($hold, $slack)}]
             }
         }
         set output [get_pins -quiet [$inst getName]/Q]
         if {$output eq ""} {
-            set quiet 0
+            set hold 0.0
             continue
         }
         set slack [get_property $output slack_max]
-        if {$slack ne "" && $slack != "INF" && $slack < $::quiet_setup} {
-            set quiet 0
+        if {$slack ne "" && $slack != "INF"} {
+            set setup [expr {min($setup, $slack)}]
         }
     }
-    dict set ::quiet $net [expr {$leaf && $quiet}]
-    return [dict get $::quiet $net]
+    list $hold $setup
 }
-set quiet [dict create]
+set leaf_tiers [dict create]
 set tree_choice [dict create]
 foreach tree_pin $tree_pins {
     lassign $tree_pin iterm reference
@@ -567,14 +667,17 @@ foreach tree_pin $tree_pins {
     }
     lassign [cell_center $inst] x y
     set best ""
+    set best_tier 4
     set best_distance 0
     foreach net [dict get $tree_choice $key] {
         if {[load_count $net] >= $max_fanout} continue
-        if {$clock_pin && ![quiet_leaf $net]} continue
+        set tier [expr {$clock_pin ? [leaf_tier $net] : 1}]
+        if {$tier > 3} continue
         lassign [net_center $net] net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {$best eq "" || $tier < $best_tier || ($tier == $best_tier && $distance < $best_distance)} {
             set best $net
+            set best_tier $tier
             set best_distance $distance
         }
     }
@@ -583,7 +686,7 @@ foreach tree_pin $tree_pins {
     }
     $iterm connect $best
     dict set touched [$best getName] $best
-    puts [format "Tree: %s/%s on %s, %s um away" [$inst getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+    puts [format "Tree: %s/%s on %s, %s um away, tier %d" [$inst getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance] $best_tier]
 }
 
 # Scan chain

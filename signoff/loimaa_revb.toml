@@ -21,10 +21,10 @@ keep = ["ports", "logic", "clock_tree", "pin_order", "pins"]
 except = ["rx_*"]
 reason = "the received pins move to the notch's new lower edge, each at its own x and in the base's order"
 
-# Moved share: base cells moved or removed, over the base's 68,762 cells.
+# Moved share: base cells moved or removed, over the base's 68,968 cells.
 # The command counts no fill cells, so neither does this share; the ECO's
-# report gives it both ways (6.29% of every instance, 3.99% without fill).
+# report gives it both ways (6.08% of every instance, 3.90% without fill).
 [[goal]]
 figure = "moved_share"
-value = "(cells_moved + cells_removed) / 68762.0"
+value = "(cells_moved + cells_removed) / 68968.0"
 max = 0.15
