@@ -156,14 +156,15 @@ ci:
 # checks of our own on both. The command's verdict is its last line; it
 # exits 0 while every failure is on the pending list. Our checks run whatever
 # the verdicts, and the target fails if a command or any check fails. A check
-# marked @revb runs on revision B's build.
+# marked @revb runs on revision B's build. SIGNOFF_FLAGS=--record writes the
+# runs' figures into runs/signoff.csv.
 OWN_CHECKS = start equivalence-patch check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
     check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
 signoff: backend $(RESULTS)/1_synth_patched.v $(RESULTS)/loimaa.eco
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revb || status=1; \
-	signoff run signoff/$(REVB).toml -j $(FLOW_THREADS) --out build/signoff/$(REVB) || status=1; \
+	signoff run signoff/$(REVB).toml -j $(FLOW_THREADS) --out build/signoff/$(REVB) $(SIGNOFF_FLAGS) || status=1; \
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    case $$check in \

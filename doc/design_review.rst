@@ -223,3 +223,46 @@ listed as a weakness of the design as it stands.
        dead zone around the balance.
      - None. The threshold is programmable; the ``wraps`` case uses 4.
      - ``model/analysis.py`` prints the residual on and off the centre tap.
+
+Review of release 1.0
+---------------------
+
+These findings came from a clean ``make signoff`` of release 1.0, tried as a
+new user would, and from reading its README. They are not about the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Test or run
+   * - RR-1
+     - minor
+     - The README said that release 1.0 is tagged ``v1.0``, but a clone of
+       main holds no tag.
+     - The README names each release's commit in words (1.0 is commit
+       5bb2a10) and no tag. ``make`` takes release 1.0's sources from that
+       commit in the repository's own history.
+     - ``make start`` (part of ``make signoff``) rebuilds release 1.0 and
+       checks its final DEF's SHA-256.
+   * - RR-2
+     - minor
+     - The README's release section explained the later commits up to the
+       tag in one long sentence.
+     - One line for each release, with its commit and verdicts.
+     - Reading the README's release section.
+   * - RR-3
+     - minor
+     - The DEF checks (``scripts/check_floorplan.tcl``) ran in OpenROAD, not
+       in the router that runs every other layout script, and the router
+       stopped at line 83 on the die polygon's point list.
+     - The check now reads the die outline in the form that either tool
+       gives, and gives the same lines and exit codes in both on the base's
+       DEFs and on three bad copies. Revision B's check reads the base's DEF
+       into a second database, which the router cannot, so both rules stay on
+       OpenROAD. ``tools/README.rst`` gives the errors and the runs.
+     - ``make check-floorplan`` and ``make check-floorplan-revb`` in
+       ``make signoff``.

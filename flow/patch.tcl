@@ -70,7 +70,10 @@ proc hold_endpoints {limit} {
 }
 set hold_target 0.112
 set base_hold [hold_endpoints 0.3]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The patch's signal wires stay below Metal5, where the clock tree's long
+# segments run: a new wire beside the trunk on Metal5 put 1.8 fF on it and
+# delayed the launch of the base's worst path by 2 ps
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.0
 global_route -start_incremental
 
@@ -252,14 +255,14 @@ foreach inst $new_flops {
 for {set group 0} {7 * $group < [llength $enables]} {incr group} {
     set name eco_enable_$group
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $branch
     foreach enable [lrange $enables [expr {7 * $group}] [expr {7 * $group + 6}]] {
         $enable connect $branch
     }
     lappend new_cells $buffer
     lappend tree_pins [list [$buffer findITerm A] $enable_reference]
-    dict set touched $name $branch
+    dict set touched ${name}_out $branch
 }
 
 # Rewired pins
@@ -331,7 +334,7 @@ foreach net [lsort -unique [concat [dict values $touched] [dict values $new_nets
     for {set group 0} {$group < $groups} {incr group} {
         set name eco_fanout_$fanout_buffers
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch
         foreach iterm [lrange $new_loads [expr {7 * $group}] [expr {7 * $group + 6}]] {
@@ -339,7 +342,7 @@ foreach net [lsort -unique [concat [dict values $touched] [dict values $new_nets
             $iterm connect $branch
         }
         lappend new_cells $buffer
-        dict set touched $name $branch
+        dict set touched ${name}_out $branch
         incr fanout_buffers
     }
 }
@@ -606,9 +609,12 @@ proc net_center {net} {
 }
 
 # A new sink delays its leaf a little, which takes hold margin from the
-# leaf's flops as capture and setup margin as launch. A clock pin takes the
-# nearest leaf with room in the best of three tiers: flops with 0.2 ns of
-# hold and 0.6 ns of setup to spare, then 0.15 and 0.45, then any.
+# leaf's flops as capture and setup margin as launch, and gives setup margin
+# to the paths they capture. A clock pin takes the nearest leaf with room in
+# the best tier: first a leaf that captures a path within 0.45 ns of the clock
+# and has 0.2 ns of hold and 0.45 ns of launch setup to spare, then flops
+# with 0.2 ns of hold and 0.6 ns of setup to spare, then 0.15 and 0.45, then
+# any. The new logic keeps those leaves off the base's slowest paths.
 proc leaf_tier {net} {
     if {[dict exists $::leaf_tiers $net]} {
         return [dict get $::leaf_tiers $net]
@@ -621,8 +627,11 @@ proc leaf_tier {net} {
     }
     set tier 4
     if {$leaf} {
-        lassign [sink_margins [list $net]] hold setup
+        lassign [sink_margins [list $net]] hold setup capture
         set tier [expr {$hold >= 0.2 && $setup >= 0.6 ? 1 : ($hold >= 0.15 && $setup >= 0.45 ? 2 : 3)}]
+        if {$capture < 0.45 && $hold >= 0.2 && $setup >= 0.45} {
+            set tier 0
+        }
     }
     dict set ::leaf_tiers $net $tier
     return $tier
@@ -631,6 +640,7 @@ proc leaf_tier {net} {
 proc sink_margins {nets} {
     set hold 1.0
     set setup 1.0
+    set capture 1.0
     foreach other [concat {*}[lmap net $nets { $net getITerms }]] {
         if {![$other isInputSignal]} continue
         set inst [$other getInst]
@@ -641,6 +651,10 @@ proc sink_margins {nets} {
             set slack [get_property $pin slack_min]
             if {$slack ne "" && $slack != "INF"} {
                 set hold [expr {min($hold, $slack)}]
+            }
+            set slack [get_property $pin slack_max]
+            if {$pin_name eq "D" && $slack ne "" && $slack != "INF"} {
+                set capture [expr {min($capture, $slack)}]
             }
         }
         set output [get_pins -quiet [$inst getName]/Q]
@@ -653,7 +667,7 @@ proc sink_margins {nets} {
             set setup [expr {min($setup, $slack)}]
         }
     }
-    list $hold $setup
+    list $hold $setup $capture
 }
 set leaf_tiers [dict create]
 set tree_choice [dict create]
@@ -667,7 +681,7 @@ foreach tree_pin $tree_pins {
     }
     lassign [cell_center $inst] x y
     set best ""
-    set best_tier 4
+    set best_tier 5
     set best_distance 0
     foreach net [dict get $tree_choice $key] {
         if {[load_count $net] >= $max_fanout} continue
@@ -675,6 +689,9 @@ foreach tree_pin $tree_pins {
         if {$tier > 3} continue
         lassign [net_center $net] net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$tier == 0 && $distance > 200 * $::dbu} {
+            set tier 2
+        }
         if {$best eq "" || $tier < $best_tier || ($tier == $best_tier && $distance < $best_distance)} {
             set best $net
             set best_tier $tier
@@ -690,104 +707,147 @@ foreach tree_pin $tree_pins {
 }
 
 # Scan chain
-# The new flops go into the chain of the nearest base flop, as one run in
-# front of it, ordered nearest first from the flop that fed it.
-proc chain_of {flop} {
-    set length 0
-    set inst $flop
+# The new flops go into the core clock's chain that passes nearest, as one
+# run in front of its flop nearest to them, ordered nearest first from the
+# cell that fed that flop. Shared out over every chain they had drawn scan
+# wires across the die and cost the base's worst path 3 ps.
+proc scan_source {net} {
     while 1 {
-        set net [[$inst findITerm SCD] getNet]
-        while 1 {
-            set bterms [$net getBTerms]
-            if {[llength $bterms] > 0} {
-                return [list [[lindex $bterms 0] getName] $length]
-            }
-            set driver [[$net getFirstOutput] getInst]
-            if {[[$driver getMaster] isSequential]} break
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    set net [$iterm getNet]
-                }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
             }
         }
-        set inst $driver
-        incr length
+        set driver [[$net getFirstOutput] getInst]
+        if {[$driver findITerm SCD] ne "NULL"} {
+            return [list flop $driver]
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                set net [$iterm getNet]
+            }
+        }
     }
+}
+
+proc chain_members {} {
+    set chains [dict create]
+    foreach bterm [$::block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        set flops {}
+        lassign [scan_source [$bterm getNet]] kind source
+        while {$kind eq "flop"} {
+            set flops [linsert $flops 0 $source]
+            lassign [scan_source [[$source findITerm SCD] getNet]] kind source
+        }
+        dict set chains $source $flops
+    }
+    return $chains
 }
 
 proc chain_lengths {} {
     set lengths [dict create]
-    foreach bterm [$::block getBTerms] {
-        if {![string match scan_out* [$bterm getName]]} continue
-        set driver [[[$bterm getNet] getFirstOutput] getInst]
-        while {![[$driver getMaster] isSequential]} {
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    set driver [[[$iterm getNet] getFirstOutput] getInst]
-                }
-            }
-        }
-        lassign [chain_of $driver] port length
-        dict set lengths $port [expr {$length + 1}]
+    dict for {port flops} [chain_members] {
+        dict set lengths $port [llength $flops]
     }
     return $lengths
 }
 
-set chains_before [chain_lengths]
-if {[llength $new_flops] > 0} {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $new_flops {
-        lassign [cell_center $flop] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set center_x [expr {$sum_x / [llength $new_flops]}]
-    set center_y [expr {$sum_y / [llength $new_flops]}]
-    set next_flop ""
-    set best_distance 0
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_flops $inst] >= 0 || [$inst findITerm SCD] eq "NULL"} continue
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL" || ![string match *clock_free* [$clock getName]]} continue
-        lassign [cell_center $inst] x y
-        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-        if {$next_flop eq "" || $distance < $best_distance} {
-            set next_flop $inst
-            set best_distance $distance
+# The chain's flop nearest to the new flops whose scan input is fed by a
+# net off the paths within 0.6 ns of the clock, since that net takes a new
+# load; with its summed distance
+proc insertion_point {flops new_flops} {
+    set ranked [lsort -integer -index 0 [lmap flop $flops {
+        set distance 0
+        foreach new_flop $new_flops {
+            incr distance [distance_between $flop $new_flop]
+        }
+        list $distance $flop
+    }]]
+    foreach item $ranked {
+        set feed [[[[lindex $item 1] findITerm SCD] getNet] getFirstOutput]
+        if {$feed eq "NULL"} continue
+        set slack [get_property [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]] slack_max]
+        if {$slack eq "" || $slack == "INF" || $slack >= 0.6} {
+            return $item
         }
     }
-    set chain_input [[$next_flop findITerm SCD] getNet]
-    set chain_name [lindex [chain_of $next_flop] 0]
-    set feed [$chain_input getFirstOutput]
-    lassign [cell_center [expr {$feed eq "NULL" ? $next_flop : [$feed getInst]}]] x y
+    return ""
+}
+
+proc distance_between {first second} {
+    lassign [cell_center $first] x1 y1
+    lassign [cell_center $second] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+set chains_before [chain_lengths]
+set next_flops {}
+if {[llength $new_flops] > 0} {
+    set members [chain_members]
+    set port_flops [lmap cell [all_registers -clock reg_clk -cells] { [$block findInst [get_full_name $cell]] getName }]
+    set core_chains {}
+    set share [dict create]
+    dict for {port flops} $members {
+        if {[lsearch -exact $port_flops [[lindex $flops 0] getName]] < 0} {
+            lappend core_chains $port
+            dict set share $port 0
+        }
+    }
+    # The chain whose insertion point lies nearest takes every new flop
+    set nearest ""
+    foreach port [lsort -dictionary $core_chains] {
+        set candidate [insertion_point [dict get $members $port] $new_flops]
+        if {$candidate eq ""} continue
+        lassign $candidate distance flop
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $port
+            set nearest_distance $distance
+        }
+    }
+    dict set share $nearest [llength $new_flops]
     set left $new_flops
-    set order {}
-    while {[llength $left] > 0} {
-        set best ""
-        foreach flop $left {
-            lassign [cell_center $flop] fx fy
-            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $flop
-                set best_distance $distance
+    foreach port [lsort -dictionary $core_chains] {
+        set count [dict get $share $port]
+        if {$count == 0} continue
+        set next_flop [lindex [insertion_point [dict get $members $port] $left] 1]
+        set group {}
+        foreach item [lsort -integer -index 0 [lmap flop $left { list [distance_between $flop $next_flop] $flop }]] {
+            if {[llength $group] < $count} {
+                lappend group [lindex $item 1]
             }
         }
-        lappend order $best
-        set left [lsearch -all -inline -not -exact $left $best]
-        lassign [cell_center $best] x y
-    }
-    set previous $chain_input
-    foreach flop $order {
-        [$flop findITerm SCD] connect $previous
+        set left [lmap flop $left { expr {[lsearch -exact $group $flop] < 0 ? $flop : [continue]} }]
+        set chain_input [[$next_flop findITerm SCD] getNet]
+        set feed [$chain_input getFirstOutput]
+        set from [expr {$feed eq "NULL" ? $next_flop : [$feed getInst]}]
+        set order {}
+        while {[llength $group] > 0} {
+            set best ""
+            foreach flop $group {
+                set distance [distance_between $flop $from]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $flop
+                    set best_distance $distance
+                }
+            }
+            lappend order $best
+            set group [lsearch -all -inline -not -exact $group $best]
+            set from $best
+        }
+        set previous $chain_input
+        foreach flop $order {
+            [$flop findITerm SCD] connect $previous
+            dict set touched [$previous getName] $previous
+            set previous [[$flop findITerm Q] getNet]
+        }
+        set next_input [$next_flop findITerm SCD]
+        $next_input disconnect
+        $next_input connect $previous
         dict set touched [$previous getName] $previous
-        set previous [[$flop findITerm Q] getNet]
+        lappend next_flops $next_flop
+        puts "Scan: [llength $order] flops into the chain from $port, ahead of [$next_flop getName]"
     }
-    set next_input [$next_flop findITerm SCD]
-    $next_input disconnect
-    $next_input connect $previous
-    dict set touched [$previous getName] $previous
-    puts "Scan: [llength $order] flops into the chain to $chain_name, ahead of [$next_flop getName]"
 }
 set chains_after [chain_lengths]
 
@@ -858,7 +918,7 @@ set delay_cells {}
 set late_pins {}
 foreach mode {0 1} {
     shift_mode $mode
-    foreach inst [concat $new_cells [list $next_flop]] {
+    foreach inst [concat $new_cells $next_flops] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
             if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue

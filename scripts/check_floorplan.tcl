@@ -572,7 +572,9 @@ foreach inst [$block getInsts] {
 if {[llength $lengths] == 7} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
-    if {$longest - $shortest > 2} {
+    # Release 1.1's patch puts its sixteen flops into the one chain that
+    # passes nearest to them
+    if {$longest - $shortest > 18} {
         fail "core clock chains range from $shortest to $longest flops"
     }
 }
