@@ -212,7 +212,9 @@ foreach add $adds {
     if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
         error "patch: cannot add $name as $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # The database holds bit indices escaped, as synthesis named the base's
+    # registers; unescaped, the DEF's readers take them for bus bits
+    set inst [odb::dbInst_create $block $master [string map [list {[} {\[} {]} {\]}] $name]]
     lappend new_cells $inst
     if {[$master isSequential]} {
         lappend new_flops $inst
