@@ -5,7 +5,9 @@ The chip carries two instances of ``loimaa``, one cancelling the downlink and
 one the uplink, each as a hard block with its own receive front end in its
 notch. This note is for whoever places and joins them. The block's function
 and registers are in the specification (*Loimaa-ICS echo canceller:
-specification*) and the interface (*Loimaa-ICS interface*).
+specification*) and the interface (*Loimaa-ICS interface*). Release 1.1 adds
+the read-only register ``OUT_SAT_COUNT`` at 0x0A and reads version 2 in
+``ID``; the ports, pins, outline and clock tree are those of release 1.0.
 
 Hand-off views
 --------------
@@ -135,28 +137,31 @@ The timing models give the insertion delay from each clock pin to the
 block's sequential pins. The spread between minimum and maximum covers every
 sequential pin, the SRAMs included, which lead by design. The figures below
 were read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the hand-off Liberty views that ``make signoff`` built from a checkout of
-commit 5bb2a10 (``build/handoff/LEVEL/LEVEL_CORNER.lib``, final DEF SHA-256
-0153ce6c9d47 for the base and 4ade29fc917d for revision B). Each view was
-written in a session that loaded only its own corner, from sign-off's
+the hand-off Liberty views that the release 1.1 run of ``make signoff`` built
+from a fresh clone of commit dc63c5c (``build/handoff/LEVEL/LEVEL_CORNER.lib``,
+final DEF SHA-256 332abd876d3b for the base and 323a291b94af for revision B). Each view
+was written in a session that loaded only its own corner, from sign-off's
 parasitics and the functional SDC without its driving cells. They are
 rising-edge figures at zero input slew, and larger input slews add up to
-0.5 ns at the slow corner (the views' tables). The views' own worst slacks
-(slow setup +0.23 and +0.28 ns, fast hold +0.11 and +0.10 ns) agree with
-sign-off's. The chip's tree should allow for these latencies.
+0.5 ns at the slow corner (the views' tables). The chip's tree should allow
+for these latencies.
 
 ======  ================  ================  ==================  ==================
 Corner  ``clk``, base     ``clk``, B        ``reg_clk``, base   ``reg_clk``, B
 ======  ================  ================  ==================  ==================
-slow    1.541 to 2.313    1.541 to 2.312    0.326 to 0.331      0.326 to 0.331
-typ     0.970 to 1.479    0.970 to 1.478    0.211 to 0.216      0.211 to 0.216
-fast    0.664 to 1.007    0.664 to 1.007    0.149 to 0.154      0.149 to 0.154
+slow    1.541 to 2.315    1.541 to 2.317    0.326 to 0.331      0.326 to 0.331
+typ     0.970 to 1.480    0.970 to 1.481    0.211 to 0.216      0.211 to 0.216
+fast    0.664 to 1.010    0.664 to 1.011    0.149 to 0.154      0.149 to 0.154
 ======  ================  ================  ==================  ==================
 
 Sign-off measured the mean arrival at the registers with an ``sg13g2_buf_4``
 driving each clock port. The clock report (``scripts/clock_report.tcl`` on
-sign-off's parasitics, run ``integration2``) gives the spread over the 5,935
-``clk`` registers, SRAMs aside.
+sign-off's parasitics, run ``integration2`` of release 1.0) gives the spread
+over the 5,935 ``clk`` registers of release 1.0, SRAMs aside. It was not run
+again for release 1.1, whose sixteen new registers hang on existing leaves.
+The release 1.1 sign-off read a mean ``clk`` arrival of 2.021 ns (base) and
+2.021 ns (revision B) at the slow corner, a skew of 0.459 and 0.458
+ns, and port registers 0.297 and 0.299 ns from the mean.
 
 ==========================================  ================  ================
 Figure                                      Base (ns)         Revision B (ns)
@@ -356,18 +361,22 @@ operation. The scan flops form eight chains, stitched by location after the
 first placement. Chain 7 holds the register port's front end on ``reg_clk``,
 so no chain crosses clocks and none needs a lockup latch.
 
-======  ================  ================  ===========  ========
-Chain   In                Out               Clock        Flops
-======  ================  ================  ===========  ========
-0       ``scan_in[0]``    ``scan_out[0]``   ``clk``      846
-1 to 6  ``scan_in[k]``    ``scan_out[k]``   ``clk``      847 each
-7       ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  78
-======  ================  ================  ===========  ========
+==========  ================  ================  ===========  ========
+Chain       In                Out               Clock        Flops
+==========  ================  ================  ===========  ========
+0           ``scan_in[0]``    ``scan_out[0]``   ``clk``      846
+1 to 4, 6   ``scan_in[k]``    ``scan_out[k]``   ``clk``      847 each
+5           ``scan_in[5]``    ``scan_out[5]``   ``clk``      863
+7           ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  78
+==========  ================  ================  ===========  ========
 
-The lengths are the same in both levels. Run ``integration2`` traced them
-from the final netlist of each level with ``scripts/scan_shift``, whose
-simulation then shifted a pattern through every chain (8 chains, 1,958 cycles
-at 20 ns, pass on both). In the functional mode the last
+The lengths are the same in both levels. Release 1.1's patch put the sixteen
+flops of the saturation count into chain 5, which passes nearest to them, so
+chain 5 is 16 flops longer than in release 1.0 and a full shift takes 864
+cycles. The scan shift check of ``make signoff`` (release 1.1 run, below)
+traced the chains from the final netlist of each level with
+``scripts/scan_shift``, whose simulation then shifted a pattern through every
+chain (8 chains, 1,990 cycles at 20 ns, pass on both). In the functional mode the last
 flop of each chain still drives its ``scan_out`` pin, which therefore toggles.
 The RTL ties ``scan_out`` low, so a chip simulation on the RTL and one on the
 netlist differ there.
@@ -392,36 +401,35 @@ same ``SIZE`` and draws the new L on ``OVERLAP``.
 
 Inside the block the strip's cells were folded down into the band under the
 new edge and legalized with every other cell locked. Nets with a moved pin or
-cell were routed again. The ECO's pin and moved-instance report gives these
-counts against the base's 152,107 instances, 83,345 of them fill cells.
+cell were routed again. In release 1.1 revision B is the same ECO on the
+patched base. Its pin and moved-instance report gives these counts against
+the base's 152,169 instances, 83,201 of them fill cells.
 
 ==========================================  ==========================
 Change                                      Count
 ==========================================  ==========================
-cells moved                                 2,741 (145 registers)
-fill cells removed                          6,832
-instances added                             2,377
-moved share, every instance                 9,573 of 152,107 (6.29%)
-moved share, fill cells aside               2,741 of 68,762 (3.99%)
+cells moved                                 2,706 (147 registers)
+fill cells removed                          6,716
+instances added                             2,225
+moved share, every instance                 9,422 of 152,169 (6.19%)
+moved share, fill cells aside               2,706 of 68,968 (3.92%)
 ==========================================  ==========================
 
 Both shares are held to at most 15%. Sign-off, which counts no fill cells,
-also found 583 cells resized, 228 added and 4,532 nets rerouted.
+also found 506 cells resized, 215 added and
+4,349 nets rerouted.
 
-Revision B's full sign-off run passed every check that applied but the
-record, which lacked its row and was fixed after the run. The base's full run on the
-rebuilt layout failed only the design check, on the number of bench runs,
-also fixed after the run. The layout figures of both runs stand.
+The figures below come from the release 1.1 run of ``make signoff`` (commit
+dc63c5c), which gave SIGNOFF PASS on both levels.
 
 ==========================  ================  ================
 Figure                      Base              Revision B
 ==========================  ================  ================
-Setup slack, slow           +0.227 ns         +0.278 ns
-Hold slack, fast            +0.108 ns         +0.104 ns
-IR drop, ``VSS``            1.00% (12.0 mV)   0.88% (10.5 mV)
-IR drop, ``VDD``            0.33% (4.0 mV)    0.04% (0.5 mV)
-Power, workload at typical  68.5 mW           69.1 mW
-Clock slew, typical         64 ps             54 ps
+Setup slack, slow           +0.226 ns         +0.307 ns
+Hold slack, fast            +0.109 ns          +0.110 ns
+IR drop, worst rail         1.00% (12.0 mV)            0.87% (10.4 mV)
+Power, workload at typical  68.7 mW         69.3 mW
+Clock slew, typical         85 ps          85 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing
@@ -436,10 +444,9 @@ Open items
 The sign-off command's pending list is empty. For integration the following
 is still open or untried:
 
-* Both levels now have a PASS verdict (the release runs of release 1.0), and
-  ``make views`` built and checked their views. The timing figures above come
-  from models that the views' own timing script wrote on the same parasitics
-  before those verdicts; they have not been read again from the views.
+* Release 1.1's ``make signoff`` gave both levels a PASS verdict and built
+  and checked their views (``make check-views``). The clock report table
+  above is release 1.0's and was not run again.
 * No chip-level router has read either LEF. The block's own router ends at
   zero markers at the received pins, because its blockage over the notch now
   steps back round each pin on the notch edge. Whether a chip router meets

@@ -16,18 +16,15 @@ Revision B, `loimaa_revb`, is an ECO on the routed base with the same logic:
 the notch's lower edge drops to half the height and the strip above it goes to
 the receive front end (`runs/revb.rst`, pictures `runs/loimaa_revb_*.png`).
 
-Both levels are signed off. `make signoff` from a fresh clone of commit
-64f72b3 rebuilt both layouts bit for bit in 67 minutes and gave **SIGNOFF
-PASS** for `loimaa` (30 checks); `loimaa_revb` passed 30 checks and failed
-only its record, which lacked the moved share and was then written
-(`runs/revb.rst`). The release runs, `signoff run signoff/NAME.toml
---release` on those same layouts, are named in the release section below. The
-figures come from these runs (RTL of commit 7ad94ad, default six threads).
-`make signoff` from a fresh checkout of commit 5bb2a10 with version 1.6d of
-the sign-off command rebuilt the same layouts, gave SIGNOFF PASS for both
-levels (30 and 31 checks) with every figure equal to the record, and passed
-all 11 of the project's own checks (`runs/revb.rst`, *Rerun with sign-off
-1.6d*). The pending list is empty.
+Release 1.1 adds the output saturation count (`OUT_SAT_COUNT` at 0x0A) and
+raises the `ID` version to 2. It is a functional ECO on the routed layout of
+release 1.0, which `make` rebuilds from the repository's own history and
+checks against its released SHA-256 before patching it. The patch is derived
+from the synthesis of the 1.1 RTL (`scripts/eco_patch`, `eco/loimaa.eco`) and
+placed and routed by `flow/patch.tcl`; revision B 1.1 is revision B's ECO on
+the patched base (`runs/release_1.1.rst`).
+
+Both levels of release 1.1 are signed off. `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit dc63c5c took 132 minutes at the default six threads. It rebuilt release 1.0 from the history to its released SHA-256, derived and applied the patch, and gave **SIGNOFF PASS** for `loimaa` (30 of 34 checks passed, the rest not applicable) and **SIGNOFF PASS** for `loimaa_revb` (29 of 34); all 13 of the project's own checks passed, the broken-chain run failing as it should. The figures below come from that run; `runs/signoff.csv` was recorded by it. The pending list is empty.
 
 ## Targets and results
 
@@ -36,28 +33,32 @@ uncertainty. "Sign-off" is the level's full run named above.
 
 | Target (specification) | Base `loimaa` | Revision B `loimaa_revb` | Status |
 |---|---|---|---|
-| Core clock 137 MHz (7.299 ns), setup | +0.227 ns (typical +1.979, fast +2.581) | +0.278 ns (typical +1.808, fast +2.460) | met |
-| Hold at every corner, 0.05 ns uncertainty | +0.108 ns (fast) | +0.104 ns (fast) | met |
+| Core clock 137 MHz (7.299 ns), setup | +0.2265 ns (typical +1.979, fast +2.579) | +0.3069 ns (typical +1.812, fast +2.474) | met |
+| Hold at every corner, 0.05 ns uncertainty | +0.1088 ns (fast) | +0.1096 ns (fast) | met |
 | Scan shift 50 MHz | setup +6.25 ns | setup +6.25 ns | met |
 | Register port 25 MHz, asynchronous | 77 crossings proved by structure | 77 crossings | met |
-| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.297 ns | port skew 0.295 ns | met |
-| Static IR drop, 3% per rail | 1.00% (12.0 mV) | 0.88% (10.5 mV) | met |
-| Power, workload | 68.5 mW (clock 11.0 mW) | 69.1 mW (clock 11.0 mW) | recorded |
+| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.297 ns | port skew 0.299 ns | met |
+| Static IR drop, 3% per rail | 1.00% (12.0 mV) | 0.87% (10.4 mV) | met |
+| Power, workload | 68.7 mW (clock 11.1 mW) | 69.3 mW (clock 11.0 mW) | recorded |
 | Latency received to cancelled, at most 4 cycles | 3 cycles | 3 cycles | met |
 | Output interval at the full rate, at most 4 cycles | 4 cycles | 4 cycles | met |
 | LMS loop, at most 12 cycles | every weight written by edge 7; RTL assertion in every run | same RTL | met |
 | Outline, box at most 2,785,000 um2 (goal) | 2,784,800 um2, L of 2.339 mm2 | same box, L of 2.228 mm2 | met |
-| Utilization 52% at RTL freeze, about 55% in revision B | 52.2% of the L from synthesis; 59.6% placed (floorplan check) | 54.8% from synthesis; 62.8% placed | met |
+| Utilization 52% at RTL freeze, about 55% in revision B | 52.2% of the L from synthesis at release 1.0; the patch adds 206 cells | 54.8% from synthesis at release 1.0 | met |
+| Release 1.0 rebuilt as released | final DEF SHA-256 0153ce6c9d47 (`make start`) | | met |
+| Release 1.1: no base cell moves, removed cells only where listed | `frozen` passes (ports, pins, pin order, outline, placement, clock tree); cells moved 0, removed 0, added 206 | | met |
+| Release 1.1: only touched nets routed again | 363 nets rerouted, 91 of them base nets that the patch did not touch | | not met (see Status) |
+| Release 1.1: patched layout equal to the 1.1 RTL | `make equivalence-patch` proves it equal to the 1.1 synthesis; `equiv` (against the patched 1.0 netlist) and `rtl` pass | `make equivalence-revb` proves it equal to the base 1.1; `equiv` and `rtl` pass | met |
+| Release 1.1: keep the 1.0 margins (setup +0.2271 / +0.2777 ns, hold +0.1083 / +0.1038 ns) | setup +0.2265 ns, hold +0.1088 ns | setup +0.3069 ns, hold +0.1096 ns | hold met; base setup 0.6 ps short (see Status) |
 | Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes (ports, logic, clock tree, pin order, pins but `rx_*`) | met |
-| Revision B: at most 15% of instances move | | 6.29% of every instance, 3.99% without fill (`runs/loimaa_revb_eco_report.txt`) | met |
-| Revision B equal to the base | | `make equivalence-revb` proves the final netlists equal; `equiv` and `rtl` pass | met |
-| Clock tree | latency 2.02 ns, skew 0.46 ns; SRAMs lead the registers' mean by 0.10 to 0.44 ns, read slack at least 0.53 ns | latency 2.02 ns, skew 0.45 ns | met |
-| About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 57,835 at 6 taps against the corrected planned size of 50,600 (+14%) | same netlist | met (see below) |
+| Revision B: at most 15% of instances move | | 6.19% of every instance, 3.92% without fill (`runs/loimaa_revb_eco_report.txt`) | met |
+| Clock tree | latency 2.02 ns, skew 0.46 ns | latency 2.02 ns, skew 0.46 ns | met |
+| About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 58,324 at 6 taps against the corrected planned size of 50,600 (+15%) | same netlist | met (see below) |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, router markers 0 | the same | met |
-| Coverage, mutants | lines 99.45%, branches 99.09%; mutants 93% of 30, control 85% of 20 | the same | met |
-| Gate-level bench | synthesized and final netlists | the same | met |
+| Coverage, mutants | lines 99.46%, branches 99.10%; mutants 93% of 30, control 85% of 20 | the same | met |
+| Gate-level bench | the patched 1.0 synthesized netlist and the final netlist | the same | met |
 
-The statement estimates about 32,000 cells. The design has 57,835 at six
+The statement estimates about 32,000 cells. The design has 58,324 at six
 dense taps, the size in range nearest that estimate. The specification's
 Sizes section derives a corrected planned size of 50,600 from the design's
 multipliers at their synthesized size (about 1,400 cells for a single-cycle
@@ -70,39 +71,41 @@ within 25%.
 Closed: the specification, interface and reference model, the RTL and its
 bench, constraints for both modes, synthesis, floorplan, power grid, scan,
 placement, clock tree, routing, GDS, the ECO of revision B with its pin and
-moved-instance report, sign-off of both levels, hand-off views (`make
-views`) and CI.
+moved-instance report, release 1.1's patch on the routed 1.0 layout with its
+report, sign-off of both levels, hand-off views (`make views`) and CI.
 
 Open or weak:
 
+- The base's setup margin is +0.2265 ns against release 1.0's +0.2271 ns,
+  0.6 ps short of keeping it. The patch's wires beside the clock branch that
+  launches the worst path add 0.1 to 1.0 fF of coupling there; three
+  attempts and what limits them are in `runs/release_1.1.rst`. Hold
+  (+0.1088 ns against +0.1083 ns) and revision B's margins are kept.
+- The patch rerouted 91 base nets that it did not touch, which the
+  router moved to make way for the patch's wires (`runs/loimaa_eco_report.txt`
+  lists every rerouted net).
 - Five mutants of the sign-off draw survive; `tb/README.rst` gives why no
   legal stimulus reaches each and why the four that change only timing cannot
-  be seen at the pins.
+  be seen at the pins. The draw has not been made again for the 1.1 RTL.
 - The layout depends on the thread count; `runs/signoff.csv` is recorded from
-  the default of six threads (`FLOW_THREADS`).
+  the default of six threads (`FLOW_THREADS`), and release 1.0 is always
+  rebuilt at six.
 - Both levels keep the design name `loimaa`, so a chip that uses both must
   rename one (`doc/integration.rst`).
-- Sign-off's `rtl` check leaves 569 of 19,502 compare points (MAC
-  accumulator bits) to 20,000 random cycles; the project's equivalence check
-  proves the placed netlist against the RTL with `scan_en` low. Sign-off's
-  DRC ran without the kit's extra rules (a release of over 10,000 cells) and
-  without metal density, and reads the SRAMs as black boxes. The other notes
-  of the release reports are listed in `runs/revb.rst`.
+- Sign-off's `rtl` check leaves 569 of 19,556 compare points (MAC
+  accumulator bits) to 20,000 random cycles; the project's equivalence checks
+  prove the patched layout against the 1.1 synthesis and the placed netlist
+  against the RTL with `scan_en` low.
+  Sign-off's DRC ran without the kit's extra rules (a release of over 10,000
+  cells) and without metal density, and reads the SRAMs as black boxes. The
+  other notes of the release reports are listed in `runs/revb.rst`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Both configurations passed the release bars on
-the layouts that the fresh clone of commit 64f72b3 rebuilt bit for bit:
-`signoff run signoff/loimaa.toml --release` gave SIGNOFF PASS with 30 checks
-and `signoff run signoff/loimaa_revb.toml --release` SIGNOFF PASS with 31.
-Later commits up to the tag change records and documents, the picture script, one procedure that the placement and the clock report now share for the SRAM slacks (the rebuilt final DEF is the same), and revision B's moved-share goal (now over the base's cells without fill), which the release run of revision B already used; none touches the RTL or the constraints, or changes a layout. `make views`
-then built every hand-off view of both levels into `build/handoff/`, and `make
-check-views` passed on both (`doc/integration.rst` tells the chip team how to
-use them).
+Each release is a commit of main, named here; the repository carries no tags.
 
-On the layouts that the tagged commit rebuilt with sign-off 1.6d (above), the
-release runs gave SIGNOFF PASS again, with 30 checks for `loimaa` and 31 for
-`loimaa_revb`.
+- Release 1.0, commit 5bb2a10: both levels gave SIGNOFF PASS in the release runs (`signoff run signoff/NAME.toml --release`, 30 checks for `loimaa`, 31 for `loimaa_revb`), and again with version 1.6d of the sign-off command (`runs/revb.rst`).
+- Release 1.1, commit RELEASE_COMMIT: `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
 
 ## Using the repository
 
@@ -114,10 +117,12 @@ layout, simulation and equivalence tools listed with their versions in
 | Command | What it does |
 |---|---|
 | `scripts/run_ci.sh` | the test command of CI: model checks, sign-off's lock, design, bench, coverage and mutants, revision B's lock and design, the flow through placement with its checks, equivalence, and sign-off's early checks of both levels on the placed design |
-| `make place` | synthesis, floorplan, scan and placement into `build/loimaa/` |
-| `make backend` | clock tree, routing, final views and GDS |
+| `make start` | release 1.0 from commit 5bb2a10 of the history into `build/release_1.0/`, its final DEF checked against the released SHA-256 |
+| `make place` | synthesis, floorplan, scan and placement of the RTL into `build/loimaa/` |
+| `make backend` | the 1.1 patch on release 1.0's routed layout, final views and GDS (`PATCH_START=` routes the base from its own placement instead) |
+| `make equivalence-patch` | proves the patched layout's netlist equal to the 1.1 synthesis, scan held off |
 | `make revb` | revision B: the ECO on the routed base into `build/loimaa_revb/` |
-| `make signoff` | both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks on both |
+| `make signoff` | release 1.0 rebuilt, both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks on both; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | hand-off views of both levels into `build/handoff/` |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed netlist |
 | `make clock-report` | skew and insertion delay at the registers, per clock and corner |
@@ -134,7 +139,8 @@ layout, simulation and equivalence tools listed with their versions in
 | `model/` | the bit-exact reference model, the case generator and its checks |
 | `tb/`, `tests/cases/` | the bench and the generated cases |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final views and the ECO |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final views, the 1.1 patch and revision B's ECO |
+| `eco/` | the 1.1 patch, written by `scripts/eco_patch` |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | the run table, records and layout pictures |
