@@ -105,7 +105,7 @@ Open or weak:
 Each release is a commit of main, named here; the repository carries no tags.
 
 - Release 1.0, commit 5bb2a10: both levels gave SIGNOFF PASS in the release runs (`signoff run signoff/NAME.toml --release`, 30 checks for `loimaa`, 31 for `loimaa_revb`), and again with version 1.6d of the sign-off command (`runs/revb.rst`).
-- Release 1.1, commit RELEASE_COMMIT: `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
+- Release 1.1, commit 44ac738 (its records included; this line was added after it): `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
 
 ## Using the repository
 
