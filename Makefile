@@ -140,6 +140,12 @@ cell-count:
 	    || { tail -1 $(RESULTS)/cell_count.txt; exit 1; }
 	tail -1 $(RESULTS)/cell_count.txt
 
+# Power by unit and kind from a level's sign-off run and its routed netlist
+POWER_RUN ?= build/signoff/$(DESIGN)
+.PHONY: power-breakdown
+power-breakdown:
+	scripts/power_breakdown --run $(POWER_RUN) --netlist $(RESULTS)/6_final.v
+
 clean:
 	rm -rf $(RESULTS)
 
@@ -153,12 +159,12 @@ ci:
 # Both levels from a clean checkout: release 1.0 rebuilt from the history,
 # the base by the 1.1 patch on it to GDS and its sign-off, then revision B by
 # the ECO on the base and its sign-off, then the hand-off views and the
-# checks of our own on both. The command's verdict is its last line; it
+# checks of our own on both, release 1.1 rebuilt to its hashes among them. The command's verdict is its last line; it
 # exits 0 while every failure is on the pending list. Our checks run whatever
 # the verdicts, and the target fails if a command or any check fails. A check
 # marked @revb runs on revision B's build. SIGNOFF_FLAGS=--record writes the
 # runs' figures into runs/signoff.csv.
-OWN_CHECKS = start equivalence-patch check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
+OWN_CHECKS = start release-1.1 equivalence-patch check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
     check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
 signoff: backend $(RESULTS)/1_synth_patched.v $(RESULTS)/loimaa.eco
 	@status=0; \

@@ -52,3 +52,36 @@ $(RESULTS)/loimaa.eco: $(START)/1_synth.v $(START)/6_final.v $(RESULTS)/1_synth.
 equivalence-patch: $(RESULTS)/1_synth.v
 	HOLD_SCAN=1 SRAM_MACROS="$(SRAM_MACROS)" EQ_THREADS=$(EQ_THREADS) \
 	$(EQUIVALENCE_NETLISTS) $(RESULTS)/equivalence_patch $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
+
+# Release 1.1, both levels
+# Its tree rebuilds release 1.0 from the same history, so its make gets this
+# clone's git folder. Both final DEFs must come out as released; sign-off of
+# the rebuilt layouts gave the figures that release 1.1 recorded.
+RELEASE_11_COMMIT = 44ac738
+RELEASE_11_DEF_SHA = 332abd876d3b
+RELEASE_11_REVB_DEF_SHA = 323a291b94af
+RELEASE_11_TREE = build/release_1.1/src
+RELEASE_11 = $(RELEASE_11_TREE)/build/loimaa
+RELEASE_11_REVB = $(RELEASE_11_TREE)/build/loimaa_revb
+
+.PHONY: release-1.1
+release-1.1:
+	@commit=$$(git rev-parse --verify --quiet $(RELEASE_11_COMMIT)^{commit}) \
+	    || { echo "release 1.1: commit $(RELEASE_11_COMMIT) is not in this clone's history" >&2; exit 1; }; \
+	if [ "$$(cat $(RELEASE_11_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
+	    rm -rf $(RELEASE_11_TREE) && mkdir -p $(RELEASE_11_TREE) \
+	    && git archive $$commit | tar -x -C $(RELEASE_11_TREE) && echo $$commit > $(RELEASE_11_TREE)/.commit; \
+	fi
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) --no-print-directory -C $(RELEASE_11_TREE) \
+	    backend revb build/loimaa/1_synth_patched.v build/loimaa/loimaa.eco FLOW_THREADS=$(START_THREADS) \
+	    > build/release_1.1/make.log 2>&1 || { tail -20 build/release_1.1/make.log; exit 1; }
+	@status=0; \
+	for level in $(RELEASE_11):$(RELEASE_11_DEF_SHA) $(RELEASE_11_REVB):$(RELEASE_11_REVB_DEF_SHA); do \
+	    sha=$$(sha256sum $${level%:*}/6_final.def | cut -c1-12); \
+	    if [ "$$sha" = "$${level#*:}" ]; then \
+	        echo "release 1.1: $${level%:*} final DEF SHA-256 $$sha, as released"; \
+	    else \
+	        echo "release 1.1: $${level%:*} final DEF SHA-256 $$sha, but $${level#*:} was released" >&2; status=1; \
+	    fi; \
+	done; \
+	exit $$status
