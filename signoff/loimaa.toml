@@ -35,3 +35,7 @@ max = 0
 [[rebuilt]]
 committed = "eco/loimaa.eco"
 built = "$results/loimaa.eco"
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"

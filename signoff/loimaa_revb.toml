@@ -28,3 +28,7 @@ reason = "the received pins move to the notch's new lower edge, each at its own 
 figure = "moved_share"
 value = "(cells_moved + cells_removed) / 68968.0"
 max = 0.15
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"

@@ -114,8 +114,3 @@ from = ["reg_rst_n"]
 to = ["u_reg_port.port_reset_sync.meta"]
 modes = ["func"]
 reason = "the port reset reaches the core as a clear synchronized to clk, so that the core's request synchronizer is cleared on a clk edge"
-
-# Power from the sustained workload
-
-[power]
-workload = "test=workload"
