@@ -706,6 +706,93 @@ Delay line                        0.44       1.04        0.31
 Read and write are the worst setup slacks of the paths out of and into each
 SRAM at the slow corner, with the 0.22 ns of uncertainty and 5% OCV.
 
+Power
+-----
+
+Power is judged on the bench's workload run (``+test=workload``: ``CTRL`` =
+0x07, canceller, adaptation and tracking on, the correlator stopped), which is
+the block's steady state, at the typical corner with the final layout's
+parasitics. Release 1.2 recovers power at unchanged function, footprint and
+pins. Its targets are:
+
+===================================  ==================  ==================
+Target                               ``loimaa``          ``loimaa_revb``
+===================================  ==================  ==================
+Workload power, at most 85% of 1.1   58.37 mW (68.68)    58.86 mW (69.26)
+Correlator running (``corr_static``,  not above 1.1       not above 1.1
+``CTRL`` = 0x1F)
+Setup, slow corner, at least         +0.227 ns           +0.278 ns
+Hold, fast corner, at least          +0.108 ns           +0.104 ns
+===================================  ==================  ==================
+
+IR drop, clock skew, port budgets, scan and the cell ceiling stay as above.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on release 1.1's base, rebuilt from its commit to the
+released final DEF (``make release-1.1``), gives 68.68 mW. The sums by unit
+and kind come from ``scripts/power_breakdown``, which assigns the flattened
+logic to the unit of the registers it feeds (``runs/release_1.2.rst``).
+
+=====================  ========  ==================  ========
+Group                  mW        Kind                mW
+=====================  ========  ==================  ========
+Internal               45.24     Flops               32.72
+Switching              23.42     Other logic         13.64
+Leakage                0.01      Clock buffers       11.05
+Clock                  11.06     Multipliers         7.98
+Sequential             32.72     SRAMs               3.27
+Combinational          21.63     Clock gates         0.00
+Macro                  3.27
+=====================  ========  ==================  ========
+
+The flops take almost half. Each of the 6,022 burns about 5 uW in its clock
+pin at 137 MHz whether its data moves or not, and only the correlator's 762
+sit behind a gate (12.7%). Yet nearly every register has a load enable, and
+most load once per received sample (23% of cycles on the workload) or only
+on a register write or a rare event.
+
+Power plan
+~~~~~~~~~~
+
+The causes, largest first, with the fix and the saving that each should give
+on the workload:
+
+#. Flop clock pins, 32.7 mW. Registers that rarely load (the sample control's
+   staged and programmed values, the tracker's evaluation, the register file,
+   about 1,050 flops and 6.1 mW) and the delay line's rings (1,156 flops, one
+   entry loading in 5 to 8% of cycles, 5.9 mW) lose about 95% of it behind
+   gates; the per-sample registers of the canceller, the weights, the
+   aligner and the delay line's shift register (about 1,560 flops, 9 mW)
+   lose 77%. A gate goes in front of each register group in the RTL, with an
+   enable that is true in every cycle in which a register of the group can
+   change, so every register holds the value it holds in 1.1 in every
+   cycle. The MAC array's operands, products and accumulators change in
+   nearly every cycle and stay free. Saving about 18 mW, less about 2 mW for
+   the gates' own clock pins.
+#. Clock tree, 11.1 mW, of which 8.3 mW in 727 leaf buffers (7.2 flops a
+   leaf, ``sg13g2_buf_4``). The layout copies each gate so that one copy
+   drives at most eight flops and takes the place of their leaf buffer, so
+   no tree runs behind a gate and gated flops stay within one gate delay of
+   the free ones. About 60% of the leaves then stop with their flops, saving
+   about 3 mW.
+#. Setup repair buffers, 5.8 mW in 8,966 cells, and 1.5 mW in slew and
+   fan-out buffers. Repair after the tree aims at 0.25 ns of margin. A power
+   recovery after it gives back spare slack on paths that have it, about
+   1 to 2 mW.
+#. Multipliers, 8.0 mW. The MAC array is busy in about 92% of slots, so
+   holding its operands in idle slots would save at most 0.6 mW and would
+   change compare points; not done.
+#. SRAMs, 3.3 mW, all in the delay line's memory, which is already selected
+   only for an access. The correlator's seven SRAMs and the FFT sit still
+   behind the existing gate with the correlator stopped. No fix.
+#. Hold buffers, 0.06 mW in 544 cells. No fix.
+
+The correlator keeps its gate and its tree, so its running power should not
+rise. The gates' test enables take ``test_mode``, so the ``shift`` mode opens
+every gate.
+
 Revision B
 ----------
 
@@ -753,4 +840,7 @@ Release   Change
 1.1       Adds the ``OUT_SAT_COUNT`` register and raises the ``ID`` version
           to 2. The change comes after the design freeze and is made as a
           functional ECO on the routed 1.0 layout.
+1.2       Power recovery at unchanged function: clock gates in front of
+          register groups, targets and plan under Power. Planned; not yet
+          released.
 ========  ==================================================================
