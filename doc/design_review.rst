@@ -266,3 +266,82 @@ new user would, and from reading its README. They are not about the design.
        OpenROAD. ``tools/README.rst`` gives the errors and the runs.
      - ``make check-floorplan`` and ``make check-floorplan-revb`` in
        ``make signoff``.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power at unchanged function. Its order was read against
+the bench, its cases and the sign-off configuration before it was given, and
+each finding below has its test or run. RR-4 to RR-7 are the order's own
+findings, RR-8 to RR-11 those of the review of release 1.1. The rows say what
+has been done; release 1.2's RTL and layouts are not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Test or run
+   * - RR-4
+     - major
+     - The workload stops the correlator, so a saving in the idle correlator
+       could hide a rise while it runs.
+     - The correlator keeps its gate and tree; its running power is judged on
+       the ``corr_static`` run (``CTRL`` = 0x1F) for 1.1 and 1.2 on both
+       levels.
+     - ``signoff run signoff/loimaa_corr.toml --only power`` with
+       ``-D results=`` and ``-D level=``; 1.1 measured
+       (``runs/release_1.2.rst``), 1.2 not yet.
+   * - RR-5
+     - major
+     - Deselecting an SRAM in idle cycles changes compare points of the
+       proof against 1.1.
+     - The plan deselects no SRAM and isolates no operand, so every register
+       and SRAM pin is to match 1.1 in every cycle, and the proof leaves no
+       compare point out.
+     - The equivalence proof of the 1.2 synthesis against 1.1, not yet run.
+   * - RR-6
+     - major
+     - The frozen start and the proof need release 1.1 in a clean build,
+       and 1.1 had no recorded hash.
+     - ``make release-1.1`` rebuilds both levels from commit 44ac738 and
+       checks final DEF SHA-256 332abd876d3b and 323a291b94af; it is part of
+       ``make signoff``.
+     - Sign-off of the rebuilt base gave SIGNOFF PASS with every recorded
+       figure equal (``runs/release_1.2.rst``); a changed hash makes the rule
+       fail (run with a wrong hash, exit 2).
+   * - RR-7
+     - minor
+     - A pending row gives SIGNOFF OPEN, not PASS, and ``--release`` allows
+       nothing open.
+     - The README claims no release run for 1.2 until both levels pass;
+       release 1.1 stays the signed-off release.
+     - The README's Status and Releases sections.
+   * - RR-8
+     - major
+     - Release 1.1's final DEFs had no recorded SHA-256, so nothing showed
+       that 1.1 stays buildable.
+     - As RR-6.
+     - As RR-6.
+   * - RR-9
+     - minor
+     - The base's setup margin in 1.1 is 0.6 ps short of release 1.0's.
+     - The 1.2 layout is to restore at least +0.227 ns; the README keeps
+       1.1's record as it was.
+     - Sign-off of the 1.2 base, not yet run.
+   * - RR-10
+     - minor
+     - In the README's Status, the bullet on sign-off's ``rtl`` check ran on
+       into the DRC note.
+     - Each has its own bullet.
+     - Reading the README's Status.
+   * - RR-11
+     - minor
+     - The README said that the mutant draw had not been made again for the
+       1.1 RTL, but sign-off's ``mutants`` check draws from the RTL of each
+       run.
+     - The README names the run, its RTL and the survivors.
+     - Reading the README's Status.

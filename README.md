@@ -52,6 +52,7 @@ uncertainty. "Sign-off" is the level's full run named above.
 | Release 1.1: keep the 1.0 margins (setup +0.2271 / +0.2777 ns, hold +0.1083 / +0.1038 ns) | setup +0.2265 ns, hold +0.1088 ns | setup +0.3069 ns, hold +0.1096 ns | hold met; base setup 0.6 ps short (see Status) |
 | Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes (ports, logic, clock tree, pin order, pins but `rx_*`) | met |
 | Revision B: at most 15% of instances move | | 6.19% of every instance, 3.92% without fill (`runs/loimaa_revb_eco_report.txt`) | met |
+| Power, workload, release 1.2: at most 85% of 1.1 | 1.1: 68.68 mW; goal 58.37 mW; 1.2 not built | 1.1: 69.26 mW; goal 58.86 mW; 1.2 not built | open |
 | Clock tree | latency 2.02 ns, skew 0.46 ns | latency 2.02 ns, skew 0.46 ns | met |
 | About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 58,324 at 6 taps against the corrected planned size of 50,600 (+15%) | same netlist | met (see below) |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, router markers 0 | the same | met |
@@ -76,6 +77,17 @@ report, sign-off of both levels, hand-off views (`make views`) and CI.
 
 Open or weak:
 
+- Release 1.2, power recovery at unchanged function, is open and not built.
+  Release 1.1 stays the signed-off release. Done so far: release 1.1 is
+  rebuilt from its commit to both released final DEFs (`make release-1.1`,
+  SHA-256 332abd876d3b and 323a291b94af), and sign-off of the rebuilt base
+  gave SIGNOFF PASS with every figure of `runs/signoff.csv` equal; the power
+  breakdown of release 1.1 by group, unit and kind, and the targets and power
+  plan, are in the specification's Power section and `runs/release_1.2.rst`.
+  Not done: the review of the power plan's findings in the design review
+  table, the RTL's clock gates, the equivalence proof against 1.1, the
+  layouts and their sign-off, and the correlator's running power for 1.2.
+
 - The base's setup margin is +0.2265 ns against release 1.0's +0.2271 ns,
   0.6 ps short of keeping it. The patch's wires beside the clock branch that
   launches the worst path add 0.1 to 1.0 fF of coupling there; three
@@ -84,9 +96,12 @@ Open or weak:
 - The patch rerouted 91 base nets that it did not touch, which the
   router moved to make way for the patch's wires (`runs/loimaa_eco_report.txt`
   lists every rerouted net).
-- Five mutants of the sign-off draw survive; `tb/README.rst` gives why no
-  legal stimulus reaches each and why the four that change only timing cannot
-  be seen at the pins. The draw has not been made again for the 1.1 RTL.
+- Sign-off's `mutants` check draws from the RTL of each run. The recorded
+  run (`make signoff` from a fresh clone of dc63c5c) drew from the 1.1 RTL:
+  28 of 30 mutants were killed (93%) and 17 of 20 in control logic (85%).
+  The five survivors are those that `tb/README.rst` lists, with why no legal
+  stimulus reaches each and why the four that change only timing cannot be
+  seen at the pins.
 - The layout depends on the thread count; `runs/signoff.csv` is recorded from
   the default of six threads (`FLOW_THREADS`), and release 1.0 is always
   rebuilt at six.
@@ -96,7 +111,7 @@ Open or weak:
   accumulator bits) to 20,000 random cycles; the project's equivalence checks
   prove the patched layout against the 1.1 synthesis and the placed netlist
   against the RTL with `scan_en` low.
-  Sign-off's DRC ran without the kit's extra rules (a release of over 10,000
+- Sign-off's DRC ran without the kit's extra rules (a release of over 10,000
   cells) and without metal density, and reads the SRAMs as black boxes. The
   other notes of the release reports are listed in `runs/revb.rst`.
 
@@ -106,6 +121,8 @@ Each release is a commit of main, named here; the repository carries no tags.
 
 - Release 1.0, commit 5bb2a10: both levels gave SIGNOFF PASS in the release runs (`signoff run signoff/NAME.toml --release`, 30 checks for `loimaa`, 31 for `loimaa_revb`), and again with version 1.6d of the sign-off command (`runs/revb.rst`).
 - Release 1.1, commit 44ac738 (its records included; this line was added after it): `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
+
+- Release 1.2: not released. Its targets and power plan are written (specification, Power); the RTL and layouts are not built.
 
 ## Using the repository
 
@@ -118,11 +135,13 @@ layout, simulation and equivalence tools listed with their versions in
 |---|---|
 | `scripts/run_ci.sh` | the test command of CI: model checks, sign-off's lock, design, bench, coverage and mutants, revision B's lock and design, the flow through placement with its checks, equivalence, and sign-off's early checks of both levels on the placed design |
 | `make start` | release 1.0 from commit 5bb2a10 of the history into `build/release_1.0/`, its final DEF checked against the released SHA-256 |
+| `make release-1.1` | release 1.1 from commit 44ac738 into `build/release_1.1/`, both final DEFs checked against the released SHA-256 |
+| `make power-breakdown` | power by unit and kind from a level's sign-off run (`POWER_RUN`) and routed netlist |
 | `make place` | synthesis, floorplan, scan and placement of the RTL into `build/loimaa/` |
 | `make backend` | the 1.1 patch on release 1.0's routed layout, final views and GDS (`PATCH_START=` routes the base from its own placement instead) |
 | `make equivalence-patch` | proves the patched layout's netlist equal to the 1.1 synthesis, scan held off |
 | `make revb` | revision B: the ECO on the routed base into `build/loimaa_revb/` |
-| `make signoff` | release 1.0 rebuilt, both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks on both; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | releases 1.0 and 1.1 rebuilt, both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks on both; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | hand-off views of both levels into `build/handoff/` |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed netlist |
 | `make clock-report` | skew and insertion delay at the registers, per clock and corner |
