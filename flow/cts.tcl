@@ -67,15 +67,19 @@ proc tree_nets {root} {
 }
 
 # SRAM clock pins off the tree
+# The correlator's gate feeds a tree of its own from the end of the trunk.
+# Every other gate is a leaf of the free tree and drives its flops itself.
 set core_net [[$block findBTerm clk] getNet]
-set clock_gate {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend clock_gate $inst
-    }
+set branch_gate_name u_correlator.u_clock_gate.gate
+set clock_gate [$block findInst $branch_gate_name]
+if {$clock_gate eq "NULL"} {
+    error "no clock gate $branch_gate_name"
 }
-if {[llength $clock_gate] != 1} {
-    error "expected one clock gate, found [llength $clock_gate]"
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $clock_gate} {
+        lappend leaf_gates $inst
+    }
 }
 set gated_net [[$clock_gate findITerm GCLK] getNet]
 
@@ -91,6 +95,69 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Clock: [dict size $sram_pins] SRAM clock pins taken off the tree"
+
+# Leaf gates
+# A gate with more flops than a leaf may drive is copied, and each copy takes
+# a compact group of at most eight of them, split in halves along the longer
+# side. The copies share the gate's clock and enable, so its flops stop with
+# their leaf and no tree is built behind them.
+set leaf_fanout 8
+
+proc sink_groups {pins} {
+    if {[llength $pins] <= $::leaf_fanout} {
+        return [list $pins]
+    }
+    set places {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend places [list $pin $x $y]
+    }
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set places [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $places]
+    set groups [expr {int(ceil([llength $pins] / double($::leaf_fanout)))}]
+    set first [expr {$::leaf_fanout * ($groups / 2)}]
+    set lower [lmap place [lrange $places 0 [expr {$first - 1}]] { lindex $place 0 }]
+    set upper [lmap place [lrange $places $first end] { lindex $place 0 }]
+    concat [sink_groups $lower] [sink_groups $upper]
+}
+
+set gate_copies 0
+set gated_flops 0
+foreach gate $leaf_gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gate_net getITerms] [$gate findITerm GCLK]]
+    incr gated_flops [llength $sinks]
+    set groups [sink_groups $sinks]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set copy $gate
+            set copy_net $gate_net
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block [$gate_net getName]_copy$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $copy_net
+            }
+            incr gate_copies
+        }
+        set xs [lmap pin $group { lindex [[$pin getInst] getLocation] 0 }]
+        set ys [lmap pin $group { lindex [[$pin getInst] getLocation] 1 }]
+        $copy setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock: [llength $leaf_gates] leaf gates with $gated_flops flops, $gate_copies copies added"
 
 # Trunk
 # Buffers every 200 um on the straight line from the pin to the centre. At
