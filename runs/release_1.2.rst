@@ -30,6 +30,24 @@ rebuilt revision B was started at the end of this session and had not
 finished when this record was written, so revision B's hash rests on the DEF
 match alone.
 
+The correlator running
+----------------------
+
+The workload stops the correlator, so its running power is judged apart, on
+the bench's ``corr_static`` run (``CTRL`` = 0x1F), by ``signoff run
+signoff/loimaa_corr.toml --only power`` with ``-D results=`` naming the
+rebuilt 1.1 layout (and ``-D level=loimaa_revb`` for revision B). This is the
+bar that release 1.2 must not exceed:
+
+=================  ==========  =====================================
+Level              1.1 (mW)    Note
+=================  ==========  =====================================
+``loimaa``         79.15       FFT engine 5.74 mW, banks 2.34 mW,
+                               SRAMs 5.57 mW, clock 13.13 mW
+``loimaa_revb``    79.74       FFT engine 5.74 mW, banks 2.35 mW,
+                               SRAMs 5.57 mW, clock 13.08 mW
+=================  ==========  =====================================
+
 Where the power goes
 --------------------
 
