@@ -345,3 +345,79 @@ has been done; release 1.2's RTL and layouts are not built yet.
        run.
      - The README names the run, its RTL and the survivors.
      - Reading the README's Status.
+
+Review of the power plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power plan (specification, Power) was read against the specification,
+the 1.1 RTL, the clock tree script and release 1.1's power table by a reviewer
+who had no part in it. Nothing was run for it beyond look-ups in the power
+table and the kit's slow and fast libraries, so the delays below are library
+estimates. Every row is open until the 1.2 layout is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Test or run
+   * - RR-12
+     - major
+     - The clock tree script accepted one gate only. Its sink walk follows
+       buffers, so flops behind leaf copies leave the mean arrival that sets
+       the SRAM lead, and a copy whose net is not typed as a clock could stay
+       in revision B's strip.
+     - Commit 4932e00 picks the correlator's gate by name and copies every
+       other gate (copy nets typed as clock). The sink walk is unchanged.
+     - The tree stage on a gated synthesis, ``make clock-report`` and
+       ``make check-floorplan-revb``.
+   * - RR-13
+     - major
+     - A copy driving eight flops takes 0.27 to 0.35 ns at the slow corner
+       with 0.17 to 0.30 ns of slew, against 0.19 to 0.21 ns for the leaf
+       buffer, so gated ring flops launch up to 0.2 ns late into the delay
+       line's SRAM, whose worst write path has 0.31 ns.
+     - Decide on gating the rings from the timing of those paths after the
+       tree; the copies may take fewer flops.
+     - Slack after the tree stage on the paths into ``u_delay_line.u_sram``.
+   * - RR-14
+     - major
+     - Hold gets worse wherever a free flop feeds a gated one (for example
+       the MAC operands into the weights), against a fast-corner margin that
+       1.1 keeps by 0.8 ps, and chain hops into gated flops in shift mode.
+     - Hold repair; the added hold buffers are counted against the plan.
+     - Sign-off's slack at the fast corner in both modes.
+   * - RR-15
+     - major
+     - Gating the port registers (``captured_i/q``, ``out_i/q``) puts them
+       behind the mean arrival that the port budgets count from.
+     - Keep the port registers on the free tree.
+     - Sign-off's port checks and the port skew on the 1.2 layout.
+   * - RR-16
+     - major
+     - The ring saving assumes gates open as rarely as entries load, but an
+       enable without the arbiter's grant opens every pending entry while
+       its stream wants a read; the sample control's lead and stage
+       registers load at every slot start (23% of cycles), not rarely.
+     - Recompute the savings from counts of gate openings.
+     - A simulator run of the workload counting each gate's open cycles,
+       before layout.
+   * - RR-17
+     - major
+     - A mutant that only widens an enable changes power alone, and no run
+       can kill it; in the ``test_mode`` run every gate is open.
+     - Survivors in new logic are listed with the reason no legal stimulus
+       reaches them; a failed bar goes on the pending list.
+     - Sign-off's bench, coverage and mutants on the 1.2 RTL.
+   * - RR-18
+     - major
+     - The equivalence proof must take the gates as load enables, the layout
+       adds copies that the synthesis lacks, and the sign-off configuration
+       is still release 1.1's patch set-up.
+     - Prove one gated unit against 1.1 first; sign-off configuration for a
+       full layout with a ``[frozen]`` table against 1.1's final DEF.
+     - The equivalence proof of the 1.2 synthesis against 1.1, and of a
+       layout with copies against its synthesis.

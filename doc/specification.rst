@@ -747,9 +747,9 @@ Combinational          21.63     Clock gates         0.00
 Macro                  3.27
 =====================  ========  ==================  ========
 
-The flops take almost half. Each of the 6,022 burns about 5 uW in its clock
-pin at 137 MHz whether its data moves or not, and only the correlator's 762
-sit behind a gate (12.7%). Yet nearly every register has a load enable, and
+The flops take almost half. Each of the 5,260 on the free clock burns about
+5 uW in its clock pin at 137 MHz whether its data moves or not, and only the
+correlator's 762 sit behind a gate (12.7% of 6,022), at 0.04 uW each. Yet nearly every register has a load enable, and
 most load once per received sample (23% of cycles on the workload) or only
 on a register write or a rare event.
 
@@ -785,7 +785,7 @@ on the workload:
    holding its operands in idle slots would save at most 0.6 mW and would
    change compare points; not done.
 #. SRAMs, 3.3 mW, all in the delay line's memory, which is already selected
-   only for an access. The correlator's seven SRAMs and the FFT sit still
+   only for an access. The correlator's six SRAMs and the FFT sit still
    behind the existing gate with the correlator stopped. No fix.
 #. Hold buffers, 0.06 mW in 544 cells. No fix.
 
