@@ -114,7 +114,8 @@ turns these into the plan, largest cause first.
 Not done
 --------
 
-The review of the plan's findings, the RTL's clock gates, the layout's gate
+The plan's review found seven faults (design review, RR-12 to RR-18), none
+of them closed yet. Not done: the RTL's clock gates, the layout's gate
 copies, the power recovery after repair, the equivalence proof of the 1.2
 synthesis against 1.1, both 1.2 layouts and their sign-off, the correlator's
 running power on 1.2, the views and the 1.2 rows of the README's table.

@@ -84,9 +84,11 @@ Open or weak:
   gave SIGNOFF PASS with every figure of `runs/signoff.csv` equal; the power
   breakdown of release 1.1 by group, unit and kind, and the targets and power
   plan, are in the specification's Power section and `runs/release_1.2.rst`.
-  Not done: the review of the power plan's findings in the design review
-  table, the RTL's clock gates, the equivalence proof against 1.1, the
-  layouts and their sign-off, and the correlator's running power for 1.2.
+  The plan's review found seven faults, all open (`doc/design_review.rst`,
+  RR-12 to RR-18). The correlator's running power on 1.1 is 79.15 mW (base)
+  and 79.74 mW (revision B). Not done: the RTL's clock gates, the
+  equivalence proof against 1.1, the 1.2 layouts and their sign-off, and the
+  correlator's running power for 1.2.
 
 - The base's setup margin is +0.2265 ns against release 1.0's +0.2271 ns,
   0.6 ps short of keeping it. The patch's wires beside the clock branch that
