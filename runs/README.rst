@@ -25,6 +25,8 @@ rerun 1.6d, base      sign-off   +0.227    0.0       +0.108     0         0     
 rerun 1.6d, B         sign-off   +0.278    0.0       +0.104     0         0         0.966       revb.rst
 release 1.1, base     sign-off   +0.226    0.0       +0.109     0         0         0.965       release_1.1.rst
 release 1.1, B        sign-off   +0.307    0.0       +0.110     0         0         0.968       release_1.1.rst
+1.1 rebuilt, base     sign-off   +0.226    0.0       +0.109     0         0         0.965       release_1.2.rst
+1.1 corr_static       power      79.15 / 79.74 mW (base / B)                                    release_1.2.rst
 ====================  =========  ========  ========  =========  ========  ========  ==========  ===================
 
 Revision B checks

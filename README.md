@@ -52,7 +52,7 @@ uncertainty. "Sign-off" is the level's full run named above.
 | Release 1.1: keep the 1.0 margins (setup +0.2271 / +0.2777 ns, hold +0.1083 / +0.1038 ns) | setup +0.2265 ns, hold +0.1088 ns | setup +0.3069 ns, hold +0.1096 ns | hold met; base setup 0.6 ps short (see Status) |
 | Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes (ports, logic, clock tree, pin order, pins but `rx_*`) | met |
 | Revision B: at most 15% of instances move | | 6.19% of every instance, 3.92% without fill (`runs/loimaa_revb_eco_report.txt`) | met |
-| Power, workload, release 1.2: at most 85% of 1.1 | 1.1: 68.68 mW; goal 58.37 mW; 1.2 not built | 1.1: 69.26 mW; goal 58.86 mW; 1.2 not built | open |
+| Power, workload, release 1.2: at most 85% of 1.1 | 1.1: 68.68 mW (release run of dc63c5c, equal on the rebuilt 1.1 at commit ae02d53); goal 58.37 mW; 1.2 not built | 1.1: 69.26 mW; goal 58.86 mW; 1.2 not built | open |
 | Clock tree | latency 2.02 ns, skew 0.46 ns | latency 2.02 ns, skew 0.46 ns | met |
 | About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 58,324 at 6 taps against the corrected planned size of 50,600 (+15%) | same netlist | met (see below) |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, router markers 0 | the same | met |
