@@ -8,6 +8,13 @@
 # low and scan_out reads zero in both copies, so the chains are not compared.
 # The chains give synchronizers' first stages a reader that the golden lacks,
 # so the pulse rule is off, as for the equivalence against the RTL.
+# With GATES_AS_ENABLES=1 the candidate's library clock gates stand for the
+# enables of the registers behind them, so that a netlist with gates compares
+# with one that holds the same registers behind muxes. With the pulse rule on,
+# eqcheck gave no answer (exit 2): it would not take the first gate it met,
+# u_delay_tracker.shift_gate, for an enable, by a rule on where a gate's clock
+# and enable may come from. The rule is off there too, so glitches on gated
+# clocks are left to the gate cell and to timing's gating checks.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one folder below.
 set -e
@@ -65,6 +72,12 @@ if [ "${HOLD_SCAN:-0}" = 1 ]; then
 control_rule: off"
 fi
 
+gates=""
+if [ "${GATES_AS_ENABLES:-0}" = 1 ]; then
+    gates="clock_gates: as_enables
+control_rule: off"
+fi
+
 cat > "$folder/job.yaml" <<JOB
 input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: '$golden_top'
@@ -77,6 +90,7 @@ log_file: 'eqcheck.log'
 threads: ${EQ_THREADS:-4}
 budget_wall_s: ${EQ_BUDGET_S:-1800}
 $held
+$gates
 JOB
 cd "$folder"
 eqcheck --config job.yaml
