@@ -10,6 +10,7 @@ module canceller #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic signed [15:0]           rx_i,
   input  logic signed [15:0]           rx_q,
   input  logic                         rx_valid,
@@ -45,7 +46,12 @@ module canceller #(
   localparam int TAPS = DENSE_TAPS + 4;
   localparam int WINDOW = DENSE_TAPS + 2;
 
-  // Input register beside the pins (edge 0)
+  // Input register beside the pins (edge 0), on the free clock like every
+  // register at a port, so that the port budgets keep the free tree's
+  // latency. Every gate below is also open in reset: the simulator applies an
+  // asynchronous reset only at an edge, and the synchronized core reset can
+  // start low without one, which would leave the gated flops at their random
+  // start values.
   logic in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,10 +113,18 @@ module canceller #(
   logic signed [15:0] est_i;
   logic signed [15:0] est_q;
   logic               pop;
+  logic               queue_clk;
 
   assign pop = phase[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(pop | est_valid | !rst_n),
+    .test_enable(test_mode),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_i[0] <= '0;
       queue_q[0] <= '0;
@@ -146,6 +160,17 @@ module canceller #(
   assign clip_i = diff_i[16] != diff_i[15];
   assign clip_q = diff_q[16] != diff_q[15];
 
+  // Clocks the update controls below
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(phase[2] | !rst_n),
+    .test_enable(test_mode),
+    .gclk(output_clk)
+  );
+
+  // The output register stays on the free clock, as the input register does
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
@@ -169,10 +194,18 @@ module canceller #(
   logic signed [15:0] window_i [WINDOW];
   logic signed [15:0] window_q [WINDOW];
   logic               window_zero;
+  logic               window_clk;
 
   assign window_zero = phase[1] & window_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(phase[5] | window_zero | !rst_n),
+    .test_enable(test_mode),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < WINDOW; k++) begin
         window_i[k] <= '0;
@@ -198,8 +231,16 @@ module canceller #(
   // Side histories, entry j holds x_s[n + 2 - j] up to edge 7
   logic signed [15:0] history_i [4][3];
   logic signed [15:0] history_q [4][3];
+  logic               history_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(phase[6] | !rst_n),
+    .test_enable(test_mode),
+    .gclk(history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         for (int j = 0; j < 3; j++) begin
@@ -226,7 +267,7 @@ module canceller #(
   logic [3:0] hold_step_dense;
   logic [3:0] hold_step_side;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_adapt <= 1'b0;
       hold_zero <= 1'b0;
@@ -297,6 +338,7 @@ module canceller #(
   ) u_tap_weights (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .capture(phase[0]),
     .update_select(phase[6:3]),
     .regressor_select(phase[5:2]),

@@ -10,6 +10,7 @@
 module delay_line (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [15:0] ref_i,
   input  logic signed [15:0] ref_q,
   input  logic               ref_valid,
@@ -101,11 +102,22 @@ module delay_line (
   logic        write;
   logic [7:0]  write_word;
   logic [15:0] written;
+  logic        even_gclk;
 
   assign write = ref_captured_valid & ref_captured_index[0];
   assign write_word = ref_captured_index[8:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every clock gate of the unit also opens while rst_n is low. The core reset
+  // can start low without an edge, and the simulator then applies it only at
+  // a clock edge.
+  clock_gate u_even_gate (
+    .clk(clk),
+    .enable((ref_captured_valid & !ref_captured_index[0]) | !rst_n),
+    .test_enable(test_mode),
+    .gclk(even_gclk)
+  );
+
+  always_ff @(posedge even_gclk or negedge rst_n) begin
     if (!rst_n) begin
       even_sample <= '0;
     end else if (ref_captured_valid && !ref_captured_index[0]) begin
@@ -120,16 +132,21 @@ module delay_line (
                  : {ref_captured_index[15:1], 1'b0};
 
   // Rings. Until its read returns, an entry keeps its reference index (mod
-  // 512) in the low bits of its data.
+  // 512) in the low bits of its data. The data of each entry has a clock gate
+  // and an always_ff of its own, which the linter takes for multiple drivers.
   logic [1:0]  bulk_state [BULK_DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] bulk_data [BULK_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  bulk_head;
   logic [3:0]  bulk_fill;
   logic [3:0]  pushes_left;
   logic [3:0]  pushes_due;
 
   logic [1:0]  side_state [4][SIDE_DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] side_data [4][SIDE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  side_head [4];
   logic [2:0]  side_fill [4];
 
@@ -299,18 +316,16 @@ module delay_line (
   assign bulk_room = bulk_fill - 4'(bulk_pop) + 4'(bulk_count) <= 4'(BULK_DEPTH);
   assign bulk_underrun = (slot_phase1 && pushes_left != 4'd0) || (alloc && !bulk_room);
 
+  // The states and pointers stay on the free clock, because they start the
+  // read address paths into the SRAM, the unit's paths with the least slack.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       // the ring starts with u[4] to u[6], whose samples lie below index zero
       for (int e = 0; e < BULK_DEPTH; e++) begin
         bulk_state[e] <= FILLED;
-        bulk_data[e] <= '0;
       end
       bulk_head <= '0;
       bulk_fill <= 4'd3;
-      for (int k = 0; k < 4; k++) begin
-        shift[k] <= '0;
-      end
       pushes_left <= '0;
     end else begin
       if (read && read_stream == 3'd0) begin
@@ -324,7 +339,6 @@ module delay_line (
         for (int e = 0; e < BULK_DEPTH; e++) begin
           if (tag_mask[1][e] && bulk_state[e] == REQUESTED) begin
             bulk_state[e] <= FILLED;
-            bulk_data[e] <= bulk_data[e][0] ? landed[63:32] : landed[31:0];
           end
         end
       end
@@ -333,23 +347,88 @@ module delay_line (
           if (3'(k) < bulk_count) begin
             if (3'(k) < bulk_zeros) begin
               bulk_state[bulk_ring(5'(bulk_tail) + 5'(k))] <= FILLED;
-              bulk_data[bulk_ring(5'(bulk_tail) + 5'(k))] <= '0;
             end else begin
               bulk_state[bulk_ring(5'(bulk_tail) + 5'(k))] <= PENDING;
-              bulk_data[bulk_ring(5'(bulk_tail) + 5'(k))] <= 32'(bulk_first[8:0] + 9'(k));
             end
           end
         end
       end
       if (bulk_pop) begin
         bulk_head <= bulk_ring(5'(bulk_head) + 5'd1);
-        shift[0] <= bulk_data[bulk_ring(5'(bulk_head))];
-        for (int k = 1; k < 4; k++) begin
-          shift[k] <= shift[k-1];
-        end
       end
       bulk_fill <= bulk_fill - 4'(bulk_pop) + ((alloc && bulk_room) ? 4'(bulk_count) : 4'd0);
       pushes_left <= pushes_due - 4'(bulk_pop);
+    end
+  end
+
+  // Bulk data gates: the entry's landing read and its allocation
+  logic [BULK_DEPTH-1:0] bulk_alloc;
+  logic [BULK_DEPTH-1:0] bulk_enable;
+  logic [BULK_DEPTH-1:0] bulk_gclk;
+
+  always_comb begin
+    bulk_alloc = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (alloc && 3'(k) < bulk_count) begin
+        bulk_alloc[bulk_ring(5'(bulk_tail) + 5'(k))] = 1'b1;
+      end
+    end
+    for (int e = 0; e < BULK_DEPTH; e++) begin
+      bulk_enable[e] = (tag_valid[1] && tag_stream[1] == 3'd0 && tag_mask[1][e])
+                    || bulk_alloc[e] || !rst_n;
+    end
+  end
+
+  for (genvar e = 0; e < BULK_DEPTH; e++) begin : g_bulk_entry
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(bulk_enable[e]),
+      .test_enable(test_mode),
+      .gclk(bulk_gclk[e])
+    );
+
+    always_ff @(posedge bulk_gclk[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        bulk_data[e] <= '0;
+      end else begin
+        if (tag_valid[1] && tag_stream[1] == 3'd0 && tag_mask[1][e] && bulk_state[e] == REQUESTED) begin
+          bulk_data[e] <= bulk_data[e][0] ? landed[63:32] : landed[31:0];
+        end
+        if (alloc && bulk_room) begin
+          for (int k = 0; k < 4; k++) begin
+            if (3'(k) < bulk_count && bulk_ring(5'(bulk_tail) + 5'(k)) == 4'(e)) begin
+              if (3'(k) < bulk_zeros) begin
+                bulk_data[e] <= '0;
+              end else begin
+                bulk_data[e] <= 32'(bulk_first[8:0] + 9'(k));
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Shift register gate: a pop needs slot_phase1 or pushes still due
+  logic shift_gclk;
+
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(slot_phase1 | (pushes_left != 4'd0) | !rst_n),
+    .test_enable(test_mode),
+    .gclk(shift_gclk)
+  );
+
+  always_ff @(posedge shift_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        shift[k] <= '0;
+      end
+    end else if (bulk_pop) begin
+      shift[0] <= bulk_data[bulk_ring(5'(bulk_head))];
+      for (int k = 1; k < 4; k++) begin
+        shift[k] <= shift[k-1];
+      end
     end
   end
 
@@ -383,7 +462,6 @@ module delay_line (
       for (int s = 0; s < 4; s++) begin
         for (int e = 0; e < SIDE_DEPTH; e++) begin
           side_state[s][e] <= FILLED;
-          side_data[s][e] <= '0;
         end
         side_head[s] <= '0;
         side_fill[s] <= 3'd4;
@@ -401,23 +479,62 @@ module delay_line (
           for (int e = 0; e < SIDE_DEPTH; e++) begin
             if (tag_mask[1][e] && side_state[s][e] == REQUESTED) begin
               side_state[s][e] <= FILLED;
-              side_data[s][e] <= side_data[s][e][0] ? landed[63:32] : landed[31:0];
             end
           end
         end
         if (side_push[s]) begin
           if (side_zero[s]) begin
             side_state[s][side_tail[s]] <= FILLED;
-            side_data[s][side_tail[s]] <= '0;
           end else begin
             side_state[s][side_tail[s]] <= PENDING;
-            side_data[s][side_tail[s]] <= 32'(side_index[16*s +: 9]);
           end
         end
         if (side_pop[s]) begin
           side_head[s] <= side_ring(4'(side_head[s]) + 4'd1);
         end
         side_fill[s] <= side_fill[s] - 3'(side_pop[s]) + 3'(side_push[s]);
+      end
+    end
+  end
+
+  // Side data gates, as for the bulk ring
+  logic [SIDE_DEPTH-1:0] side_enable [4];
+  logic [SIDE_DEPTH-1:0] side_gclk [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < SIDE_DEPTH; e++) begin
+        side_enable[s][e] = (tag_valid[1] && tag_stream[1] == 3'(s + 1) && tag_mask[1][e])
+                         || (side_push[s] && side_tail[s] == 3'(e)) || !rst_n;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_side_stream
+    for (genvar e = 0; e < SIDE_DEPTH; e++) begin : g_entry
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(side_enable[s][e]),
+        .test_enable(test_mode),
+        .gclk(side_gclk[s][e])
+      );
+
+      always_ff @(posedge side_gclk[s][e] or negedge rst_n) begin
+        if (!rst_n) begin
+          side_data[s][e] <= '0;
+        end else begin
+          if (tag_valid[1] && tag_stream[1] == 3'(s + 1) && tag_mask[1][e]
+              && side_state[s][e] == REQUESTED) begin
+            side_data[s][e] <= side_data[s][e][0] ? landed[63:32] : landed[31:0];
+          end
+          if (side_push[s] && side_tail[s] == 3'(e)) begin
+            if (side_zero[s]) begin
+              side_data[s][e] <= '0;
+            end else begin
+              side_data[s][e] <= 32'(side_index[16*s +: 9]);
+            end
+          end
+        end
       end
     end
   end

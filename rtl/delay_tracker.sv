@@ -10,6 +10,7 @@ module delay_tracker #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     start,
   // Only the top 12 bits of each weight component are used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,6 +28,13 @@ module delay_tracker #(
   localparam int SIDE_TAPS = (CENTRE < DENSE_TAPS - 1 - CENTRE) ? CENTRE : DENSE_TAPS - 1 - CENTRE;
   localparam int INDEX_BITS = $clog2(COMPONENTS + 1);
   localparam int TOTAL_BITS = 23 + $clog2(COMPONENTS);
+
+  // Every clock gate also opens in reset. A simulation in which rst_n starts
+  // low sees no falling edge of it, so a register behind a closed gate would
+  // keep its initial value instead of its reset value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
 
   // Sequence
   logic [INDEX_BITS-1:0] index;
@@ -75,8 +83,16 @@ module delay_tracker #(
 
   // Snapshot, I and Q of tap 0 first
   logic signed [11:0] snapshot [COMPONENTS];
+  logic               shift_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate shift_gate (
+    .clk(clk),
+    .enable(in_reset | start | squaring),
+    .test_enable(test_mode),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < COMPONENTS; j++) begin
         snapshot[j] <= '0;
@@ -101,7 +117,7 @@ module delay_tracker #(
 
   assign square_full = snapshot[0] * snapshot[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       square <= '0;
     end else if (squaring) begin
@@ -119,7 +135,17 @@ module delay_tracker #(
   assign in_early = (int'(summed_tap) >= CENTRE - SIDE_TAPS) && (int'(summed_tap) < CENTRE);
   assign in_late = (int'(summed_tap) > CENTRE) && (int'(summed_tap) <= CENTRE + SIDE_TAPS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sums and share
+  logic sum_clk;
+
+  clock_gate sum_gate (
+    .clk(clk),
+    .enable(in_reset | start | summing | scaling),
+    .test_enable(test_mode),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       early <= '0;
       late <= '0;
@@ -144,7 +170,7 @@ module delay_tracker #(
   logic [TOTAL_BITS+7:0] share;
   logic [TOTAL_BITS-1:0] limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_held <= '0;
       share <= '0;

@@ -8,6 +8,7 @@
 module farrow (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               start,
   input  logic signed [15:0] xm1_i,
   input  logic signed [15:0] xm1_q,
@@ -89,30 +90,64 @@ module farrow (
   logic signed [19:0] k2_held [2];
   logic signed [15:0] x0_held [2];
   logic signed [46:0] sum [2];
+  logic               held_clk;
+  logic               multiplier_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates also open in reset, so that the simulator resets these flops
+  // when the core reset starts low without an edge
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(start | !rst_n),
+    .test_enable(test_mode),
+    .gclk(held_clk)
+  );
+
+  clock_gate u_multiplier_gate (
+    .clk(clk),
+    .enable(start | step_2 | !rst_n),
+    .test_enable(test_mode),
+    .gclk(multiplier_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       frac_held <= '0;
-      multiplier <= '0;
       for (int c = 0; c < 2; c++) begin
-        operand[c] <= '0;
         k1_held[c] <= '0;
         k2_held[c] <= '0;
         x0_held[c] <= '0;
       end
     end else if (start) begin
       frac_held <= frac;
-      multiplier <= 24'(frac);
       for (int c = 0; c < 2; c++) begin
-        operand[c] <= 21'(k3[c]);
         k1_held[c] <= k1[c];
         k2_held[c] <= k2[c];
         x0_held[c] <= x0[c];
       end
-    end else if (step_1 || step_2) begin
-      if (step_2) begin
-        multiplier <= frac_held * SIXTH;
+    end
+  end
+
+  always_ff @(posedge multiplier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplier <= '0;
+    end else if (start) begin
+      multiplier <= 24'(frac);
+    end else if (step_2) begin
+      multiplier <= frac_held * SIXTH;
+    end
+  end
+
+  // Operands load in three cycles of the four and stay on the free clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        operand[c] <= '0;
       end
+    end else if (start) begin
+      for (int c = 0; c < 2; c++) begin
+        operand[c] <= 21'(k3[c]);
+      end
+    end else if (step_1 || step_2) begin
       for (int c = 0; c < 2; c++) begin
         operand[c] <= sum[c][28:8];
       end
@@ -159,17 +194,30 @@ module farrow (
     end
   end
 
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(step_3 | !rst_n),
+    .test_enable(test_mode),
+    .gclk(result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
-      u_i <= '0;
-      u_q <= '0;
     end else begin
       done <= step_3;
-      if (step_3) begin
-        u_i <= result_sat[0];
-        u_q <= result_sat[1];
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_i <= '0;
+      u_q <= '0;
+    end else if (step_3) begin
+      u_i <= result_sat[0];
+      u_q <= result_sat[1];
     end
   end
 

@@ -115,6 +115,7 @@ module loimaa #(
   ) u_reg_file (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .acc_valid(acc_valid),
     .acc_write(acc_write),
     .acc_addr(acc_addr),
@@ -184,6 +185,7 @@ module loimaa #(
   ) u_canceller (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .rx_i(rx_i),
     .rx_q(rx_q),
     .rx_valid(rx_valid),
@@ -243,6 +245,7 @@ module loimaa #(
   delay_line u_delay_line (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .ref_i(ref_i),
     .ref_q(ref_q),
     .ref_valid(ref_valid),
@@ -277,6 +280,7 @@ module loimaa #(
   farrow u_farrow (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(farrow_start),
     .xm1_i(xm1_i),
     .xm1_q(xm1_q),
@@ -304,6 +308,7 @@ module loimaa #(
   ) u_delay_tracker (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(tracker_start),
     .w_i(dense_w_i),
     .w_q(dense_w_q),
@@ -347,6 +352,7 @@ module loimaa #(
   ) u_sample_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .slot_start(slot_start),
     .slot_phase1(slot_phase1),
     .slot_phase2(slot_phase2),

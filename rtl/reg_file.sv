@@ -7,6 +7,7 @@ module reg_file #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    acc_valid,
   input  logic                    acc_write,
   input  logic [7:0]              acc_addr,
@@ -75,6 +76,13 @@ module reg_file #(
   localparam logic [8:0] BULK_MIN = 9'd16;
   localparam logic [8:0] BULK_MAX = 9'd440;
 
+  // Every clock gate also opens in reset. A simulation in which rst_n starts
+  // low sees no falling edge of it, so a register behind a closed gate would
+  // keep its initial value instead of its reset value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
   // Write decode
   logic write;
   logic write_ctrl;
@@ -123,7 +131,18 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register map and write strobes. The gate stays open in the cycle after a
+  // write, which clears the strobes.
+  logic map_clk;
+
+  clock_gate map_gate (
+    .clk(clk),
+    .enable(in_reset | write | ctrl_wr | clear_cmd | delay_wr | step_wr | track_wr | (|side_wr)),
+    .test_enable(test_mode),
+    .gclk(map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_wr <= 1'b0;
       ctrl_enables <= '0;
@@ -183,7 +202,17 @@ module reg_file #(
   assign events = {ev_wrapped, ev_recentred, ev_peak, ev_underrun, ev_fft_sat, ev_weight_sat, ev_out_sat};
   assign cleared = write_status ? acc_wdata[6:0] : 7'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Status bits and the saturation count
+  logic status_clk;
+
+  clock_gate status_gate (
+    .clk(clk),
+    .enable(in_reset | write_status | (|events)),
+    .test_enable(test_mode),
+    .gclk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= '0;
     end else begin
@@ -197,7 +226,7 @@ module reg_file #(
   // the count is then 1.
   logic [15:0] out_sat_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_sat_count <= '0;
     end else if (ev_out_sat) begin
@@ -289,7 +318,16 @@ module reg_file #(
   end
 
   // Registered read data, zero for a write
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate read_gate (
+    .clk(clk),
+    .enable(in_reset | acc_valid),
+    .test_enable(test_mode),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_rdata <= '0;
     end else if (acc_valid) begin

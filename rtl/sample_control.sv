@@ -11,6 +11,7 @@ module sample_control #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               slot_start,
   input  logic               slot_phase1,
   input  logic               slot_phase2,
@@ -71,6 +72,13 @@ module sample_control #(
   // multiple of 4096; both are 16 modulo 32, and both are resolved at the lead
   // before it gets there, so a match of the low five bits is enough.
   localparam logic [4:0] EVENT_TAG = 5'd16;
+
+  // Every clock gate also opens in reset. A simulation in which rst_n starts
+  // low sees no falling edge of it, so a register behind a closed gate would
+  // keep its initial value instead of its reset value.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
 
   typedef struct packed {
     logic [8:0]  bulk;
@@ -278,26 +286,18 @@ module sample_control #(
   assign lead_update = {lead.in_window, lead.enables[0], lead.enables[1], lead.clear,
                         lead.step_dense, lead.step_side};
 
+  // Each stage runs on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [2:0] stage_pushes [4:6];
   shown_t     stage_shown [1:6];
   update_t    stage_update [0:6];
+  /* verilator lint_on MULTIDRIVEN */
 
+  // Sample counters and events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead <= RESET_SAMPLE;
       lead_index <= 16'(LEAD);
       lead_late <= 1'b0;
-      programmed <= '0;
-      threshold <= 8'h20;
-      for (int k = 4; k <= 6; k++) begin
-        stage_pushes[k] <= RESET_SAMPLE.pushes;
-      end
-      for (int k = 1; k <= 6; k++) begin
-        stage_shown[k] <= RESET_SHOWN;
-      end
-      for (int k = 0; k <= 6; k++) begin
-        stage_update[k] <= RESET_UPDATE;
-      end
       rx_index <= '0;
       ev_recentred <= 1'b0;
       ev_wrapped <= 1'b0;
@@ -305,26 +305,119 @@ module sample_control #(
       ev_recentred <= 1'b0;
       ev_wrapped <= 1'b0;
       if (slot_start) begin
-        lead <= next;
         lead_index <= next_index;
         lead_late <= lead_late | (next_index[15:10] != 6'd0);
-        programmed <= next_programmed;
-        threshold <= next_threshold;
-        stage_pushes[6] <= lead.pushes;
-        stage_shown[6] <= lead_shown;
-        stage_update[6] <= lead_update;
-        for (int k = 4; k < 6; k++) begin
-          stage_pushes[k] <= stage_pushes[k+1];
-        end
-        for (int k = 1; k < 6; k++) begin
-          stage_shown[k] <= stage_shown[k+1];
-        end
-        for (int k = 0; k < 6; k++) begin
-          stage_update[k] <= stage_update[k+1];
-        end
         rx_index <= rx_index + 16'd1;
         ev_recentred <= next_recentred;
         ev_wrapped <= next_wrapped;
+      end
+    end
+  end
+
+  // Lead sample
+  logic lead_clk;
+
+  clock_gate lead_gate (
+    .clk(clk),
+    .enable(in_reset | slot_start),
+    .test_enable(test_mode),
+    .gclk(lead_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= RESET_SAMPLE;
+    end else if (slot_start) begin
+      lead <= next;
+    end
+  end
+
+  // Programmed values, which change only when a pending write resolves
+  logic programmed_clk;
+
+  clock_gate programmed_gate (
+    .clk(clk),
+    .enable(in_reset | (slot_start & (track_wait | (|side_wait)))),
+    .test_enable(test_mode),
+    .gclk(programmed_clk)
+  );
+
+  always_ff @(posedge programmed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      programmed <= '0;
+      threshold <= 8'h20;
+    end else if (slot_start) begin
+      programmed <= next_programmed;
+      threshold <= next_threshold;
+    end
+  end
+
+  // Stage k takes stage k + 1 (the lead for stage 6) at every slot start, but
+  // its clock runs only when the two differ. They are equal for all but a few
+  // slots after a change of the lead.
+  logic [6:0] stage_moves;
+  logic [6:0] stage_clk;
+
+  always_comb begin
+    stage_moves[6] = {lead.pushes, lead_shown, lead_update}
+                  != {stage_pushes[6], stage_shown[6], stage_update[6]};
+    for (int k = 4; k < 6; k++) begin
+      stage_moves[k] = {stage_pushes[k+1], stage_shown[k+1], stage_update[k+1]}
+                    != {stage_pushes[k], stage_shown[k], stage_update[k]};
+    end
+    for (int k = 1; k < 4; k++) begin
+      stage_moves[k] = {stage_shown[k+1], stage_update[k+1]} != {stage_shown[k], stage_update[k]};
+    end
+    stage_moves[0] = stage_update[1] != stage_update[0];
+  end
+
+  for (genvar k = 0; k <= 6; k++) begin : g_stage_gate
+    clock_gate stage_gate (
+      .clk(clk),
+      .enable(in_reset | (slot_start & stage_moves[k])),
+      .test_enable(test_mode),
+      .gclk(stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_pushes[6] <= RESET_SAMPLE.pushes;
+      stage_shown[6] <= RESET_SHOWN;
+      stage_update[6] <= RESET_UPDATE;
+    end else if (slot_start) begin
+      stage_pushes[6] <= lead.pushes;
+      stage_shown[6] <= lead_shown;
+      stage_update[6] <= lead_update;
+    end
+  end
+
+  for (genvar k = 4; k < 6; k++) begin : g_stage_pushes
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_pushes[k] <= RESET_SAMPLE.pushes;
+      end else if (slot_start) begin
+        stage_pushes[k] <= stage_pushes[k+1];
+      end
+    end
+  end
+
+  for (genvar k = 1; k < 6; k++) begin : g_stage_shown
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_shown[k] <= RESET_SHOWN;
+      end else if (slot_start) begin
+        stage_shown[k] <= stage_shown[k+1];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_stage_update
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_update[k] <= RESET_UPDATE;
+      end else if (slot_start) begin
+        stage_update[k] <= stage_update[k+1];
       end
     end
   end
@@ -333,25 +426,10 @@ module sample_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_wait <= 1'b0;
-      ctrl_tag <= '0;
-      ctrl_value <= '0;
-      ctrl_clear <= 1'b0;
       delay_wait <= 1'b0;
-      delay_tag <= '0;
-      delay_value <= BULK_MIN;
-      delay_frac_value <= '0;
       step_wait <= 1'b0;
-      step_tag <= '0;
-      step_dense_value <= '0;
-      step_side_value <= '0;
       track_wait <= 1'b0;
-      track_tag <= '0;
-      track_value <= '0;
       side_wait <= '0;
-      for (int s = 0; s < 4; s++) begin
-        side_tag[s] <= '0;
-        side_value[s] <= '0;
-      end
     end else begin
       if (slot_start) begin
         if (hit_ctrl) begin
@@ -374,30 +452,73 @@ module sample_control #(
       end
       if (ctrl_wr) begin
         ctrl_wait <= 1'b1;
+      end
+      if (delay_wr) begin
+        delay_wait <= 1'b1;
+      end
+      if (step_wr) begin
+        step_wait <= 1'b1;
+      end
+      if (track_wr) begin
+        track_wait <= 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (side_wr[s]) begin
+          side_wait[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Written values, with the samples they wait for
+  logic write_clk;
+
+  clock_gate write_gate (
+    .clk(clk),
+    .enable(in_reset | ctrl_wr | delay_wr | step_wr | track_wr | (|side_wr)),
+    .test_enable(test_mode),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_tag <= '0;
+      ctrl_value <= '0;
+      ctrl_clear <= 1'b0;
+      delay_tag <= '0;
+      delay_value <= BULK_MIN;
+      delay_frac_value <= '0;
+      step_tag <= '0;
+      step_dense_value <= '0;
+      step_side_value <= '0;
+      track_tag <= '0;
+      track_value <= '0;
+      for (int s = 0; s < 4; s++) begin
+        side_tag[s] <= '0;
+        side_value[s] <= '0;
+      end
+    end else begin
+      if (ctrl_wr) begin
         ctrl_tag <= write_tag;
         ctrl_value <= ctrl_enables;
         ctrl_clear <= clear_cmd;
       end
       if (delay_wr) begin
-        delay_wait <= 1'b1;
         delay_tag <= write_tag;
         delay_value <= delay_bulk;
         delay_frac_value <= delay_frac;
       end
       if (step_wr) begin
-        step_wait <= 1'b1;
         step_tag <= write_tag;
         step_dense_value <= step_dense;
         step_side_value <= step_side;
       end
       if (track_wr) begin
-        track_wait <= 1'b1;
         track_tag <= write_tag;
         track_value <= track_threshold;
       end
       for (int s = 0; s < 4; s++) begin
         if (side_wr[s]) begin
-          side_wait[s] <= 1'b1;
           side_tag[s] <= write_tag;
           side_value[s] <= side_offsets[8*s +: 8];
         end
@@ -411,18 +532,34 @@ module sample_control #(
   logic [7:0] snapshot_threshold;
   logic       snapshot_due;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The snapshot loads at a slot start with the next index 63 modulo 64, the
+  // round's values with it 0 modulo 4096 or on a report. The lead index is
+  // then 62 or 63 modulo 64, so the gate opens at two slots in 64.
+  logic round_clk;
+
+  clock_gate round_gate (
+    .clk(clk),
+    .enable(in_reset | (slot_start & (&lead_index[5:1])) | report),
+    .test_enable(test_mode),
+    .gclk(round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_enable <= 1'b0;
       snapshot_threshold <= '0;
+    end else if (slot_start && next_index[5:0] == 6'd63) begin
+      snapshot_enable <= next.enables[2];
+      snapshot_threshold <= next_threshold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       snapshot_due <= 1'b0;
       tracker_wait <= 1'b0;
       tracker_up <= 1'b0;
     end else begin
-      if (slot_start && next_index[5:0] == 6'd63) begin
-        snapshot_enable <= next.enables[2];
-        snapshot_threshold <= next_threshold;
-      end
       if (slot_phase2) begin
         snapshot_due <= snapshot_enable && rx_index[5:0] == 6'd0;
       end
@@ -449,6 +586,7 @@ module sample_control #(
   logic signed [9:0] target_raw;
   logic [8:0]        target;
   logic              peak_tracked;
+  logic              recentre_request;
 
   assign target_raw = $signed({2'b00, peak_delay}) - HALF_TAPS;
   assign target = (target_raw < $signed({1'b0, BULK_MIN})) ? BULK_MIN
@@ -456,25 +594,35 @@ module sample_control #(
                 : target_raw[8:0];
   assign peak_tracked = {1'b0, peak_delay} >= round_bulk && {1'b0, peak_delay} <= round_bulk + LAST_TAP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a host write of DELAY for the same sample wins
+  assign recentre_request = report && peak_above && round_recentre && !peak_tracked
+                         && target != round_bulk && !(delay_wait && delay_tag == EVENT_TAG);
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_recentre <= 1'b0;
       round_bulk <= BULK_MIN;
-      recentre_wait <= 1'b0;
       recentre_bulk <= BULK_MIN;
     end else begin
       if (slot_start && next_index[11:0] == 12'd0) begin
         round_recentre <= next.enables[4];
         round_bulk <= next.bulk;
       end
+      if (recentre_request) begin
+        recentre_bulk <= target;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recentre_wait <= 1'b0;
+    end else begin
       if (slot_start && next_tag == EVENT_TAG) begin
         recentre_wait <= 1'b0;
       end
-      // a host write of DELAY for the same sample wins
-      if (report && peak_above && round_recentre && !peak_tracked && target != round_bulk
-          && !(delay_wait && delay_tag == EVENT_TAG)) begin
+      if (recentre_request) begin
         recentre_wait <= 1'b1;
-        recentre_bulk <= target;
       end
     end
   end

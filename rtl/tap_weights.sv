@@ -12,6 +12,7 @@ module tap_weights #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          capture,          // received sample captured
   input  logic [3:0]                    update_select,    // one-hot group
   input  logic [3:0]                    regressor_select, // the same, one cycle earlier
@@ -128,24 +129,48 @@ module tap_weights #(
     end
   end
 
-  // Weights
+  // Weights. Each tap group runs on its own gated clock, which is also open
+  // in reset, so that the simulator resets the weights even when the core
+  // reset starts low without an edge.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [23:0] weight_i [TAPS];
   logic signed [23:0] weight_q [TAPS];
+  /* verilator lint_on MULTIDRIVEN */
+
+  for (genvar g = 0; g < 4; g++) begin : g_weight_group
+    localparam int FIRST = g * MACS;
+    localparam int LAST = (g + 1) * MACS < TAPS ? (g + 1) * MACS - 1 : TAPS - 1;
+
+    logic weight_clk;
+
+    clock_gate u_weight_gate (
+      .clk(clk),
+      .enable(update_select[g] | !rst_n),
+      .test_enable(test_mode),
+      .gclk(weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = FIRST; k <= LAST; k++) begin
+          weight_i[k] <= '0;
+          weight_q[k] <= '0;
+        end
+      end else begin
+        for (int k = FIRST; k <= LAST; k++) begin
+          if (update_select[k / MACS]) begin
+            weight_i[k] <= next_i[k % MACS];
+            weight_q[k] <= next_q[k % MACS];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < TAPS; k++) begin
-        weight_i[k] <= '0;
-        weight_q[k] <= '0;
-      end
       ev_sat <= 1'b0;
     end else begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (update_select[k / MACS]) begin
-          weight_i[k] <= next_i[k % MACS];
-          weight_q[k] <= next_q[k % MACS];
-        end
-      end
       ev_sat <= (|update_select) & (|clipped);
     end
   end
