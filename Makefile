@@ -58,17 +58,13 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 include flow/release.mk
-PATCH_START ?= $(START)
 include flow/backend.mk
 include flow/views.mk
 include flow/eco.mk
 
 # Checks
-# The base's layout is the 1.1 patch on release 1.0's, so its final DEF is
-# checked; PATCH_START= checks the placement of the RTL instead
-FLOORPLAN_DEF = $(if $(PATCH_START),$(RESULTS)/6_final.def,$(RESULTS)/3_place.def)
-check-floorplan: $(if $(PATCH_START),$(RESULTS)/6_final.def,$(RESULTS)/3_place.odb)
-	DEF_FILE=$(FLOORPLAN_DEF) $(VIEWER) scripts/check_floorplan.tcl
+check-floorplan: $(RESULTS)/3_place.odb
+	DEF_FILE=$(RESULTS)/3_place.def $(VIEWER) scripts/check_floorplan.tcl
 
 # Revision B against the routed base: its floorplan, and its final netlist
 # with scan. Neither rule builds the layouts they read.
@@ -156,17 +152,18 @@ FORCE:
 ci:
 	scripts/run_ci.sh
 
-# Both levels from a clean checkout: release 1.0 rebuilt from the history,
-# the base by the 1.1 patch on it to GDS and its sign-off, then revision B by
-# the ECO on the base and its sign-off, then the hand-off views and the
-# checks of our own on both, release 1.1 rebuilt to its hashes among them. The command's verdict is its last line; it
-# exits 0 while every failure is on the pending list. Our checks run whatever
-# the verdicts, and the target fails if a command or any check fails. A check
-# marked @revb runs on revision B's build. SIGNOFF_FLAGS=--record writes the
-# runs' figures into runs/signoff.csv.
-OWN_CHECKS = start release-1.1 equivalence-patch check-floorplan clock-report scan-shift scan-shift-broken fourstate cell-count \
-    check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
-signoff: backend $(RESULTS)/1_synth_patched.v $(RESULTS)/loimaa.eco
+# Both levels from a clean checkout: releases 1.0 and 1.1 rebuilt from the
+# history to their hashes (1.1's base gives the frozen footprint and pins and
+# the netlist of the proof), the base from its RTL to GDS and its sign-off,
+# then revision B by the ECO on the base and its sign-off, then the hand-off
+# views and the checks of our own on both. The command's verdict is its last
+# line; it exits 0 while every failure is on the pending list. Our checks run
+# whatever the verdicts, and the target fails if a command or any check
+# fails. A check marked @revb runs on revision B's build.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
+OWN_CHECKS = start release-1.1 equivalence-1.1 check-floorplan clock-report scan-shift scan-shift-broken fourstate \
+    cell-count check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
+signoff: start release-1.1 backend
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory revb || status=1; \

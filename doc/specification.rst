@@ -683,6 +683,14 @@ of the L before the tree. The SRAM clock pins hang on an earlier branch,
 because their read paths bind. Every clock net keeps the kit's fanout limit
 of 8. ``reg_clk`` has its own small tree near the south edge.
 
+From release 1.2 each clock gate but the correlator's keeps its placed
+spot beside its enable logic and gets a buffered tree of its own; those trees
+are built first, so that the free tree brings the clock to each gate earlier
+by the time behind it. The aligner's result gate takes its clock about
+0.5 ns later than that, through buffers before its clock pin: the results'
+onward paths have over 4 ns, and the paths into them cross the revision B
+strip, which revision B's ECO slows.
+
 The plan gave the SRAMs a lead of 0.3 to 0.5 ns as the means to close their
 read paths. The tree and the routes give less to the correlator's banks. On
 sign-off's slow-corner parasitics of the routed base, the SRAM clocks lead
@@ -769,14 +777,21 @@ on the workload:
    enable that is true in every cycle in which a register of the group can
    change, so every register holds the value it holds in 1.1 in every
    cycle. The MAC array's operands, products and accumulators change in
-   nearly every cycle and stay free. Saving about 18 mW, less about 2 mW for
+   nearly every cycle and stay free, and so do the registers at the ports
+   (the received and reference input registers and the output register),
+   whose timing counts from the free tree's latency. Saving about 18 mW, less about 2 mW for
    the gates' own clock pins.
 #. Clock tree, 11.1 mW, of which 8.3 mW in 727 leaf buffers (7.2 flops a
-   leaf, ``sg13g2_buf_4``). The layout copies each gate so that one copy
-   drives at most eight flops and takes the place of their leaf buffer, so
-   no tree runs behind a gate and gated flops stay within one gate delay of
-   the free ones. About 60% of the leaves then stop with their flops, saving
-   about 3 mW.
+   leaf, ``sg13g2_buf_4``). The plan first had the layout copy each gate so
+   that one copy drives at most eight flops in place of their leaf buffer.
+   Tried on the 1.2 RTL, copies whose eight flops spread out drove them with
+   0.6 to 1.6 ns of slew at the slow corner (the kit has one gate size),
+   far above the clock limit. Instead each gate keeps the place that
+   placement gives it, beside its enable logic, and gets a buffered tree of
+   its own; the gates' trees are built first, so that the free tree, built
+   after them, brings the clock to each gate earlier by the time behind it.
+   A gated tree's buffers toggle only while its gate is open, which should
+   save about 3 mW as the copies would have.
 #. Setup repair buffers, 5.8 mW in 8,966 cells, and 1.5 mW in slew and
    fan-out buffers. Repair after the tree aims at 0.25 ns of margin. A power
    recovery after it gives back spare slack on paths that have it, about
@@ -809,7 +824,8 @@ writes its own build:
   order along the edge is the base's. Every other pin stays.
 * The strip's cells are placed folded down about the strip's lower edge at
   half scale, into the band under the strip that held only the received
-  path's first registers, and legalized with every other cell locked.
+  path's first registers, placed again from there by wire length (from
+  release 1.2), and legalized, with every other cell locked.
 * Nets with a moved pin or cell, or with a wire in the band that left the die,
   lose their wires and are routed again; all other wiring stays.
 * Fill comes out while cells move, and each base fill cell goes back under
@@ -841,6 +857,6 @@ Release   Change
           to 2. The change comes after the design freeze and is made as a
           functional ECO on the routed 1.0 layout.
 1.2       Power recovery at unchanged function: clock gates in front of
-          register groups, targets and plan under Power. Planned; not yet
-          released.
+          register groups, each with a tree of its own; targets and plan
+          under Power. The port registers stay on the free clock.
 ========  ==================================================================

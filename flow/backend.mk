@@ -17,9 +17,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp
 	$(ROUTER) flow/cts.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
 	@grep "^Clock:" $(RESULTS)/4_cts.log
 
-# The base's routed database is the 1.1 patch on release 1.0's final one,
-# and revision B's is its ECO on the base's. PATCH_START= routes the base
-# from its own placement instead.
+# Revision B's routed database is its ECO on the base's; the base is routed
+# from its own tree.
 ifneq ($(ECO_BASE),)
 $(RESULTS)/5_route.stamp: $(ECO_BASE)/6_final.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
@@ -27,14 +26,6 @@ $(RESULTS)/5_route.stamp: $(ECO_BASE)/6_final.odb FORCE
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
 	BASE_DIR=$(ECO_BASE) $(ROUTER) flow/eco.tcl > $(RESULTS)/5_route.log 2>&1 || { tail -20 $(RESULTS)/5_route.log; exit 1; }
 	@grep "^Moved share" $(RESULTS)/5_route.log
-else ifneq ($(PATCH_START),)
-$(RESULTS)/5_route.stamp: $(PATCH_START)/6_final.odb FORCE
-	$(call stamp,$< $(PATCH_START)/6_final.spef $(ECO_FILE) flow/patch.tcl flow/scan.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_route.stamp
-	BASE_DIR=$(PATCH_START) ECO_FILE=$(ECO_FILE) $(ROUTER) flow/patch.tcl > $(RESULTS)/5_route.log 2>&1 \
-	|| { tail -20 $(RESULTS)/5_route.log; exit 1; }
-	@grep "^Patch:" $(RESULTS)/5_route.log
 else
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/strip.tcl $(BACKEND_LIBRARY),$(ROUTER_VERSION))

@@ -68,7 +68,7 @@ proc tree_nets {root} {
 
 # SRAM clock pins off the tree
 # The correlator's gate feeds a tree of its own from the end of the trunk.
-# Every other gate is a leaf of the free tree and drives its flops itself.
+# Every other gate is a sink of the free tree with a tree of its own below.
 set core_net [[$block findBTerm clk] getNet]
 set branch_gate_name u_correlator.u_clock_gate.gate
 set clock_gate [$block findInst $branch_gate_name]
@@ -96,68 +96,20 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [dict size $sram_pins] SRAM clock pins taken off the tree"
 
-# Leaf gates
-# A gate with more flops than a leaf may drive is copied, and each copy takes
-# a compact group of at most eight of them, split in halves along the longer
-# side. The copies share the gate's clock and enable, so its flops stop with
-# their leaf and no tree is built behind them.
-set leaf_fanout 8
-
-proc sink_groups {pins} {
-    if {[llength $pins] <= $::leaf_fanout} {
-        return [list $pins]
-    }
-    set places {}
-    foreach pin $pins {
-        lassign [[$pin getInst] getLocation] x y
-        lappend places [list $pin $x $y]
-    }
-    set xs [lmap place $places { lindex $place 1 }]
-    set ys [lmap place $places { lindex $place 2 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set places [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $places]
-    set groups [expr {int(ceil([llength $pins] / double($::leaf_fanout)))}]
-    set first [expr {$::leaf_fanout * ($groups / 2)}]
-    set lower [lmap place [lrange $places 0 [expr {$first - 1}]] { lindex $place 0 }]
-    set upper [lmap place [lrange $places $first end] { lindex $place 0 }]
-    concat [sink_groups $lower] [sink_groups $upper]
-}
-
-set gate_copies 0
+# Gated trees
+# Each other gate stays where placement put it, beside its enable logic, as a
+# sink of the free tree, and the tree builder gives it a buffered tree of its
+# own: the only gate size drives eight flops of a group with a slew far above
+# the clock limit once they spread, and its buffers toggle only while the
+# gate is open.
+set gated_trees {}
 set gated_flops 0
 foreach gate $leaf_gates {
     set gate_net [[$gate findITerm GCLK] getNet]
-    set sinks [lsearch -all -inline -not -exact [$gate_net getITerms] [$gate findITerm GCLK]]
-    incr gated_flops [llength $sinks]
-    set groups [sink_groups $sinks]
-    set index 0
-    foreach group $groups {
-        if {$index == 0} {
-            set copy $gate
-            set copy_net $gate_net
-        } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set copy_net [odb::dbNet_create $block [$gate_net getName]_copy$index]
-            $copy_net setSigType CLOCK
-            [$copy findITerm GCLK] connect $copy_net
-            foreach pin $group {
-                $pin disconnect
-                $pin connect $copy_net
-            }
-            incr gate_copies
-        }
-        set xs [lmap pin $group { lindex [[$pin getInst] getLocation] 0 }]
-        set ys [lmap pin $group { lindex [[$pin getInst] getLocation] 1 }]
-        $copy setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-        $copy setPlacementStatus PLACED
-        incr index
-    }
+    lappend gated_trees [$gate_net getName]
+    incr gated_flops [expr {[llength [$gate_net getITerms]] - 1}]
 }
-puts "Clock: [llength $leaf_gates] leaf gates with $gated_flops flops, $gate_copies copies added"
+puts "Clock: [llength $leaf_gates] gates with trees of their own, $gated_flops flops behind them"
 
 # Trunk
 # Buffers every 200 um on the straight line from the pin to the centre. At
@@ -211,13 +163,16 @@ detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 
 # Trees
+# The gates' trees come first, so that the free tree, built next, knows the
+# time behind each gate and brings the clock to the gate that much earlier.
+set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list clock_free [$gated_net getName] reg_clk] \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 \
-    -max_skew 0.15 \
-    -apply_ndr none
+clock_tree_synthesis -clk_nets $gated_trees {*}$tree_options
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$gated_net getName] clock_free reg_clk] {*}$tree_options
 
 # No clock buffer in the strip
 source flow/strip.tcl
@@ -335,17 +290,58 @@ dict for {name domain} $sram_pins {
         $name $arrival $lead [expr {$register_mean - $arrival}]]
 }
 
+# Skew on purpose
+# The aligner's results take the last steps of its multiplier cone, which
+# crosses the revision B strip; the ECO that moves the strip's cells slows
+# the cone by up to 0.5 ns. The results' own paths onward have over 4 ns, so
+# their gate's clock comes later by stages of buffers before its clock pin,
+# until the gate's output is at least 0.45 ns later than the tree gave it.
+set skewed_gates [dict create u_farrow.u_result_gate.gate 0.45]
+set skew_stages_most 8
+dict for {name later} $skewed_gates {
+    set pin [get_pins $name/CLK]
+    set start [late_arrival [get_pins $name/GCLK]]
+    set stages 0
+    while {[late_arrival [get_pins $name/GCLK]] - $start < $later && $stages < $skew_stages_most} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name ${name}_skew -net_name ${name}_skew_out
+        incr stages
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "Clock: %s %.3f ns later with %d stages" $name [expr {[late_arrival [get_pins $name/GCLK]] - $start}] $stages]
+}
+set skew_cells {}
+foreach net [$block getNets] {
+    if {[string match *_skew_out* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match *_skew* [$inst getName]]} {
+        lappend skew_cells [$inst getName]
+    }
+}
+if {[llength $skew_cells]} {
+    set_dont_touch [get_cells $skew_cells]
+}
+
 # Repair
 # Hold into the SRAMs needs 0.1 ns more than the rest, which the macros'
 # clock pins get as uncertainty.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 set_clock_uncertainty -hold 0.13 [input_port_flops]
+set_clock_uncertainty -hold 0.09 [gated_flop_clock_pins]
 
 # The routes round the SRAM rows and sign-off's slow extraction take about
 # 0.25 ns from the tree's slack, which we keep in hand here.
+# Hold is kept to 0.12 ns here and on the global routes, and gated flops
+# get 0.04 ns more uncertainty, so that sign-off's fast corner keeps release
+# 1.0's +0.108 ns (specification, Power): the first 1.2 layouts had +0.071 ns
+# (0.06 here) and +0.104 ns (0.12) on scan hops from free flops into gated
+# ones.
 repair_design
 repair_timing -setup -setup_margin 0.25 -skip_pin_swap
-repair_timing -hold -hold_margin 0.06
+repair_timing -hold -hold_margin 0.12
 clock_cells_out_of_strip
 detailed_placement
 optimize_mirroring

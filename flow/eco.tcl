@@ -352,7 +352,24 @@ foreach inst $strip_cells {
     $inst setLocation [$box xMin] [expr {[dbu $strip_bottom] - ([$box yMax] - [dbu $strip_bottom]) / 2}]
     dict set movable [$inst getName] 1
 }
-legalize $movable {100 40}
+# Folded down, a cone of the aligner that crossed the 1.2 base's strip came
+# out 0.9 ns slower than in the base, more than sizing and buffering won
+# back. So the strip's cells are placed again from their folded places, by
+# wire length, with every other cell locked, before they are legalized; the
+# cone then lost about 0.4 ns after repair, which the base's skew on the
+# aligner's results (flow/cts.tcl) makes up.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_placement -incremental -density 0.7
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+legalize $movable {400 100}
 global_route -end_incremental
 
 fill_and_route ECO_FILL_

@@ -33,12 +33,13 @@ set_max_transition 0.6 [current_design]
 # settling, so we make one.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 set_clock_uncertainty -hold 0.13 [input_port_flops]
+set_clock_uncertainty -hold 0.09 [gated_flop_clock_pins]
 
 proc repair_on_routes {setup_margin args} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin 0.06
+    repair_timing -hold -hold_margin 0.12
     clock_cells_out_of_strip
     detailed_placement
     global_route -end_incremental {*}$args

@@ -69,6 +69,33 @@ proc input_port_flops {} {
     return [lmap name [dict keys $pins] { get_pins $name/CLK }]
 }
 
+# Clock pins of the flops behind a clock gate
+# A gated tree ends later than the free one by up to about 0.15 ns at the
+# fast corner, and scan hops from free flops into gated ones are direct, so
+# these pins get more hold uncertainty than the rest while the flow repairs.
+proc gated_flop_clock_pins {} {
+    set names [dict create]
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        for {set next 0} {$next < [llength $nets]} {incr next} {
+            set net [lindex $nets $next]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match sg13g2_buf_* [$master getName]]} {
+                    lappend nets [[$inst getFirstOutput] getNet]
+                } elseif {[$master isSequential] && ![$master isBlock]} {
+                    dict set names [$inst getName] 1
+                }
+            }
+        }
+    }
+    return [lmap name [dict keys $names] { get_pins $name/CLK }]
+}
+
 # Worst setup slack of each SRAM's read and write paths, by instance name; a
 # side with no path reads as an empty string
 proc sram_slacks {} {

@@ -63,6 +63,46 @@ foreach clock {clk reg_clk} {
     }
 }
 
+# Flops behind a clock gate: each flop's clock is traced back through the
+# tree's buffers to a gate or to the clock port
+proc behind_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_*lgcp* [$master getName]]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+set flops 0
+set gated 0
+set gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_*lgcp* [$master getName]]} {
+        incr gates
+        continue
+    }
+    if {![$master isSequential] || [$master isBlock] || ![string match sg13g2_*df* [$master getName]]} continue
+    incr flops
+    incr gated [behind_gate $inst]
+}
+puts [format "Clock report %s: %d of %d flops behind %d clock gates (%.1f%%)" \
+    $mode $gated $flops $gates [expr {100.0 * $gated / max($flops, 1)}]]
+
 # Setup slack of each SRAM's read and write paths at the slow corner, which
 # the SRAMs' early clock serves
 dict for {name slacks} [sram_slacks] {

@@ -26,7 +26,7 @@ step model python3 -m pytest model -q
 step function signoff run signoff/loimaa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step function_revb signoff run signoff/loimaa_revb.toml --only lock,design -j 8 --out build/signoff/ci_function_revb
 step flow make ci-flow
-step floorplan make check-floorplan PATCH_START=
+step floorplan make check-floorplan
 step equivalence make equivalence
 step early make early
 step early_revb signoff run signoff/loimaa_revb.toml --early build/loimaa/3_place.def -j 8 --out build/signoff/ci_revb.early

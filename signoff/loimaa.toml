@@ -2,39 +2,37 @@
 include = ["signoff/loimaa.limits.toml", "signoff/loimaa_shared.toml"]
 design = "design.json"
 
-# The build to judge, and release 1.0's, which the 1.1 patch starts from;
-# -D results=FOLDER judges another
+# The build to judge, and release 1.1's base, whose footprint and pins it
+# keeps; -D results=FOLDER judges another
 [vars]
 results = "build/loimaa"
-start = "build/release_1.0/src/build/loimaa"
+release = "build/release_1.1/src/build/loimaa"
 
-# Release 1.1 is release 1.0's netlist with the patch, so that equiv compares
-# like with like and rtl proves it against the 1.1 RTL
+# Release 1.2 is synthesized from its RTL and laid out on the 1.1 floorplan
 [files]
-synth = "$results/1_synth_patched.v"
+synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# What the patch must leave as release 1.0 has it
+# The chip sees release 1.1's footprint and pins
 [frozen]
-start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_file.out_sat_count*"]
-reason = "the saturation count's sixteen flops are new sinks, each on a clock leaf of the base that has room for one more"
+start = "$release/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# No base cell moves, and the patch removes none
+# Release 1.2's power target: at most 85% of release 1.1's 68.68 mW on the
+# workload (specification, Power)
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "power_mw"
+max = 58.37
+
+# At least release 1.0's timing margins (specification, Power)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.227
 
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-# The committed patch is the one that the 1.1 RTL's synthesis gives
-[[rebuilt]]
-committed = "eco/loimaa.eco"
-built = "$results/loimaa.eco"
+figure = "hold_slack_ns"
+min = 0.108
 
 # Power from the sustained workload
 [power]

@@ -7,10 +7,9 @@ design = "design.json"
 results = "build/loimaa_revb"
 base = "build/loimaa"
 
-# The logic is the base's, so the synthesized netlist is the base's too:
-# release 1.0's with the 1.1 patch
+# The logic is the base's, so the synthesized netlist is the base's too
 [files]
-synth = "$base/1_synth_patched.v"
+synth = "$base/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
@@ -21,13 +20,28 @@ keep = ["ports", "logic", "clock_tree", "pin_order", "pins"]
 except = ["rx_*"]
 reason = "the received pins move to the notch's new lower edge, each at its own x and in the base's order"
 
-# Moved share: base cells moved or removed, over the base's 68,968 cells.
+# Moved share: base cells moved or removed, over the base 1.2's 70,225 cells.
 # The command counts no fill cells, so neither does this share; the ECO's
-# report gives it both ways (6.08% of every instance, 3.90% without fill).
+# report gives it both ways (6.01% of every instance, 3.94% without fill).
 [[goal]]
 figure = "moved_share"
-value = "(cells_moved + cells_removed) / 68968.0"
+value = "(cells_moved + cells_removed) / 70225.0"
 max = 0.15
+
+# Release 1.2's power target: at most 85% of release 1.1's 69.26 mW on the
+# workload (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 58.86
+
+# At least release 1.0's timing margins (specification, Power)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.278
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.104
 
 # Power from the sustained workload
 [power]
