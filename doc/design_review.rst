@@ -274,7 +274,8 @@ Release 1.2 recovers power at unchanged function. Its order was read against
 the bench, its cases and the sign-off configuration before it was given, and
 each finding below has its test or run. RR-4 to RR-7 are the order's own
 findings, RR-8 to RR-11 those of the review of release 1.1. The rows say what
-has been done; release 1.2's RTL and layouts are not built yet.
+has been done; the rows name the runs of the 1.2 RTL and layouts
+(``runs/release_1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +294,8 @@ has been done; release 1.2's RTL and layouts are not built yet.
        the ``corr_static`` run (``CTRL`` = 0x1F) for 1.1 and 1.2 on both
        levels.
      - ``signoff run signoff/loimaa_corr.toml --only power`` with
-       ``-D results=`` and ``-D level=``; 1.1 measured
-       (``runs/release_1.2.rst``), 1.2 not yet.
+       ``-D results=``, ``-D synth=`` and ``-D level=``; 1.1 and 1.2 on
+       both levels (``runs/release_1.2.rst``).
    * - RR-5
      - major
      - Deselecting an SRAM in idle cycles changes compare points of the
@@ -302,7 +303,9 @@ has been done; release 1.2's RTL and layouts are not built yet.
      - The plan deselects no SRAM and isolates no operand, so every register
        and SRAM pin is to match 1.1 in every cycle, and the proof leaves no
        compare point out.
-     - The equivalence proof of the 1.2 synthesis against 1.1, not yet run.
+     - ``make equivalence-1.1``: the 1.2 synthesis against 1.1's, register
+       by register with gates as enables, passes with no compare point left
+       out; a copy with one gate's enable tied low fails (exit 1).
    * - RR-6
      - major
      - The frozen start and the proof need release 1.1 in a clean build,
@@ -331,7 +334,7 @@ has been done; release 1.2's RTL and layouts are not built yet.
      - The base's setup margin in 1.1 is 0.6 ps short of release 1.0's.
      - The 1.2 layout is to restore at least +0.227 ns; the README keeps
        1.1's record as it was.
-     - Sign-off of the 1.2 base, not yet run.
+     - Sign-off of the 1.2 base (``runs/release_1.2.rst``).
    * - RR-10
      - minor
      - In the README's Status, the bullet on sign-off's ``rtl`` check ran on
@@ -353,7 +356,7 @@ The power plan (specification, Power) was read against the specification,
 the 1.1 RTL, the clock tree script and release 1.1's power table by a reviewer
 who had no part in it. Nothing was run for it beyond look-ups in the power
 table and the kit's slow and fast libraries, so the delays below are library
-estimates. Every row is open until the 1.2 layout is built.
+estimates. The last column now says what the 1.2 RTL and layouts showed.
 
 .. list-table::
    :header-rows: 1
@@ -370,54 +373,75 @@ estimates. Every row is open until the 1.2 layout is built.
        buffers, so flops behind leaf copies leave the mean arrival that sets
        the SRAM lead, and a copy whose net is not typed as a clock could stay
        in revision B's strip.
-     - Commit 4932e00 picks the correlator's gate by name and copies every
-       other gate (copy nets typed as clock). The sink walk is unchanged.
-     - The tree stage on a gated synthesis, ``make clock-report`` and
-       ``make check-floorplan-revb``.
+     - Commit 4932e00 picked the correlator's gate by name and copied every
+       other gate. The copies were dropped (RR-13): each other gate now gets
+       a tree of its own, whose nets the tree builder types as clock nets.
+       The SRAM lead still counts the flops that the walk through buffers
+       reaches, which are the free ones.
+     - The tree stage on the 1.2 synthesis; ``make clock-report`` (no clock
+       net over eight loads, none in the strip) and ``make
+       check-floorplan-revb`` pass on both levels.
    * - RR-13
      - major
      - A copy driving eight flops takes 0.27 to 0.35 ns at the slow corner
        with 0.17 to 0.30 ns of slew, against 0.19 to 0.21 ns for the leaf
        buffer, so gated ring flops launch up to 0.2 ns late into the delay
        line's SRAM, whose worst write path has 0.31 ns.
-     - Decide on gating the rings from the timing of those paths after the
-       tree; the copies may take fewer flops.
-     - Slack after the tree stage on the paths into ``u_delay_line.u_sram``.
+     - Confirmed and worse: on the 1.2 placement, copies whose eight flops
+       spread drove them with 0.6 to 1.6 ns of slew (slow corner, placement
+       parasitics). Gates get trees of their own instead, built before the
+       free tree, which then feeds each gate earlier by the time behind it.
+     - ``make clock-report`` on the 1.2 base: the delay line SRAM's write
+       slack is 0.47 ns at the slow corner (0.48 in 1.1); sign-off's
+       ``clocks`` check passes.
    * - RR-14
      - major
      - Hold gets worse wherever a free flop feeds a gated one (for example
        the MAC operands into the weights), against a fast-corner margin that
        1.1 keeps by 0.8 ps, and chain hops into gated flops in shift mode.
-     - Hold repair; the added hold buffers are counted against the plan.
-     - Sign-off's slack at the fast corner in both modes.
+     - Confirmed: the first 1.2 layouts had +0.071 and +0.104 ns in shift
+       mode on scan hops from free flops into gated ones. The repair's hold
+       margin is 0.12 ns, and gated flops get 0.04 ns more hold uncertainty
+       while the flow repairs.
+     - Sign-off's slack at the fast corner in both modes on both levels
+       (``runs/release_1.2.rst``).
    * - RR-15
      - major
      - Gating the port registers (``captured_i/q``, ``out_i/q``) puts them
        behind the mean arrival that the port budgets count from.
-     - Keep the port registers on the free tree.
-     - Sign-off's port checks and the port skew on the 1.2 layout.
+     - The received and reference input registers and the output register
+       stay on the free clock.
+     - Sign-off's ``slack`` (port budgets) and ``clocks`` (registers on port
+       paths near the mean) pass on both levels.
    * - RR-16
      - major
      - The ring saving assumes gates open as rarely as entries load, but an
        enable without the arbiter's grant opens every pending entry while
        its stream wants a read; the sample control's lead and stage
        registers load at every slot start (23% of cycles), not rarely.
-     - Recompute the savings from counts of gate openings.
-     - A simulator run of the workload counting each gate's open cycles,
-       before layout.
+     - The stage registers' gates open only where a stage differs. The
+       savings were not recomputed from counts of gate openings; sign-off's
+       figure on the routed layout measures the whole (flops 32.7 to
+       about 17 mW).
+     - Not run: a count of each gate's open cycles. Sign-off's power and
+       ``make power-breakdown`` on the 1.2 base.
    * - RR-17
      - major
      - A mutant that only widens an enable changes power alone, and no run
        can kill it; in the ``test_mode`` run every gate is open.
      - Survivors in new logic are listed with the reason no legal stimulus
        reaches them; a failed bar goes on the pending list.
-     - Sign-off's bench, coverage and mutants on the 1.2 RTL.
+     - Sign-off's ``mutants`` on the 1.2 RTL passes both bars; none of its
+       survivors lies in the new gate logic (``runs/release_1.2.rst``). A
+       widened enable also passes ``make equivalence-1.1``, since each
+       register keeps its own load condition behind its gate (tools notes).
    * - RR-18
      - major
      - The equivalence proof must take the gates as load enables, the layout
        adds copies that the synthesis lacks, and the sign-off configuration
        is still release 1.1's patch set-up.
-     - Prove one gated unit against 1.1 first; sign-off configuration for a
-       full layout with a ``[frozen]`` table against 1.1's final DEF.
-     - The equivalence proof of the 1.2 synthesis against 1.1, and of a
-       layout with copies against its synthesis.
+     - The proof reads gates as enables (``GATES_AS_ENABLES=1``); the layout
+       adds no gate copies; the sign-off configuration judges the 1.2 base
+       from its own synthesis with a ``[frozen]`` table against 1.1's base.
+     - ``make equivalence-1.1`` passes; sign-off's ``equiv``, ``rtl`` and
+       ``frozen`` pass on both levels.

@@ -8,6 +8,59 @@ and registers are in the specification (*Loimaa-ICS echo canceller:
 specification*) and the interface (*Loimaa-ICS interface*). Release 1.1 adds
 the read-only register ``OUT_SAT_COUNT`` at 0x0A and reads version 2 in
 ``ID``; the ports, pins, outline and clock tree are those of release 1.0.
+Release 1.2 changes neither function nor registers, and keeps release 1.1's
+footprint and pins (sign-off's ``frozen`` check against release 1.1's final
+DEF); it adds clock gates for power, so its tree, power, timing views and
+scan chains are new. Its figures are in *Release 1.2* below; where a section
+further on names release 1.1, its figures are release 1.1's.
+
+Release 1.2
+-----------
+
+From each level's sign-off run of release 1.2 (commit 8632cb7, record in the
+runs folder, ``release_1.2.rst``), on the workload at the typical corner:
+
+===============  ==============  ==============
+Power (mW)       Base            Revision B
+===============  ==============  ==============
+Total            49.44 (68.68)   49.66 (69.26)
+Internal         29.12           29.20
+Switching        20.30           20.45
+Leakage          0.01            0.01
+Clock            8.19            8.19
+Sequential       16.77           16.76
+Combinational    21.22           21.44
+Macro (SRAMs)    3.27            3.27
+===============  ==============  ==============
+
+Release 1.1's totals are in brackets. With the correlator running
+(``corr_static``, ``CTRL`` = 0x1F) the block takes 61.04 mW (base) and
+61.26 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
+51 mA a rail for each instance. The static IR drop is 0.43% (5.2 mV, base)
+and 0.56% (6.7 mV, revision B), against the limit of 3%.
+
+``clk`` latency at sign-off is 2.45 ns (base) and 2.46 ns (revision B) with
+a skew of 0.60 and 0.65 ns; the registers behind the ``clk`` ports lie within
+0.180 and 0.169 ns of the mean. 4,522 of the 6,022 flops sit behind one of 64
+clock gates, each gate with a tree of its own; the aligner's result gate
+takes its clock about 0.5 ns late on purpose (specification, Clock tree), so
+the latest register arrives well after the mean. The base's hand-off Liberty
+views (``make views``, from that sign-off run) give these insertion delays
+from the clock pins, ``min_clock_tree_path`` to ``max_clock_tree_path``,
+rising, at zero input slew:
+
+======  ================  ==================
+Corner  ``clk``, base     ``reg_clk``, base
+======  ================  ==================
+slow    1.540 to 2.913    0.343 to 0.347
+typ     0.969 to 1.849    0.225 to 0.228
+fast    0.663 to 1.263    0.160 to 0.164
+======  ================  ==================
+
+REVB_VIEWS
+
+The scan chains are stitched anew (*Test* below); a full shift takes 851
+cycles.
 
 Hand-off views
 --------------
@@ -364,20 +417,19 @@ so no chain crosses clocks and none needs a lockup latch.
 ==========  ================  ================  ===========  ========
 Chain       In                Out               Clock        Flops
 ==========  ================  ================  ===========  ========
-0           ``scan_in[0]``    ``scan_out[0]``   ``clk``      846
-1 to 4, 6   ``scan_in[k]``    ``scan_out[k]``   ``clk``      847 each
-5           ``scan_in[5]``    ``scan_out[5]``   ``clk``      863
+0 to 5      ``scan_in[k]``    ``scan_out[k]``   ``clk``      849 each
+6           ``scan_in[6]``    ``scan_out[6]``   ``clk``      850
 7           ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  78
 ==========  ================  ================  ===========  ========
 
-The lengths are the same in both levels. Release 1.1's patch put the sixteen
-flops of the saturation count into chain 5, which passes nearest to them, so
-chain 5 is 16 flops longer than in release 1.0 and a full shift takes 864
-cycles. The scan shift check of ``make signoff`` (release 1.1 run, below)
-traced the chains from the final netlist of each level with
-``scripts/scan_shift``, whose simulation then shifted a pattern through every
-chain (8 chains, 1,990 cycles at 20 ns, pass on both). In the functional mode the last
-flop of each chain still drives its ``scan_out`` pin, which therefore toggles.
+The lengths are the same in both levels. Release 1.2 is stitched anew from its
+own placement, so the chains are even again (release 1.1's patch had put its
+sixteen new flops into chain 5, of 863), and a full shift takes 851 cycles.
+The clock gates are open while ``test_mode`` is high, so every flop shifts.
+The scan shift check of ``make signoff`` traces the chains from the final
+netlist of each level with ``scripts/scan_shift``, whose simulation then
+shifts a pattern through every chain. In the functional mode the last flop of
+each chain still drives its ``scan_out`` pin, which therefore toggles.
 The RTL ties ``scan_out`` low, so a chip simulation on the RTL and one on the
 netlist differ there.
 
@@ -400,36 +452,36 @@ clock tree, the pin order or any pin other than ``rx_*``. The LEF keeps the
 same ``SIZE`` and draws the new L on ``OVERLAP``.
 
 Inside the block the strip's cells were folded down into the band under the
-new edge and legalized with every other cell locked. Nets with a moved pin or
-cell were routed again. In release 1.1 revision B is the same ECO on the
-patched base. Its pin and moved-instance report gives these counts against
-the base's 152,169 instances, 83,201 of them fill cells.
+new edge, placed again from there by wire length (from release 1.2) and
+legalized with every other cell locked. Nets with a moved pin or cell were
+routed again. In release 1.2 revision B is the same ECO on the base 1.2. Its
+pin and moved-instance report gives these counts against the base's 149,989
+instances, 79,764 of them fill cells.
 
 ==========================================  ==========================
 Change                                      Count
 ==========================================  ==========================
-cells moved                                 2,706 (147 registers)
-fill cells removed                          6,716
-instances added                             2,225
-moved share, every instance                 9,422 of 152,169 (6.19%)
-moved share, fill cells aside               2,706 of 68,968 (3.92%)
+cells moved                                 2,807 (108 registers)
+fill cells removed                          6,613
+instances added                             2,006
+moved share, every instance                 9,420 of 149,989 (6.28%)
+moved share, fill cells aside               2,807 of 70,225 (4.00%)
 ==========================================  ==========================
 
-Both shares are held to at most 15%. Sign-off, which counts no fill cells,
-also found 506 cells resized, 215 added and
-4,349 nets rerouted.
+Both shares are held to at most 15%.
 
-The figures below come from the release 1.1 run of ``make signoff`` (commit
-dc63c5c), which gave SIGNOFF PASS on both levels.
+The figures below come from the release 1.2 sign-off runs (commit 8632cb7).
+Revision B misses one target there, its setup margin (release 1.0's
++0.278 ns), which is listed as open.
 
 ==========================  ================  ================
 Figure                      Base              Revision B
 ==========================  ================  ================
-Setup slack, slow           +0.226 ns         +0.307 ns
-Hold slack, fast            +0.109 ns          +0.110 ns
-IR drop, worst rail         1.00% (12.0 mV)            0.87% (10.4 mV)
-Power, workload at typical  68.7 mW         69.3 mW
-Clock slew, typical         85 ps          85 ps
+Setup slack, slow           +0.272 ns         +0.183 ns
+Hold slack, fast            +0.133 ns         +0.119 ns
+IR drop, worst rail         0.43% (5.2 mV)    0.56% (6.7 mV)
+Power, workload at typical  49.4 mW           49.7 mW
+Clock slew, typical         57 ps             55 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing

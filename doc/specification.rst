@@ -727,8 +727,7 @@ pins. Its targets are:
 Target                               ``loimaa``          ``loimaa_revb``
 ===================================  ==================  ==================
 Workload power, at most 85% of 1.1   58.37 mW (68.68)    58.86 mW (69.26)
-Correlator running (``corr_static``,  not above 1.1       not above 1.1
-``CTRL`` = 0x1F)
+Correlator running, ``corr_static``  not above 1.1       not above 1.1
 Setup, slow corner, at least         +0.227 ns           +0.278 ns
 Hold, fast corner, at least          +0.108 ns           +0.104 ns
 ===================================  ==================  ==================
@@ -858,5 +857,7 @@ Release   Change
           functional ECO on the routed 1.0 layout.
 1.2       Power recovery at unchanged function: clock gates in front of
           register groups, each with a tree of its own; targets and plan
-          under Power. The port registers stay on the free clock.
+          under Power. The port registers stay on the free clock. Built;
+          not released at its targets, since revision B's setup margin
+          is open.
 ========  ==================================================================

@@ -26,8 +26,19 @@ rerun 1.6d, B         sign-off   +0.278    0.0       +0.104     0         0     
 release 1.1, base     sign-off   +0.226    0.0       +0.109     0         0         0.965       release_1.1.rst
 release 1.1, B        sign-off   +0.307    0.0       +0.110     0         0         0.968       release_1.1.rst
 1.1 rebuilt, base     sign-off   +0.226    0.0       +0.109     0         0         0.965       release_1.2.rst
-1.1 corr_static       power      79.15 / 79.74 mW (base / B)                                    release_1.2.rst
+1.1 corr_static       power                                                                     release_1.2.rst
+1.1 rebuilt, B        sign-off   +0.307    0.0       +0.110     0         0         0.968       release_1.2.rst
+1.2 gated trees       subset     +0.319              +0.071                                     release_1.2.rst
+1.2 hold 0.12         slack      +0.279              +0.104                                     release_1.2.rst
+1.2 gated hold        sign-off   +0.309    0.0       +0.133     0         0                     release_1.2.rst
+1.2 base              sign-off   +0.272    0.0       +0.133     0         0         1.002       release_1.2.rst
+1.2 revision B        sign-off   +0.183    0.0       +0.119     0         0         1.006       release_1.2.rst
+1.2 corr_static       power                                                                     release_1.2.rst
 ====================  =========  ========  ========  =========  ========  ========  ==========  ===================
+
+The ``corr_static`` rows are power runs of the correlator running (``CTRL`` =
+0x1F): 79.15 / 79.74 mW on 1.1's base / revision B, 61.04 / 61.26 mW on
+1.2's.
 
 Revision B checks
 -----------------

@@ -1,10 +1,10 @@
 Release 1.2: power recovery
 ===========================
 
-Release 1.2 is to lower the workload's power by at least 15% on both levels
-at unchanged function, footprint and pins. This record holds what has been
-measured and decided so far. The 1.2 RTL and layouts are not built yet, and
-release 1.1 stays the signed-off release.
+Release 1.2 lowers the workload's power by at least 15% on both levels at
+unchanged function, footprint and pins. This record holds the measurement of
+release 1.1, the RTL's clock gates, the layout's attempts, and the sign-off
+of both 1.2 levels.
 
 Release 1.1 rebuilt
 -------------------
@@ -27,8 +27,11 @@ copy beside it) in 60 minutes. Every figure that release 1.1 recorded for
 +0.226452 ns, hold +0.10878 ns, wire length 3,668,383 um, cell area 964,622
 um2, 59,847 synthesized cells, 36,872 timed endpoints. The same run on the
 rebuilt revision B was started at the end of this session and had not
-finished when this record was written, so revision B's hash rests on the DEF
-match alone.
+finished when the first part of this record was written; run again in full
+later (81 minutes at four threads beside other runs), it gave SIGNOFF PASS (30 passed) with
+every recorded figure of ``loimaa_revb`` equal: power 69.256 mW, setup
++0.30686 ns, hold +0.10956 ns, wire length 3,672,000 um, cell area
+968,270 um2, moved share 0.039236.
 
 The correlator running
 ----------------------
@@ -111,11 +114,211 @@ rest of the table, 8,966 setup repair buffers take 5.8 mW, the delay line's
 SRAM 3.24 mW, and 544 hold buffers 0.06 mW. The specification's Power section
 turns these into the plan, largest cause first.
 
+The RTL's clock gates
+---------------------
+
+Commit 609b898. Each gate is an instance of ``clock_gate`` (the kit's
+``sg13g2_slgcp_1``, test enable on ``test_mode``) in front of a register
+group, with an enable that is true in every cycle in which a register of the
+group can change; each register keeps its own load condition behind the gate,
+so it holds the value it holds in 1.1 in every cycle. Every enable also opens
+while the unit's reset is low: the simulator applies an asynchronous reset
+only at an edge, and without that term gated flops with a nonzero reset value
+kept their random start values and the bench failed.
+
+==================================  =====  ================================================
+Unit                                Gates  Registers behind them
+==================================  =====  ================================================
+Delay line                          36     ring data of each bulk and side entry, shift
+                                           register, even sample
+Canceller, tap weights, aligner     11     queue, window, histories, update controls,
+                                           four weight groups, aligner's held values,
+                                           multiplier and results
+Sample control, tracker, reg file   16     stage registers (gated only where a stage
+                                           differs), writes, rounding, map, status, read
+                                           data, tracker snapshot and sums
+==================================  =====  ================================================
+
+Free stay the MAC array (busy in about 92% of slots), the delay line's ring
+states and pointers, and the registers at the ports: the received and
+reference input registers and the output register (design review RR-15).
+``make clock-report`` counts 4,522 of 6,022 flops behind 64 gates (75.1%)
+on the 1.2 base, against 761 behind one gate (12.6%) on the rebuilt 1.1
+base. Synthesis gives 60,860 cells against 59,847 for 1.1 (the ceiling is
+64,000).
+
+Function unchanged
+------------------
+
+* ``make equivalence-1.1``: the 1.2 synthesis against release 1.1's
+  (``build/release_1.1/src/build/loimaa/1_synth.v``), registers paired by
+  name, each gate read as the enable of its flops. EQUIVALENT, mode strict,
+  no compare point left out. 1.2 makes no register hold another value and
+  changes no SRAM pin in any cycle, so no assertion of the kind that the
+  order names was needed. With the tool's pulse rule on, the run gave no
+  answer (exit 2, ``tools/README.rst``); it is off, as for the proofs against
+  the RTL. A copy with one gate's enable tied low failed (exit 1).
+* The locked bench on the 1.2 RTL (``signoff run ... --only
+  lock,design,bench,coverage,mutants``): lock, design, 16 of 16 bench runs,
+  coverage and both mutant bars pass. The draw's six survivors:
+
+  =================================================  =========  ===============================================
+  Survivor                                           Logic      Why it survives
+  =================================================  =========  ===============================================
+  ``correlator.sv:122``, ``delay_line.sv:206``,      1.1's      The survivors that the bench's README lists
+  ``:207``, ``:218``                                            for 1.1, at their new line numbers.
+  ``delay_line.sv:70``, bit 2 of                     new        It sits in the ring wrap for slots of 30 and
+  ``slot - 3 * BULK_DEPTH`` stuck at 1, in the                  more, which the allocation gate's index (tail
+  logic of ``bulk_alloc``                                       at most 9, plus at most 3) never reaches; no
+                                                                stimulus reaches it.
+  ``sample_control.sv:521``, ``side_wr[1]``          new        Inside the gated write block the inverted
+  inverted                                           (gated)    condition acts only while another register
+                                                                write opens the gate; it then retags stream 1's
+                                                                pending side offset with the later write's
+                                                                tag, so the offset applies a few samples later.
+                                                                A legal write sequence reaches it; the locked
+                                                                bench does not look at when a side offset
+                                                                applies. A weakness of the bench, listed here.
+  =================================================  =========  ===============================================
+
+Layout attempts
+---------------
+
+Each was judged at the tree stage or on sign-off's slack and power subsets
+before the next; runs are named by their output folder.
+
+#. Gate copies at the leaves, as the plan had it: copies whose eight flops
+   spread drove them with 0.6 to 1.6 ns of slew at the slow corner, with
+   placement parasitics, far above the clock limit (the kit has one gate
+   size). Dropped before routing.
+#. A tree behind each gate, all trees in one call of the tree builder: gated
+   flops came 0.4 to 1.0 ns after the free ones, and setup after repair read
+   -0.59 ns. The builder balances a gate only against trees that exist when
+   it builds the tree that feeds it.
+#. The gates' trees first, then the free tree: the free tree feeds each gate
+   earlier by the time behind it. Routed and judged by sign-off (``try1``):
+   49.39 mW, setup +0.319 ns, hold +0.071 ns in shift mode on a scan hop from
+   a free flop into a gated one.
+#. The gated trees limited to ``sg13g2_buf_8`` (``try2``): 49.35 mW and
+   setup +0.261 ns; the tree builder still sized 829 of its cells to
+   ``buf_16``. Not kept.
+#. Hold margin 0.12 ns in repair (``try3``): hold +0.104 ns, still short of
+   +0.108; then 0.04 ns more hold uncertainty on gated flops' clock pins
+   (``try4``): setup +0.309 ns, hold +0.133 ns. Its full sign-off passed every
+   check but ``record``, whose figures were still 1.1's.
+#. Revision B's ECO on that base missed setup by 0.45 ns: the aligner's
+   multiplier cone lies partly in the strip, and folded down it came out
+   0.9 ns slower. Tried in turn: more rounds of sizing and buffering with more
+   area allowed (no gain); the strip's cells placed again by wire length from
+   their folded places (-0.02 ns); a band of cells under the strip moved with
+   them (-0.02 ns at a moved share of 10.2%); the repair with every move
+   (-0.02 ns); a base with the whole strip blocked (base setup fell to
+   +0.065 ns at sign-off); 0.4 ns more setup uncertainty on the aligner's
+   flops in the base (revision B -0.08 ns); a placement region keeping the
+   aligner out of the strip (the placer refused it, GPL-0301). Kept: the
+   placement again by wire length in the ECO, and in the base the aligner's
+   result gate takes its clock 0.51 ns late through five buffers, since the
+   results' onward paths have over 4 ns: revision B then came to +0.25 ns
+   at the router's estimate.
+
+Sign-off of release 1.2
+-----------------------
+
+``signoff run signoff/NAME.toml --record`` on the working checkout at commit
+8632cb7, four threads each, both levels side by side; ``make signoff`` on a
+fresh clone of the same commit rebuilt the base's final DEF bit for bit
+(SHA-256 2d88e08ce0ad) and gave the same figures and SIGNOFF PASS for the
+base (29 passed; ``lock`` not applicable in a clone).
+
+* ``loimaa``: SIGNOFF PASS, 30 checks passed, every goal met.
+* ``loimaa_revb``: every check passed but ``goals``, where setup is
+  +0.183 ns against release 1.0's +0.278 ns (SIGNOFF FAIL on that item
+  alone). The item is now on the pending list (``signoff/pending``) with its
+  best figure and what limits it; these runs were made before the row was
+  added. Release 1.2 is therefore not released at its targets, and release
+  1.1 stays the signed-off release.
+
+====================================  ==================  ==================  ==================
+Figure                                1.1 base / B        1.2 base            1.2 revision B
+====================================  ==================  ==================  ==================
+Power, workload (goal 58.37 / 58.86)  68.68 / 69.26 mW    49.44 mW (-28.0%)   49.66 mW (-28.3%)
+Correlator running (``corr_static``)  79.15 / 79.74 mW    61.04 mW            61.26 mW
+Setup, slow (goal +0.227 / +0.278)    +0.2265 / +0.3069   +0.2720             +0.1827 (missed)
+Hold, fast (goal +0.108 / +0.104)     +0.1088 / +0.1096   +0.1334             +0.1187
+Static IR drop                        1.00% / 0.87%       0.43%               0.56%
+Clock latency, skew (sign-off)        2.02, 0.46 ns       2.45, 0.60 ns       2.46, 0.65 ns
+Port skew                             0.297 / 0.299 ns    0.180 ns            0.169 ns
+Synthesized cells (ceiling 64,000)    59,847              60,860              60,860
+Cell area                             964,622 um2         1,002,311 um2       1,005,521 um2
+Wire length                           3,668,383 um        3,598,123 um        3,553,244 um
+Moved share (at most 15%)                                                     4.00% (6.28% with fill)
+====================================  ==================  ==================  ==================
+
+The correlator's running power is 23% lower than in 1.1: the gated units
+save while it runs as well, and its own gate and tree are as before.
+``frozen`` passes on the base against release 1.1's final DEF (ports, pins,
+pin order, outline) and on revision B against the base 1.2 (ports, logic,
+clock tree, pin order, pins but ``rx_*``). ``equiv`` and ``rtl`` pass on
+both. Mutants: 27 of 30 (90%) and 17 of 20 in control logic (85%).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` on the base's sign-off run, against the rebuilt 1.1
+base:
+
+===============  ========  ========  ========
+Group            1.1 (mW)  1.2 (mW)  Change
+===============  ========  ========  ========
+Internal         45.242    29.120    -16.12
+Switching        23.421    20.305    -3.12
+Leakage          0.013     0.014     0.00
+Clock            11.055    8.185     -2.87
+Sequential       32.721    16.766    -15.96
+Combinational    21.628    21.218    -0.41
+Macro            3.272     3.270     0.00
+Total            68.676    49.440    -19.24
+===============  ========  ========  ========
+
+====================  ========  ========  ========
+Unit                  1.1 (mW)  1.2 (mW)  Change
+====================  ========  ========  ========
+MAC array             18.442    17.485    -0.96
+delay line            13.194    8.674     -4.52
+clock tree            11.053    7.964     -3.09
+tap weights           6.671     5.147     -1.52
+aligner               5.094     4.507     -0.59
+canceller datapath    6.056     3.811     -2.25
+sample control        4.660     0.764     -3.90
+delay tracker         1.642     0.233     -1.41
+register file         0.915     0.021     -0.89
+register port         0.536     0.537     0.00
+correlator banks      0.227     0.171     -0.06
+====================  ========  ========  ========
+
+==============  ========  ========  ========
+Kind            1.1 (mW)  1.2 (mW)  Change
+==============  ========  ========  ========
+Flops           32.721    16.766    -15.96
+Other logic     13.643    13.507    -0.14
+Clock buffers   11.053    7.964     -3.09
+Multipliers     7.984     7.711     -0.27
+SRAMs           3.272     3.270     0.00
+Clock gates     0.002     0.221     +0.22
+==============  ========  ========  ========
+
+Each fix with its measured saving, against the plan's estimate (specification,
+Power): the gates on register groups, 16.0 mW in the flops less 0.2 mW in
+the gates' own pins (planned about 18 less 2); the gated trees, 3.1 mW in
+clock buffers (planned about 3, by gate copies); the power recovery after
+repair was not needed and not made. The MAC array, the SRAMs and the hold
+buffers were left as planned.
+
+
 Not done
 --------
 
-The plan's review found seven faults (design review, RR-12 to RR-18), none
-of them closed yet. Not done: the RTL's clock gates, the layout's gate
-copies, the power recovery after repair, the equivalence proof of the 1.2
-synthesis against 1.1, both 1.2 layouts and their sign-off, the correlator's
-running power on 1.2, the views and the 1.2 rows of the README's table.
+* A count of each gate's open cycles on the workload (design review RR-16):
+  the savings were measured as a whole by sign-off's figure.
+* Power recovery after setup repair (plan item 3): the target was met
+  without it.

@@ -16,15 +16,27 @@ Revision B, `loimaa_revb`, is an ECO on the routed base with the same logic:
 the notch's lower edge drops to half the height and the strip above it goes to
 the receive front end (`runs/revb.rst`, pictures `runs/loimaa_revb_*.png`).
 
-Release 1.1 adds the output saturation count (`OUT_SAT_COUNT` at 0x0A) and
-raises the `ID` version to 2. It is a functional ECO on the routed layout of
-release 1.0, which `make` rebuilds from the repository's own history and
-checks against its released SHA-256 before patching it. The patch is derived
-from the synthesis of the 1.1 RTL (`scripts/eco_patch`, `eco/loimaa.eco`) and
-placed and routed by `flow/patch.tcl`; revision B 1.1 is revision B's ECO on
-the patched base (`runs/release_1.1.rst`).
+Release 1.1 added the output saturation count (`OUT_SAT_COUNT` at 0x0A) and
+raised the `ID` version to 2, as a functional ECO on release 1.0's routed
+layout (`runs/release_1.1.rst`). Release 1.2 recovers power at unchanged
+function, footprint and pins: 63 clock gates in the RTL put 4,522 of the
+6,022 flops behind a gate (761 in 1.1), and the base is synthesized and laid
+out anew on the 1.1 floorplan, with revision B as its ECO on it
+(`runs/release_1.2.rst`). `make` rebuilds releases 1.0 and 1.1 from the
+repository's own history and checks their final DEFs against the released
+SHA-256.
 
-Both levels of release 1.1 are signed off. `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit dc63c5c took 132 minutes at the default six threads. It rebuilt release 1.0 from the history to its released SHA-256, derived and applied the patch, and gave **SIGNOFF PASS** for `loimaa` (30 of 34 checks passed, the rest not applicable) and **SIGNOFF PASS** for `loimaa_revb` (29 of 34); all 13 of the project's own checks passed, the broken-chain run failing as it should. The figures below come from that run; `runs/signoff.csv` was recorded by it. The pending list is empty.
+Release 1.2 is built and not released at its targets. Its base meets every
+target: on a fresh clone of commit 8632cb7, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt releases 1.0 and 1.1 to their released
+SHA-256 and gave **SIGNOFF PASS** for `loimaa` (49.44 mW on the workload
+against 68.68 mW in 1.1, 28% less). Revision B 1.2 meets its power goal
+(49.66 mW against 69.26) and every check but one goal: setup is +0.183 ns
+against release 1.0's +0.278 ns, which stands on the pending list with what
+limits it. Release 1.1 (commit 44ac738) stays the signed-off release. The
+1.2 figures below come from `signoff run` with `--record` on the working
+checkout at commit 8632cb7, whose base figures and final DEF the clean run
+matched; `runs/signoff.csv` holds them.
 
 ## Targets and results
 
@@ -33,34 +45,33 @@ uncertainty. "Sign-off" is the level's full run named above.
 
 | Target (specification) | Base `loimaa` | Revision B `loimaa_revb` | Status |
 |---|---|---|---|
-| Core clock 137 MHz (7.299 ns), setup | +0.2265 ns (typical +1.979, fast +2.579) | +0.3069 ns (typical +1.812, fast +2.474) | met |
-| Hold at every corner, 0.05 ns uncertainty | +0.1088 ns (fast) | +0.1096 ns (fast) | met |
-| Scan shift 50 MHz | setup +6.25 ns | setup +6.25 ns | met |
-| Register port 25 MHz, asynchronous | 77 crossings proved by structure | 77 crossings | met |
-| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.297 ns | port skew 0.299 ns | met |
-| Static IR drop, 3% per rail | 1.00% (12.0 mV) | 0.87% (10.4 mV) | met |
-| Power, workload | 68.7 mW (clock 11.1 mW) | 69.3 mW (clock 11.0 mW) | recorded |
+| Core clock 137 MHz (7.299 ns), setup | +0.2720 ns (typical +1.917, fast +2.534) | +0.1827 ns (typical +1.911, fast +2.530) | met |
+| Power, workload, release 1.2: at most 85% of 1.1 (goal) | 49.44 mW, goal 58.37 (1.1: 68.68 mW); clock 8.19 mW | 49.66 mW, goal 58.86 (1.1: 69.26 mW); clock 8.19 mW | met |
+| Correlator running (`corr_static`), not above 1.1 | 61.04 mW (1.1: 79.15) | 61.26 mW (1.1: 79.74) | met |
+| Release 1.2: keep release 1.0's margins (setup +0.227 / +0.278 ns, hold +0.108 / +0.104 ns) | setup +0.2720, hold +0.1334 ns | setup +0.1827, hold +0.1187 ns | base met; revision B setup missed (pending, see Status) |
+| Hold at every corner, 0.05 ns uncertainty | +0.1334 ns (fast) | +0.1187 ns (fast) | met |
+| Scan shift 50 MHz | setup +6.93 ns | setup +6.93 ns | met |
+| Register port 25 MHz, asynchronous | crossings proved by structure | the same | met |
+| Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.180 ns | port skew 0.169 ns | met |
+| Static IR drop, 3% per rail | 0.43% (5.2 mV) | 0.56% (6.7 mV) | met |
 | Latency received to cancelled, at most 4 cycles | 3 cycles | 3 cycles | met |
 | Output interval at the full rate, at most 4 cycles | 4 cycles | 4 cycles | met |
 | LMS loop, at most 12 cycles | every weight written by edge 7; RTL assertion in every run | same RTL | met |
 | Outline, box at most 2,785,000 um2 (goal) | 2,784,800 um2, L of 2.339 mm2 | same box, L of 2.228 mm2 | met |
-| Utilization 52% at RTL freeze, about 55% in revision B | 52.2% of the L from synthesis at release 1.0; the patch adds 206 cells | 54.8% from synthesis at release 1.0 | met |
-| Release 1.0 rebuilt as released | final DEF SHA-256 0153ce6c9d47 (`make start`) | | met |
-| Release 1.1: no base cell moves, removed cells only where listed | `frozen` passes (ports, pins, pin order, outline, placement, clock tree); cells moved 0, removed 0, added 206 | | met |
-| Release 1.1: only touched nets routed again | 363 nets rerouted, 91 of them base nets that the patch did not touch | | not met (see Status) |
-| Release 1.1: patched layout equal to the 1.1 RTL | `make equivalence-patch` proves it equal to the 1.1 synthesis; `equiv` (against the patched 1.0 netlist) and `rtl` pass | `make equivalence-revb` proves it equal to the base 1.1; `equiv` and `rtl` pass | met |
-| Release 1.1: keep the 1.0 margins (setup +0.2271 / +0.2777 ns, hold +0.1083 / +0.1038 ns) | setup +0.2265 ns, hold +0.1088 ns | setup +0.3069 ns, hold +0.1096 ns | hold met; base setup 0.6 ps short (see Status) |
-| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes (ports, logic, clock tree, pin order, pins but `rx_*`) | met |
-| Revision B: at most 15% of instances move | | 6.19% of every instance, 3.92% without fill (`runs/loimaa_revb_eco_report.txt`) | met |
-| Power, workload, release 1.2: at most 85% of 1.1 | 1.1: 68.68 mW (release run of dc63c5c, equal on the rebuilt 1.1 at commit ae02d53); goal 58.37 mW; 1.2 not built | 1.1: 69.26 mW; goal 58.86 mW; 1.2 not built | open |
-| Clock tree | latency 2.02 ns, skew 0.46 ns | latency 2.02 ns, skew 0.46 ns | met |
-| About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 58,324 at 6 taps against the corrected planned size of 50,600 (+15%) | same netlist | met (see below) |
+| Release 1.2: release 1.1's footprint and pins | `frozen` passes against release 1.1's base (ports, pins, pin order, outline) | `frozen` passes against the base 1.2 (ports, logic, clock tree, pin order, pins but `rx_*`) | met |
+| Release 1.2: function unchanged | `make equivalence-1.1` proves the 1.2 synthesis equal to 1.1's, register by register, gates as enables; `equiv` and `rtl` pass | `make equivalence-revb` against the base 1.2; `equiv` and `rtl` pass | met |
+| Release 1.2: flops behind a clock gate | 4,522 of 6,022 (75.1%), 1.1: 761 (12.6%) | the same | recorded |
+| Releases 1.0 and 1.1 rebuilt as released | final DEF SHA-256 0153ce6c9d47 (1.0), 332abd876d3b and 323a291b94af (1.1) | | met |
+| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes | met |
+| Revision B: at most 15% of instances move | | 4.00% without fill, 6.28% of every instance (`runs/loimaa_revb_eco_report.txt`) | met |
+| Clock tree | latency 2.45 ns, skew 0.60 ns (sign-off) | latency 2.46 ns, skew 0.65 ns | met |
+| About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 60,860 at 6 taps against the corrected planned size of 50,600 (+20%); ceiling 64,000 | same netlist | met (see below) |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, router markers 0 | the same | met |
-| Coverage, mutants | lines 99.46%, branches 99.10%; mutants 93% of 30, control 85% of 20 | the same | met |
-| Gate-level bench | the patched 1.0 synthesized netlist and the final netlist | the same | met |
+| Coverage, mutants | lines 99.49%, branches 99.18%; mutants 90% of 30, control 85% of 20 | the same | met |
+| Gate-level bench | the synthesized and the final netlist | the same | met |
 
-The statement estimates about 32,000 cells. The design has 58,324 at six
-dense taps, the size in range nearest that estimate. The specification's
+The statement estimates about 32,000 cells. The design has 60,860 at six
+dense taps (58,324 before release 1.2's clock gates), the size in range nearest that estimate. The specification's
 Sizes section derives a corrected planned size of 50,600 from the design's
 multipliers at their synthesized size (about 1,400 cells for a single-cycle
 16 x 18 multiplier, against the 850 the first estimate assumed), its register
@@ -72,47 +83,39 @@ within 25%.
 Closed: the specification, interface and reference model, the RTL and its
 bench, constraints for both modes, synthesis, floorplan, power grid, scan,
 placement, clock tree, routing, GDS, the ECO of revision B with its pin and
-moved-instance report, release 1.1's patch on the routed 1.0 layout with its
-report, sign-off of both levels, hand-off views (`make views`) and CI.
+moved-instance report, release 1.1's patch, release 1.2's clock gates and
+layouts, sign-off of the 1.2 base, hand-off views (`make views`) and CI.
 
 Open or weak:
 
-- Release 1.2, power recovery at unchanged function, is open and not built.
-  Release 1.1 stays the signed-off release. Done so far: release 1.1 is
-  rebuilt from its commit to both released final DEFs (`make release-1.1`,
-  SHA-256 332abd876d3b and 323a291b94af), and sign-off of the rebuilt base
-  gave SIGNOFF PASS with every figure of `runs/signoff.csv` equal; the power
-  breakdown of release 1.1 by group, unit and kind, and the targets and power
-  plan, are in the specification's Power section and `runs/release_1.2.rst`.
-  The plan's review found seven faults, all open (`doc/design_review.rst`,
-  RR-12 to RR-18). The correlator's running power on 1.1 is 79.15 mW (base)
-  and 79.74 mW (revision B). Not done: the RTL's clock gates, the
-  equivalence proof against 1.1, the 1.2 layouts and their sign-off, and the
-  correlator's running power for 1.2.
-
-- The base's setup margin is +0.2265 ns against release 1.0's +0.2271 ns,
-  0.6 ps short of keeping it. The patch's wires beside the clock branch that
-  launches the worst path add 0.1 to 1.0 fF of coupling there; three
-  attempts and what limits them are in `runs/release_1.1.rst`. Hold
-  (+0.1088 ns against +0.1083 ns) and revision B's margins are kept.
-- The patch rerouted 91 base nets that it did not touch, which the
-  router moved to make way for the patch's wires (`runs/loimaa_eco_report.txt`
-  lists every rerouted net).
-- Sign-off's `mutants` check draws from the RTL of each run. The recorded
-  run (`make signoff` from a fresh clone of dc63c5c) drew from the 1.1 RTL:
-  28 of 30 mutants were killed (93%) and 17 of 20 in control logic (85%).
-  The five survivors are those that `tb/README.rst` lists, with why no legal
-  stimulus reaches each and why the four that change only timing cannot be
-  seen at the pins.
+- Release 1.2's revision B misses one target: setup is +0.183 ns at the slow
+  corner against release 1.0's +0.278 ns (the slack check itself passes).
+  The aligner's multiplier cone lies partly in the strip that revision B
+  takes, and the ECO that moves the strip's cells slows it. The attempts and
+  their figures are in `runs/release_1.2.rst` (Layout attempts); the best
+  kept the ECO's placement of the strip's cells by wire length and gave the
+  aligner's results 0.5 ns of clock skew in the base. The item stands in
+  `signoff/pending`, so release 1.2 is not released, no `--release` run is
+  claimed for it, and release 1.1 stays the signed-off release.
+- The sign-off runs of 1.2 that `runs/signoff.csv` records were made before
+  the pending row was added, so revision B's verdict in them reads SIGNOFF
+  FAIL on that goal alone; no run with the row has been made.
+- Sign-off's `mutants` check draws from the RTL of each run. The 1.2 run
+  drew 27 of 30 killed (90%) and 17 of 20 in control logic (85%). Of its six
+  survivors four are 1.1's (`tb/README.rst`); one sits in logic that no
+  stimulus reaches, and one, in the register write block behind its new
+  gate, is a weakness of the locked bench (`runs/release_1.2.rst`).
+- The savings of single gates were not counted from the gates' open cycles
+  (design review RR-16); sign-off's figure measures them as a whole.
 - The layout depends on the thread count; `runs/signoff.csv` is recorded from
-  the default of six threads (`FLOW_THREADS`), and release 1.0 is always
-  rebuilt at six.
+  the default of six threads (`FLOW_THREADS`), and releases 1.0 and 1.1 are
+  always rebuilt at six.
 - Both levels keep the design name `loimaa`, so a chip that uses both must
   rename one (`doc/integration.rst`).
-- Sign-off's `rtl` check leaves 569 of 19,556 compare points (MAC
+- Sign-off's `rtl` check leaves 567 of 19,548 compare points (MAC
   accumulator bits) to 20,000 random cycles; the project's equivalence checks
-  prove the patched layout against the 1.1 synthesis and the placed netlist
-  against the RTL with `scan_en` low.
+  prove the placed netlist against the RTL with `scan_en` low and the 1.2
+  synthesis against 1.1's.
 - Sign-off's DRC ran without the kit's extra rules (a release of over 10,000
   cells) and without metal density, and reads the SRAMs as black boxes. The
   other notes of the release reports are listed in `runs/revb.rst`.
@@ -124,7 +127,7 @@ Each release is a commit of main, named here; the repository carries no tags.
 - Release 1.0, commit 5bb2a10: both levels gave SIGNOFF PASS in the release runs (`signoff run signoff/NAME.toml --release`, 30 checks for `loimaa`, 31 for `loimaa_revb`), and again with version 1.6d of the sign-off command (`runs/revb.rst`).
 - Release 1.1, commit 44ac738 (its records included; this line was added after it): `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
 
-- Release 1.2: not released. Its targets and power plan are written (specification, Power); the RTL and layouts are not built.
+- Release 1.2, commit 8632cb7 (built, not released): clock gates for power, 49.44 mW (base) and 49.66 mW (revision B) on the workload against 68.68 and 69.26 mW in 1.1. The base gave SIGNOFF PASS; revision B misses its setup margin (+0.183 against +0.278 ns), which stands on the pending list (`runs/release_1.2.rst`).
 
 ## Using the repository
 
@@ -140,13 +143,13 @@ layout, simulation and equivalence tools listed with their versions in
 | `make release-1.1` | release 1.1 from commit 44ac738 into `build/release_1.1/`, both final DEFs checked against the released SHA-256 |
 | `make power-breakdown` | power by unit and kind from a level's sign-off run (`POWER_RUN`) and routed netlist |
 | `make place` | synthesis, floorplan, scan and placement of the RTL into `build/loimaa/` |
-| `make backend` | the 1.1 patch on release 1.0's routed layout, final views and GDS (`PATCH_START=` routes the base from its own placement instead) |
-| `make equivalence-patch` | proves the patched layout's netlist equal to the 1.1 synthesis, scan held off |
+| `make backend` | the base's clock tree, routing, final views and GDS |
+| `make equivalence-1.1` | proves the 1.2 synthesis equal to release 1.1's, register by register, clock gates read as enables |
 | `make revb` | revision B: the ECO on the routed base into `build/loimaa_revb/` |
 | `make signoff` | releases 1.0 and 1.1 rebuilt, both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks on both; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | hand-off views of both levels into `build/handoff/` |
 | `make scan-shift` | shifts a pattern through every scan chain of the routed netlist |
-| `make clock-report` | skew and insertion delay at the registers, per clock and corner |
+| `make clock-report` | skew and insertion delay at the registers, per clock and corner, and the flops behind a clock gate |
 | `make cell-count` | cells by unit at 6, 8, 9 and 10 dense taps |
 | `make fourstate` | no output is unknown after reset, in four-state simulation |
 | `python3 model/gen_cases.py` | regenerates the bench's cases from the model |
@@ -160,8 +163,7 @@ layout, simulation and equivalence tools listed with their versions in
 | `model/` | the bit-exact reference model, the case generator and its checks |
 | `tb/`, `tests/cases/` | the bench and the generated cases |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final views, the 1.1 patch and revision B's ECO |
-| `eco/` | the 1.1 patch, written by `scripts/eco_patch` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final views, revision B's ECO, and the rebuilds of releases 1.0 and 1.1 |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | the run table, records and layout pictures |
