@@ -57,7 +57,16 @@ typ     0.969 to 1.849    0.225 to 0.228
 fast    0.663 to 1.263    0.160 to 0.164
 ======  ================  ==================
 
-REVB_VIEWS
+Revision B's views, from its sign-off run with the pending row (verdict
+SIGNOFF OPEN), give:
+
+======  ================  ==================
+Corner  ``clk``, B        ``reg_clk``, B
+======  ================  ==================
+slow    1.540 to 2.960    0.343 to 0.347    
+typ     0.969 to 1.885    0.225 to 0.228    
+fast    0.663 to 1.291    0.160 to 0.164    
+======  ================  ==================
 
 The scan chains are stitched anew (*Test* below); a full shift takes 851
 cycles.

@@ -225,17 +225,34 @@ Sign-off of release 1.2
 -----------------------
 
 ``signoff run signoff/NAME.toml --record`` on the working checkout at commit
-8632cb7, four threads each, both levels side by side; ``make signoff`` on a
-fresh clone of the same commit rebuilt the base's final DEF bit for bit
-(SHA-256 2d88e08ce0ad) and gave the same figures and SIGNOFF PASS for the
-base (29 passed; ``lock`` not applicable in a clone).
+8632cb7, four threads each, both levels side by side, wrote
+``runs/signoff.csv``. ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
+clone of the same commit (167 minutes at six threads) rebuilt release 1.0
+(0153ce6c9d47) and release 1.1 (332abd876d3b, 323a291b94af) to their
+hashes, built both 1.2 levels to the same final DEFs (SHA-256 2d88e08ce0ad
+base, f26774388cb7 revision B) and recorded the same figures, file for file.
+Its verdicts: SIGNOFF PASS for the base (29 passed; ``lock`` not applicable
+in a clone), SIGNOFF FAIL for revision B on its setup goal alone. Of the 14
+own checks, 12 passed: releases 1.0 and 1.1, ``equivalence-1.1``, the base's
+floorplan check, the clock reports, scan shift on both levels (8 chains,
+longest 850 flops, 1,964 cycles) and the broken chain failing as it should,
+the four-state check, the cell count (59,048 without synthesis buffers,
++17% on the planned 50,600) and ``equivalence-revb``. Two failed:
+``check-floorplan-revb`` (utilization of revision B's final DEF 64.6%,
+above the check's 52.5 to 63.0%: the gates' trees, hold buffers and repair
+took the cell area from 968,269 to 1,005,521 um2) and ``check-views``
+(revision B's views are taken only from a layout whose sign-off passed or
+stands open). ``signoff lock`` in the working checkout: LOCK PASS.
 
 * ``loimaa``: SIGNOFF PASS, 30 checks passed, every goal met.
 * ``loimaa_revb``: every check passed but ``goals``, where setup is
   +0.183 ns against release 1.0's +0.278 ns (SIGNOFF FAIL on that item
   alone). The item is now on the pending list (``signoff/pending``) with its
   best figure and what limits it; these runs were made before the row was
-  added. Release 1.2 is therefore not released at its targets, and release
+  added. Run again with the row in the working checkout (six threads),
+  revision B gave SIGNOFF OPEN: 30 passed, ``goals`` open, ``lock`` and
+  ``record`` passing. ``make views`` then built its views and ``make
+  check-views`` passed on both levels. Release 1.2 is therefore not released at its targets, and release
   1.1 stays the signed-off release.
 
 ====================================  ==================  ==================  ==================

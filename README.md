@@ -33,10 +33,16 @@ SHA-256 and gave **SIGNOFF PASS** for `loimaa` (49.44 mW on the workload
 against 68.68 mW in 1.1, 28% less). Revision B 1.2 meets its power goal
 (49.66 mW against 69.26) and every check but one goal: setup is +0.183 ns
 against release 1.0's +0.278 ns, which stands on the pending list with what
-limits it. Release 1.1 (commit 44ac738) stays the signed-off release. The
-1.2 figures below come from `signoff run` with `--record` on the working
-checkout at commit 8632cb7, whose base figures and final DEF the clean run
-matched; `runs/signoff.csv` holds them.
+limits it. Release 1.1 (commit 44ac738) stays the signed-off release.
+
+The clean run took 167 minutes at the default six threads. It gave SIGNOFF
+PASS for the base (29 checks, `lock` not
+applicable in a clone) and SIGNOFF FAIL for revision B on its setup goal
+alone (the pending row came after that commit). Of the project's 14 own
+checks 12 passed, the proof against 1.1 among them; `check-floorplan-revb`
+and `check-views` failed (see Status). Both final DEFs and every figure of
+`runs/signoff.csv` equal those of `signoff run --record` on the working
+checkout at the same commit, which wrote the committed file.
 
 ## Targets and results
 
@@ -99,7 +105,16 @@ Open or weak:
   claimed for it, and release 1.1 stays the signed-off release.
 - The sign-off runs of 1.2 that `runs/signoff.csv` records were made before
   the pending row was added, so revision B's verdict in them reads SIGNOFF
-  FAIL on that goal alone; no run with the row has been made.
+  FAIL on that goal alone. Run again with the row in the working checkout, revision B gave SIGNOFF OPEN (30 passed, `goals` open, `lock` and `record` passing).
+- The project's floorplan check of revision B (`make check-floorplan-revb`)
+  fails: cells and macros fill 64.6% of revision B's L in its final DEF,
+  above the check's window of 52.5 to 63.0%. The gates' trees, hold buffers
+  and repair raised the final cell area from 968,269 um2 (1.1) to
+  1,005,521 um2. The check is left as it is and listed as a miss; the base's
+  check, on its placement, passes.
+- `make check-views` failed in the clean run for revision B, whose sign-off
+  verdict there was FAIL, since the views are taken only from a layout whose
+  sign-off passed or stands open. In the working checkout, after the run that gave SIGNOFF OPEN, `make views` built revision B's views and `make check-views` passed on both levels.
 - Sign-off's `mutants` check draws from the RTL of each run. The 1.2 run
   drew 27 of 30 killed (90%) and 17 of 20 in control logic (85%). Of its six
   survivors four are 1.1's (`tb/README.rst`); one sits in logic that no
