@@ -379,8 +379,9 @@ estimates. The last column now says what the 1.2 RTL and layouts showed.
        The SRAM lead still counts the flops that the walk through buffers
        reaches, which are the free ones.
      - The tree stage on the 1.2 synthesis; ``make clock-report`` (no clock
-       net over eight loads, none in the strip) and ``make
-       check-floorplan-revb`` pass on both levels.
+       net over eight loads, none in the strip) passes on both levels.
+       ``make check-floorplan-revb`` finds no clock cell in the strip but
+       fails on revision B's utilization (64.6%, a listed miss).
    * - RR-13
      - major
      - A copy driving eight flops takes 0.27 to 0.35 ns at the slow corner
@@ -392,7 +393,7 @@ estimates. The last column now says what the 1.2 RTL and layouts showed.
        parasitics). Gates get trees of their own instead, built before the
        free tree, which then feeds each gate earlier by the time behind it.
      - ``make clock-report`` on the 1.2 base: the delay line SRAM's write
-       slack is 0.47 ns at the slow corner (0.48 in 1.1); sign-off's
+       slack is 0.55 ns at the slow corner (0.48 in 1.1); sign-off's
        ``clocks`` check passes.
    * - RR-14
      - major
@@ -431,10 +432,12 @@ estimates. The last column now says what the 1.2 RTL and layouts showed.
        can kill it; in the ``test_mode`` run every gate is open.
      - Survivors in new logic are listed with the reason no legal stimulus
        reaches them; a failed bar goes on the pending list.
-     - Sign-off's ``mutants`` on the 1.2 RTL passes both bars; none of its
-       survivors lies in the new gate logic (``runs/release_1.2.rst``). A
-       widened enable also passes ``make equivalence-1.1``, since each
-       register keeps its own load condition behind its gate (tools notes).
+     - Sign-off's ``mutants`` on the 1.2 RTL passes both bars (27 of 30,
+       17 of 20). Two of its six survivors lie in new logic: one that no
+       stimulus reaches, and one that the locked bench misses, both listed
+       with their reasons (``runs/release_1.2.rst``). A widened enable also
+       passes ``make equivalence-1.1``, since each register keeps its own
+       load condition behind its gate (tools notes).
    * - RR-18
      - major
      - The equivalence proof must take the gates as load enables, the layout

@@ -68,7 +68,7 @@ uncertainty. "Sign-off" is the level's full run named above.
 | Release 1.2: function unchanged | `make equivalence-1.1` proves the 1.2 synthesis equal to 1.1's, register by register, gates as enables; `equiv` and `rtl` pass | `make equivalence-revb` against the base 1.2; `equiv` and `rtl` pass | met |
 | Release 1.2: flops behind a clock gate | 4,522 of 6,022 (75.1%), 1.1: 761 (12.6%) | the same | recorded |
 | Releases 1.0 and 1.1 rebuilt as released | final DEF SHA-256 0153ce6c9d47 (1.0), 332abd876d3b and 323a291b94af (1.1) | | met |
-| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `make check-floorplan-revb` passes; `frozen` passes | met |
+| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `frozen` passes; `make check-floorplan-revb` finds these met but fails on its utilization window (64.6% against 52.5 to 63.0%, see Status) | met; the project's check misses |
 | Revision B: at most 15% of instances move | | 4.00% without fill, 6.28% of every instance (`runs/loimaa_revb_eco_report.txt`) | met |
 | Clock tree | latency 2.45 ns, skew 0.60 ns (sign-off) | latency 2.46 ns, skew 0.65 ns | met |
 | About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 60,860 at 6 taps against the corrected planned size of 50,600 (+20%); ceiling 64,000 | same netlist | met (see below) |
