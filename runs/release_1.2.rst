@@ -244,6 +244,8 @@ took the cell area from 968,269 to 1,005,521 um2) and ``check-views``
 (revision B's views are taken only from a layout whose sign-off passed or
 stands open). ``signoff lock`` in the working checkout: LOCK PASS.
 
+The verdict lines of both runs are in ``release_1.2_signoff.txt``.
+
 * ``loimaa``: SIGNOFF PASS, 30 checks passed, every goal met.
 * ``loimaa_revb``: every check passed but ``goals``, where setup is
   +0.183 ns against release 1.0's +0.278 ns (SIGNOFF FAIL on that item
