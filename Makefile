@@ -142,6 +142,11 @@ POWER_RUN ?= build/signoff/$(DESIGN)
 power-breakdown:
 	scripts/power_breakdown --run $(POWER_RUN) --netlist $(RESULTS)/6_final.v
 
+# Each clock gate's open cycles on the workload of the same sign-off run
+.PHONY: gate-openings
+gate-openings:
+	scripts/gate_openings --run $(POWER_RUN) --netlist $(RESULTS)/6_final.v
+
 clean:
 	rm -rf $(RESULTS)
 
