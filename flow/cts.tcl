@@ -47,6 +47,24 @@ proc new_cell {master name x y} {
     return $inst
 }
 
+# Clock cells that we add on purpose carry clock nets and stay as built
+proc keep_clock_cells {pattern cells_var} {
+    upvar 1 $cells_var cells
+    foreach net [$::block getNets] {
+        if {[string match $pattern [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend cells [$inst getName]
+        }
+    }
+    if {[llength $cells]} {
+        set_dont_touch [get_cells $cells]
+    }
+}
+
 proc tree_nets {root} {
     set found [list $root]
     set queue [list $root]
@@ -269,17 +287,7 @@ dict for {name domain} $sram_pins {
     }
     puts [format "Clock: %s on the %s branch with %d added stages, %.3f ns ahead" $name $domain $stages $lead]
 }
-foreach net [$block getNets] {
-    if {[string match *_clock_delay* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match *_clock_delay* [$inst getName]]} {
-        lappend sram_cells [$inst getName]
-    }
-}
-set_dont_touch [get_cells $sram_cells]
+keep_clock_cells *_clock_delay* sram_cells
 global_connect
 detailed_placement
 set register_mean [mean_clock_arrival clk slow]
@@ -291,39 +299,50 @@ dict for {name domain} $sram_pins {
 }
 
 # Skew on purpose
-# The aligner's results take the last steps of its multiplier cone, which
-# crosses the revision B strip; the ECO that moves the strip's cells slows
-# the cone by up to 0.5 ns. The results' own paths onward have over 4 ns, so
-# their gate's clock comes later by stages of buffers before its clock pin,
-# until the gate's output is at least 0.45 ns later than the tree gave it.
-set skewed_gates [dict create u_farrow.u_result_gate.gate 0.45]
-set skew_stages_most 8
-dict for {name later} $skewed_gates {
-    set pin [get_pins $name/CLK]
-    set start [late_arrival [get_pins $name/GCLK]]
+# The aligner's multiplier cone crosses the revision B strip, and the ECO
+# that moves the strip's cells slows it: on the 1.2 layouts the Q operand's
+# upper bits and the results lost up to 0.4 ns there. Their clocks come later
+# by stages of buffers before their clock pins, measured at the slow corner
+# against the arrival that the tree gave them:
+# - the results' gate by at least 1.0 ns: the results' own paths onward
+#   have over 4 ns;
+# - the Q operand's bits 8 to 20, which end the multiply-add's longest carry
+#   paths, by at least 0.45 ns, one chain for the flops of each leaf net:
+#   from these bits the paths to the operand and the results had over
+#   0.7 ns on revision B, and the lower bits, whose own inputs have over
+#   0.5 ns, keep their clock.
+set skew_stages_most 12
+
+# Buffers before the load pins, all on one net, until the probe pin's
+# arrival is the given time later
+proc delay_clock_pins {name loads probe later} {
+    set start [late_arrival $probe]
     set stages 0
-    while {[late_arrival [get_pins $name/GCLK]] - $start < $later && $stages < $skew_stages_most} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name ${name}_skew -net_name ${name}_skew_out
+    while {[late_arrival $probe] - $start < $later && $stages < $::skew_stages_most} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name ${name}_skew -net_name ${name}_skew_out
         incr stages
         detailed_placement
         estimate_parasitics -placement
     }
-    puts [format "Clock: %s %.3f ns later with %d stages" $name [expr {[late_arrival [get_pins $name/GCLK]] - $start}] $stages]
+    puts [format "Clock: %s %.3f ns later with %d stages" $name [expr {[late_arrival $probe] - $start}] $stages]
+}
+
+set gate u_farrow.u_result_gate.gate
+delay_clock_pins $gate [get_pins $gate/CLK] [get_pins $gate/GCLK] 1.0
+
+set operand_leaves [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_farrow\.operand\[1\]\[([0-9]+)\]} $name -> bit] || $bit < 8} continue
+    dict lappend operand_leaves [[[$inst findITerm CLK] getNet] getName] [get_pins [$inst getName]/CLK]
+}
+set index 0
+dict for {leaf pins} [lsort -stride 2 $operand_leaves] {
+    delay_clock_pins u_farrow.q_high_$index $pins [lindex $pins 0] 0.45
+    incr index
 }
 set skew_cells {}
-foreach net [$block getNets] {
-    if {[string match *_skew_out* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match *_skew* [$inst getName]]} {
-        lappend skew_cells [$inst getName]
-    }
-}
-if {[llength $skew_cells]} {
-    set_dont_touch [get_cells $skew_cells]
-}
+keep_clock_cells *_skew* skew_cells
 
 # Repair
 # Hold into the SRAMs needs 0.1 ns more than the rest, which the macros'

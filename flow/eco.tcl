@@ -378,9 +378,11 @@ fill_and_route ECO_FILL_
 # The strip's cells now lie up to a few hundred microns from their fan-in,
 # and the multipliers of the MAC array that crossed the strip are split. We
 # repair what misses by sizing up and buffering alone, and keep the base's
-# cells in place: only new and resized cells are legalized. Sign-off's slow
-# corner reads about 0.2 ns worse than this extraction on the base, so a
-# round aims 0.35 ns beyond zero.
+# cells in place: only new and resized cells are legalized. The extraction
+# reads each corner's capacitance as sign-off does (flow/setup.tcl), and a
+# round aims 0.35 ns beyond zero: revision B's setup margin of 0.278 ns
+# (specification, Power) and 0.07 ns for what still differs between this
+# extraction and sign-off's.
 set routed_margin 0.35
 
 proc changed_cells {} {

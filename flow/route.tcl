@@ -77,10 +77,12 @@ fill_and_route
 # Repair on the extracted wires
 # The routes of repair cells added on global routes can still go round an
 # SRAM row, so we time the real wires and repair what misses, in an
-# incremental route of the nets that the repair touched. A round aims 0.15 ns
-# beyond zero, the rest of what the slow corner's capacitance adds against
-# sign-off; we make two at most.
-set routed_margin 0.15
+# incremental route of the nets that the repair touched. The extraction
+# reads each corner's capacitance as sign-off does (flow/setup.tcl), and a
+# round aims 0.3 ns beyond zero: the base's setup margin of 0.227 ns
+# (specification, Power) and 0.07 ns for what still differs between this
+# extraction and sign-off's. We make two rounds at most.
+set routed_margin 0.30
 
 proc extract_routed {} {
     extract_wires $::results/5_route.spef

@@ -123,11 +123,24 @@ proc read_stage {name} {
 # Resistance comes from the technology LEF: the extraction rules alone give
 # the kit's vias a tenth of their resistance, and long nets round the SRAM
 # rows then read up to half of their delay against sign-off.
+# The kit's rules are nominal. Sign-off times the slow corner on their
+# capacitance times 1.12 and the fast one on 0.88 of it, so each corner here
+# reads a copy of the extraction with that capacitance unit: with the nominal
+# file at both corners, the 1.2 layouts read 0.05 to 0.15 ns more setup slack
+# than sign-off found, the most on paths from the deep end of the tree.
+set wire_capacitance_factors {slow 1.12 fast 0.88}
 proc extract_wires {spef} {
     set_extraction_rules_file $::platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -lef_res
     write_spef $spef
-    read_spef $spef
+    foreach {corner factor} $::wire_capacitance_factors {
+        set copy [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $spef > $copy
+        if {[catch {exec grep -c "^\\*C_UNIT $factor PF\$" $copy} count] || $count != 1} {
+            error "extract_wires: no capacitance unit of $factor in $copy"
+        }
+        read_spef -corner $corner $copy
+    }
 }
 
 # Pins on the notch edge
