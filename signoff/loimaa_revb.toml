@@ -20,12 +20,12 @@ keep = ["ports", "logic", "clock_tree", "pin_order", "pins"]
 except = ["rx_*"]
 reason = "the received pins move to the notch's new lower edge, each at its own x and in the base's order"
 
-# Moved share: base cells moved or removed, over the base 1.2's 70,225 cells.
+# Moved share: base cells moved or removed, over the base 1.2's 71,373 cells.
 # The command counts no fill cells, so neither does this share; the ECO's
-# report gives it both ways (6.01% of every instance, 3.94% without fill).
+# report gives it both ways (6.00% of every instance, 3.78% without fill).
 [[goal]]
 figure = "moved_share"
-value = "(cells_moved + cells_removed) / 70225.0"
+value = "(cells_moved + cells_removed) / 71373.0"
 max = 0.15
 
 # Release 1.2's power target: at most 85% of release 1.1's 69.26 mW on the
