@@ -420,12 +420,20 @@ estimates. The last column now says what the 1.2 RTL and layouts showed.
        enable without the arbiter's grant opens every pending entry while
        its stream wants a read; the sample control's lead and stage
        registers load at every slot start (23% of cycles), not rarely.
-     - The stage registers' gates open only where a stage differs. The
-       savings were not recomputed from counts of gate openings; sign-off's
-       figure on the routed layout measures the whole (flops 32.7 to
-       about 17 mW).
-     - Not run: a count of each gate's open cycles. Sign-off's power and
-       ``make power-breakdown`` on the 1.2 base.
+     - The stage registers' gates open only where a stage differs. Counted
+       on the workload (26,031 cycles): the lead registers' gate opens in
+       23.2% of cycles, as the finding says; the stage gates in 0.1 to 0.2%;
+       each bulk entry's gate in 4.7% and each side entry's in 7.7 to 7.8%,
+       while a side entry's outputs toggle in about 4% of cycles, so ring
+       gates do open more often than their entries change. Over the 4,522
+       gated flops the gates are open in 10.7% of cycles, weighted by flops.
+       Sign-off's figure on the routed layout measures the whole (flops 32.7
+       to about 17 mW).
+     - ``make gate-openings`` on the 1.2 base's sign-off run: each gate's
+       share of cycles with a gated edge, from the run's recorded activity
+       (``runs/gate_openings_1.2.txt``); it fails on a run whose activity
+       lacks a gate's pin (tried). Sign-off's power and ``make
+       power-breakdown`` on the 1.2 base.
    * - RR-17
      - major
      - A mutant that only widens an enable changes power alone, and no run
