@@ -92,20 +92,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Strip: [llength $strip_cells] cells to move, [llength $strip_clock_cells] of them clock cells, [llength $strip_fill] fill cells"
-
-# The clock tree outside the strip stays as the base has it: its cells are
-# fixed while the ECO places, repairs and legalizes, and placed again at the
-# end. A locked skew buffer of the aligner moved by two rows in a repair
-# round without this.
-set fixed_clock_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [clock_driver $inst] eq ""} continue
-    if {[lsearch -exact $strip_cells $inst] < 0} {
-        $inst setPlacementStatus FIRM
-        lappend fixed_clock_cells $inst
-    }
-}
-puts "Clock: [llength $fixed_clock_cells] clock cells outside the strip fixed"
 foreach inst $strip_fill {
     odb::dbInst_destroy $inst
 }
@@ -480,10 +466,6 @@ proc repair_round {round margin} {
 for {set round 1} {$round <= 2} {incr round} {
     if {[worst_slack -max] >= $routed_margin} break
     repair_round $round $routed_margin
-}
-
-foreach inst $fixed_clock_cells {
-    $inst setPlacementStatus PLACED
 }
 
 # Pin and moved-instance report
