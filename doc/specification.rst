@@ -686,10 +686,16 @@ of 8. ``reg_clk`` has its own small tree near the south edge.
 From release 1.2 each clock gate but the correlator's keeps its placed
 spot beside its enable logic and gets a buffered tree of its own; those trees
 are built first, so that the free tree brings the clock to each gate earlier
-by the time behind it. The aligner's result gate takes its clock about
-0.5 ns later than that, through buffers before its clock pin: the results'
-onward paths have over 4 ns, and the paths into them cross the revision B
-strip, which revision B's ECO slows.
+by the time behind it. Two groups of the aligner take their clock later than
+the tree gives it, through buffers before their clock pins: the result gate
+by at least 1.0 ns and the Q operand's bits 8 to 20 by at least 0.45 ns. The
+paths into them cross the revision B strip, which revision B's ECO slows,
+and their onward paths have over 4 ns (results) and over 0.7 ns (operand).
+
+The flow's timing of routed wires reads the kit's nominal extraction rules
+with the capacitance that sign-off takes at each corner: 1.12 times nominal
+at the slow corner and 0.88 at the fast one. Its routed repair aims at
+0.30 ns of setup slack on the base and 0.35 ns on revision B.
 
 The plan gave the SRAMs a lead of 0.3 to 0.5 ns as the means to close their
 read paths. The tree and the routes give less to the correlator's banks. On
@@ -857,7 +863,5 @@ Release   Change
           functional ECO on the routed 1.0 layout.
 1.2       Power recovery at unchanged function: clock gates in front of
           register groups, each with a tree of its own; targets and plan
-          under Power. The port registers stay on the free clock. Built;
-          not released at its targets, since revision B's setup margin
-          is open.
+          under Power. The port registers stay on the free clock.
 ========  ==================================================================
