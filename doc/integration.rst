@@ -17,56 +17,51 @@ further on names release 1.1, its figures are release 1.1's.
 Release 1.2
 -----------
 
-From each level's sign-off run of release 1.2 (commit 8632cb7, record in the
-runs folder, ``release_1.2.rst``), on the workload at the typical corner:
+From each level's sign-off run in the clean ``make signoff`` of commit
+74e88f3 (record in the runs folder, ``release_1.2.rst``), on the workload
+at the typical corner:
 
 ===============  ==============  ==============
 Power (mW)       Base            Revision B
 ===============  ==============  ==============
-Total            49.44 (68.68)   49.66 (69.26)
-Internal         29.12           29.20
-Switching        20.30           20.45
+Total            49.56 (68.68)   49.67 (69.26)
+Internal         29.24           29.27
+Switching        20.30           20.38
 Leakage          0.01            0.01
-Clock            8.19            8.19
-Sequential       16.77           16.76
-Combinational    21.22           21.44
+Clock            8.31            8.30
+Sequential       16.77           16.77
+Combinational    21.21           21.33
 Macro (SRAMs)    3.27            3.27
 ===============  ==============  ==============
 
 Release 1.1's totals are in brackets. With the correlator running
-(``corr_static``, ``CTRL`` = 0x1F) the block takes 61.04 mW (base) and
-61.26 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
-51 mA a rail for each instance. The static IR drop is 0.43% (5.2 mV, base)
-and 0.56% (6.7 mV, revision B), against the limit of 3%.
+(``corr_static``, ``CTRL`` = 0x1F) the block takes 61.20 mW (base) and
+61.30 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
+51 mA a rail for each instance. The static IR drop is 0.44% (5.3 mV, base)
+and 0.50% (6.1 mV, revision B), against the limit of 3%.
 
-``clk`` latency at sign-off is 2.45 ns (base) and 2.46 ns (revision B) with
-a skew of 0.60 and 0.65 ns; the registers behind the ``clk`` ports lie within
-0.180 and 0.169 ns of the mean. 4,522 of the 6,022 flops sit behind one of 64
-clock gates, each gate with a tree of its own; the aligner's result gate
-takes its clock about 0.5 ns late on purpose (specification, Clock tree), so
-the latest register arrives well after the mean. The base's hand-off Liberty
-views (``make views``, from that sign-off run) give these insertion delays
-from the clock pins, ``min_clock_tree_path`` to ``max_clock_tree_path``,
-rising, at zero input slew:
+``clk`` latency at sign-off is 2.44 ns (base) and 2.45 ns (revision B) with
+a skew of 1.09 and 1.11 ns; the registers behind the ``clk`` ports lie within
+0.178 and 0.173 ns of the mean. 4,522 of the 6,022 flops sit behind one of 64
+clock gates, each gate with a tree of its own. The aligner's result gate
+takes its clock at least 1.0 ns late and its Q operand's bits 8 to 20 at
+least 0.45 ns late, on purpose (specification, Clock tree), so the latest
+register arrives well after the mean. The base's hand-off Liberty views
+(``make views``, from its sign-off run) give these insertion delays from the
+clock pins, ``min_clock_tree_path`` to ``max_clock_tree_path``, rising, at
+zero input slew:
 
 ======  ================  ==================
 Corner  ``clk``, base     ``reg_clk``, base
 ======  ================  ==================
-slow    1.540 to 2.913    0.343 to 0.347
-typ     0.969 to 1.849    0.225 to 0.228
-fast    0.663 to 1.263    0.160 to 0.164
+slow    1.539 to 3.394    0.344 to 0.348
+typ     0.970 to 2.147    0.225 to 0.228
+fast    0.664 to 1.465    0.161 to 0.164
 ======  ================  ==================
 
-Revision B's views, from its sign-off run with the pending row (verdict
-SIGNOFF OPEN), give:
-
-======  ================  ==================
-Corner  ``clk``, B        ``reg_clk``, B
-======  ================  ==================
-slow    1.540 to 2.960    0.343 to 0.347    
-typ     0.969 to 1.885    0.225 to 0.228    
-fast    0.663 to 1.291    0.160 to 0.164    
-======  ================  ==================
+Revision B 1.2 has no views yet: they are taken only from a layout whose
+sign-off passed or stands open, and its run failed ``frozen`` on one moved
+clock buffer (README, Status).
 
 The scan chains are stitched anew (*Test* below); a full shift takes 851
 cycles.
@@ -464,37 +459,39 @@ Inside the block the strip's cells were folded down into the band under the
 new edge, placed again from there by wire length (from release 1.2) and
 legalized with every other cell locked. Nets with a moved pin or cell were
 routed again. In release 1.2 revision B is the same ECO on the base 1.2. Its
-pin and moved-instance report gives these counts against the base's 149,989
-instances, 79,764 of them fill cells.
+pin and moved-instance report (commit 74e88f3's layout) gives these counts
+against the base's 151,147 instances, 79,774 of them fill cells.
 
 ==========================================  ==========================
 Change                                      Count
 ==========================================  ==========================
-cells moved                                 2,807 (108 registers)
-fill cells removed                          6,613
-instances added                             2,006
-moved share, every instance                 9,420 of 149,989 (6.28%)
-moved share, fill cells aside               2,807 of 70,225 (4.00%)
+cells moved                                 2,698 (108 registers)
+fill cells removed                          6,373
+instances added                             1,657
+moved share, every instance                 9,071 of 151,147 (6.00%)
+moved share, fill cells aside               2,698 of 71,373 (3.78%)
 ==========================================  ==========================
 
 Both shares are held to at most 15%.
 
-The figures below come from the release 1.2 sign-off runs (commit 8632cb7).
-Revision B misses one target there, its setup margin (release 1.0's
-+0.278 ns), which is listed as open.
+The figures below come from the release 1.2 sign-off runs of the clean
+``make signoff`` of commit 74e88f3. Revision B meets its goals there but
+fails sign-off's frozen clock tree on one skew buffer that the ECO moved by
+7.6 um, which is listed as open.
 
 ==========================  ================  ================
 Figure                      Base              Revision B
 ==========================  ================  ================
-Setup slack, slow           +0.272 ns         +0.183 ns
-Hold slack, fast            +0.133 ns         +0.119 ns
-IR drop, worst rail         0.43% (5.2 mV)    0.56% (6.7 mV)
-Power, workload at typical  49.4 mW           49.7 mW
-Clock slew, typical         57 ps             55 ps
+Setup slack, slow           +0.378 ns         +0.392 ns
+Hold slack, fast            +0.146 ns         +0.143 ns
+IR drop, worst rail         0.44% (5.3 mV)    0.50% (6.1 mV)
+Power, workload at typical  49.6 mW           49.7 mW
+Clock slew, typical         99 ps             65 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing
-above. Revision B's views come from ``make views-loimaa_revb``, and ``make
+above. Revision B's views come from ``make views-loimaa_revb`` once its
+sign-off passes or stands open (not yet for 1.2), and ``make
 pin-table-loimaa_revb`` writes its pin table from the same DEF.
 
 .. include:: pins_loimaa_revb.rst
@@ -502,8 +499,9 @@ pin-table-loimaa_revb`` writes its pin table from the same DEF.
 Open items
 ----------
 
-The sign-off command's pending list is empty. For integration the following
-is still open or untried:
+The sign-off command's pending list holds one row: revision B 1.2's clock
+tree, where the ECO moved one skew buffer (README, Status). For integration
+the following is still open or untried:
 
 * Release 1.1's ``make signoff`` gave both levels a PASS verdict and built
   and checked their views (``make check-views``). The clock report table

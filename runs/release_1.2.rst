@@ -219,66 +219,107 @@ before the next; runs are named by their output folder.
    placement again by wire length in the ECO, and in the base the aligner's
    result gate takes its clock 0.51 ns late through five buffers, since the
    results' onward paths have over 4 ns: revision B then came to +0.25 ns
-   at the router's estimate.
+   at the router's estimate and +0.183 ns at sign-off (commit 8632cb7).
+#. Revision B's margin, closed after that commit (commit 13966c5). The paths
+   were read on both levels of 8632cb7 with sign-off's slow parasitics:
+   every endpoint under +0.3 ns on revision B was in the aligner's Q
+   channel, from the held fraction, the multiplier and the operand's lower
+   bits into the operand's upper bits and the results, which had lost 0.17
+   to 0.4 ns against the base where their cone had crossed the strip. The
+   same paths' onward slack was over 0.7 ns (operand's upper bits) and over
+   4 ns (results). In ``build/s1`` to ``build/s4``, each laid out from the
+   placement to revision B and judged by sign-off's timing alone
+   (``--only timing``, about nine minutes a level):
+
+   ===========================================  ==============  ==============
+   Run                                          Base setup      Rev. B setup
+   ===========================================  ==============  ==============
+   ``s1``: results 0.65 ns late, Q operand      +0.204          +0.202
+   bits 13 to 20 0.25 ns late
+   ``s2``: as ``s1``, and the router's          +0.332          +0.226
+   extraction at sign-off's corner
+   capacitance, routed repair to 0.30 ns
+   ``s3``: results 0.85 ns late, Q operand      +0.388          +0.314
+   bits 8 to 20 0.45 ns late
+   ``s4``: results 1.0 ns late (kept)           +0.378          +0.392
+   ===========================================  ==============  ==============
+
+   ``s1`` cured the aligner but lost 0.15 to 0.2 ns on the delay line SRAM's
+   address and in the FFT engine, paths that the router's extraction read
+   that much better than sign-off: its rules are nominal, and sign-off reads
+   the slow corner with 1.12 times their capacitance and the fast one with
+   0.88 (its note on the rules file). With each corner read that way in the
+   flow (``s2``), the router's figures came within +0.03 ns of sign-off's on
+   both levels, and the routed repair of the base and the ECO aimed at
+   margins that sign-off then found. The held fraction's paths were then
+   the last on revision B; more skew on the same registers (``s3``, ``s4``)
+   closed it. A timing exception on the held fraction's paths (the
+   correction term is not selected when the operand loads, and the results
+   load three cycles after it) was timed in a trial (revision B +0.246 ns
+   with the skew of ``s2``) and not taken: it would need a proof, and skew
+   alone closed the margin.
+#. The clean ``make signoff`` of commit 74e88f3 (below) found revision B's
+   clock tree changed in one cell: the ECO's repair had moved the skew
+   buffer ``u_farrow.q_high_2_skew16547`` by 7.6 um (two rows). Fixing every
+   clock cell outside the strip for the whole ECO (commit 207ab1c,
+   ``build/s5_revb``) kept the tree (``frozen`` passed, setup +0.396 ns) but
+   the full sign-off of that layout failed ``grid`` (948 and 907 fill pins
+   cut off from VDD and VSS), ``ir`` and ``drc`` (Metal1 and well spacing
+   where fill was laid over the fixed cells). It was taken back (commit
+   78ae8fb). Fixing them only around repair and legalization, and placing
+   them again before fill, was not run.
 
 Sign-off of release 1.2
 -----------------------
 
-``signoff run signoff/NAME.toml --record`` on the working checkout at commit
-8632cb7, four threads each, both levels side by side, wrote
-``runs/signoff.csv``. ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
-clone of the same commit (167 minutes at six threads) rebuilt release 1.0
-(0153ce6c9d47) and release 1.1 (332abd876d3b, 323a291b94af) to their
-hashes, built both 1.2 levels to the same final DEFs (SHA-256 2d88e08ce0ad
-base, f26774388cb7 revision B) and recorded the same figures, file for file.
-Its verdicts: SIGNOFF PASS for the base (29 passed; ``lock`` not applicable
-in a clone), SIGNOFF FAIL for revision B on its setup goal alone. Of the 14
-own checks, 12 passed: releases 1.0 and 1.1, ``equivalence-1.1``, the base's
-floorplan check, the clock reports, scan shift on both levels (8 chains,
-longest 850 flops, 1,964 cycles) and the broken chain failing as it should,
-the four-state check, the cell count (59,048 without synthesis buffers,
-+17% on the planned 50,600) and ``equivalence-revb``. Two failed:
-``check-floorplan-revb`` (utilization of revision B's final DEF 64.6%,
-above the check's 52.5 to 63.0%: the gates' trees, hold buffers and repair
-took the cell area from 968,269 to 1,005,521 um2) and ``check-views``
-(revision B's views are taken only from a layout whose sign-off passed or
-stands open). ``signoff lock`` in the working checkout: LOCK PASS.
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 74e88f3
+(165 minutes at six threads) rebuilt release 1.0 (0153ce6c9d47) and release
+1.1 (332abd876d3b, 323a291b94af) to their hashes, built the base (final DEF
+SHA-256 f11be41bf5f3) and revision B (603f61e0b1e4), and wrote
+``runs/signoff.csv``. Its verdicts (``release_1.2_signoff.txt``):
 
-The verdict lines of both runs are in ``release_1.2_signoff.txt``.
+* ``loimaa``: SIGNOFF PASS, 29 passed (``lock`` not applicable in a clone),
+  every goal met. ``signoff run signoff/NAME.toml --record`` on the working
+  checkout, on the same final DEF, gave SIGNOFF PASS with 30 passed and the
+  same figures; ``signoff run signoff/loimaa.toml --release`` then gave
+  SIGNOFF PASS (31 passed).
+* ``loimaa_revb``: SIGNOFF FAIL, 28 passed, failed ``frozen`` alone on its
+  clock tree (one moved skew buffer, see Layout attempts). Every goal is
+  met. The item is on the pending list; no run of revision B with the row
+  was made, so neither its OPEN verdict nor its views were produced.
 
-* ``loimaa``: SIGNOFF PASS, 30 checks passed, every goal met.
-* ``loimaa_revb``: every check passed but ``goals``, where setup is
-  +0.183 ns against release 1.0's +0.278 ns (SIGNOFF FAIL on that item
-  alone). The item is now on the pending list (``signoff/pending``) with its
-  best figure and what limits it; these runs were made before the row was
-  added. Run again with the row in the working checkout (six threads),
-  revision B gave SIGNOFF OPEN: 30 passed, ``goals`` open, ``lock`` and
-  ``record`` passing. ``make views`` then built its views and ``make
-  check-views`` passed on both levels. Release 1.2 is therefore not released at its targets, and release
-  1.1 stays the signed-off release.
+Of the 14 own checks, 12 passed: releases 1.0 and 1.1, ``equivalence-1.1``,
+the base's floorplan check, the clock reports, scan shift on both levels (8
+chains, longest 850 flops, 1,964 cycles) and the broken chain failing as it
+should, the four-state check, the cell count (59,048 without synthesis
+buffers, +17% on the planned 50,600) and ``equivalence-revb``. Two failed:
+``check-floorplan-revb`` (utilization of revision B's final DEF 64.8%, above
+the check's 52.5 to 63.0%) and ``check-views`` (revision B's views are taken
+only from a layout whose sign-off passed or stands open; the base's views
+passed). ``signoff lock`` in the working checkout: LOCK PASS.
 
 ====================================  ==================  ==================  ==================
 Figure                                1.1 base / B        1.2 base            1.2 revision B
 ====================================  ==================  ==================  ==================
-Power, workload (goal 58.37 / 58.86)  68.68 / 69.26 mW    49.44 mW (-28.0%)   49.66 mW (-28.3%)
-Correlator running (``corr_static``)  79.15 / 79.74 mW    61.04 mW            61.26 mW
-Setup, slow (goal +0.227 / +0.278)    +0.2265 / +0.3069   +0.2720             +0.1827 (missed)
-Hold, fast (goal +0.108 / +0.104)     +0.1088 / +0.1096   +0.1334             +0.1187
-Static IR drop                        1.00% / 0.87%       0.43%               0.56%
-Clock latency, skew (sign-off)        2.02, 0.46 ns       2.45, 0.60 ns       2.46, 0.65 ns
-Port skew                             0.297 / 0.299 ns    0.180 ns            0.169 ns
+Power, workload (goal 58.37 / 58.86)  68.68 / 69.26 mW    49.56 mW (-27.8%)   49.67 mW (-28.3%)
+Correlator running (``corr_static``)  79.15 / 79.74 mW    61.20 mW            61.30 mW
+Setup, slow (goal +0.227 / +0.278)    +0.2265 / +0.3069   +0.3785             +0.3922
+Hold, fast (goal +0.108 / +0.104)     +0.1088 / +0.1096   +0.1465             +0.1431
+Static IR drop                        1.00% / 0.87%       0.44%               0.50%
+Clock latency, skew (sign-off)        2.02, 0.46 ns       2.44, 1.09 ns       2.45, 1.11 ns
+Port skew                             0.297 / 0.299 ns    0.178 ns            0.173 ns
 Synthesized cells (ceiling 64,000)    59,847              60,860              60,860
-Cell area                             964,622 um2         1,002,311 um2       1,005,521 um2
-Wire length                           3,668,383 um        3,598,123 um        3,553,244 um
-Moved share (at most 15%)                                                     4.00% (6.28% with fill)
+Cell area                             964,622 um2         1,010,603 um2       1,011,635 um2
+Wire length                           3,668,383 um        3,603,275 um        3,554,220 um
+Moved share (at most 15%)                                                     3.78% (6.00% with fill)
 ====================================  ==================  ==================  ==================
 
-The correlator's running power is 23% lower than in 1.1: the gated units
-save while it runs as well, and its own gate and tree are as before.
-``frozen`` passes on the base against release 1.1's final DEF (ports, pins,
-pin order, outline) and on revision B against the base 1.2 (ports, logic,
-clock tree, pin order, pins but ``rx_*``). ``equiv`` and ``rtl`` pass on
-both. Mutants: 27 of 30 (90%) and 17 of 20 in control logic (85%).
+The clock skew includes the aligner's skew on purpose (specification, Clock
+tree); sign-off's ``clocks`` check passes on both levels. The correlator's
+running power is 23% lower than in 1.1. ``frozen`` passes on the base
+against release 1.1's final DEF (ports, pins, pin order, outline). ``equiv``
+and ``rtl`` pass on both. Mutants: 27 of 30 (90%) and 17 of 20 in control
+logic (85%), with the draw and survivors listed under Function unchanged.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -289,55 +330,83 @@ base:
 ===============  ========  ========  ========
 Group            1.1 (mW)  1.2 (mW)  Change
 ===============  ========  ========  ========
-Internal         45.242    29.120    -16.12
-Switching        23.421    20.305    -3.12
+Internal         45.242    29.243    -16.00
+Switching        23.421    20.302    -3.12
 Leakage          0.013     0.014     0.00
-Clock            11.055    8.185     -2.87
-Sequential       32.721    16.766    -15.96
-Combinational    21.628    21.218    -0.41
+Clock            11.055    8.307     -2.75
+Sequential       32.721    16.771    -15.95
+Combinational    21.628    21.211    -0.42
 Macro            3.272     3.270     0.00
-Total            68.676    49.440    -19.24
+Total            68.676    49.560    -19.12
 ===============  ========  ========  ========
 
 ====================  ========  ========  ========
 Unit                  1.1 (mW)  1.2 (mW)  Change
 ====================  ========  ========  ========
-MAC array             18.442    17.485    -0.96
-delay line            13.194    8.674     -4.52
-clock tree            11.053    7.964     -3.09
-tap weights           6.671     5.147     -1.52
-aligner               5.094     4.507     -0.59
-canceller datapath    6.056     3.811     -2.25
-sample control        4.660     0.764     -3.90
+MAC array             18.442    17.451    -0.99
+delay line            13.194    8.696     -4.50
+clock tree            11.053    8.087     -2.97
+tap weights           6.671     5.177     -1.49
+aligner               5.094     4.445     -0.65
+canceller datapath    6.056     3.853     -2.20
+sample control        4.660     0.762     -3.90
 delay tracker         1.642     0.233     -1.41
-register file         0.915     0.021     -0.89
+register file         0.915     0.022     -0.89
 register port         0.536     0.537     0.00
-correlator banks      0.227     0.171     -0.06
+correlator banks      0.227     0.173     -0.05
 ====================  ========  ========  ========
 
 ==============  ========  ========  ========
 Kind            1.1 (mW)  1.2 (mW)  Change
 ==============  ========  ========  ========
-Flops           32.721    16.766    -15.96
-Other logic     13.643    13.507    -0.14
-Clock buffers   11.053    7.964     -3.09
-Multipliers     7.984     7.711     -0.27
+Flops           32.721    16.771    -15.95
+Other logic     13.643    13.591    -0.05
+Clock buffers   11.053    8.087     -2.97
+Multipliers     7.984     7.620     -0.36
 SRAMs           3.272     3.270     0.00
 Clock gates     0.002     0.221     +0.22
 ==============  ========  ========  ========
 
 Each fix with its measured saving, against the plan's estimate (specification,
 Power): the gates on register groups, 16.0 mW in the flops less 0.2 mW in
-the gates' own pins (planned about 18 less 2); the gated trees, 3.1 mW in
+the gates' own pins (planned about 18 less 2); the gated trees, 3.0 mW in
 clock buffers (planned about 3, by gate copies); the power recovery after
 repair was not needed and not made. The MAC array, the SRAMs and the hold
 buffers were left as planned.
 
 
+Gate openings
+~~~~~~~~~~~~~
+
+``make gate-openings`` on the base's sign-off run (``scripts/gate_openings``
+reads the run's recorded activity and the routed netlist), in full in
+``gate_openings_1.2.txt``: the share of the workload's 26,031 cycles in
+which each gate passed an edge.
+
+=========================================  ============  =========  =====
+Gates                                      Open          Flops      Count
+=========================================  ============  =========  =====
+Delay line, bulk entries                   4.7% each     32         10
+Delay line, side entries                   7.7 to 7.8%   32         24
+Delay line, shift register / even sample   23.2 / 11.7%  128 / 32   2
+Canceller queue, aligner's multiplier      46.2%         66 / 24    2
+Canceller window, histories, output,       23.2%         14 to 384  10
+weights; aligner's held values, results;
+sample control's lead
+Delay tracker, shift and sums              4.8 / 6.2%    291        2
+Sample control's stages, writes, rounding  0.1 to 0.8%   15 to 111  10
+and programmed values
+Register file, map, read data, status      0.1 to 0.2%   155        3
+Correlator (stopped on the workload)       0.0%          761        1
+=========================================  ============  =========  =====
+
+Weighted by their flops, the gates are open in 10.7% of cycles. The ring
+entries' gates open about twice as often as their outputs change (design
+review RR-16): the enable opens a pending entry while its stream wants a
+read, not only when it loads. A narrower enable was not tried.
+
 Not done
 --------
 
-* A count of each gate's open cycles on the workload (design review RR-16):
-  the savings were measured as a whole by sign-off's figure.
 * Power recovery after setup repair (plan item 3): the target was met
   without it.
