@@ -264,10 +264,12 @@ before the next; runs are named by their output folder.
    clock cell outside the strip for the whole ECO (commit 207ab1c,
    ``build/s5_revb``) kept the tree (``frozen`` passed, setup +0.396 ns) but
    the full sign-off of that layout failed ``grid`` (948 and 907 fill pins
-   cut off from VDD and VSS), ``ir`` and ``drc`` (Metal1 and well spacing
-   where fill was laid over the fixed cells). It was taken back (commit
-   78ae8fb). Fixing them only around repair and legalization, and placing
-   them again before fill, was not run.
+   cut off from VDD and VSS, all of them fill cells of the second repair
+   round), ``ir`` and ``drc`` (Metal1 and well spacing). It was taken back
+   (commit 78ae8fb). The same fix with the clock cells placed again around
+   each fill step (``build/s6_revb``, script not committed) gave the same
+   ``grid`` failure, pin for pin, in ``signoff run ... --only frozen,grid``;
+   its cause was not found, and no other fix was run.
 
 Sign-off of release 1.2
 -----------------------

@@ -97,10 +97,11 @@ Open or weak:
   cell: the ECO's repair moved the aligner's skew buffer
   `u_farrow.q_high_2_skew16547` by 7.6 um, while the clock tree must stay as
   the base has it. The row stands in `signoff/pending`. Fixing every clock
-  cell outside the strip for the whole ECO kept the tree (frozen passed) but
-  let the fill step cover the fixed cells: sign-off's grid, ir and drc then
-  failed, so that change was taken back. Fixing them only around the repair
-  and legalization, not around fill, was not run yet. No revision B views
+  cell outside the strip for the whole ECO kept the tree (frozen passed), but
+  948 and 907 pins of the second repair round's fill cells were then cut off
+  from VDD and VSS, and sign-off's grid, ir and drc failed; that change was
+  taken back. Fixing them only outside the fill steps gave the same grid
+  failure (`--only frozen,grid`); its cause was not found. No revision B views
   are built, since they are taken only from a run that passed or stands
   open, and no revision B run with the pending row was made.
 - Revision B's setup margin, missed at +0.183 ns in the first 1.2 layout
