@@ -37,11 +37,11 @@ checks). Revision B meets its power and margin goals (49.67 mW against
 one: sign-off's `frozen` finds one of the aligner's clock skew buffers moved
 by two rows in the ECO (SIGNOFF FAIL in that run). That item stands on the
 pending list; with it revision B's verdict should read SIGNOFF OPEN, but
-that run was not made. Release 1.1 (commit 44ac738) stays the released one. Of the project's 14 own checks 12 passed in
-that run; `check-floorplan-revb` and `check-views` failed (see Status).
-After 74e88f3 the flow, constraints, RTL and sign-off configurations are
-unchanged (a change to the ECO was made and taken back); later commits add
-the pending row, records and documents.
+that run was not made. Release 1.1 (commit 44ac738) stays the released one.
+Of the project's 14 own checks 12 passed in that run; `check-floorplan-revb`
+and `check-views` failed (see Status). After 74e88f3 the flow, constraints,
+RTL and sign-off configurations are unchanged (a change to the ECO was made
+and taken back); later commits add the pending row, records and documents.
 
 ## Targets and results
 
