@@ -435,14 +435,34 @@ proc size_up_slow_drivers {nets margin} {
     return $sized
 }
 
+# The clock tree's cells, fixed (FIRM) and returned; the strip held none.
+proc fix_clock_cells {} {
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [clock_driver $inst] ne ""} {
+            $inst setPlacementStatus FIRM
+            lappend fixed $inst
+        }
+    }
+    puts "Clock cells fixed during the repair: [llength $fixed]"
+    return $fixed
+}
+
 proc repair_round {round margin} {
     set before [changed_cells]
     remove_fill
     global_route -start_incremental
     puts "Routed repair, round $round: [size_up_slow_drivers [dict values $::touched] $margin] drivers sized up or buffered"
+    # The repair legalizes the cells that it sizes up, and moved a neighbour
+    # that belongs to the clock tree (one of the aligner's skew buffers, by
+    # two rows): the tree's cells are fixed while it runs.
+    set clock_cells [fix_clock_cells]
     repair_design
     repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_size_down -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -sequence sizeup,buffer
     repair_timing -hold -hold_margin 0.03
+    foreach inst $clock_cells {
+        $inst setPlacementStatus PLACED
+    }
     set fresh [dict create]
     dict for {name inst} [changed_cells] {
         if {![dict exists $before $name]} {

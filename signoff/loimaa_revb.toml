@@ -22,7 +22,7 @@ reason = "the received pins move to the notch's new lower edge, each at its own 
 
 # Moved share: base cells moved or removed, over the base 1.2's 71,373 cells.
 # The command counts no fill cells, so neither does this share; the ECO's
-# report gives it both ways (6.00% of every instance, 3.78% without fill).
+# report gives it both ways (6.61% of every instance, 3.95% without fill).
 [[goal]]
 figure = "moved_share"
 value = "(cells_moved + cells_removed) / 71373.0"
