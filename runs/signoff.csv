@@ -18,17 +18,17 @@ loimaa,wire_length_um,3.60327e+06
 loimaa_revb,bench_cycles,26031
 loimaa_revb,bench_latency_cycles,3
 loimaa_revb,bench_output_interval_cycles,4
-loimaa_revb,cell_area_um2,1.01164e+06
+loimaa_revb,cell_area_um2,1.01442e+06
 loimaa_revb,core_area_um2,2.70608e+06
 loimaa_revb,die_area_um2,2.7848e+06
 loimaa_revb,excepted_endpoints,12336
 loimaa_revb,exceptions,10
-loimaa_revb,hold_slack_ns,0.143054
+loimaa_revb,hold_slack_ns,0.143513
 loimaa_revb,max_delays_ns,27.299
-loimaa_revb,moved_share,0.0378014
+loimaa_revb,moved_share,0.0395107
 loimaa_revb,period_ns,7.299
-loimaa_revb,power_mw,49.6679
-loimaa_revb,setup_slack_ns,0.392232
+loimaa_revb,power_mw,49.8549
+loimaa_revb,setup_slack_ns,0.403993
 loimaa_revb,synth_cells,60860
 loimaa_revb,timed_endpoints,36998
-loimaa_revb,wire_length_um,3.55422e+06
+loimaa_revb,wire_length_um,3.55663e+06
