@@ -321,8 +321,11 @@ has been done; the rows name the runs of the 1.2 RTL and layouts
      - A pending row gives SIGNOFF OPEN, not PASS, and ``--release`` allows
        nothing open.
      - The README claims no release run for 1.2 until both levels pass;
-       release 1.1 stays the signed-off release.
-     - The README's Status and Releases sections.
+       until then release 1.1 stays the signed-off release.
+     - The README's Status and Releases sections. The clean ``make
+       signoff`` of commit a50c39d gave SIGNOFF PASS on both levels with
+       the pending list empty, and only then were the release runs on its
+       layouts claimed (``runs/release_1.2.rst``).
    * - RR-8
      - major
      - Release 1.1's final DEFs had no recorded SHA-256, so nothing showed

@@ -18,25 +18,25 @@ Release 1.2
 -----------
 
 From each level's sign-off run in the clean ``make signoff`` of commit
-74e88f3 (record in the runs folder, ``release_1.2.rst``), on the workload
+a50c39d (record in the runs folder, ``release_1.2.rst``), on the workload
 at the typical corner:
 
 ===============  ==============  ==============
 Power (mW)       Base            Revision B
 ===============  ==============  ==============
-Total            49.56 (68.68)   49.67 (69.26)
-Internal         29.24           29.27
-Switching        20.30           20.38
+Total            49.56 (68.68)   49.85 (69.26)
+Internal         29.24           29.36
+Switching        20.30           20.48
 Leakage          0.01            0.01
-Clock            8.31            8.30
-Sequential       16.77           16.77
-Combinational    21.21           21.33
+Clock            8.31            8.31
+Sequential       16.77           16.79
+Combinational    21.21           21.49
 Macro (SRAMs)    3.27            3.27
 ===============  ==============  ==============
 
 Release 1.1's totals are in brackets. With the correlator running
 (``corr_static``, ``CTRL`` = 0x1F) the block takes 61.20 mW (base) and
-61.30 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
+61.50 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
 51 mA a rail for each instance. The static IR drop is 0.44% (5.3 mV, base)
 and 0.50% (6.1 mV, revision B), against the limit of 3%.
 
@@ -46,22 +46,24 @@ a skew of 1.09 and 1.11 ns; the registers behind the ``clk`` ports lie within
 clock gates, each gate with a tree of its own. The aligner's result gate
 takes its clock at least 1.0 ns late and its Q operand's bits 8 to 20 at
 least 0.45 ns late, on purpose (specification, Clock tree), so the latest
-register arrives well after the mean. The base's hand-off Liberty views
-(``make views``, from its sign-off run) give these insertion delays from the
-clock pins, ``min_clock_tree_path`` to ``max_clock_tree_path``, rising, at
-zero input slew:
+register arrives well after the mean. The hand-off Liberty views of both
+levels (``make views``, from each level's sign-off run in the clean ``make
+signoff`` of commit a50c39d, ``make check-views`` passing on both) give
+these insertion delays from the clock pins, ``min_clock_tree_path`` to
+``max_clock_tree_path``, rising, at zero input slew (ns):
 
-======  ================  ==================
-Corner  ``clk``, base     ``reg_clk``, base
-======  ================  ==================
-slow    1.539 to 3.394    0.344 to 0.348
-typ     0.970 to 2.147    0.225 to 0.228
-fast    0.664 to 1.465    0.161 to 0.164
-======  ================  ==================
+======  ================  ================  ==================
+Corner  ``clk``, base     ``clk``, rev. B   ``reg_clk``, both
+======  ================  ================  ==================
+slow    1.539 to 3.394    1.539 to 3.415    0.344 to 0.348
+typ     0.970 to 2.147    0.970 to 2.161    0.225 to 0.228
+fast    0.664 to 1.465    0.664 to 1.474    0.161 to 0.164
+======  ================  ================  ==================
 
-Revision B 1.2 has no views yet: they are taken only from a layout whose
-sign-off passed or stands open, and its run failed ``frozen`` on one moved
-clock buffer (README, Status).
+Revision B's latest ``clk`` arrival is 9 to 21 ps later than the base's,
+although the tree's cells are the base's in the base's places (sign-off's
+frozen check); the ECO reroutes nets and sizes cells beside the tree, and
+the difference was not traced further.
 
 The scan chains are stitched anew (*Test* below); a full shift takes 851
 cycles.
@@ -459,39 +461,39 @@ Inside the block the strip's cells were folded down into the band under the
 new edge, placed again from there by wire length (from release 1.2) and
 legalized with every other cell locked. Nets with a moved pin or cell were
 routed again. In release 1.2 revision B is the same ECO on the base 1.2. Its
-pin and moved-instance report (commit 74e88f3's layout) gives these counts
+pin and moved-instance report (commit a50c39d's layout) gives these counts
 against the base's 151,147 instances, 79,774 of them fill cells.
 
 ==========================================  ==========================
 Change                                      Count
 ==========================================  ==========================
-cells moved                                 2,698 (108 registers)
-fill cells removed                          6,373
-instances added                             1,657
-moved share, every instance                 9,071 of 151,147 (6.00%)
-moved share, fill cells aside               2,698 of 71,373 (3.78%)
+cells moved                                 2,820 (111 registers)
+fill cells removed                          7,177
+instances added                             2,622
+moved share, every instance                 9,997 of 151,147 (6.61%)
+moved share, fill cells aside               2,820 of 71,373 (3.95%)
 ==========================================  ==========================
 
 Both shares are held to at most 15%.
 
 The figures below come from the release 1.2 sign-off runs of the clean
-``make signoff`` of commit 74e88f3. Revision B meets its goals there but
-fails sign-off's frozen clock tree on one skew buffer that the ECO moved by
-7.6 um, which is listed as open.
+``make signoff`` of commit a50c39d, where both levels passed. The ECO keeps
+the base's clock tree cell for cell and place for place (sign-off's frozen
+check).
 
 ==========================  ================  ================
 Figure                      Base              Revision B
 ==========================  ================  ================
-Setup slack, slow           +0.378 ns         +0.392 ns
-Hold slack, fast            +0.146 ns         +0.143 ns
+Setup slack, slow           +0.378 ns         +0.404 ns
+Hold slack, fast            +0.146 ns         +0.144 ns
 IR drop, worst rail         0.44% (5.3 mV)    0.50% (6.1 mV)
-Power, workload at typical  49.6 mW           49.7 mW
+Power, workload at typical  49.6 mW           49.9 mW
 Clock slew, typical         99 ps             65 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing
-above. Revision B's views come from ``make views-loimaa_revb`` once its
-sign-off passes or stands open (not yet for 1.2), and ``make
+above. Revision B's views come from ``make views-loimaa_revb``, built
+and checked in the clean run of a50c39d, and ``make
 pin-table-loimaa_revb`` writes its pin table from the same DEF.
 
 .. include:: pins_loimaa_revb.rst
@@ -499,9 +501,8 @@ pin-table-loimaa_revb`` writes its pin table from the same DEF.
 Open items
 ----------
 
-The sign-off command's pending list holds one row: revision B 1.2's clock
-tree, where the ECO moved one skew buffer (README, Status). For integration
-the following is still open or untried:
+The sign-off command's pending list is empty. For integration the
+following is still open or untried:
 
 * Release 1.1's ``make signoff`` gave both levels a PASS verdict and built
   and checked their views (``make check-views``). The clock report table

@@ -39,14 +39,22 @@ release 1.1, B        sign-off   +0.307    0.0       +0.110     0         0     
 1.2 B, 74e88f3        sign-off   +0.392    0.0       +0.143     0         0         1.012       release_1.2.rst
 1.2 B, clock fixed    sign-off   +0.396    0.0       +0.144     0         fail      1.015       release_1.2.rst
 1.2 corr_static (2)   power                                                                     release_1.2.rst
+1.2 B, repair fixed   timing     +0.404              +0.144                                     release_1.2.rst
+1.2 base, a50c39d     sign-off   +0.378    0.0       +0.146     0         0         1.011       release_1.2.rst
+1.2 B, a50c39d        sign-off   +0.404    0.0       +0.144     0         0         1.014       release_1.2.rst
+1.2 corr_static (3)   power                                                                     release_1.2.rst
 ====================  =========  ========  ========  =========  ========  ========  ==========  ===================
 
 The ``corr_static`` rows are power runs of the correlator running (``CTRL`` =
 0x1F): 79.15 / 79.74 mW on 1.1's base / revision B, 61.04 / 61.26 mW on
-1.2's first layouts (8632cb7), 61.20 / 61.30 mW on those of 74e88f3. The
+1.2's first layouts (8632cb7), 61.20 / 61.30 mW on those of 74e88f3, and
+61.20 / 61.50 mW on those of a50c39d (the base's layout is the same). The
 revision B rows of 74e88f3 fail only ``frozen`` (one moved clock buffer);
 "B, clock fixed" is the layout of commit 207ab1c, whose ``grid``, ``ir`` and
-``drc`` failed (948 fill pins cut off from VDD), taken back.
+``drc`` failed (948 fill pins cut off from VDD), taken back. "B, repair
+fixed" is ``signoff run ... --only frozen,grid,timing`` on the layout of
+a50c39d's ECO, which fixes the clock cells during the routed repair alone;
+the a50c39d rows are its clean ``make signoff``, both SIGNOFF PASS.
 
 Revision B checks
 -----------------

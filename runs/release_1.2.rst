@@ -258,7 +258,7 @@ before the next; runs are named by their output folder.
    load three cycles after it) was timed in a trial (revision B +0.246 ns
    with the skew of ``s2``) and not taken: it would need a proof, and skew
    alone closed the margin.
-#. The clean ``make signoff`` of commit 74e88f3 (below) found revision B's
+#. The clean ``make signoff`` of commit 74e88f3 found revision B's
    clock tree changed in one cell: the ECO's repair had moved the skew
    buffer ``u_farrow.q_high_2_skew16547`` by 7.6 um (two rows). Fixing every
    clock cell outside the strip for the whole ECO (commit 207ab1c,
@@ -269,57 +269,79 @@ before the next; runs are named by their output folder.
    (commit 78ae8fb). The same fix with the clock cells placed again around
    each fill step (``build/s6_revb``, script not committed) gave the same
    ``grid`` failure, pin for pin, in ``signoff run ... --only frozen,grid``;
-   its cause was not found, and no other fix was run.
+   its cause was not found then.
+#. The moving step and the fill failure, found with commit a50c39d. A copy
+   of the ECO script that printed the skew buffer's place after every
+   placement, repair and routing command (``/tmp``, not committed) showed
+   it moved in the routed repair's ``repair_timing -setup``, which sized 196
+   cells up and legalized them itself; the ``detailed_placement`` after it
+   moved nothing. In the layout of ``build/s6_revb`` the rows ran on under
+   the SRAMs' halos (``ROW_1`` from x = 10.08 to 2349.6 um, where the base's
+   rows end at the halo), and the failing fill cells lay there, beside the
+   SRAMs, where the grid has no rails: the clock cells had been fixed before
+   the ECO cut its new rows around the macros. That the fixed cells stopped
+   the cut is read from this layout, not tested on its own. Kept: the clock
+   cells are fixed (FIRM) only while ``repair_design`` and ``repair_timing``
+   run, in each repair round, and placed again after them (``flow/eco.tcl``,
+   ``fix_clock_cells``). The repair then sized 756 cells and added 118
+   buffers (1,007 new or resized cells, against 224), and sign-off
+   ``--only frozen,grid,timing`` on the layout (``build/r1_revb``) passed
+   ``grid`` and ``frozen``'s clock tree, with setup +0.404 ns and hold
+   +0.1435 ns. The pending row left the list.
 
 Sign-off of release 1.2
 -----------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 74e88f3
-(165 minutes at six threads) rebuilt release 1.0 (0153ce6c9d47) and release
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit a50c39d
+(155 minutes at six threads) rebuilt release 1.0 (0153ce6c9d47) and release
 1.1 (332abd876d3b, 323a291b94af) to their hashes, built the base (final DEF
-SHA-256 f11be41bf5f3) and revision B (603f61e0b1e4), and wrote
-``runs/signoff.csv``. Its verdicts (``release_1.2_signoff.txt``):
+SHA-256 f11be41bf5f3, the same as in the clean run of 74e88f3) and revision
+B (37b8fd5d0782), and wrote ``runs/signoff.csv``. Its verdicts
+(``release_1.2_signoff.txt``, written by ``scripts/verdict_lines`` from the logs):
 
 * ``loimaa``: SIGNOFF PASS, 29 passed (``lock`` not applicable in a clone),
-  every goal met. ``signoff run signoff/NAME.toml --record`` on the working
-  checkout, on the same final DEF, gave SIGNOFF PASS with 30 passed and the
-  same figures; ``signoff run signoff/loimaa.toml --release`` then gave
-  SIGNOFF PASS (31 passed).
-* ``loimaa_revb``: SIGNOFF FAIL, 28 passed, failed ``frozen`` alone on its
-  clock tree (one moved skew buffer, see Layout attempts). Every goal is
-  met. The item is on the pending list; no run of revision B with the row
-  was made, so neither its OPEN verdict nor its views were produced.
+  every goal met. ``signoff run signoff/loimaa.toml --release`` on the
+  working checkout, on the same final DEF, gave SIGNOFF PASS (31 passed).
+* ``loimaa_revb``: SIGNOFF PASS, 29 passed, every goal met; ``frozen``
+  passes on all six items, the clock tree included. ``signoff run
+  signoff/loimaa_revb.toml --release`` on the working checkout, on the same
+  final DEF, gave SIGNOFF PASS (31 passed). A first release run on that layout, made before
+  the clean run had recorded its figures, failed ``record`` alone
+  (``moved_share`` 0.0395 against 1.2's earlier 0.0378).
 
-Of the 14 own checks, 12 passed: releases 1.0 and 1.1, ``equivalence-1.1``,
-the base's floorplan check, the clock reports, scan shift on both levels (8
-chains, longest 850 flops, 1,964 cycles) and the broken chain failing as it
-should, the four-state check, the cell count (59,048 without synthesis
-buffers, +17% on the planned 50,600) and ``equivalence-revb``. Two failed:
-``check-floorplan-revb`` (utilization of revision B's final DEF 64.8%, above
-the check's 52.5 to 63.0%) and ``check-views`` (revision B's views are taken
-only from a layout whose sign-off passed or stands open; the base's views
-passed). ``signoff lock`` in the working checkout: LOCK PASS.
+The pending list is empty. Of the 14 own checks, 13 passed: releases 1.0
+and 1.1, ``equivalence-1.1``, the base's floorplan check, the clock reports,
+scan shift on both levels and the broken chain failing as it should, the
+four-state check, the cell count, ``equivalence-revb`` and ``check-views``.
+One failed: ``check-floorplan-revb`` (utilization of revision B's final
+DEF 65.0%, above the check's 52.5 to 63.0%), a listed miss. ``signoff lock`` in the working checkout: LOCK PASS.
+
+The clean run of commit 74e88f3, the build before, gave the same base and
+SIGNOFF FAIL for revision B on ``frozen``'s clock tree alone (one moved skew
+buffer), with 49.67 mW, setup +0.3922 ns and hold +0.1431 ns.
 
 ====================================  ==================  ==================  ==================
 Figure                                1.1 base / B        1.2 base            1.2 revision B
 ====================================  ==================  ==================  ==================
-Power, workload (goal 58.37 / 58.86)  68.68 / 69.26 mW    49.56 mW (-27.8%)   49.67 mW (-28.3%)
-Correlator running (``corr_static``)  79.15 / 79.74 mW    61.20 mW            61.30 mW
-Setup, slow (goal +0.227 / +0.278)    +0.2265 / +0.3069   +0.3785             +0.3922
-Hold, fast (goal +0.108 / +0.104)     +0.1088 / +0.1096   +0.1465             +0.1431
+Power, workload (goal 58.37 / 58.86)  68.68 / 69.26 mW    49.56 mW (-27.8%)   49.85 mW (-28.0%)
+Correlator running (``corr_static``)  79.15 / 79.74 mW    61.20 mW            61.50 mW
+Setup, slow (goal +0.227 / +0.278)    +0.2265 / +0.3069   +0.3785             +0.4040
+Hold, fast (goal +0.108 / +0.104)     +0.1088 / +0.1096   +0.1465             +0.1435
 Static IR drop                        1.00% / 0.87%       0.44%               0.50%
 Clock latency, skew (sign-off)        2.02, 0.46 ns       2.44, 1.09 ns       2.45, 1.11 ns
 Port skew                             0.297 / 0.299 ns    0.178 ns            0.173 ns
 Synthesized cells (ceiling 64,000)    59,847              60,860              60,860
-Cell area                             964,622 um2         1,010,603 um2       1,011,635 um2
-Wire length                           3,668,383 um        3,603,275 um        3,554,220 um
-Moved share (at most 15%)                                                     3.78% (6.00% with fill)
+Cell area                             964,622 um2         1,010,603 um2       1,014,424 um2
+Wire length                           3,668,383 um        3,603,275 um        3,556,632 um
+Moved share (at most 15%)                                                     3.95% (6.61% with fill)
 ====================================  ==================  ==================  ==================
 
 The clock skew includes the aligner's skew on purpose (specification, Clock
 tree); sign-off's ``clocks`` check passes on both levels. The correlator's
 running power is 23% lower than in 1.1. ``frozen`` passes on the base
-against release 1.1's final DEF (ports, pins, pin order, outline). ``equiv``
+against release 1.1's final DEF (ports, pins, pin order, outline), and on
+revision B against the base 1.2's (ports, logic, clock tree, pin order, and
+pins but the received ones, which the ECO moves). ``equiv``
 and ``rtl`` pass on both. Mutants: 27 of 30 (90%) and 17 of 20 in control
 logic (85%), with the draw and survivors listed under Function unchanged.
 

@@ -26,22 +26,16 @@ out anew on the 1.1 floorplan, with revision B as its ECO on it
 repository's own history and checks their final DEFs against the released
 SHA-256.
 
-Release 1.2 is built and not released. On a fresh clone of commit 74e88f3,
-`make signoff SIGNOFF_FLAGS=--record` (165 minutes at the default six
-threads) rebuilt releases 1.0 and 1.1 to their released SHA-256 and gave
-**SIGNOFF PASS** for `loimaa`: 49.56 mW on the workload against 68.68 mW in
-1.1 (28% less), setup +0.378 ns against release 1.0's +0.227; `signoff run
-signoff/loimaa.toml --release` on the same layout gave SIGNOFF PASS (31
-checks). Revision B meets its power and margin goals (49.67 mW against
-69.26; setup +0.392 ns against +0.278, hold +0.143 ns) and every check but
-one: sign-off's `frozen` finds one of the aligner's clock skew buffers moved
-by two rows in the ECO (SIGNOFF FAIL in that run). That item stands on the
-pending list; with it revision B's verdict should read SIGNOFF OPEN, but
-that run was not made. Release 1.1 (commit 44ac738) stays the released one.
-Of the project's 14 own checks 12 passed in that run; `check-floorplan-revb`
-and `check-views` failed (see Status). After 74e88f3 the flow, constraints,
-RTL and sign-off configurations are unchanged (a change to the ECO was made
-and taken back); later commits add the pending row, records and documents.
+Release 1.2 is commit a50c39d. On a fresh clone of it, `make signoff
+SIGNOFF_FLAGS=--record` (155 minutes at the default six threads) rebuilt
+releases 1.0 and 1.1 to their released SHA-256 and gave **SIGNOFF PASS** for
+both levels: `loimaa` at 49.56 mW on the workload against 68.68 mW in 1.1
+(28% less), setup +0.378 ns against release 1.0's +0.227; `loimaa_revb` at
+49.85 mW against 69.26 mW (28% less), setup +0.404 ns against +0.278. The
+release runs (`signoff run signoff/NAME.toml --release`) on the same layouts
+gave SIGNOFF PASS (31 checks each). Of the project's 14 own checks
+13 passed in that run; `check-floorplan-revb` failed on its utilization
+window (see Status). Later commits add records and documents only.
 
 ## Targets and results
 
@@ -50,11 +44,11 @@ uncertainty. "Sign-off" is the level's full run named above.
 
 | Target (specification) | Base `loimaa` | Revision B `loimaa_revb` | Status |
 |---|---|---|---|
-| Core clock 137 MHz (7.299 ns), setup | +0.3785 ns (typical +1.937, fast +2.555) | +0.3922 ns (typical +1.935, fast +2.554) | met |
-| Power, workload, release 1.2: at most 85% of 1.1 (goal) | 49.56 mW, goal 58.37 (1.1: 68.68 mW); clock 8.31 mW | 49.67 mW, goal 58.86 (1.1: 69.26 mW); clock 8.30 mW | met |
-| Correlator running (`corr_static`), not above 1.1 | 61.20 mW (1.1: 79.15) | 61.30 mW (1.1: 79.74) | met |
-| Release 1.2: keep release 1.0's margins (setup +0.227 / +0.278 ns, hold +0.108 / +0.104 ns) | setup +0.3785, hold +0.1465 ns | setup +0.3922, hold +0.1431 ns | met |
-| Hold at every corner, 0.05 ns uncertainty | +0.1465 ns (fast) | +0.1431 ns (fast) | met |
+| Core clock 137 MHz (7.299 ns), setup | +0.3785 ns (typical +1.937, fast +2.555) | +0.4040 ns (typical +1.934, fast +2.553) | met |
+| Power, workload, release 1.2: at most 85% of 1.1 (goal) | 49.56 mW, goal 58.37 (1.1: 68.68 mW); clock 8.31 mW | 49.85 mW, goal 58.86 (1.1: 69.26 mW); clock 8.31 mW | met |
+| Correlator running (`corr_static`), not above 1.1 | 61.20 mW (1.1: 79.15) | 61.50 mW (1.1: 79.74) | met |
+| Release 1.2: keep release 1.0's margins (setup +0.227 / +0.278 ns, hold +0.108 / +0.104 ns) | setup +0.3785, hold +0.1465 ns | setup +0.4040, hold +0.1435 ns | met |
+| Hold at every corner, 0.05 ns uncertainty | +0.1465 ns (fast) | +0.1435 ns (fast) | met |
 | Scan shift 50 MHz | setup +6.78 ns | setup +6.78 ns | met |
 | Register port 25 MHz, asynchronous | crossings proved by structure | the same | met |
 | Port budgets, uncertainty, 5% derates | `sdc`, `constrained`, `exceptions` pass; port skew 0.178 ns | port skew 0.173 ns | met |
@@ -63,12 +57,12 @@ uncertainty. "Sign-off" is the level's full run named above.
 | Output interval at the full rate, at most 4 cycles | 4 cycles | 4 cycles | met |
 | LMS loop, at most 12 cycles | every weight written by edge 7; RTL assertion in every run | same RTL | met |
 | Outline, box at most 2,785,000 um2 (goal) | 2,784,800 um2, L of 2.339 mm2 | same box, L of 2.228 mm2 | met |
-| Release 1.2: release 1.1's footprint and pins | `frozen` passes against release 1.1's base (ports, pins, pin order, outline) | `frozen` against the base 1.2: ports, logic, pin order and pins but `rx_*` pass; the clock tree fails on one moved skew buffer (pending) | base met; revision B's clock tree missed |
+| Release 1.2: release 1.1's footprint and pins | `frozen` passes against release 1.1's base (ports, pins, pin order, outline) | `frozen` against the base 1.2: ports, logic, clock tree, pin order and pins but `rx_*` pass | met |
 | Release 1.2: function unchanged | `make equivalence-1.1` proves the 1.2 synthesis equal to 1.1's, register by register, gates as enables; `equiv` and `rtl` pass | `make equivalence-revb` against the base 1.2; `equiv` and `rtl` pass | met |
 | Release 1.2: flops behind a clock gate | 4,522 of 6,022 (75.1%), 1.1: 761 (12.6%) | the same | recorded |
 | Releases 1.0 and 1.1 rebuilt as released | final DEF SHA-256 0153ce6c9d47 (1.0), 332abd876d3b and 323a291b94af (1.1) | | met |
-| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `frozen`'s pins and pin order pass; `make check-floorplan-revb` finds these met but fails on its utilization window (64.8% against 52.5 to 63.0%, see Status) | met; the project's check misses |
-| Revision B: at most 15% of instances move | | 3.78% without fill, 6.00% of every instance (`runs/loimaa_revb_eco_report.txt`) | met |
+| Revision B: notch edge at 0.5 H, no macro, clock cell or row in the strip, rx pins in order, other pins unmoved | | `frozen`'s pins and pin order pass; `make check-floorplan-revb` finds these met but fails on its utilization window (65.0% against 52.5 to 63.0%, see Status) | met; the project's check misses |
+| Revision B: at most 15% of instances move | | 3.95% without fill, 6.61% of every instance (`runs/loimaa_revb_eco_report.txt`) | met |
 | Clock tree | latency 2.44 ns, skew 1.09 ns (sign-off), with the aligner's skew on purpose | latency 2.45 ns, skew 1.11 ns | met |
 | About 32,000 cells (estimate), `DENSE_TAPS` 6 to 10 | 60,860 at 6 taps against the corrected planned size of 50,600 (+20%); ceiling 64,000 | same netlist | met (see below) |
 | DRC, LVS, routing, antennas | 0 markers, LVS clean, router markers 0 | the same | met |
@@ -89,36 +83,26 @@ Closed: the specification, interface and reference model, the RTL and its
 bench, constraints for both modes, synthesis, floorplan, power grid, scan,
 placement, clock tree, routing, GDS, the ECO of revision B with its pin and
 moved-instance report, release 1.1's patch, release 1.2's clock gates and
-layouts, sign-off of the 1.2 base, hand-off views (`make views`) and CI.
+layouts, sign-off of both 1.2 levels, hand-off views (`make views`) and CI.
 
 Open or weak:
 
-- Release 1.2's revision B fails sign-off's `frozen` check on one clock
-  cell: the ECO's repair moved the aligner's skew buffer
-  `u_farrow.q_high_2_skew16547` by 7.6 um, while the clock tree must stay as
-  the base has it. The row stands in `signoff/pending`. Fixing every clock
-  cell outside the strip for the whole ECO kept the tree (frozen passed), but
-  948 and 907 pins of the second repair round's fill cells were then cut off
-  from VDD and VSS, and sign-off's grid, ir and drc failed; that change was
-  taken back. Fixing them only outside the fill steps gave the same grid
-  failure (`--only frozen,grid`); its cause was not found. No revision B views
-  are built, since they are taken only from a run that passed or stands
-  open, and no revision B run with the pending row was made.
 - Revision B's setup margin, missed at +0.183 ns in the first 1.2 layout
-  (commit 8632cb7), is met at +0.392 ns: the flow now reads each corner's
+  (commit 8632cb7), is met at +0.404 ns: the flow now reads each corner's
   wire capacitance as sign-off does, and the aligner's Q operand and results
   take their clock later on purpose (`runs/release_1.2.rst`, Layout
   attempts). The clock skew that sign-off reports (1.09 and 1.11 ns)
-  includes that skew.
+  includes that skew. The ECO keeps the base's clock tree: its routed
+  repair legalizes the cells that it sizes up, and had moved one of the
+  aligner's skew buffers by two rows (clean run of 74e88f3, where `frozen`
+  failed), so the tree's cells are now fixed while the repair runs
+  (`runs/release_1.2.rst`, Layout attempts).
 - The project's floorplan check of revision B (`make check-floorplan-revb`)
-  fails: cells and macros fill 64.8% of revision B's L in its final DEF (clean
-  run of 74e88f3), above the check's window of 52.5 to 63.0%. The gates'
+  fails: cells and macros fill 65.0% of revision B's L in its final DEF (clean
+  run of a50c39d), above the check's window of 52.5 to 63.0%. The gates'
   trees, skew and hold buffers and repair raised the final cell area from
-  968,269 um2 (1.1) to 1,011,635 um2. The check is left as it is and listed
+  968,269 um2 (1.1) to 1,014,424 um2. The check is left as it is and listed
   as a miss; the base's check, on its placement, passes.
-- `make check-views` failed in the clean run for revision B, whose sign-off
-  verdict there was FAIL, since the views are taken only from a layout whose
-  sign-off passed or stands open. The base's views passed their check.
 - Sign-off's `mutants` check draws from the RTL of each run. The 1.2 run
   drew 27 of 30 killed (90%) and 17 of 20 in control logic (85%). Of its six
   survivors four are 1.1's (`tb/README.rst`); one sits in logic that no
@@ -148,7 +132,7 @@ Each release is a commit of main, named here; the repository carries no tags.
 - Release 1.0, commit 5bb2a10: both levels gave SIGNOFF PASS in the release runs (`signoff run signoff/NAME.toml --release`, 30 checks for `loimaa`, 31 for `loimaa_revb`), and again with version 1.6d of the sign-off command (`runs/revb.rst`).
 - Release 1.1, commit 44ac738 (its records included; this line was added after it): `OUT_SAT_COUNT` at 0x0A and `ID` version 2, as a patch on release 1.0's routed layout. `eco/loimaa.eco` adds 195 cells and rewires 16 pins; on the layout the patch adds 206 cells with the scan enable, fan-out and hold buffers, moves and removes no base cell, and reroutes 363 nets (`runs/loimaa_eco_report.txt`). The release run of `make signoff` (commit dc63c5c) gave SIGNOFF PASS for `loimaa` and SIGNOFF PASS for `loimaa_revb`; the release runs on the same layouts gave SIGNOFF PASS with 31 and 30 checks (`runs/release_1.1.rst`).
 
-- Release 1.2 (built, not released): clock gates for power. Its first build, commit 8632cb7, missed revision B's setup margin (+0.183 against +0.278 ns). The clean `make signoff` of commit 74e88f3 gave SIGNOFF PASS for the base (49.56 mW against 68.68 in 1.1, setup +0.378 ns), and the base's release run passed; revision B met its goals (49.67 mW, setup +0.392 ns) but fails `frozen` on one moved clock buffer, which stands on the pending list (`runs/release_1.2.rst`).
+- Release 1.2, commit a50c39d (its records come in later commits): clock gates for power, at unchanged function, footprint and pins. The clean `make signoff` of that commit gave SIGNOFF PASS for `loimaa` (49.56 mW against 68.68 in 1.1, setup +0.378 ns) and for `loimaa_revb` (49.85 mW against 69.26, setup +0.404 ns), and the release runs on the same layouts gave SIGNOFF PASS (`runs/release_1.2.rst`). Its first build, commit 8632cb7, had missed revision B's setup margin, and that of commit 74e88f3 failed revision B's frozen clock tree.
 
 ## Using the repository
 
