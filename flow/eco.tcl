@@ -377,8 +377,11 @@ fill_and_route ECO_FILL_
 # Repair on the extracted wires
 # The strip's cells now lie up to a few hundred microns from their fan-in,
 # and the multipliers of the MAC array that crossed the strip are split. We
-# repair what misses by sizing up and buffering alone, and keep the base's
-# cells in place: only new and resized cells are legalized. The extraction
+# repair what misses by sizing up and buffering alone. The repair legalizes
+# the cells that it sizes up and pushes neighbours aside (it moved one of the
+# aligner's skew buffers by two rows), so the clock tree's cells are fixed
+# while it runs and the base's tree stays as it is; afterwards only new and
+# resized cells are legalized, with every other cell locked. The extraction
 # reads each corner's capacitance as sign-off does (flow/setup.tcl), and a
 # round aims 0.35 ns beyond zero: revision B's setup margin of 0.278 ns
 # (specification, Power) and 0.07 ns for what still differs between this
@@ -435,7 +438,7 @@ proc size_up_slow_drivers {nets margin} {
     return $sized
 }
 
-# The clock tree's cells, fixed (FIRM) and returned; the strip held none.
+# Fixes (FIRM) the clock tree's cells and returns them
 proc fix_clock_cells {} {
     set fixed {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -453,9 +456,6 @@ proc repair_round {round margin} {
     remove_fill
     global_route -start_incremental
     puts "Routed repair, round $round: [size_up_slow_drivers [dict values $::touched] $margin] drivers sized up or buffered"
-    # The repair legalizes the cells that it sizes up, and moved a neighbour
-    # that belongs to the clock tree (one of the aligner's skew buffers, by
-    # two rows): the tree's cells are fixed while it runs.
     set clock_cells [fix_clock_cells]
     repair_design
     repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_size_down -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -sequence sizeup,buffer
