@@ -40,7 +40,11 @@ window (see Status). Later commits add records and documents only.
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of setup
-uncertainty. "Sign-off" is the level's full run named above.
+uncertainty. Figures come from each level's run in the clean `make signoff`
+of commit a50c39d (`runs/signoff.csv`, `runs/release_1.2_signoff.txt`)
+unless a cell names another check. The correlator's figures come from
+`signoff run signoff/loimaa_corr.toml --only power` on the same final DEFs
+(base f11be41bf5f3, revision B 37b8fd5d0782).
 
 | Target (specification) | Base `loimaa` | Revision B `loimaa_revb` | Status |
 |---|---|---|---|
