@@ -309,6 +309,10 @@ B (37b8fd5d0782), and wrote ``runs/signoff.csv``. Its verdicts
   the clean run had recorded its figures, failed ``record`` alone
   (``moved_share`` 0.0395 against 1.2's earlier 0.0378).
 
+After the run, commit ae858be changed comments of ``flow/eco.tcl`` alone;
+``make backend`` of revision B from the same base then gave the same final
+DEF (37b8fd5d0782) and the same pin and moved-instance report.
+
 The pending list is empty. Of the 14 own checks, 13 passed: releases 1.0
 and 1.1, ``equivalence-1.1``, the base's floorplan check, the clock reports,
 scan shift on both levels and the broken chain failing as it should, the

@@ -35,7 +35,9 @@ both levels: `loimaa` at 49.56 mW on the workload against 68.68 mW in 1.1
 release runs (`signoff run signoff/NAME.toml --release`) on the same layouts
 gave SIGNOFF PASS (31 checks each). Of the project's 14 own checks
 13 passed in that run; `check-floorplan-revb` failed on its utilization
-window (see Status). Later commits add records and documents only.
+window (see Status). Later commits add records and documents, and
+change comments of the ECO script alone (the ECO, run again from the base
+after that change, gave the same final DEF, 37b8fd5d0782).
 
 ## Targets and results
 
