@@ -4,7 +4,9 @@
 // acknowledge flag returns the same way to raise reg_ack. Each flag passes
 // three stages before it acts, and each reset reaches the other domain through
 // two and blocks the third stage and the action on a clock edge, so a flag
-// still in its first stage when that reset asserts never acts.
+// still in its first stage when that reset asserts never acts. A reset ends the
+// transfer in flight, and the front end takes each high phase of reg_req once,
+// so a request held through a reset is never executed again.
 
 module reg_port (
   input  logic        reg_clk,
@@ -61,18 +63,28 @@ module reg_port (
 
   // Front end request and held access
   logic        request;
+  logic        taken;
   logic        hold_write;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic        ack_seen;
   logic        accept;
 
-  assign accept = reg_req & ~request & ~reg_ack & ~ack_seen;
+  assign accept = reg_req & ~taken & ~reg_ack & ~ack_seen & core_active;
 
+  // The record that this high phase of reg_req was taken has no reset, so that
+  // neither reset lets a held request in again. It clears on the first edge
+  // with reg_req low, so the host must hold reg_req low for one edge after
+  // power-up before its first request.
+  always_ff @(posedge reg_clk) begin
+    taken <= reg_req & (taken | accept);
+  end
+
+  // A core reset ends the transfer: the request drops once the front end sees it
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       request <= 1'b0;
-    end else if (!reg_req) begin
+    end else if (!reg_req || !core_active) begin
       request <= 1'b0;
     end else if (accept) begin
       request <= 1'b1;

@@ -90,10 +90,13 @@ module sample_control #(
     logic        clear;
     logic [3:0]  step_dense;
     logic [3:0]  step_side;
+    logic        recentred;
+    logic        wrapped;
   } sample_t;
 
-  // bulk, frac, effective, in_window, pushes, enables, clear, steps
-  localparam sample_t RESET_SAMPLE = {BULK_MIN, 8'd0, 36'd0, 4'hF, 3'd1, 5'd0, 1'b0, 4'd4, 4'd4};
+  // bulk, frac, effective, in_window, pushes, enables, clear, steps, events
+  localparam sample_t RESET_SAMPLE = {BULK_MIN, 8'd0, 36'd0, 4'hF, 3'd1, 5'd0, 1'b0, 4'd4, 4'd4,
+                                      1'b0, 1'b0};
 
   // Host writes waiting for their sample
   logic [4:0] write_tag;
@@ -244,6 +247,8 @@ module sample_control #(
     for (int s = 0; s < 4; s++) begin
       next.in_window[s] = window_inside(next.bulk, next.effective[9*s +: 9]);
     end
+    next.recentred = next_recentred;
+    next.wrapped = next_wrapped;
 
     // The aligner's position moves by 1 - (change of the bulk delay); the shift
     // register takes the new samples, or four where it jumps
@@ -258,13 +263,15 @@ module sample_control #(
 
   // Sample pipeline: stage k holds sample rx_index + k - 1 from cycle 1 of a
   // slot. Each field goes only as far as its last user: the bulk pushes to the
-  // delay line's delivery (stage 4), the values read back to stage 1, and the
-  // update controls to the canceller's update (stage 0).
+  // delay line's delivery (stage 4), the values read back and the status events
+  // to stage 1, and the update controls to the canceller's update (stage 0).
   typedef struct packed {
     logic [8:0]  bulk;
     logic [7:0]  frac;
     logic [35:0] effective;
     logic        corr_en;
+    logic        recentred;
+    logic        wrapped;
   } shown_t;
 
   typedef struct packed {
@@ -276,13 +283,14 @@ module sample_control #(
     logic [3:0] step_side;
   } update_t;
 
-  localparam shown_t RESET_SHOWN = {BULK_MIN, 8'd0, 36'd0, 1'b0};
+  localparam shown_t RESET_SHOWN = {BULK_MIN, 8'd0, 36'd0, 1'b0, 1'b0, 1'b0};
   localparam update_t RESET_UPDATE = {4'hF, 1'b0, 1'b0, 1'b0, 4'd4, 4'd4};
 
   shown_t  lead_shown;
   update_t lead_update;
 
-  assign lead_shown = {lead.bulk, lead.frac, lead.effective, lead.enables[3]};
+  assign lead_shown = {lead.bulk, lead.frac, lead.effective, lead.enables[3],
+                       lead.recentred, lead.wrapped};
   assign lead_update = {lead.in_window, lead.enables[0], lead.enables[1], lead.clear,
                         lead.step_dense, lead.step_side};
 
@@ -293,7 +301,7 @@ module sample_control #(
   update_t    stage_update [0:6];
   /* verilator lint_on MULTIDRIVEN */
 
-  // Sample counters and events
+  // Sample counters, and the events as their sample reaches stage 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_index <= 16'(LEAD);
@@ -308,8 +316,8 @@ module sample_control #(
         lead_index <= next_index;
         lead_late <= lead_late | (next_index[15:10] != 6'd0);
         rx_index <= rx_index + 16'd1;
-        ev_recentred <= next_recentred;
-        ev_wrapped <= next_wrapped;
+        ev_recentred <= stage_shown[2].recentred;
+        ev_wrapped <= stage_shown[2].wrapped;
       end
     end
   end
