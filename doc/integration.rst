@@ -334,20 +334,23 @@ while a reset is low, and each reset must stay low for at least four cycles of
 ==================  ===========================================  ==============================================
 Reset               Core (``clk``)                               Front end (``reg_clk``)
 ==================  ===========================================  ==============================================
-``rst_n`` alone     every register at its reset value, memories  ``reg_ack`` and the read data cleared two
-                    keep their contents but read as zero,        ``reg_clk`` edges later; a pending request
-                    streams ignored, ``out_valid`` and every     waits and is executed once the core leaves
-                    other output low                             reset
-``reg_rst_n``       request synchronizer cleared two ``clk``     everything cleared at once, ``reg_ack`` low
-alone               edges later; registers and streams run on
+``rst_n`` alone     every register at its reset value, memories  ``reg_ack``, the read data and the request
+                    keep their contents but read as zero,        cleared two ``reg_clk`` edges later; a
+                    streams ignored, ``out_valid`` and every     request raised after that waits and is
+                    other output low                             executed once the core leaves reset
+``reg_rst_n``       request synchronizer cleared two ``clk``     everything but the record of the request
+alone               edges later; registers and streams run on    taken cleared at once, ``reg_ack`` low
 both                every register at its reset value, streams   everything cleared, no transfer survives
                     ignored, outputs low
 ==================  ===========================================  ==============================================
 
 A read that the core executed just before ``rst_n`` fell can still raise
 ``reg_ack`` on one of the next two ``reg_clk`` edges, with that read's data.
-The host therefore waits three ``reg_clk`` edges after a core reset before it
-gives up a transfer. A write that the core had not executed is lost.
+A transfer that has no ``reg_ack`` at the third edge gets none, and a write
+that the core had not executed is lost. The port takes each high phase of
+``reg_req`` once, so after a reset that ended its transfer the host lowers
+``reg_req`` and raises it again for the next one. After power-up ``reg_req``
+must be low at a ``reg_clk`` edge before the first request.
 
 Register programming
 --------------------

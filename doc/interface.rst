@@ -64,10 +64,27 @@ A transfer is one four-phase handshake:
 4. The block lowers ``reg_ack``. The next request may be raised on the
    following edge.
 
-A transfer takes about twelve ``reg_clk`` cycles. A request raised while the
-core is in reset waits and is executed once the core leaves reset, as long as
-the host holds it. Transfers never overlap, so two requests never meet at the
-port.
+A transfer takes about twelve ``reg_clk`` cycles. Transfers never overlap, so
+two requests never meet at the port. The port takes each request once: after
+a transfer or a reset it takes the next one only once ``reg_req`` has been low
+at a ``reg_clk`` edge. After power-up ``reg_req`` must be low at a
+``reg_clk`` edge before the first request.
+
+A reset ends the transfer in flight, and the block never executes that
+access after the reset. The host then lowers ``reg_req`` and raises it again
+for a new transfer.
+
+* ``rst_n``: a transfer that has no ``reg_ack`` at the third ``reg_clk``
+  edge after ``rst_n`` falls gets none. This includes a request raised in the
+  two edges after ``rst_n`` fell. The reset undoes a write that the core had
+  executed.
+* ``reg_rst_n``: ``reg_ack`` stays low. The access stands if the core
+  executed it before the reset reached the core, two ``clk`` edges later, and
+  is lost otherwise.
+
+A request raised after the third ``reg_clk`` edge after ``rst_n`` falls waits
+while the core is in reset and is executed once the core leaves reset. A
+request raised in the first cycle after either reset ends is taken.
 
 Registers
 ---------
@@ -162,8 +179,11 @@ in the same cycle
 saturated sample in the same cycle     ``OUT_SAT_COUNT`` reads 1
 ``rst_n`` during a transfer            ``reg_ack`` rises for it only within two
                                        ``reg_clk`` edges of ``rst_n`` falling, with the
-                                       executed read's data, and is low from the third;
-                                       a write that the core had not executed is lost
-``reg_rst_n`` during a transfer        the request is dropped unless the core had
-                                       already executed it; ``reg_ack`` is low
+                                       executed read's data, and is low from the third.
+                                       The access is executed at most once, before the
+                                       reset, and a write that the core had not executed
+                                       is lost
+``reg_rst_n`` during a transfer        ``reg_ack`` is low. The access is executed at most
+                                       once, before the reset, and a held ``reg_req``
+                                       is not taken again
 =====================================  =================================================

@@ -481,22 +481,27 @@ cycle:
   still raise ``reg_ack`` in the first two ``reg_clk`` edges after it, with the
   data of the read that the core executed, and the clear lowers it on the
   third edge. No clear can stop that acknowledge, because the clear itself
-  needs two edges to cross. The host therefore waits three ``reg_clk`` edges
-  after a core reset before it gives up a transfer.
+  needs two edges to cross. A transfer that has no ``reg_ack`` at the third
+  ``reg_clk`` edge after ``rst_n`` falls therefore gets none.
+* The front end takes each high phase of ``reg_req`` once, and its record of
+  the request it took has no reset. A request held through either reset is
+  therefore never executed again, and the host must lower ``reg_req`` after a
+  reset that ended its transfer (*Loimaa-ICS interface*, Register port).
 
 ==================  ==========================  ==========================
 Reset applied       Core (``clk``)              Front end (``reg_clk``)
 ==================  ==========================  ==========================
-``rst_n`` alone     every register at its       ``reg_ack`` and the read
-                    reset value, memories       data cleared two
-                    keep their contents but     ``reg_clk`` edges later;
-                    read as zero, streams       a pending request waits
-                    ignored, ``out_valid``      and is executed once the
-                    low                         core leaves reset
-``reg_rst_n``       request synchronizer        everything cleared at
-alone               cleared two ``clk`` edges   once; ``reg_ack`` low
-                    later; registers and
-                    streams run on
+``rst_n`` alone     every register at its       ``reg_ack``, the read data
+                    reset value, memories       and the request cleared
+                    keep their contents but     two ``reg_clk`` edges
+                    read as zero, streams       later; a request raised
+                    ignored, ``out_valid``      after that waits and is
+                    low                         executed once the core
+                                                leaves reset
+``reg_rst_n``       request synchronizer        everything but the record
+alone               cleared two ``clk`` edges   of the request taken
+                    later; registers and        cleared at once;
+                    streams run on              ``reg_ack`` low
 ==================  ==========================  ==========================
 
 Each reset must be held low for at least four cycles of ``reg_clk`` and
@@ -864,4 +869,9 @@ Release   Change
 1.2       Power recovery at unchanged function: clock gates in front of
           register groups, each with a tree of its own; targets and plan
           under Power. The port registers stay on the free clock.
+1.3       Register port: a reset ends the transfer in flight, and a request
+          held through a reset is not executed again. ``STATUS.wrapped`` and
+          ``STATUS.recentred`` are set at the sample where their change
+          applies. The rule for a second write to a register is stated
+          exactly. The base is laid out anew and revision B is its ECO.
 ========  ==================================================================
