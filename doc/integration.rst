@@ -361,7 +361,7 @@ is:
 
 1. With both clocks running and ``scan_en`` and ``test_mode`` low, hold
    ``rst_n`` and ``reg_rst_n`` low for at least 160 ns, then release them.
-2. Read ``ID`` (0x00). At six dense taps it reads 0x4C490601.
+2. Read ``ID`` (0x00). At six dense taps it reads 0x4C490602.
 3. With the streams stopped, write ``DELAY`` (0x02) with the expected bulk
    delay ``D`` and fraction ``F``, the side offsets in ``SIDE0`` to ``SIDE3``
    (0x10 to 0x13), and ``TRACK`` (0x04) and ``CORR`` (0x05) where their reset
@@ -400,19 +400,22 @@ Only one transfer is in flight at a time, so two host accesses never meet at
 the port. What can meet is a host access and the block's own activity on the
 same register.
 
-======================  ========================================  ==========================================
-Register                Accesses that meet                        Outcome
-======================  ========================================  ==========================================
-``DELAY``               write and a tracker step at one sample    the write wins, the step is dropped
-``DELAY``               write and a re-centring at one sample     the write wins, the re-centring is dropped
-                                                                  whole, clear and status bit included
-``DELAY``               re-centring and a tracker step            the re-centring wins
-``SIDE0`` to ``SIDE3``  write and a wrap at one sample            the write wins for its tap
-``WDENSE``, ``WSIDE``   ``CTRL.clear`` and an update              the clear wins
-``WDENSE``, ``WSIDE``   read while the streams run                the value after some update
-``STATUS``              write of 1 and a new event in one cycle   the event wins, the bit stays set
-any RW register         a second write before the first lands     the second replaces the first
-======================  ========================================  ==========================================
+============================  ========================================  ==========================================
+Register                      Accesses that meet                        Outcome
+============================  ========================================  ==========================================
+``DELAY``                     write and a tracker step at one sample    the write wins, the step is dropped
+``DELAY``                     write and a re-centring at one sample     the write wins, the re-centring is dropped
+                                                                        whole, clear and status bit included
+``DELAY``                     re-centring and a tracker step            the re-centring wins
+``SIDE0`` to ``SIDE3``        write and a wrap at one sample            the write wins for its tap
+``WDENSE``, ``WSIDE``         ``CTRL.clear`` and an update              the clear wins
+``WDENSE``, ``WSIDE``         read while the streams run                the value after some update
+``STATUS``                    write of 1 and a new event in one cycle   the event wins, the bit stays set
+any RW register but ``CORR``  a write at ``rx_index`` m and a second    the second replaces the first if it
+                              write to the same register                executes by m + 9, at least seven samples
+                                                                        before the first's sample m + 16, else
+                                                                        each applies from its own sample
+============================  ========================================  ==========================================
 
 Test
 ----

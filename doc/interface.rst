@@ -90,7 +90,8 @@ Registers
 ---------
 
 Addresses are word addresses. An unmapped address reads zero and ignores
-writes; a write to a read-only register is ignored.
+writes; a write to a read-only register is ignored. Bits outside the listed
+fields read 0 and ignore writes.
 
 =========  =================  ====  ===========  ==============================================
 Address    Name               Type  Reset        Fields
@@ -100,8 +101,10 @@ Address    Name               Type  Reset        Fields
                                                  [2] ``track_en``, [3] ``corr_en``,
                                                  [4] ``recentre_en``, [8] ``clear`` (write 1, reads 0)
 0x02       ``DELAY``          RW    0x00000010   [8:0] bulk delay ``D``, [23:16] fraction ``F``
-0x03       ``STEP``           RW    0x00000404   [3:0] ``dense`` step exponent, legal 3 to 6,
+0x03       ``STEP``           RW    0x00000404   [3:0] ``dense`` step exponent, legal 3 to 6
+                                                 (3 to 5 at seven dense taps),
                                                  [11:8] ``side`` step exponent, legal 3 to 6
+                                                 at every size
 0x04       ``TRACK``          RW    0x00000020   [7:0] ``threshold`` (share of the total, in 1/256)
 0x05       ``CORR``           RW    0x02000004   [4:0] ``segments`` (0 reads back as 1, above 16 as 16),
                                                  [31:16] ``threshold``
@@ -116,25 +119,28 @@ Address    Name               Type  Reset        Fields
                                                  [31] inside the written window
 0x40-0x53  ``WDENSE``         RO    0x00000000   dense weight ``k``: 0x40 + 2k I, 0x41 + 2k Q,
                                                  24 bits sign-extended; ``k >= DENSE_TAPS`` reads 0
-0x60-0x67  ``WSIDE``          RO    0x00000000   side weight ``s``: 0x60 + 2s I, 0x61 + 2s Q
+0x60-0x67  ``WSIDE``          RO    0x00000000   side weight ``s``: 0x60 + 2s I, 0x61 + 2s Q,
+                                                 24 bits sign-extended
 =========  =================  ====  ===========  ==============================================
 
 ``DELAY`` clamps ``D`` to 16..440 on a write, and reads return the values that
 apply to sample ``rx_index``, after any tracker step or re-centring. Writes
 to ``CTRL``, ``DELAY``, ``STEP``, ``TRACK`` and ``SIDE`` take effect from
 sample ``rx_index + 16``; a read returns the written value at once, except for
-``DELAY`` and the effective offsets, which follow the samples.
+``DELAY``, the effective offsets and ``SIDE[31]``, which follow the samples.
 
-The step ranges hold at six dense taps. Below a dense exponent of 3 the
-weights are too noisy for the tracker's early/late balance, which then steps
-against the echo's drift. Above 6 they settle too slowly for the tracker to
-follow a drift at its full rate, one fraction step every 64 samples, which is
-the fastest drift the specification lets it follow. The side taps are not
+The step ranges were derived at six dense taps. Below a dense exponent of 3
+the weights are too noisy for the tracker's early/late balance, which then
+steps against the echo's drift. Above 6 they settle too slowly for the tracker
+to follow a drift at its full rate, one fraction step every 64 samples, which
+is the fastest drift the specification lets it follow. The side taps are not
 tracked, so their bounds come from the residual: below 3 the noise of the side
 weights raises it, and above 6 they take longer than one correlator round at
-the default four segments (20,480 samples) to settle after a clear. Both
-fields reset to 4, inside the range, so the host can set ``adapt_en`` without
-writing ``STEP`` first.
+the default four segments (20,480 samples) to settle after a clear. Runs of
+the model at 7 to 10 dense taps keep these ranges, except that at seven taps a
+dense exponent of 6 lags the fastest drift by more than one sample, so the
+dense range there is 3 to 5. Both fields reset to 4, inside every range, so
+the host can set ``adapt_en`` without writing ``STEP`` first.
 
 STATUS
 ~~~~~~

@@ -49,6 +49,11 @@ and at most 64 samples earlier. A strobe that follows the previous one of its
 stream by fewer than four cycles is a protocol error and its result is
 undefined.
 
+Samples are taken from the third ``clk`` edge after ``rst_n`` rises, because
+the core reset is released through two synchronizer stages. Where ``rst_n``
+rises within the recovery time of the first edge, the first stage can miss
+that edge, and samples are then taken from the fourth.
+
 Legal delays
 ~~~~~~~~~~~~
 
@@ -212,8 +217,9 @@ Side taps outside the window
 
 Side tap ``s`` is outside the written window when ``e_s`` leaves
 ``[-128, 127]`` or ``D + e_s`` leaves ``[15, 442]``. Its sample then reads as
-zero, its weight is held at zero in every sample, whatever the enables, and
-its update is off.
+zero and its update is off. The update from error ``n`` of a sample outside
+the window sets its weight to zero, whatever the enables. The estimates keep
+using the weights after the update from error ``n - 3``.
 
 Clearing the weights
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +307,8 @@ in periods of 4096 received samples, aligned to ``rx_index`` multiples of
 ``CTRL.corr_en`` has applied since sample ``q - 64`` at least, because the
 reference may lead by 64 samples and B must capture from ``ref[q]``. Enabled
 before the streams start, the first round therefore starts at sample 4096.
-Clearing ``corr_en`` ends the round at once, without a report.
+Clearing ``corr_en`` ends the round at once, without a report. This includes
+a clear that applies at the sample ``q`` of the report.
 
 Capture and transforms
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +324,8 @@ In each of the first ``S`` periods of a round, with ``q`` the period's first
    ``P = FA[k] * conj(FB[k])``:
    ``PI = AI*BI + AQ*BQ``, ``PQ = AQ*BI - AI*BQ``, and
    ``S[k] = sat24(S[k] + (P >>> 6))``. The first segment of a round writes
-   ``P >>> 6`` in place of the sum.
+   ``sat24(P >>> 6)`` in place of the sum, and a clamp there sets
+   ``STATUS.fft_sat``.
 
 In period ``S`` the spectrum is normalized into A and transformed back:
 
@@ -400,8 +408,9 @@ and ``CORR_ROUNDS`` counts up. If the magnitude exceeds ``CORR.threshold``,
 ``STATUS.peak`` is set, and with ``CTRL.recentre_en`` the correlator decides
 whether to re-centre:
 
-* The tracked window holds delays ``D`` to ``D + N - 1`` (``D`` as it applies
-  to sample ``q``). A peak inside it is left to the tracker.
+* The tracked window holds delays ``D`` to ``D + N - 1`` (``D`` and
+  ``CTRL.recentre_en`` as they apply to sample ``q``). A peak inside it is
+  left to the tracker.
 * Otherwise the target is ``D' = clamp(d - N/2, 16, 440)``, and if
   ``D' != D`` the canceller is re-centred from sample ``q + 16``: ``D = D'``,
   ``F = 0``, every side tap's effective offset returns to its programmed
@@ -412,6 +421,11 @@ zero, where the tracker's balance is already at rest. Subtracting ``N/2``
 alone would set ``D`` below its legal minimum for a peak within ``N/2`` of
 it, so the target is clamped, and a clamped target that equals ``D`` does
 nothing, which keeps a short echo from clearing the weights at every round.
+
+A read shows the report (``CORR_PEAK``, ``CORR_ROUNDS``, ``STATUS.peak``)
+from ``rx_index`` ``q + 1``, once sample ``q`` is captured.
+``STATUS.corr_busy`` rises at ``q + 1`` when a round starts there, and falls
+at ``q + 1`` when a round ends there with its report and no other starts.
 
 Control timing and precedence
 -----------------------------
@@ -424,19 +438,34 @@ port, so the bench writes such registers only while the streams pause. A value
 applies to every computation that belongs to its sample: ``u[n]``, the side
 samples of ``n``, ``est[n]``, ``out[n]`` and the update from error ``n``.
 
-A second write to the same register before the first has taken effect
-replaces it. ``CORR`` is read by the correlator at the start of each round.
+The core resolves a write seven samples ahead of the sample it applies to.
+A second write to the same register therefore replaces the first if it
+executes at least seven samples before the first's sample (by ``rx_index``
+``m + 9``). Otherwise each applies from its own sample, the first from
+``m + 16`` until the second lands. The rule covers ``CTRL`` with its
+``clear`` as well, so a ``CTRL`` write without ``clear`` cannot withdraw a
+pending clear in its last six samples. For example, with ``DELAY`` at (66, 10),
+writes of (87, 212) at ``rx_index`` 100 and of (82, 98) at 110 make ``DELAY``
+read (87, 212) from sample 116 and (82, 98) from 126, and the cancelled
+stream follows. Written at 109 instead of 110, the second write replaces the
+first.
+
+``CORR`` is read by the correlator when it captures the round's first sample
+``q``, so a write executed by ``rx_index`` ``q`` applies to that round.
 
 Where changes meet at one sample, the host write wins over a re-centring, and
 a re-centring wins over a tracker step, which is dropped. A write of
 ``DELAY`` sets ``D`` (clamped) and ``F``, returns the side taps' effective
-offsets to their programmed values and leaves the weights and window alone. A
-re-centring that meets a ``DELAY`` write is dropped whole, clear and status
-bit included.
+offsets to the programmed values that apply at that sample and leaves the
+weights and window alone. A ``SIDE`` write still pending lands at its own
+sample. A re-centring that meets a ``DELAY`` write is dropped whole, clear
+and status bit included.
 
-A read during a pause after ``m`` received samples returns the values that
-apply to sample ``m`` (``DELAY``, the effective offsets, ``STATUS``) and the
-weights after the update from error ``m - 1``.
+A read while the streams run returns the value that applies to some sample
+from the request to the acknowledge. A read during a pause after ``m``
+received samples returns the values that apply to sample ``m`` (``DELAY``,
+the effective offsets, ``STATUS``) and the weights after the update from
+error ``m - 1``.
 
 Register port
 -------------
