@@ -70,7 +70,10 @@
       "+test=registers",
       "+test=saturation +corr_stop=1 +sat_count=1",
       "+test=resets +seed=1",
-      "+test=reset_sweep +seed=2"
+      "+test=reset_sweep +seed=2",
+      "+test=held_core +seed=3",
+      "+test=held_port +seed=4",
+      "+test=status_events"
     ],
     "timescale": "1ns/1ps"
   },

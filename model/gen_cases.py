@@ -853,6 +853,58 @@ def case_burst(taps):
     return session
 
 
+def status_events_session(taps, wrap_pauses=(), recentre_pauses=()):
+    rng = np.random.default_rng(1313)
+    lead = 16
+    bulk = 100
+    frac = 250
+    report = 3 * lm.PERIOD
+    samples = report + 128
+    ref_i, ref_q, ref = reference(rng, samples + lead)
+    centre = bulk + taps // 2 + frac / 256
+    path = piecewise_delay(len(ref), [(0, centre + 0.7), (2048, 180.3)])
+    echo = 0.4 * np.exp(0.6j) * delayed(ref, path)
+    rx_i, rx_q, other = received(rng, echo[:samples])
+    session = Session("status_events", ref_i, ref_q, rx_i, rx_q, lead, taps)
+
+    # The echo sits 0.7 of a sample past the centre tap, so the tracker steps up from F = 250 and wraps
+    session.write(lm.ADDR_STEP, 3 | 4 << 8)
+    session.write(lm.ADDR_TRACK, 2)
+    session.write(lm.ADDR_DELAY, delay_word(bulk, frac))
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
+    for pause in wrap_pauses:
+        session.stream_to(pause)
+        session.read(lm.ADDR_DELAY)
+        session.read_status()
+
+    # From 2048 the echo lies far outside the window, and the round from 4096 re-centres on it
+    session.stream_to(1024)
+    session.write(lm.ADDR_CORR, 100 << 16 | 1)
+    session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.CORR_EN | lm.RECENTRE_EN)
+    session.stream_to(report - 64)
+    session.write(lm.ADDR_STATUS, lm.STICKY)
+    for pause in recentre_pauses:
+        session.stream_to(pause)
+        session.read(lm.ADDR_DELAY)
+        session.read_status()
+    session.stream_to(samples)
+    session.read(lm.ADDR_CORR_PEAK)
+    return session, report
+
+
+def case_status_events(taps):
+    """STATUS and DELAY read at every sample before and after a tracker wrap and a re-centring."""
+    session, report = status_events_session(taps)
+    events = session.model.events
+    wraps = [event[0] for event in events if event[1] == "wrap"]
+    recentres = [event[0] for event in events if event[1] == "recentre"]
+    if len(wraps) != 1 or wraps[0] > 1024 or recentres != [report + 16]:
+        raise RuntimeError(f"status_events: wraps at {wraps}, re-centrings at {recentres}")
+    session, _ = status_events_session(taps, range(wraps[0] - 15, wraps[0] + 2),
+                                       range(report + 1, report + 18))
+    return session
+
+
 CASES = {
     "workload": case_workload,
     "spacing": case_spacing,
@@ -867,6 +919,7 @@ CASES = {
     "saturation": case_saturation,
     "load": case_load,
     "burst": case_burst,
+    "status_events": case_status_events,
 }
 
 

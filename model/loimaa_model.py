@@ -290,10 +290,6 @@ class SampleParameters:
         other.effective = list(self.effective)
         return other
 
-    def key(self):
-        return (self.ctrl, self.delay, self.frac, self.step_dense, self.step_side,
-                self.threshold, tuple(self.programmed), tuple(self.effective))
-
     def inside(self, tap):
         offset = self.effective[tap]
         total = self.delay + offset
@@ -330,8 +326,6 @@ class Loimaa:
         # per-sample state
         self.count = 0
         self.params = SampleParameters()
-        self.previous_params = self.params.copy()
-        self.changed_at = set()
         self.window = {}
         self.window_floor = 0
         self.zero_weights = ([0] * taps, [0] * taps)
@@ -414,7 +408,6 @@ class Loimaa:
         if address == ADDR_CTRL:
             return self.ctrl_reg
         if address == ADDR_DELAY:
-            self._check_quiet("DELAY")
             return params.delay | (params.frac << 16)
         if address == ADDR_STEP:
             return self.step_reg
@@ -423,7 +416,6 @@ class Loimaa:
         if address == ADDR_CORR:
             return self.corr_reg
         if address == ADDR_STATUS:
-            self._check_quiet("STATUS")
             value = self.status
             for tap in range(SIDE_TAPS):
                 if not params.inside(tap):
@@ -440,7 +432,6 @@ class Loimaa:
         if address == ADDR_OUT_SAT_COUNT:
             return self.out_sat_count
         if ADDR_SIDE <= address < ADDR_SIDE + SIDE_TAPS:
-            self._check_quiet("SIDE")
             tap = address - ADDR_SIDE
             value = self.side_reg[tap]
             value |= (params.effective[tap] & 0x1FF) << 16
@@ -463,11 +454,6 @@ class Loimaa:
                 raise ModelTimingError(f"weight read at sample {self.count} next to a clear")
         weights = self.history.get(self.count - 1, self.zero_weights)
         return weights[component][tap] & 0xFFFFFFFF
-
-    def _check_quiet(self, name):
-        if self.count in self.changed_at:
-            raise ModelTimingError(
-                f"{name} read at sample {self.count}, where a change applies")
 
     def stream(self, samples):
         outputs = []
@@ -528,10 +514,7 @@ class Loimaa:
             self.window_floor = n
             self.events.append((n, "clear", 0))
 
-        self.previous_params = self.params
         self.params = params
-        if params.key() != self.previous_params.key() or clear:
-            self.changed_at.add(n)
 
     def _apply_step(self, params, step, n, written):
         if step > 0:

@@ -174,6 +174,18 @@ def test_tracker_balance():
     assert lm.tracker_decision(centre, [0] * taps, 32, taps) == 0
 
 
+def test_wrap_and_recentring_bits_set_where_delay_changes():
+    reads = [(address, value) for op, address, value, _ in gen_cases.build("status_events").commands
+             if op == gen_cases.OP_READ]
+    pauses = [(delay, status) for (address, delay), (_, status) in zip(reads, reads[1:])
+              if address == lm.ADDR_DELAY]
+    assert len(pauses) == 34
+    for group, bit in ((pauses[:17], lm.WRAPPED), (pauses[17:], lm.RECENTRED)):
+        moved = [delay != group[0][0] for delay, _ in group]
+        assert moved == [bool(status & bit) for _, status in group]
+        assert moved.count(True) == 2
+
+
 def test_bulk_delay_write_is_clamped():
     stimulus = echo_stimulus(40, samples=64)
     model = lm.Loimaa(stimulus)

@@ -816,6 +816,7 @@ module loimaa_tb;
   // Transfer cut by a reset: watched rises of reg_ack
   logic        cut_active = 1'b0;
   real         cut_reset_ns = 0.0;
+  logic        cut_unseen = 1'b0;
   longint      cut_reset_edge = 0;
   logic        ack_before_cut = 1'b0;
   logic [31:0] ack_before_data = 32'd0;
@@ -845,9 +846,29 @@ module loimaa_tb;
                               input logic [7:0] address, input logic [31:0] data, input int delay_clk,
                               input real hold_ns, input int phase_index, input int phase_count,
                               output logic acked, output logic cut_early, output logic [31:0] acked_data);
+    reset_transfer(core_reset, port_reset, write, address, data, delay_clk, hold_ns, phase_index, phase_count, 0,
+                   acked, cut_early, acked_data);
+  endtask
+
+  event reset_cut;
+
+  // The same, with a host that holds reg_req through the reset when release_edges is above zero. It lowers
+  // reg_req so that the front end sees it low release_edges reg_clk edges after the edge that raised
+  // reg_ack, or without an acknowledge, at the release_edges-th edge after the resets rise. From two edges
+  // on the front end still sees the request while both domains run again, and the request must not act
+  // again. A request that reg_rst_n meets before the front end's first edge after reg_req rises counts as
+  // raised after the reset, so a host that holds it past the first edge waits for its reg_ack.
+  task automatic reset_transfer(input logic core_reset, input logic port_reset, input logic write,
+                                input logic [7:0] address, input logic [31:0] data, input int delay_clk,
+                                input real hold_ns, input int phase_index, input int phase_count,
+                                input int release_edges, output logic acked, output logic cut_early,
+                                output logic [31:0] acked_data);
     real raise_ns;
     real clk_phase;
     logic dropped;
+    logic released;
+    longint ack_edge;
+    longint release_edge;
     int waited;
     waited = 0;
     while (reg_ack !== 1'b0 && waited <= ACK_TIMEOUT) begin
@@ -861,6 +882,7 @@ module loimaa_tb;
     end while (phase_count > 0 && $rtoi(clk_phase * phase_count) != phase_index);
     cut_active = 1'b1;
     cut_reset_ns = 0.0;
+    cut_unseen = 1'b0;
     ack_before_cut = 1'b0;
     ack_after_cut = 0;
     reg_addr <= address;
@@ -869,6 +891,10 @@ module loimaa_tb;
     reg_req <= 1'b1;
     raise_ns = $realtime;
     dropped = 1'b0;
+    released = 1'b0;
+    waited = 0;
+    ack_edge = -1;
+    release_edge = 0;
     fork
       begin
         repeat (delay_clk + 1) @(posedge clk);
@@ -879,17 +905,34 @@ module loimaa_tb;
           rst_n = 1'b0;
         if (port_reset)
           reg_rst_n = 1'b0;
+        cut_unseen = port_reset && $realtime < raise_ns + REG_PERIOD_NS / 2.0;
+        -> reset_cut;
         #(hold_ns);
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
+        release_edge = reg_edges;
+        released = 1'b1;
       end
       begin
         while (!dropped) begin
           @(negedge reg_clk);
-          if (reg_ack === 1'b1 || (cut_reset_ns != 0.0 && reg_edges - cut_reset_edge >= 3)) begin
-            reg_req <= 1'b0;
+          if (reg_ack === 1'b1 && ack_edge < 0)
+            ack_edge = reg_edges;
+          if (release_edges == 0)
+            dropped = reg_ack === 1'b1 || (cut_reset_ns != 0.0 && reg_edges - cut_reset_edge >= 3);
+          else if (cut_unseen && release_edges > 1)
+            dropped = reg_ack === 1'b1;
+          else if (ack_edge >= 0)
+            dropped = reg_edges - ack_edge >= longint'(release_edges) - 1;
+          else
+            dropped = released && reg_edges - release_edge >= longint'(release_edges) - 1;
+          waited++;
+          if (waited > ACK_TIMEOUT) begin
+            complain($sformatf("the host still holds its request to 0x%h", address));
             dropped = 1'b1;
           end
+          if (dropped)
+            reg_req <= 1'b0;
         end
       end
     join
@@ -899,11 +942,18 @@ module loimaa_tb;
     cut_early = cut_reset_ns < raise_ns + REG_PERIOD_NS / 2.0 + clk_period_ns;
     acked = ack_before_cut || ack_after_cut > 0;
     acked_data = ack_after_cut > 0 ? ack_after_data : ack_before_data;
-    if (ack_after_cut > 0 && (port_reset || ack_after_edges > 2))
+    if (ack_after_cut > 0 && (port_reset || ack_after_edges > 2) && !(cut_unseen && release_edges > 1))
       complain($sformatf("reg_ack rose %0d reg_clk edges after %s asserted (%s 0x%h, reset %0d clk cycles in)",
                          ack_after_edges, port_reset ? "reg_rst_n" : "rst_n", write ? "write" : "read",
                          address, delay_clk));
   endtask
+
+  // How the last cut transfer ended at the pins
+  function automatic string cut_outcome();
+    if (ack_after_cut > 0)
+      return $sformatf("reg_ack %0d edges after the reset", ack_after_edges);
+    return ack_before_cut ? "reg_ack before the reset" : "no reg_ack";
+  endfunction
 
   // Random legal traffic on the register port while the streams pause, canceller and correlator left off
   task automatic random_register_traffic(inout logic [31:0] state, input int count);
@@ -1254,6 +1304,26 @@ module loimaa_tb;
     join
   endtask
 
+  // Trains the canceller on the constant reference and received level, then freezes it
+  task automatic train_frozen();
+    program_register(STEP, 32'h0000_0303);
+    program_register(CTRL, 32'h0000_0003);
+    @(negedge clk);
+    repeat (400)
+      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    program_register(CTRL, 32'h0000_0001);
+    @(negedge clk);
+    repeat (40)
+      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    send_directed(32'd0, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
+    frozen_i = -int'($signed(out_i));
+    frozen_q = -int'($signed(out_q));
+    $display("frozen estimate %0d + j%0d", frozen_i, frozen_q);
+    if (frozen_i < SAT_LEVEL - 2000 || frozen_i > SAT_LEVEL + 2000 || frozen_q < SAT_LEVEL - 2000
+        || frozen_q > SAT_LEVEL + 2000)
+      complain("the canceller did not train to the received level");
+  endtask
+
   task automatic run_saturation_count();
     logic [31:0] data;
     logic [31:0] state;
@@ -1268,24 +1338,7 @@ module loimaa_tb;
     restart_directed();
     sat_expected = 0;
     check_sat_count("after both resets");
-
-    // Training
-    program_register(STEP, 32'h0000_0303);
-    program_register(CTRL, 32'h0000_0003);
-    @(negedge clk);
-    repeat (400)
-      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
-    program_register(CTRL, 32'h0000_0001);
-    @(negedge clk);
-    repeat (40)
-      send_directed({16'(SAT_LEVEL), 16'(SAT_LEVEL)}, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
-    send_directed(32'd0, SAT_REFERENCE, 1'b1, 32'd0, 1'b0);
-    frozen_i = -int'($signed(out_i));
-    frozen_q = -int'($signed(out_q));
-    $display("saturation count: frozen estimate %0d + j%0d", frozen_i, frozen_q);
-    if (frozen_i < SAT_LEVEL - 2000 || frozen_i > SAT_LEVEL + 2000 || frozen_q < SAT_LEVEL - 2000
-        || frozen_q > SAT_LEVEL + 2000)
-      complain("saturation count: the canceller did not train to the received level");
+    train_frozen();
     check_sat_count("after training");
 
     // Counting: one count per sample, whichever components saturate, and none at exactly full scale
@@ -1469,6 +1522,325 @@ module loimaa_tb;
     finish_run(1'b0);
   endtask
 
+  // Resets of the given domains with the port idle, asserted a third of a clk cycle after a rising edge
+  task automatic pulse_resets(input logic core_reset, input logic port_reset, input real hold_ns);
+    @(posedge clk);
+    #(clk_period_ns / 3.0);
+    if (core_reset)
+      rst_n = 1'b0;
+    if (port_reset)
+      reg_rst_n = 1'b0;
+    #(hold_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // rst_n falls fall_ns after a rising edge of reg_clk. The host raises a write of TRACK so that the front
+  // end first sees it at edge first_edge after the fall, and lowers reg_req at the release_edges-th edge
+  // after rst_n rises.
+  task automatic raise_in_core_reset(input real fall_ns, input int first_edge, input real hold_ns,
+                                     input int release_edges, input logic [31:0] value, output logic acked);
+    longint fall_edge;
+    longint release_edge;
+    logic   released;
+    acked = 1'b0;
+    released = 1'b0;
+    release_edge = 0;
+    @(posedge reg_clk);
+    #(fall_ns);
+    rst_n = 1'b0;
+    fall_edge = reg_edges;
+    fork
+      begin
+        #(hold_ns);
+        rst_n = 1'b1;
+        release_edge = reg_edges;
+        released = 1'b1;
+      end
+      begin
+        do
+          @(negedge reg_clk);
+        while (reg_edges < fall_edge + longint'(first_edge) - 1);
+        reg_addr <= TRACK;
+        reg_write <= 1'b1;
+        reg_wdata <= value;
+        reg_req <= 1'b1;
+        do begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1)
+            acked = 1'b1;
+        end while (!released || reg_edges - release_edge < longint'(release_edges) - 1);
+        reg_req <= 1'b0;
+      end
+    join
+  endtask
+
+  // A host that holds its request through rst_n
+  task automatic run_held_core();
+    logic [31:0] state;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic        acked;
+    logic        early;
+    longint      start;
+    int          length;
+    int          other;
+    int          release_edges;
+    int          late_acks;
+    real         minimum_ns;
+    int          errors_at_start;
+    string       where;
+    int          releases [4];
+    logic [7:0]  others [6];
+    releases = '{2, 3, 4, 8};
+    others = '{CTRL, DELAY, STEP, CORR, SIDE0, STATUS};
+    state = seed_state(seed_from_plusargs(), 5);
+    minimum_ns = 4.0 * REG_PERIOD_NS;
+    fork
+      begin
+        #(8.0e6);
+        complain("watchdog: the held requests did not end within 8 ms");
+        finish_run(1'b0);
+      end
+    join_none
+
+    reset_both(200.0);
+    check_id();
+    shadow_reset();
+    start = clk_cycles;
+    register_write(TRACK, 32'h0000_0020);
+    length = int'(clk_cycles - start);
+    other = 0;
+
+    // rst_n over every clk cycle of a write of TRACK, the host lowering reg_req two to eight edges after
+    // reg_ack, or after the reset without one. Whether the core executed the write or not, TRACK reads its
+    // reset value afterwards, in a transfer of its own.
+    for (int phase = 0; phase < 3; phase++) begin
+      foreach (releases[r]) begin
+        release_edges = releases[r];
+        late_acks = 0;
+        for (int delay = 0; delay <= length + 2; delay++) begin
+          where = $sformatf("write held through rst_n %0d cycles in, released %0d edges later, phase %0d", delay,
+                            release_edges, phase);
+          errors_at_start = total_errors();
+          reset_transfer(1'b1, 1'b0, 1'b1, TRACK, 32'h0000_0077, delay, minimum_ns, phase, 3, release_edges,
+                         acked, early, data);
+          if (ack_after_cut > 0)
+            late_acks++;
+          check_expected(TRACK, where);
+          check_expected(others[other], where);
+          other = (other + 1) % 6;
+          if (total_errors() != errors_at_start)
+            $display("  in the %s (%s)", where, cut_outcome());
+        end
+        $display("writes held through rst_n, released %0d edges later, phase %0d: %0d of %0d with reg_ack after rst_n",
+                 release_edges, phase, late_acks, length + 3);
+      end
+      check_all_registers($sformatf("after the writes held through rst_n, phase %0d", phase), 1'b0);
+    end
+
+    // A request first seen at the first or second edge after rst_n falls ends with the transfer
+    for (int first_edge = 1; first_edge <= 2; first_edge++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        where = $sformatf("write raised at edge %0d after rst_n fell, trial %0d", first_edge, trial);
+        raise_in_core_reset(2.0 + random_range(state, 0, first_edge == 1 ? 15 : 35), first_edge, minimum_ns,
+                            random_range(state, 2, 4), 32'h0000_006c, acked);
+        if (acked)
+          complain($sformatf("%s: reg_ack rose", where));
+        check_expected(TRACK, where);
+        check_expected(others[other], where);
+        other = (other + 1) % 6;
+      end
+    end
+
+    // A request raised after the third edge waits for the core and is executed once
+    for (int trial = 0; trial < 6; trial++) begin
+      value = 32'(random_range(state, 0, 255));
+      @(posedge reg_clk);
+      #(2.0 + random_range(state, 0, 35));
+      rst_n = 1'b0;
+      shadow_reset();
+      fork
+        begin
+          #(8.0 * REG_PERIOD_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (3) @(posedge reg_clk);
+          program_register(TRACK, value);
+        end
+      join
+      check_expected(TRACK, $sformatf("write raised after the third edge of rst_n, trial %0d", trial));
+    end
+
+    // A request in the first reg_clk cycle after rst_n rises is taken
+    for (int trial = 0; trial < 8; trial++) begin
+      #(random_range(state, 0, 3999) / 100.0);
+      pulse_resets(1'b1, 1'b0, minimum_ns);
+      shadow_reset();
+      program_register(TRACK, 32'(random_range(state, 0, 255)));
+      check_expected(TRACK, $sformatf("write in the first cycle after rst_n, trial %0d", trial));
+    end
+    check_all_registers("after the held requests", 1'b0);
+    finish_run(1'b0);
+  endtask
+
+  // A host that holds its request through reg_rst_n alone and through both resets
+  task automatic run_held_port();
+    logic [31:0] state;
+    logic [31:0] data;
+    logic        acked;
+    logic        early;
+    logic        executed;
+    logic        dropped_seen;
+    longint      start;
+    int          length;
+    int          count_before;
+    int          first_executed;
+    real         minimum_ns;
+    int          errors_at_start;
+    int          other;
+    string       where;
+    logic [7:0]  others [6];
+    int          port_release_edges [3];
+    int          both_release_edges [3];
+    others = '{CTRL, DELAY, STEP, CORR, SIDE0, STATUS};
+    port_release_edges = '{1, 4, 8};
+    both_release_edges = '{1, 3, 8};
+    state = seed_state(seed_from_plusargs(), 6);
+    minimum_ns = 4.0 * REG_PERIOD_NS;
+    fork
+      begin
+        #(8.0e6);
+        complain("watchdog: the held requests did not end within 8 ms");
+        finish_run(1'b0);
+      end
+    join_none
+
+    restart_directed();
+    check_id();
+    sat_expected = 0;
+    train_frozen();
+    start = clk_cycles;
+    register_write(TRACK, 32'h0000_0020);
+    length = int'(clk_cycles - start);
+
+    // reg_rst_n over every clk cycle of a write of 1 to STATUS.out_sat. A saturated sample is strobed eight
+    // clk cycles into the reset, after the clear has reached the core, so OUT_SAT_COUNT then reads 1 if the
+    // core executed the write once, the count before plus one if it dropped it, and 0 if it executed it
+    // after the reset.
+    for (int phase = 0; phase < 3; phase++) begin
+      foreach (port_release_edges[index]) begin
+        automatic int release_edges = port_release_edges[index];
+        first_executed = -1;
+        dropped_seen = 1'b0;
+        for (int delay = 0; delay <= length + 2; delay++) begin
+          where = $sformatf("clear held through reg_rst_n %0d cycles in, released %0d edges later, phase %0d",
+                            delay, release_edges, phase);
+          errors_at_start = total_errors();
+          @(negedge clk);
+          send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+          send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+          count_before = sat_expected;
+          fork
+            reset_transfer(1'b0, 1'b1, 1'b1, STATUS, 32'h0000_0001, delay, minimum_ns, phase, 3, release_edges,
+                           acked, early, data);
+            begin
+              @(reset_cut);
+              repeat (8) @(negedge clk);
+              send_frozen(-SAT_LEVEL, -SAT_LEVEL);
+            end
+          join
+          register_read(OUT_SAT_COUNT, data);
+          executed = data == 32'd1;
+          if (cut_unseen && release_edges > 1) begin
+            // Taken after the reset as a new request, so the clear comes after the saturated sample
+            if (data != 32'd0 || !acked)
+              complain($sformatf("%s: met before the front end saw it and held, OUT_SAT_COUNT reads %0d and %s,"
+                                 + " not 0 with reg_ack", where, data, acked ? "acknowledged" : "no reg_ack"));
+            sat_expected = 0;
+            dropped_seen = 1'b1;
+            if (total_errors() != errors_at_start)
+              $display("  in the %s (%s)", where, cut_outcome());
+            continue;
+          end
+          if (!executed && data != 32'(count_before + 1))
+            complain($sformatf("%s: OUT_SAT_COUNT reads %0d, not 1 (executed once) nor %0d (dropped)", where, data,
+                               count_before + 1));
+          else if (early && executed)
+            complain($sformatf("%s: executed though cut before the core could see it", where));
+          else if (acked && !executed)
+            complain($sformatf("%s: acknowledged, but lost", where));
+          else if (executed && first_executed < 0)
+            first_executed = delay;
+          else if (!executed && first_executed >= 0)
+            complain($sformatf("%s: dropped, though the reset %0d cycles in left it executed", where,
+                               first_executed));
+          if (data == 32'(count_before + 1))
+            dropped_seen = 1'b1;
+          sat_expected = int'(data);
+          register_read(STATUS, data);
+          if (!data[0])
+            complain($sformatf("%s: STATUS.out_sat clear with %0d saturated samples counted", where,
+                               sat_expected));
+          if (total_errors() != errors_at_start)
+            $display("  in the %s (%s)", where, cut_outcome());
+        end
+        if (first_executed < 0 || !dropped_seen)
+          complain($sformatf("clears held through reg_rst_n, phase %0d: executed from %0d cycles in, dropped %s",
+                             phase, first_executed, dropped_seen ? "before that" : "nowhere"));
+        $display("clears held through reg_rst_n, released %0d edges later, phase %0d: executed from %0d cycles in",
+                 release_edges, phase, first_executed);
+      end
+    end
+
+    // A request in the first reg_clk cycle after reg_rst_n rises is taken
+    for (int trial = 0; trial < 8; trial++) begin
+      #(random_range(state, 0, 3999) / 100.0);
+      pulse_resets(1'b0, 1'b1, minimum_ns);
+      program_register(TRACK, 32'(random_range(state, 0, 255)));
+      check_expected(TRACK, $sformatf("write in the first cycle after reg_rst_n, trial %0d", trial));
+    end
+
+    // Both resets over a held write of TRACK, released before and after the front end runs again
+    other = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      foreach (both_release_edges[index]) begin
+        automatic int release_edges = both_release_edges[index];
+        for (int delay = 0; delay <= length + 2; delay++) begin
+          where = $sformatf("write held through both resets %0d cycles in, released %0d edges later, phase %0d",
+                            delay, release_edges, phase);
+          errors_at_start = total_errors();
+          reset_transfer(1'b1, 1'b1, 1'b1, TRACK, 32'h0000_0077, delay, minimum_ns, phase, 3, release_edges,
+                         acked, early, data);
+          shadow_reset();
+          // Met before the front end saw it and held: taken after the resets as a new request
+          if (cut_unseen && release_edges > 1) begin
+            shadow_threshold = 8'h77;
+            if (!acked)
+              complain($sformatf("%s: met before the front end saw it and held, but no reg_ack", where));
+          end
+          check_expected(TRACK, where);
+          check_expected(others[other], where);
+          other = (other + 1) % 6;
+          if (total_errors() != errors_at_start)
+            $display("  in the %s (%s)", where, cut_outcome());
+        end
+      end
+    end
+
+    // A request in the first reg_clk cycle after both resets rise is taken
+    for (int trial = 0; trial < 8; trial++) begin
+      #(random_range(state, 0, 3999) / 100.0);
+      pulse_resets(1'b1, 1'b1, minimum_ns);
+      shadow_reset();
+      program_register(TRACK, 32'(random_range(state, 0, 255)));
+      check_expected(TRACK, $sformatf("write in the first cycle after both resets, trial %0d", trial));
+    end
+    check_all_registers("after the held requests", 1'b0);
+    finish_run(1'b0);
+  endtask
+
   // Main
   initial begin : main
     int mode;
@@ -1484,6 +1856,8 @@ module loimaa_tb;
     case (test_name)
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "held_core": run_held_core();
+      "held_port": run_held_port();
       default: play_cases();
     endcase
   end

@@ -23,6 +23,12 @@ module reg_monitor (
   int          since_core_reset = 100;
   int          since_port_reset = 100;
 
+  // The high phase of reg_req: reg_clk edges seen in it by the front end out of reset, acknowledges given,
+  // and whether a reset cut it
+  int          phase_edges = 0;
+  int          phase_acks = 0;
+  logic        phase_cut = 1'b0;
+
   initial errors = 0;
 
   function automatic void complain(string message);
@@ -57,6 +63,25 @@ module reg_monitor (
       since_port_reset = 0;
     else if (since_port_reset < 100)
       since_port_reset = since_port_reset + 1;
+
+    // rst_n ends a transfer that has no acknowledge by its third edge, one raised in the first two included
+    if (core_reset_edges == 3 && reg_req && phase_edges > 0 && phase_acks == 0)
+      phase_cut = 1'b1;
+    if (reg_req && reg_rst_n)
+      phase_edges = phase_edges + 1;
+  end
+
+  always @(posedge reg_req) begin
+    phase_edges = 0;
+    phase_acks = 0;
+    phase_cut = 1'b0;
+  end
+
+  // reg_rst_n ends a request that the front end has seen on an edge; one that it meets earlier counts as raised
+  // after the reset
+  always @(negedge reg_rst_n) begin
+    if (reg_req && phase_edges > 0)
+      phase_cut = 1'b1;
   end
 
   // reg_ack and reg_rdata change on reg_clk edges, or at once with reg_rst_n
@@ -78,12 +103,18 @@ module reg_monitor (
         complain($sformatf("reg_ack %0b, reg_rdata %h while the core is in reset", reg_ack, reg_rdata));
       if (reg_ack && !ack_before && !req_seen)
         complain("reg_ack rose while reg_req was low");
+      if (reg_ack && !ack_before && req_seen && phase_acks > 0)
+        complain("reg_ack rose a second time while reg_req stayed high");
+      if (reg_ack && !ack_before && req_seen && phase_cut)
+        complain("reg_ack rose for a request that a reset had ended");
       if (!reg_ack && ack_before && req_seen && !excused)
         complain("reg_ack fell while reg_req was high");
       if (reg_ack && ack_before && reg_rdata != rdata_before)
         complain($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
     end
 
+    if (reg_ack && !ack_before && req_seen)
+      phase_acks = phase_acks + 1;
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
