@@ -349,8 +349,11 @@ A read that the core executed just before ``rst_n`` fell can still raise
 A transfer that has no ``reg_ack`` at the third edge gets none, and a write
 that the core had not executed is lost. The port takes each high phase of
 ``reg_req`` once, so after a reset that ended its transfer the host lowers
-``reg_req`` and raises it again for the next one. After power-up ``reg_req``
-must be low at a ``reg_clk`` edge before the first request.
+``reg_req`` and raises it again for the next one. After ``reg_rst_n`` the host
+lowers it while the reset is low or on the first ``reg_clk`` edge after it
+rises, since a request that the front end had not yet taken would otherwise
+wait and be executed after the reset. After power-up ``reg_req`` must be low
+at a ``reg_clk`` edge before the first request.
 
 Register programming
 --------------------

@@ -65,26 +65,32 @@ A transfer is one four-phase handshake:
    following edge.
 
 A transfer takes about twelve ``reg_clk`` cycles. Transfers never overlap, so
-two requests never meet at the port. The port takes each request once: after
-a transfer or a reset it takes the next one only once ``reg_req`` has been low
-at a ``reg_clk`` edge. After power-up ``reg_req`` must be low at a
+two requests never meet at the port. The front end takes a request on the
+first ``reg_clk`` edge that sees ``reg_req`` high with the front end and the
+core out of reset and the previous transfer finished, and it takes each high
+phase of ``reg_req`` once. After power-up ``reg_req`` must be low at a
 ``reg_clk`` edge before the first request.
 
-A reset ends the transfer in flight, and the block never executes that
-access after the reset. The host then lowers ``reg_req`` and raises it again
-for a new transfer.
+A reset ends the transfer that the front end has taken, and the block never
+executes that access after the reset. The host then lowers ``reg_req`` and
+raises it again for a new transfer.
 
-* ``rst_n``: a transfer that has no ``reg_ack`` at the third ``reg_clk``
-  edge after ``rst_n`` falls gets none. This includes a request raised in the
-  two edges after ``rst_n`` fell. The reset undoes a write that the core had
+* ``rst_n``: the front end sees the core in reset from the second
+  ``reg_clk`` edge after ``rst_n`` falls. A transfer that has no ``reg_ack``
+  at the third edge gets none, and this includes a request raised in the two
+  edges after ``rst_n`` fell. The reset undoes a write that the core had
   executed.
 * ``reg_rst_n``: ``reg_ack`` stays low. The access stands if the core
   executed it before the reset reached the core, two ``clk`` edges later, and
-  is lost otherwise.
+  is lost otherwise. A request that ``reg_rst_n`` meets before the front end
+  has taken it, on the first edge after ``reg_req`` rises, has not been taken
+  and waits. To end its transfer in either case, the host lowers ``reg_req``
+  while ``reg_rst_n`` is low or on the first ``reg_clk`` edge after it rises.
 
-A request raised after the third ``reg_clk`` edge after ``rst_n`` falls waits
-while the core is in reset and is executed once the core leaves reset. A
-request raised in the first cycle after either reset ends is taken.
+A request that the front end has not taken waits while either domain is in
+reset and is executed once both are out of reset, as long as the host holds
+it. This covers a request raised after the third edge after ``rst_n`` falls,
+and one raised in the first cycle after either reset ends.
 
 Registers
 ---------
@@ -189,7 +195,7 @@ saturated sample in the same cycle     ``OUT_SAT_COUNT`` reads 1
                                        The access is executed at most once, before the
                                        reset, and a write that the core had not executed
                                        is lost
-``reg_rst_n`` during a transfer        ``reg_ack`` is low. The access is executed at most
-                                       once, before the reset, and a held ``reg_req``
-                                       is not taken again
+``reg_rst_n`` during a transfer        ``reg_ack`` is low. A transfer that the front end
+                                       had taken is executed at most once, before the
+                                       reset, and is not taken again
 =====================================  =================================================
