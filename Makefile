@@ -158,15 +158,14 @@ ci:
 	scripts/run_ci.sh
 
 # Both levels from a clean checkout: releases 1.0 and 1.1 rebuilt from the
-# history to their hashes (1.1's base gives the frozen footprint and pins and
-# the netlist of the proof), the base from its RTL to GDS and its sign-off,
+# history to their hashes (1.1's base gives the frozen footprint and pins), the base from its RTL to GDS and its sign-off,
 # then revision B by the ECO on the base and its sign-off, then the hand-off
 # views and the checks of our own on both. The command's verdict is its last
 # line; it exits 0 while every failure is on the pending list. Our checks run
 # whatever the verdicts, and the target fails if a command or any check
 # fails. A check marked @revb runs on revision B's build.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
-OWN_CHECKS = start release-1.1 equivalence-1.1 check-floorplan clock-report scan-shift scan-shift-broken fourstate \
+OWN_CHECKS = start release-1.1 check-floorplan clock-report scan-shift scan-shift-broken fourstate \
     cell-count check-floorplan-revb equivalence-revb clock-report@revb scan-shift@revb check-views
 signoff: start release-1.1 backend
 	@status=0; \

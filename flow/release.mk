@@ -42,8 +42,7 @@ start:
 # Release 1.1, both levels: the patch on release 1.0 and revision B's ECO on
 # it. Its tree rebuilds release 1.0 from the same history, so its make gets
 # this clone's git folder. Sign-off of the rebuilt layouts gave the figures
-# that release 1.1 recorded. Release 1.2 keeps its base's footprint and pins,
-# and is proved equal to its synthesis.
+# that release 1.1 recorded. Later releases keep its base's footprint and pins.
 RELEASE_11_COMMIT = 44ac738
 RELEASE_11_DEF_SHA = 332abd876d3b
 RELEASE_11_REVB_DEF_SHA = 323a291b94af
@@ -63,7 +62,9 @@ release-1.1:
 $(RELEASE_11)/6_final.def $(RELEASE_11)/1_synth.v: release-1.1 ;
 
 # Release 1.2's synthesis against release 1.1's, register by register, with
-# its clock gates read as the enables of the registers behind them
+# its clock gates read as the enables of the registers behind them. The proof
+# holds for the RTL of release 1.2 (commit a50c39d); the register port and
+# status repairs after it change the function, so make signoff leaves it out.
 .PHONY: equivalence-1.1
 equivalence-1.1: $(RESULTS)/1_synth.v $(RELEASE_11)/1_synth.v
 	GATES_AS_ENABLES=1 SRAM_MACROS="$(SRAM_MACROS)" EQ_THREADS=$(EQ_THREADS) \
