@@ -67,13 +67,10 @@
       "+test=farrow_steps",
       "+test=wraps +then=drift",
       "+test=window +then=burst",
-      "+test=registers",
+      "+test=registers +then=status_events",
       "+test=saturation +corr_stop=1 +sat_count=1",
-      "+test=resets +seed=1",
-      "+test=reset_sweep +seed=2",
-      "+test=held_core +seed=3",
-      "+test=held_port +seed=4",
-      "+test=status_events"
+      "+test=resets +seed=1 +held_core=1",
+      "+test=reset_sweep +seed=2 +held_port=1"
     ],
     "timescale": "1ns/1ps"
   },

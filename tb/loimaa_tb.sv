@@ -1164,6 +1164,8 @@ module loimaa_tb;
     shadow_reset();
     check_expected(DELAY, "first access after both resets at the minimum length");
     check_after_stream("both resets at the minimum length");
+    if ($test$plusargs("held_core"))
+      run_held_core();
     finish_run(1'b0);
   endtask
 
@@ -1519,6 +1521,8 @@ module loimaa_tb;
       end
       check_all_registers($sformatf("after the sweep of reg_rst_n over a write, phase %0d", phase), 1'b0);
     end
+    if ($test$plusargs("held_port"))
+      run_held_port();
     finish_run(1'b0);
   endtask
 
@@ -1856,8 +1860,6 @@ module loimaa_tb;
     case (test_name)
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
-      "held_core": run_held_core();
-      "held_port": run_held_port();
       default: play_cases();
     endcase
   end
