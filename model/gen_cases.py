@@ -859,7 +859,7 @@ def status_events_session(taps, wrap_pauses=(), recentre_pauses=()):
     bulk = 100
     frac = 250
     report = 3 * lm.PERIOD
-    samples = report + 128
+    samples = report + 160
     ref_i, ref_q, ref = reference(rng, samples + lead)
     centre = bulk + taps // 2 + frac / 256
     path = piecewise_delay(len(ref), [(0, centre + 0.7), (2048, 180.3)])
@@ -887,8 +887,13 @@ def status_events_session(taps, wrap_pauses=(), recentre_pauses=()):
         session.stream_to(pause)
         session.read(lm.ADDR_DELAY)
         session.read_status()
-    session.stream_to(samples)
+    session.stream_to(report + 128)
     session.read(lm.ADDR_CORR_PEAK)
+
+    # A SIDE write with no other write after it lands with its own value
+    session.write(lm.ADDR_SIDE + 1, side(-23))
+    session.stream_to(samples)
+    session.read(lm.ADDR_SIDE + 1)
     return session, report
 
 
