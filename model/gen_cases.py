@@ -890,8 +890,14 @@ def status_events_session(taps, wrap_pauses=(), recentre_pauses=()):
     session.stream_to(report + 128)
     session.read(lm.ADDR_CORR_PEAK)
 
-    # A SIDE write with no other write after it lands with its own value
+    # A SIDE write with no other write after it lands with its own value at its own sample, on a
+    # sample that differs from the last write's modulo 32
+    written = report + 133
+    session.stream_to(written)
     session.write(lm.ADDR_SIDE + 1, side(-23))
+    for pause in (written + 15, written + 16):
+        session.stream_to(pause)
+        session.read(lm.ADDR_SIDE + 1)
     session.stream_to(samples)
     session.read(lm.ADDR_SIDE + 1)
     return session, report
