@@ -448,7 +448,9 @@ estimates. The last column now says what the 1.2 RTL and layouts showed.
        stimulus reaches, and one that the locked bench misses, both listed
        with their reasons (``runs/release_1.2.rst``). A widened enable also
        passes ``make equivalence-1.1``, since each register keeps its own
-       load condition behind its gate (tools notes).
+       load condition behind its gate (tools notes). On the 1.3 RTL the
+       bench's ``status_events`` case catches the second (18 of 20 in the
+       release runs, ``runs/release_1.3.rst``).
    * - RR-18
      - major
      - The equivalence proof must take the gates as load enables, the layout

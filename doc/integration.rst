@@ -11,61 +11,64 @@ the read-only register ``OUT_SAT_COUNT`` at 0x0A and reads version 2 in
 Release 1.2 changes neither function nor registers, and keeps release 1.1's
 footprint and pins (sign-off's ``frozen`` check against release 1.1's final
 DEF); it adds clock gates for power, so its tree, power, timing views and
-scan chains are new. Its figures are in *Release 1.2* below; where a section
-further on names release 1.1, its figures are release 1.1's.
+scan chains are new. Release 1.3 repairs the register port's handling of a
+reset during a transfer and the timing of ``STATUS.wrapped`` and
+``STATUS.recentred``, with the same registers, footprint and pins, and is laid
+out anew. Its figures are in *Release 1.3* below; where a section further on
+names an earlier release, its figures are that release's.
 
-Release 1.2
+Release 1.3
 -----------
 
 From each level's sign-off run in the clean ``make signoff`` of commit
-a50c39d (record in the runs folder, ``release_1.2.rst``), on the workload
+43c2e4d (record in the runs folder, ``release_1.3.rst``), on the workload
 at the typical corner:
 
 ===============  ==============  ==============
 Power (mW)       Base            Revision B
 ===============  ==============  ==============
-Total            49.56 (68.68)   49.85 (69.26)
-Internal         29.24           29.36
-Switching        20.30           20.48
+Total            49.74 (49.56)   49.89 (49.85)
+Internal         29.50           29.52
+Switching        20.22           20.35
 Leakage          0.01            0.01
-Clock            8.31            8.31
-Sequential       16.77           16.79
-Combinational    21.21           21.49
+Clock            8.45            8.47
+Sequential       16.70           16.71
+Combinational    21.31           21.44
 Macro (SRAMs)    3.27            3.27
 ===============  ==============  ==============
 
-Release 1.1's totals are in brackets. With the correlator running
-(``corr_static``, ``CTRL`` = 0x1F) the block takes 61.20 mW (base) and
-61.50 mW (revision B), against 79.15 and 79.74 mW in release 1.1, about
-51 mA a rail for each instance. The static IR drop is 0.44% (5.3 mV, base)
-and 0.50% (6.1 mV, revision B), against the limit of 3%.
+Release 1.2's totals are in brackets (release 1.1: 68.68 and 69.26 mW). With
+the correlator running (``corr_static``, ``CTRL`` = 0x1F) the block takes
+61.41 mW (base) and 61.57 mW (revision B), against 79.15 and 79.74 mW in
+release 1.1, about 51 mA a rail for each instance. The static IR drop is
+0.45% (5.4 mV, base) and 0.59% (7.1 mV, revision B), against the limit of 3%.
 
-``clk`` latency at sign-off is 2.44 ns (base) and 2.45 ns (revision B) with
-a skew of 1.09 and 1.11 ns; the registers behind the ``clk`` ports lie within
-0.178 and 0.173 ns of the mean. 4,522 of the 6,022 flops sit behind one of 64
-clock gates, each gate with a tree of its own. The aligner's result gate
+``clk`` latency at sign-off is 2.40 ns on both levels, with a skew of 1.07
+ns (base) and 1.08 ns (revision B); the registers behind the ``clk`` ports lie
+within 0.262 and 0.259 ns of the mean. 4,536 of the 6,037 flops sit behind one
+of 64 clock gates, each gate with a tree of its own. The aligner's result gate
 takes its clock at least 1.0 ns late and its Q operand's bits 8 to 20 at
 least 0.45 ns late, on purpose (specification, Clock tree), so the latest
 register arrives well after the mean. The hand-off Liberty views of both
 levels (``make views``, from each level's sign-off run in the clean ``make
-signoff`` of commit a50c39d, ``make check-views`` passing on both) give
+signoff`` of commit 43c2e4d, ``make check-views`` passing on both) give
 these insertion delays from the clock pins, ``min_clock_tree_path`` to
 ``max_clock_tree_path``, rising, at zero input slew (ns):
 
 ======  ================  ================  ==================
 Corner  ``clk``, base     ``clk``, rev. B   ``reg_clk``, both
 ======  ================  ================  ==================
-slow    1.539 to 3.394    1.539 to 3.415    0.344 to 0.348
-typ     0.970 to 2.147    0.970 to 2.161    0.225 to 0.228
-fast    0.664 to 1.465    0.664 to 1.474    0.161 to 0.164
+slow    1.536 to 3.318    1.536 to 3.325    0.338 to 0.346
+typ     0.967 to 2.094    0.967 to 2.098    0.219 to 0.226
+fast    0.661 to 1.424    0.661 to 1.426    0.155 to 0.160
 ======  ================  ================  ==================
 
-Revision B's latest ``clk`` arrival is 9 to 21 ps later than the base's,
+Revision B's latest ``clk`` arrival is 2 to 7 ps later than the base's,
 although the tree's cells are the base's in the base's places (sign-off's
 frozen check); the ECO reroutes nets and sizes cells beside the tree, and
 the difference was not traced further.
 
-The scan chains are stitched anew (*Test* below); a full shift takes 851
+The scan chains are stitched anew (*Test* below); a full shift takes 853
 cycles.
 
 Hand-off views
@@ -274,39 +277,39 @@ drivers and loads should be no weaker or heavier. The resets have no budget
 against a clock. They must reach every register within one core period, and
 hold does not apply to their asynchronous assertion.
 
-For the static timing of the chip the models give these checks at the pins,
-relative to the clock pin (first entry of each table, zero slew and the
-smallest load).
+For the static timing of the chip the release 1.3 models (``make views`` in
+the clean run of 43c2e4d) give these checks at the pins, relative to the
+clock pin (first entry of each table, zero slew and the smallest load).
 
 Each figure is the larger of the rise and fall entries.
 
 ==========================  ======  =============  =============  =============
 Arc                         Level   slow (ns)      typ (ns)       fast (ns)
 ==========================  ======  =============  =============  =============
-``rx_i[0]`` setup, hold     base    -0.872, 1.254  -0.578, 0.820  -0.425, 0.578
-\                           B       -0.908, 1.287  -0.599, 0.841  -0.438, 0.589
-``rx_valid`` setup, hold    base    0.966, 1.167   0.547, 0.767   0.302, 0.551
-\                           B       1.216, 1.193   0.689, 0.780   0.378, 0.558
-``ref_valid`` setup, hold   base    0.724, 1.278   0.434, 0.813   0.282, 0.560
-\                           B       0.998, 1.280   0.605, 0.814   0.400, 0.561
-``clk`` to ``out_i[0]``     base    3.613          2.228          1.457
-\                           B       3.619          2.231          1.460
-``clk`` to ``out_valid``    base    2.608          1.623          1.076
-\                           B       2.609          1.624          1.076
-``reg_clk`` to ``reg_ack``  base    1.002          0.622          0.412
-\                           B       1.002          0.622          0.412
+``rx_i[0]`` setup, hold     base    -0.943, 1.420  -0.628, 0.924  -0.461, 0.649
+\                           B       -0.885, 1.373  -0.599, 0.896  -0.443, 0.633
+``rx_valid`` setup, hold    base    0.018, 1.405   -0.030, 0.915  -0.064, 0.633
+\                           B       0.293, 1.387   0.124, 0.897   0.024, 0.627
+``ref_valid`` setup, hold   base    0.560, 1.470   0.336, 0.926   0.189, 0.641
+\                           B       0.563, 1.467   0.338, 0.925   0.190, 0.640
+``clk`` to ``out_i[0]``     base    3.706          2.292          1.509
+\                           B       3.708          2.293          1.510
+``clk`` to ``out_valid``    base    3.239          2.040          1.379
+\                           B       3.241          2.041          1.379
+``reg_clk`` to ``reg_ack``  base    0.994          0.620          0.413
+\                           B       0.994          0.620          0.413
 ==========================  ======  =============  =============  =============
 
 The hold figures show why the chip must balance its tree to the block. A
 stream register clocked at the block's clock pin would have to hold its data
-about 1.3 ns at the slow corner.
+about 1.4 ns at the slow corner.
 
 The setup and hold checks of the models carry the 5% derates of the sign-off
 constraints, but the clock to output arcs and the insertion delays do not. A
-slow model of the base written without the derates (run ``integration2``) had
-the same insertion delays and clock to output arcs, and checks 0.12 to 0.20 ns
-lower (``rx_i[0]`` hold 1.132 against 1.254 ns). The chip's own derate on the
-block therefore counts twice on the input checks and once elsewhere. The
+slow model of release 1.0's base written without the derates (run
+``integration2``) had the same insertion delays and clock to output arcs, and
+checks 0.12 to 0.20 ns lower (``rx_i[0]`` hold 1.132 against 1.254 ns in
+release 1.0's model). The chip's own derate on the block therefore counts twice on the input checks and once elsewhere. The
 models also leave out the path exceptions that name ``-to``, which are the
 crossings between the two clocks. No boundary arc crosses the clocks, so we
 expect no change, but that was not checked.
@@ -432,14 +435,14 @@ so no chain crosses clocks and none needs a lockup latch.
 ==========  ================  ================  ===========  ========
 Chain       In                Out               Clock        Flops
 ==========  ================  ================  ===========  ========
-0 to 5      ``scan_in[k]``    ``scan_out[k]``   ``clk``      849 each
-6           ``scan_in[6]``    ``scan_out[6]``   ``clk``      850
-7           ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  78
+0 to 5      ``scan_in[k]``    ``scan_out[k]``   ``clk``      851 each
+6           ``scan_in[6]``    ``scan_out[6]``   ``clk``      852
+7           ``scan_in[7]``    ``scan_out[7]``   ``reg_clk``  79
 ==========  ================  ================  ===========  ========
 
-The lengths are the same in both levels. Release 1.2 is stitched anew from its
-own placement, so the chains are even again (release 1.1's patch had put its
-sixteen new flops into chain 5, of 863), and a full shift takes 851 cycles.
+The lengths are the same in both levels. Release 1.3 is stitched anew from its
+own placement, with the fifteen registers that it adds (release 1.2: 849,
+850 and 78 flops), and a full shift takes 853 cycles.
 The clock gates are open while ``test_mode`` is high, so every flop shifts.
 The scan shift check of ``make signoff`` traces the chains from the final
 netlist of each level with ``scripts/scan_shift``, whose simulation then
@@ -469,40 +472,40 @@ same ``SIZE`` and draws the new L on ``OVERLAP``.
 Inside the block the strip's cells were folded down into the band under the
 new edge, placed again from there by wire length (from release 1.2) and
 legalized with every other cell locked. Nets with a moved pin or cell were
-routed again. In release 1.2 revision B is the same ECO on the base 1.2. Its
-pin and moved-instance report (commit a50c39d's layout) gives these counts
-against the base's 151,147 instances, 79,774 of them fill cells.
+routed again. In release 1.3 revision B is the same ECO on the base 1.3. Its
+pin and moved-instance report (commit 43c2e4d's layout) gives these
+counts against the base's 151,208 instances, 79,413 of them fill cells.
 
 ==========================================  ==========================
 Change                                      Count
 ==========================================  ==========================
-cells moved                                 2,820 (111 registers)
-fill cells removed                          7,177
-instances added                             2,622
-moved share, every instance                 9,997 of 151,147 (6.61%)
-moved share, fill cells aside               2,820 of 71,373 (3.95%)
+cells moved                                 2,661 (111 registers)
+fill cells removed                          6,283
+instances added                             1,613
+moved share, every instance                 8,944 of 151,208 (5.92%)
+moved share, fill cells aside               2,661 of 71,795 (3.71%)
 ==========================================  ==========================
 
 Both shares are held to at most 15%.
 
-The figures below come from the release 1.2 sign-off runs of the clean
-``make signoff`` of commit a50c39d, where both levels passed. The ECO keeps
+The figures below come from the release 1.3 sign-off runs of the clean
+``make signoff`` of commit 43c2e4d, where both levels passed. The ECO keeps
 the base's clock tree cell for cell and place for place (sign-off's frozen
 check).
 
 ==========================  ================  ================
 Figure                      Base              Revision B
 ==========================  ================  ================
-Setup slack, slow           +0.378 ns         +0.404 ns
-Hold slack, fast            +0.146 ns         +0.144 ns
-IR drop, worst rail         0.44% (5.3 mV)    0.50% (6.1 mV)
-Power, workload at typical  49.6 mW           49.9 mW
-Clock slew, typical         99 ps             65 ps
+Setup slack, slow           +0.401 ns         +0.413 ns
+Hold slack, fast            +0.141 ns         +0.137 ns
+IR drop, worst rail         0.45% (5.4 mV)    0.59% (7.1 mV)
+Power, workload at typical  49.7 mW           49.9 mW
+Clock slew, typical         96 ps             82 ps
 ==========================  ================  ================
 
 The timing figures of both levels are in the tables of Clocks and timing
 above. Revision B's views come from ``make views-loimaa_revb``, built
-and checked in the clean run of a50c39d, and ``make
+and checked in the clean run of 43c2e4d, and ``make
 pin-table-loimaa_revb`` writes its pin table from the same DEF.
 
 .. include:: pins_loimaa_revb.rst

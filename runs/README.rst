@@ -43,6 +43,11 @@ release 1.1, B        sign-off   +0.307    0.0       +0.110     0         0     
 1.2 base, a50c39d     sign-off   +0.378    0.0       +0.146     0         0         1.011       release_1.2.rst
 1.2 B, a50c39d        sign-off   +0.404    0.0       +0.144     0         0         1.014       release_1.2.rst
 1.2 corr_static (3)   power                                                                     release_1.2.rst
+1.3 base, first       timing     +0.401              +0.141                                     release_1.3.rst
+1.3 B, first          timing     +0.413              +0.137                                     release_1.3.rst
+1.3 corr_static       power                                                                     release_1.3.rst
+1.3 base, 43c2e4d     sign-off   +0.401    0.0       +0.141     0         0         1.017       release_1.3.rst
+1.3 B, 43c2e4d        sign-off   +0.413    0.0       +0.137     0         0         1.018       release_1.3.rst
 ====================  =========  ========  ========  =========  ========  ========  ==========  ===================
 
 The ``corr_static`` rows are power runs of the correlator running (``CTRL`` =
