@@ -431,8 +431,8 @@ def case_farrow_steps(taps):
     return session
 
 
-def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
-    rng = np.random.default_rng(606)
+def wraps_session(taps, name="wraps", pauses=(), threshold=4, seed=606, step=4 | 4 << 8, **model_options):
+    rng = np.random.default_rng(seed)
     lead = 1
     samples = 14000
     bulk = 120
@@ -451,7 +451,7 @@ def wraps_session(taps, name="wraps", pauses=(), threshold=4, **model_options):
 
     # At six taps a dense step of 2 leaves the weights too noisy for the early/late balance and
     # the tracker runs away from the echo; with a step of 4 it follows the drift both ways.
-    session.write(lm.ADDR_STEP, 4 | 4 << 8)
+    session.write(lm.ADDR_STEP, step)
     session.write(lm.ADDR_DELAY, delay_word(bulk, frac))
     session.write(lm.ADDR_SIDE + 0, side(50))
     session.write(lm.ADDR_SIDE + 1, side(-40))
@@ -522,8 +522,8 @@ def follow_misses(commands):
     return misses
 
 
-def drift_session(taps):
-    rng = np.random.default_rng(1212)
+def drift_session(taps, seed=1212, step=None):
+    rng = np.random.default_rng(seed)
     lead = 1
     hold = 8192
     # two samples at the tracker's full rate, one fraction step per block
@@ -538,9 +538,11 @@ def drift_session(taps):
     echo = 0.35 * np.exp(1.3j) * delayed(ref, path)
     rx_i, rx_q, other = received(rng, echo[:samples])
     session = Session("drift", ref_i, ref_q, rx_i, rx_q, lead, taps)
-    session.extras.update(echo=echo[:samples], other=other, path=path[:samples])
+    session.extras.update(echo=echo[:samples], other=other, path=path[:samples], hold=hold)
 
-    # every register but CTRL keeps its reset value
+    # every register but CTRL keeps its reset value, unless a STEP is given
+    if step is not None:
+        session.write(lm.ADDR_STEP, step)
     session.write(lm.ADDR_CTRL, lm.CANCEL_EN | lm.ADAPT_EN | lm.TRACK_EN)
     session.stream_to(hold)
     session.read(lm.ADDR_DELAY)

@@ -27,70 +27,22 @@ RUN = loimaa_model.CANCEL_EN | loimaa_model.ADAPT_EN
 
 def drift_run(taps, dense, seed):
     """Worst tracker lag on an echo drifting two samples up and back at full rate, and the follow rule's misses."""
-    generator = np.random.default_rng(seed)
-    lead = 1
-    hold = 8192
-    ramp = 2 * 256 * loimaa_model.TRACK_BLOCK
-    start = loimaa_model.DELAY_MIN + taps // 2
-    top = start + 2
-    ends = np.cumsum([hold, ramp, hold, ramp, hold])
-    samples = int(ends[-1])
-    pieces = [(0, start), (ends[0], (start, top)), (ends[1], top), (ends[2], (top, start)), (ends[3], start)]
-    reference_i, reference_q, reference = gen_cases.reference(generator, samples + lead)
-    path = gen_cases.piecewise_delay(len(reference), pieces)
-    echo = 0.35 * np.exp(1.3j) * gen_cases.delayed(reference, path)
-    received_i, received_q, other = gen_cases.received(generator, echo[:samples])
-    session = gen_cases.Session("drift", reference_i, reference_q, received_i, received_q, lead, taps)
-
-    session.write(loimaa_model.ADDR_STEP, dense | 4 << 8)
-    session.write(loimaa_model.ADDR_CTRL, RUN | loimaa_model.TRACK_EN)
-    session.stream_to(hold)
-    session.read(loimaa_model.ADDR_DELAY)
-    session.follow(0, 256)
-    mark = hold
-    for sample in range(hold + 4096, samples + 1, 4096):
-        session.stream_to(sample)
-        session.read(loimaa_model.ADDR_DELAY)
-        session.follow(int(round((path[sample] - path[mark]) * 256)), 256, phase_end=sample in ends)
-        mark = sample
-
+    session = gen_cases.drift_session(taps, seed, dense | 4 << 8)
+    path = session.extras["path"]
     model = session.model
     tracked = np.array(model.trace_delay) + np.array(model.trace_frac) / 256 + taps // 2
-    after = slice(int(ends[0]), samples)
+    after = slice(session.extras["hold"], len(path))
     lag = np.max(np.abs(path[after] - tracked[after]))
     return float(lag), len(gen_cases.follow_misses(session.commands))
 
 
 def wraps_run(taps, dense, seed):
     """Whether the tracker moves with both drifts of the wraps stimulus, up 50/256 and down 120/256."""
-    generator = np.random.default_rng(seed)
-    lead = 1
-    samples = 14000
-    bulk = 120
-    fraction = 230
-    start = bulk + taps // 2 + fraction / 256
-    up = start + 50 / 256
-    down = up - 120 / 256
-    reference_i, reference_q, reference = gen_cases.reference(generator, samples + lead)
-    pieces = [(0, start), (1500, (start, up)), (5500, up), (7000, (up, down)), (13000, down)]
-    path = gen_cases.piecewise_delay(len(reference), pieces)
-    main_echo = 0.35 * np.exp(2.0j) * gen_cases.delayed(reference, path)
-    side_echoes = 0.15j * gen_cases.delayed(reference, bulk + 50) + 0.07 * gen_cases.delayed(reference, bulk - 40)
-    echo = (main_echo + side_echoes)[:samples]
-    received_i, received_q, other = gen_cases.received(generator, echo)
-    session = gen_cases.Session("wraps", reference_i, reference_q, received_i, received_q, lead, taps)
-
-    session.write(loimaa_model.ADDR_STEP, dense | 4 << 8)
-    session.write(loimaa_model.ADDR_DELAY, gen_cases.delay_word(bulk, fraction))
-    session.write(loimaa_model.ADDR_SIDE + 0, gen_cases.side(50))
-    session.write(loimaa_model.ADDR_SIDE + 1, gen_cases.side(-40))
-    session.write(loimaa_model.ADDR_TRACK, 4)
-    session.write(loimaa_model.ADDR_CTRL, RUN | loimaa_model.TRACK_EN)
-    session.stream_to(samples)
-
+    session = gen_cases.wraps_session(taps, seed=seed, step=dense | 4 << 8)
     model = session.model
     tracked = np.array(model.trace_delay) + np.array(model.trace_frac) / 256 + taps // 2
     # 1,500 samples to catch up after the up drift, 1,000 after the down drift
+    samples = len(tracked)
     moved_up = tracked[7000 - 1] - tracked[1500 - 1]
     moved_down = tracked[samples - 1] - tracked[7000 - 1]
     return bool(moved_up > 0 and moved_down < 0)
