@@ -513,7 +513,9 @@ pin-table-loimaa_revb`` writes its pin table from the same DEF.
 Open items
 ----------
 
-The sign-off command's pending list is empty. For integration the
+The sign-off command's checks have no pending row; the pending list holds
+one row of the project's own, its floorplan check of revision B (utilization
+65.1% against a window of 52.5 to 63.0%). For integration the
 following is still open or untried:
 
 * Release 1.1's ``make signoff`` gave both levels a PASS verdict and built

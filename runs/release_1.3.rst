@@ -143,14 +143,17 @@ logs):
 * ``loimaa_revb``: SIGNOFF PASS, 29 passed, every goal met; ``frozen``
   passes on all six items, the clock tree included.
 
-The pending list is empty. Of the 13 own checks, 12 passed: releases 1.0
+No check of the sign-off command is on the pending list. Of the 13 own
+checks, 12 passed: releases 1.0
 and 1.1, the base's floorplan check, the clock reports (4,536 of 6,037 flops
 behind 64 clock gates), scan shift on both levels (eight chains, the longest
 852 flops) and the broken chain failing as it should, the four-state check,
 the cell count, ``equivalence-revb`` and ``check-views`` (both levels' views
 built and checked). One failed: ``check-floorplan-revb`` (utilization of
 revision B's final DEF 65.1%, above the check's 52.5 to 63.0%), a listed
-miss. The run's make exits nonzero for that check alone.
+miss, which ``signoff/pending`` lists under its own key with that figure
+(the row was added after the release runs; the command leaves rows of other
+keys to the project). The run's make exits nonzero for that check alone.
 
 Two commits after it change the bench alone. Sign-off's mutant draw on the
 1.3 RTL kept release 1.2's six survivors; the one in the sample control's

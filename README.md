@@ -123,7 +123,8 @@ Open or weak:
   run of 43c2e4d), above the check's window of 52.5 to 63.0%. The gates'
   trees, skew and hold buffers and repair raised the final cell area from
   968,269 um2 (1.1) to 1,018,111 um2. The check is left as it is and listed
-  as a miss; the base's check, on its placement, passes.
+  as a miss, with a row of its own in `signoff/pending`; the base's check, on
+  its placement, passes.
 - Sign-off's `mutants` check draws from the RTL of each run. The clean run
   of 43c2e4d drew 27 of 30 killed (90%) and 17 of 20 in control logic
   (85%), with the same six survivors as release 1.2. Four are 1.1's
