@@ -195,7 +195,8 @@ received ones). ``equiv`` and ``rtl`` pass on both.
 CI (``.ci/run`` with an empty ``HOME``) on a fresh clone of commit 43c2e4d:
 8 of 8 steps passed (786 seconds of steps). The same on a fresh clone of
 commit c4414d2, whose code and bench are those of the release runs: 8 of 8
-(736 seconds of steps).
+(736 seconds of steps), and on a fresh clone of commit 9dae953, with the
+pending row: 8 of 8 (709 seconds of steps).
 
 Not done
 --------
